@@ -1,0 +1,19 @@
+{
+  "top": "cluster",
+  "files": ["rtl/puffin_pkg.sv", "rtl/clock_gate.sv", "rtl/sync_cell.sv", "rtl/iso_clamp.sv",
+            "rtl/chan_fifo.sv", "rtl/byte_xbar.sv", "rtl/retime_bank.sv", "rtl/chan_out.sv", "rtl/cfg_ring.sv", "rtl/pe_cmac.sv", "rtl/tile.sv",
+            "rtl/apb_slave.sv", "rtl/apb_bridge.sv", "rtl/cfg_image.sv", "rtl/cfg_loader.sv", "rtl/power_seq.sv", "rtl/edge_stage.sv", "rtl/cluster.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}, {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {"top": "cluster_tb", "files": ["model/puffin_model_pkg.sv", "tb/cluster_tb.sv"], "inc": [], "data": [], "seconds": 40,
+            "plusargs": ["+test=smoke"]},
+  "spec": "doc/interface.rst",
+  "model": "model/puffin_model_pkg.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/cluster/setup.tcl", "sdc": ["flow/cluster/func.sdc"]},
+  "goal": {"figure": "bench_boundary_words_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

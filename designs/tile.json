@@ -1,0 +1,16 @@
+{
+  "top": "tile",
+  "files": ["rtl/puffin_pkg.sv", "rtl/clock_gate.sv", "rtl/chan_fifo.sv", "rtl/byte_xbar.sv", "rtl/retime_bank.sv", "rtl/chan_out.sv", "rtl/cfg_ring.sv", "rtl/pe_cmac.sv", "rtl/tile.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {"top": "tile_tb", "files": ["model/puffin_model_pkg.sv", "tb/tile_tb.sv"], "inc": [], "data": [], "seconds": 40,
+            "plusargs": ["+test=smoke"]},
+  "spec": "doc/interface.rst",
+  "model": "model/puffin_model_pkg.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/tile/setup.tcl", "sdc": ["flow/tile/func.sdc"]},
+  "goal": {"figure": "bench_words_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
