@@ -427,7 +427,7 @@ The power manager and the sequencer use a four-phase handshake. The manager may 
      - ``ON``
    * - ``ON``
      - 7
-     - ``pwr_ack`` = 1, array on
+     - array on
      - ``CLOSE`` when ``pwr_req`` = 0 or a reload is asked
    * - ``CLOSE``
      - 8
@@ -438,7 +438,7 @@ The power manager and the sequencer use a four-phase handshake. The manager may 
      - tile reset held 8 cycles, edge stages cleared, then tile clocks stopped
      - ``OFF``, or ``RESET`` for a reload with ``pwr_req`` = 1
 
-A fall of the synchronized ``pwr_good`` in any state but ``OFF`` and ``WAIT_GOOD`` asserts both enables and the tile reset in the next cycle and goes to ``DOWN``; ``pwr_ack`` falls. With ``pwr_req`` still 1 the sequencer then powers up again from ``WAIT_GOOD``, so ``pwr_ack`` = 0 with ``pwr_req`` = 1 tells the manager that the array was lost. A fall of ``pwr_req`` during a power-up, which breaks the four-phase rule, is acted on at once: the sequencer goes to ``CLOSE``. A rise of ``pwr_req`` during a power-down is acted on from ``OFF``. ``pwr_ack`` is 1 only in ``ON``.
+A fall of the synchronized ``pwr_good`` in any state but ``OFF`` and ``WAIT_GOOD`` asserts both enables and the tile reset in the next cycle and goes to ``DOWN``; ``pwr_ack`` falls. With ``pwr_req`` still 1 the sequencer then powers up again from ``WAIT_GOOD``, so ``pwr_ack`` = 0 with ``pwr_req`` = 1 tells the manager that the array was lost. A fall of ``pwr_req`` during a power-up, which breaks the four-phase rule, is acted on at once: the sequencer goes to ``CLOSE``. A fall of ``pwr_req`` during a reload is handled the same way and ends in ``OFF``. A rise of ``pwr_req`` during a power-down is acted on from ``OFF``. ``pwr_ack`` rises on entering ``ON``. After a requested power-down it falls only on entering ``OFF``, once the tiles are isolated, reset and their clocks stopped, so that the manager never cuts the rail early. After a ``pwr_good`` fault it falls in the next cycle.
 
 A reload asked by software in ``ON`` runs ``CLOSE`` and ``DOWN`` with the tile clocks kept running, then ``RESET`` to ``ON`` again, with ``pwr_ack`` held at 1 throughout.
 
