@@ -3,28 +3,18 @@ module byte_xbar
 (
   input  logic [XBAR_LANES-1:0][7:0] source_data,
   input  logic [XBAR_LANES-1:0]      source_valid,
-  input  logic [XBAR_LANES-1:0][4:0] select,
+  input  logic [XBAR_LANES-1:0][XBAR_LANES-1:0] hit,
   input  logic [XBAR_LANES-1:0]      used,
   input  logic [XBAR_LANES-1:0]      active,
   input  logic [PORTS-1:0][2:0]      port_width,
-  input  logic [XBAR_LANES-1:0]      advance,
+  input  logic [XBAR_LANES-1:0][XBAR_LANES-1:0] owner,
+  input  logic [XBAR_LANES-1:0]      lane_open,
   output logic [XBAR_LANES-1:0][7:0] lane_data,
   output logic [XBAR_LANES-1:0]      lane_valid,
   output logic [XBAR_LANES-1:0]      pop
 );
 
-  logic [XBAR_LANES-1:0][XBAR_LANES-1:0] hit;
-  logic [XBAR_LANES-1:0][XBAR_LANES-1:0] source_taken;
   logic [XBAR_LANES-1:0] have;
-
-  // one-hot select of each output lane
-  always_comb begin
-    for (int o = 0; o < XBAR_LANES; o++) begin
-      for (int i = 0; i < XBAR_LANES; i++) begin
-        hit[o][i] = used[o] & (select[o] == 5'(i + 1));
-      end
-    end
-  end
 
   // data and byte presence of each output lane
   always_comb begin
@@ -52,13 +42,11 @@ module byte_xbar
     end
   end
 
-  // pops: the late advance enters last, through one AND-OR per input lane
+  // pops: owner[i][l] names the sub-channel, by its lowest lane l, that pops input lane i,
+  // so the late lane_open meets registered terms in one AND-OR per input lane
   always_comb begin
     for (int i = 0; i < XBAR_LANES; i++) begin
-      for (int o = 0; o < XBAR_LANES; o++) begin
-        source_taken[i][o] = hit[o][i] & lane_valid[o];
-      end
-      pop[i] = |(source_taken[i] & advance);
+      pop[i] = |(owner[i] & lane_valid & lane_open);
     end
   end
 

@@ -26,8 +26,13 @@ module chan_fifo #(
   logic [3:0] space_after;
   logic [3:0] ready_next;
   logic [7:0] write_data [4];
+  logic [COUNT_BITS-1:0] count_if_pop [4];
+  logic [COUNT_BITS-1:0] count_if_hold [4];
+  logic [POINTER_BITS-1:0] read_pointer_step [4];
+  logic [POINTER_BITS-1:0] write_pointer_step [4];
 
   logic [3:0] ready_q;
+  logic [3:0] occupied;
   logic [COUNT_BITS-1:0] count [4];
   logic [POINTER_BITS-1:0] read_pointer [4];
   logic [POINTER_BITS-1:0] write_pointer [4];
@@ -75,23 +80,29 @@ module chan_fifo #(
 
   assign in_ready = ready_q;
 
-  // pointers and occupancy
+  // pointers and occupancy, with the late pop as the last select; occupied is a copy
+  // of count != 0 held in its own register because out_valid starts the crossbar's take decision
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      count_if_pop[lane] = push[lane] ? count[lane] : count[lane] - 1'b1;
+      count_if_hold[lane] = push[lane] ? count[lane] + 1'b1 : count[lane];
+      read_pointer_step[lane] = (read_pointer[lane] == LAST_ENTRY) ? '0 : read_pointer[lane] + 1'b1;
+      write_pointer_step[lane] = (write_pointer[lane] == LAST_ENTRY) ? '0 : write_pointer[lane] + 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       if (rst) begin
         count[lane] <= '0;
+        occupied[lane] <= 1'b0;
         read_pointer[lane] <= '0;
         write_pointer[lane] <= '0;
       end else begin
-        if (pop[lane]) begin
-          read_pointer[lane] <= (read_pointer[lane] == LAST_ENTRY) ? '0 : read_pointer[lane] + 1'b1;
-          count[lane] <= push[lane] ? count[lane] : count[lane] - 1'b1;
-        end else begin
-          count[lane] <= push[lane] ? count[lane] + 1'b1 : count[lane];
-        end
-        if (push[lane]) begin
-          write_pointer[lane] <= (write_pointer[lane] == LAST_ENTRY) ? '0 : write_pointer[lane] + 1'b1;
-        end
+        count[lane] <= pop[lane] ? count_if_pop[lane] : count_if_hold[lane];
+        occupied[lane] <= pop[lane] ? (count_if_pop[lane] != '0) : (count_if_hold[lane] != '0);
+        read_pointer[lane] <= pop[lane] ? read_pointer_step[lane] : read_pointer[lane];
+        write_pointer[lane] <= push[lane] ? write_pointer_step[lane] : write_pointer[lane];
       end
     end
   end
@@ -122,7 +133,7 @@ module chan_fifo #(
     end
 
     assign out_data[8*lane +: 8] = entry[lane][read_pointer[lane]];
-    assign out_valid[lane] = (count[lane] != '0);
+    assign out_valid[lane] = occupied[lane];
   end
 
   // the crossbar pops only a lane that holds a byte, so pops are not qualified here

@@ -9,12 +9,12 @@ module chan_out (
   output logic [31:0] out_data,
   output logic [3:0]  out_valid,
   input  logic [3:0]  out_ready,
-  output logic [3:0]  advance,
+  output logic [3:0]  lane_open,
   output logic [3:0]  lane_clk
 );
 
   logic [3:0] lowest [4];
-  logic [3:0] lane_open;
+  logic [3:0] advance;
 
   // lowest lane of each lane's sub-channel, for active sub-channels only
   always_comb begin
@@ -25,7 +25,7 @@ module chan_out (
     end
   end
 
-  // the late out_ready passes one OR and one AND-OR to the advance
+  // a sub-channel advances when its lowest lane's output register is empty or taken
   assign lane_open = out_ready | ~out_valid;
 
   always_comb begin

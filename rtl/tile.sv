@@ -56,8 +56,9 @@ module tile
   logic [XBAR_LANES-1:0] used;
   logic [XBAR_LANES-1:0] active;
   logic [XBAR_LANES-1:0] routed;
+  logic [XBAR_LANES-1:0][XBAR_LANES-1:0] owner;
   logic [XBAR_LANES-1:0][RETIME_DEPTH:0] inject;
-  logic [XBAR_LANES-1:0][4:0] select;
+  logic [XBAR_LANES-1:0][XBAR_LANES-1:0] hit;
 
   logic [3:0][31:0] channel_in_data;
   logic [3:0][3:0] channel_in_valid;
@@ -70,7 +71,7 @@ module tile
   logic [XBAR_LANES-1:0] source_valid;
   logic [XBAR_LANES-1:0][7:0] lane_data;
   logic [XBAR_LANES-1:0] lane_valid;
-  logic [XBAR_LANES-1:0] advance;
+  logic [XBAR_LANES-1:0] lane_open;
   logic [XBAR_LANES-1:0] pop;
   logic [XBAR_LANES-1:0] lane_clk;
   logic [PORTS-1:0][31:0] last_data;
@@ -109,17 +110,13 @@ module tile
     .commit(cfg_commit),
     .shadow(shadow),
     .port_width(port_width),
+    .hit(hit),
     .used(used),
     .active(active),
     .routed(routed),
+    .owner(owner),
     .inject(inject)
   );
-
-  always_comb begin
-    for (int o = 0; o < XBAR_LANES; o++) begin
-      select[o] = active_copy[8*(CFG_SELECT + o) +: 5];
-    end
-  end
 
   // the block counts restart in the first cycle of a new configuration
   always_ff @(posedge clk) begin
@@ -182,11 +179,12 @@ module tile
   byte_xbar u_byte_xbar (
     .source_data(source_data),
     .source_valid(source_valid),
-    .select(select),
+    .hit(hit),
     .used(used),
     .active(active),
     .port_width(port_width),
-    .advance(advance),
+    .owner(owner),
+    .lane_open(lane_open),
     .lane_data(lane_data),
     .lane_valid(lane_valid),
     .pop(pop)
@@ -221,7 +219,7 @@ module tile
       .out_data(port_out_data[p]),
       .out_valid(port_out_valid[p]),
       .out_ready(port_out_ready[p]),
-      .advance(advance[4*p +: 4]),
+      .lane_open(lane_open[4*p +: 4]),
       .lane_clk(lane_clk[4*p +: 4])
     );
   end

@@ -9,9 +9,11 @@ module tile_config
   input  logic                               commit,
   input  logic [8*CFG_BYTES-1:0]             shadow,
   output logic [PORTS-1:0][2:0]              port_width,
+  output logic [XBAR_LANES-1:0][XBAR_LANES-1:0] hit,
   output logic [XBAR_LANES-1:0]              used,
   output logic [XBAR_LANES-1:0]              active,
   output logic [XBAR_LANES-1:0]              routed,
+  output logic [XBAR_LANES-1:0][XBAR_LANES-1:0] owner,
   output logic [XBAR_LANES-1:0][RETIME_DEPTH:0] inject
 );
 
@@ -24,6 +26,8 @@ module tile_config
   logic [XBAR_LANES-1:0] used_next;
   logic [XBAR_LANES-1:0] active_next;
   logic [XBAR_LANES-1:0] routed_next;
+  logic [XBAR_LANES-1:0][XBAR_LANES-1:0] hit_next;
+  logic [XBAR_LANES-1:0][XBAR_LANES-1:0] owner_next;
   logic [XBAR_LANES-1:0][RETIME_DEPTH:0] inject_next;
 
   logic decode_enable;
@@ -44,26 +48,28 @@ module tile_config
   // lowest output lane wins a shared input lane
   always_comb begin
     logic [4:0] select;
-    logic [XBAR_LANES-1:0] hit;
+    logic [XBAR_LANES-1:0] selected;
     logic [XBAR_LANES-1:0] claimed;
     claimed = '0;
     for (int o = 0; o < XBAR_LANES; o++) begin
       select = shadow[8*(CFG_SELECT + o) +: 5];
       for (int i = 0; i < XBAR_LANES; i++) begin
-        hit[i] = (select == 5'(i + 1));
+        selected[i] = (select == 5'(i + 1));
       end
-      used_next[o] = |(hit & ~claimed);
-      claimed = claimed | hit;
+      hit_next[o] = selected & ~claimed;
+      used_next[o] = |hit_next[o];
+      claimed = claimed | selected;
     end
     routed_next = claimed;
   end
 
-  // sub-channel activity and retiming depth of its lowest lane
+  // sub-channel activity, popping sub-channel of each input lane and retiming depth of the lowest lane
   always_comb begin
     logic [2:0] width;
     logic [3:0] member;
     int lowest;
     logic [2:0] depth;
+    owner_next = '0;
     for (int p = 0; p < PORTS; p++) begin
       width = port_width_next[p];
       for (int b = 0; b < LANES; b++) begin
@@ -72,6 +78,9 @@ module tile_config
         end
         active_next[4*p + b] = |(member & used_next[4*p +: 4]);
         lowest = width[0] ? b : (width[1] ? (b & 2) : 0);
+        for (int i = 0; i < XBAR_LANES; i++) begin
+          owner_next[i][4*p + lowest] = owner_next[i][4*p + lowest] | hit_next[4*p + b][i];
+        end
         depth = shadow[8*(CFG_DEPTH + 4*p + lowest) +: 3];
         for (int k = 0; k <= RETIME_DEPTH; k++) begin
           inject_next[4*p + b][k] = (k == RETIME_DEPTH) ? (int'(depth) >= k) : (int'(depth) == k);
@@ -93,15 +102,19 @@ module tile_config
   always_ff @(posedge decode_clk) begin
     if (rst) begin
       port_width <= {ONE_HOT_32, {4{ONE_HOT_8}}};
+      hit <= '0;
       used <= '0;
       active <= '0;
       routed <= '0;
+      owner <= '0;
       inject <= {XBAR_LANES{INJECT_DIRECT}};
     end else begin
       port_width <= port_width_next;
+      hit <= hit_next;
       used <= used_next;
       active <= active_next;
       routed <= routed_next;
+      owner <= owner_next;
       inject <= inject_next;
     end
   end
