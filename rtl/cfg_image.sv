@@ -37,11 +37,15 @@ module cfg_image
 
   assign write_value = reset_n ? write_data : 32'd0;
 
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < TILES; t++) begin
-      for (int w = 0; w < WORDS; w++) begin
-        for (int b = 0; b < 4; b++) begin
-          if (!reset_n || (write && write_tile == t[2:0] && write_word == w[3:0] && write_strobe[b])) begin
+  for (genvar t = 0; t < TILES; t++) begin : g_tile
+    for (genvar w = 0; w < WORDS; w++) begin : g_word
+      logic selected;
+
+      assign selected = write && write_tile == t && write_word == w;
+
+      for (genvar b = 0; b < 4; b++) begin : g_byte
+        always_ff @(posedge clk) begin
+          if (!reset_n || (selected && write_strobe[b])) begin
             image[t][w][8*b +: 8] <= write_value[8*b +: 8];
           end
         end
@@ -72,14 +76,19 @@ module cfg_image
     end
   end
 
+  // one-hot select and OR, rather than a mux tree on the address
+  logic [TILES*WORDS-1:0][31:0] read_terms;
+
+  for (genvar t = 0; t < TILES; t++) begin : g_read_tile
+    for (genvar w = 0; w < WORDS; w++) begin : g_read_word
+      assign read_terms[t*WORDS + w] = {32{read_tile == t && read_word == w}} & image[t][w];
+    end
+  end
+
   always_comb begin
     read_word_data = '0;
-    for (int t = 0; t < TILES; t++) begin
-      for (int w = 0; w < WORDS; w++) begin
-        if (read_tile == t[2:0] && read_word == w[3:0]) begin
-          read_word_data = read_word_data | image[t][w];
-        end
-      end
+    for (int i = 0; i < TILES * WORDS; i++) begin
+      read_word_data = read_word_data | read_terms[i];
     end
   end
 
@@ -100,10 +109,14 @@ module cfg_image
     if (!reset_n) begin
       boundary_width <= '0;
     end else if (commit) begin
-      for (int c = 0; c < 4; c++) begin
-        boundary_width[c] <= image[c][0][2*PORT_N +: 2];
-        boundary_width[4 + c] <= image[4 + c][0][2*PORT_N +: 2];
-      end
+      boundary_width[0] <= image[0][0][2*PORT_N +: 2];
+      boundary_width[1] <= image[1][0][2*PORT_N +: 2];
+      boundary_width[2] <= image[2][0][2*PORT_N +: 2];
+      boundary_width[3] <= image[3][0][2*PORT_N +: 2];
+      boundary_width[4] <= image[4][0][2*PORT_N +: 2];
+      boundary_width[5] <= image[5][0][2*PORT_N +: 2];
+      boundary_width[6] <= image[6][0][2*PORT_N +: 2];
+      boundary_width[7] <= image[7][0][2*PORT_N +: 2];
       boundary_width[8] <= image[3][0][2*PORT_E +: 2];
       boundary_width[9] <= image[7][0][2*PORT_E +: 2];
       boundary_width[10] <= image[0][0][2*PORT_W +: 2];

@@ -357,13 +357,9 @@ module cluster
   assign {ch_w_out_valid, ch_e_out_valid, ch_s_out_valid, ch_n_out_valid} = stage_out_valid;
 
   // the bottom row is mirrored, so its north channels face the south boundary
-  localparam int STAGE_TILE [STAGES] = '{0, 1, 2, 3, 4, 5, 6, 7, 3, 7, 0, 4};
-  localparam int STAGE_PORT [STAGES] = '{PORT_N, PORT_N, PORT_N, PORT_N, PORT_N, PORT_N, PORT_N, PORT_N,
-                                         PORT_E, PORT_E, PORT_W, PORT_W};
-
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
-    localparam int T = STAGE_TILE[s];
-    localparam int P = STAGE_PORT[s];
+    localparam int T = s < 8 ? s : s == 8 ? 3 : s == 9 ? 7 : s == 10 ? 0 : 4;
+    localparam int P = s < 8 ? PORT_N : s < 10 ? PORT_E : PORT_W;
 
     edge_stage u_edge_stage (
       .clk(clk),
