@@ -67,7 +67,7 @@ module tile_config
   always_comb begin
     logic [2:0] width;
     logic [3:0] member;
-    int lowest;
+    logic [3:0] lowest;
     logic [2:0] depth;
     owner_next = '0;
     for (int p = 0; p < PORTS; p++) begin
@@ -75,13 +75,16 @@ module tile_config
       for (int b = 0; b < LANES; b++) begin
         for (int l = 0; l < LANES; l++) begin
           member[l] = (width[0] & (l == b)) | (width[1] & ((l >> 1) == (b >> 1))) | width[2];
+          lowest[l] = (width[0] & (l == b)) | (width[1] & (l == (b & 2))) | (width[2] & (l == 0));
+          for (int i = 0; i < XBAR_LANES; i++) begin
+            owner_next[i][4*p + l] = owner_next[i][4*p + l] | (lowest[l] & hit_next[4*p + b][i]);
+          end
         end
         active_next[4*p + b] = |(member & used_next[4*p +: 4]);
-        lowest = width[0] ? b : (width[1] ? (b & 2) : 0);
-        for (int i = 0; i < XBAR_LANES; i++) begin
-          owner_next[i][4*p + lowest] = owner_next[i][4*p + lowest] | hit_next[4*p + b][i];
+        depth = '0;
+        for (int l = 0; l < LANES; l++) begin
+          depth = depth | ({3{lowest[l]}} & shadow[8*(CFG_DEPTH + 4*p + l) +: 3]);
         end
-        depth = shadow[8*(CFG_DEPTH + 4*p + lowest) +: 3];
         for (int k = 0; k <= RETIME_DEPTH; k++) begin
           inject_next[4*p + b][k] = (k == RETIME_DEPTH) ? (int'(depth) >= k) : (int'(depth) == k);
         end
