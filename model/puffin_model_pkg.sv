@@ -433,8 +433,12 @@ package puffin_model_pkg;
     endfunction
   endclass
 
-  // word streams of one tile, independent of timing: each output sub-channel's
-  // expected words follow from the bytes pushed into the input lanes
+  // Word streams of one tile, independent of timing. Each output sub-channel's
+  // expected words follow from the bytes pushed into the input lanes. The PE's
+  // output buffer is not modelled, so the streams are exact only while the used
+  // result lanes of each PE half go to a single output sub-channel. A half whose
+  // results feed two sub-channels stops when either of them stops, and the model
+  // does not see that.
   class tile_model;
     tile_config cfg;
     pe_model pe;
