@@ -5,7 +5,10 @@
   "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {"top": "tile_tb", "files": ["model/puffin_model_pkg.sv", "tb/tile_tb.sv"], "inc": [], "data": [], "seconds": 40,
-            "plusargs": ["+test=smoke"]},
+            "timescale": "1ns/1ps",
+            "plusargs": ["+test=smoke +seed=1", "+test=widths +seed=2", "+test=stalls +seed=3", "+test=retime +seed=4",
+                         "+test=pe +seed=5", "+test=fanout +seed=6", "+test=pe_stall +seed=7", "+test=split +seed=8",
+                         "+test=routing +seed=9", "+test=reset +seed=10", "+test=random +seed=11", "+test=workload +seed=12"]},
   "spec": "doc/interface.rst",
   "model": "model/puffin_model_pkg.sv",
   "macros": [],
