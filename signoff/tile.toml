@@ -5,3 +5,42 @@ design = "designs/tile.json"
 synth = "build/tile/synth.v"
 odb = "build/tile/final.odb"
 gds = "build/tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/tile/func.sdc"]
+
+[[mode]]
+name = "off"
+sdc = ["flow/tile/off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/tile/shift.sdc"]
+
+# the tile's own budgets: outputs leave within 200 ps of the mean clock
+# arrival, inputs arrive 350 ps after it, so a link between two tiles has
+# 150 ps in the top and 620 ps in the receiving tile
+[[timing.port]]
+name = "*"
+modes = ["func", "off"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.77]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+against = "mean"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after synthesis; the RTL ties scan_out low and leaves scan_in unread"

@@ -1,0 +1,96 @@
+DESIGN ?= tile
+THREADS ?= 8
+RETIME_DEPTH ?=
+
+export FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+export TMPDIR := /tmp
+export DESIGN THREADS RETIME_DEPTH
+
+BUILD := build/$(DESIGN)$(if $(RETIME_DEPTH),/retime_$(RETIME_DEPTH))
+export BUILD_DIR := $(BUILD)
+export RTL_FILES := $(shell jq -r '.files | join(" ")' designs/$(DESIGN).json)
+
+OPENROAD := openroad -threads $(THREADS) -no_init -no_splash -exit
+LIBRARY := flow/lib/platform.tcl flow/lib/common.tcl flow/$(DESIGN)/setup.tcl
+SDC := flow/$(DESIGN)/func.sdc flow/$(DESIGN)/off.sdc flow/$(DESIGN)/shift.sdc
+
+.PHONY: all synth floorplan global_place place ci-tile check-floorplan check-floorplan-bad early image clean FORCE
+.DELETE_ON_ERROR:
+
+all: place check-floorplan
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+global_place: $(BUILD)/3_1_global_place.odb
+place: $(BUILD)/3_place.odb
+
+# A stage's stamp holds the hash of its inputs' content and of its settings, and
+# is rewritten only when that hash changes, so a stage reruns when an input
+# changes and never for a date alone.
+define stamp
+	@mkdir -p $(dir $@)
+	@hash=$$( { echo '$(2)'; sha256sum $(1) | cut -d' ' -f1; } | sha256sum | cut -d' ' -f1 ); \
+	if [ "$$(cat $@ 2>/dev/null)" != "$$hash" ]; then echo "$$hash" > $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+$(BUILD)/1_synth.stamp: FORCE
+	$(call stamp,$(RTL_FILES) flow/lib/synth.tcl flow/lib/platform.tcl flow/$(DESIGN)/setup.tcl,RETIME_DEPTH=$(RETIME_DEPTH))
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
+	yosys -c flow/lib/synth.tcl > $(BUILD)/1_synth.log 2>&1 || { tail -20 $(BUILD)/1_synth.log; exit 1; }
+	@grep -A12 '=== $(DESIGN) ===' $(BUILD)/synth_stat.txt | grep -m1 ' cells' | awk '{print "synthesis: " $$1 " cells, " $$2 " um2"}'
+	$(if $(RETIME_DEPTH),,cp $@ $(BUILD)/synth.v)
+
+$(BUILD)/2_floorplan.stamp: $(BUILD)/1_synth.v FORCE
+	$(call stamp,$< flow/lib/floorplan.tcl flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl $(LIBRARY) $(SDC))
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.stamp
+	$(OPENROAD) flow/lib/floorplan.tcl > $(BUILD)/2_floorplan.log 2>&1 || { tail -20 $(BUILD)/2_floorplan.log; exit 1; }
+	@grep '^2_floorplan:' $(BUILD)/2_floorplan.log
+
+$(BUILD)/3_1_global_place.stamp: $(BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$< flow/lib/global_place.tcl $(LIBRARY) $(SDC))
+
+$(BUILD)/3_1_global_place.odb: $(BUILD)/3_1_global_place.stamp
+	$(OPENROAD) flow/lib/global_place.tcl > $(BUILD)/3_1_global_place.log 2>&1 || { tail -20 $(BUILD)/3_1_global_place.log; exit 1; }
+	@grep '^3_1_global_place:' $(BUILD)/3_1_global_place.log
+
+$(BUILD)/3_place.stamp: $(BUILD)/3_1_global_place.odb FORCE
+	$(call stamp,$< flow/lib/place.tcl $(LIBRARY) $(SDC))
+
+$(BUILD)/3_place.odb: $(BUILD)/3_place.stamp
+	$(OPENROAD) flow/lib/place.tcl > $(BUILD)/3_place.log 2>&1 || { tail -20 $(BUILD)/3_place.log; exit 1; }
+	@grep '^3_place:' $(BUILD)/3_place.log
+
+# layout picture of the placed block
+image: runs/$(DESIGN)_place.png
+
+runs/$(DESIGN)_place.png: $(BUILD)/3_place.odb
+	STAGE=3_place $(OPENROAD) flow/lib/write_def.tcl > $(BUILD)/write_def.log 2>&1
+	$(PYTHON_EXE) flow/lib/layout_image.py $(BUILD)/3_place.def $@
+
+# checks held in CI
+check-floorplan: $(BUILD)/3_place.odb
+	$(OPENROAD) tests/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL)' $(BUILD)/check_floorplan.log; exit $$status
+
+check-floorplan-bad: $(BUILD)/3_place.odb
+	CASE=tests/cases/floorplan_pins_moved.tcl $(OPENROAD) tests/check_floorplan.tcl > $(BUILD)/check_floorplan_bad.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL)' $(BUILD)/check_floorplan_bad.log; exit $$status
+
+early: $(BUILD)/3_place.odb
+	signoff run signoff/$(DESIGN).toml --early $< --out $(BUILD)/signoff_early -j $(THREADS)
+
+ci-tile:
+	$(MAKE) DESIGN=tile global_place
+	for mode in func off shift; do \
+	  MODE=$$mode DESIGN=tile BUILD_DIR=build/tile $(OPENROAD) flow/lib/ci_checks.tcl > build/tile/ci_checks_$$mode.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|  )' build/tile/ci_checks_$$mode.log; \
+	  [ $$status -eq 0 ] || { tail -3 build/tile/ci_checks_$$mode.log; exit 1; }; \
+	done
+	$(MAKE) DESIGN=tile place check-floorplan early
+	! $(MAKE) DESIGN=tile check-floorplan-bad
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,37 @@
+set design tile
+set clock_port clk
+set clock_period 1000
+
+# synthesis
+set vt_list {LVT RVT SLVT}
+set slvt_share_max 0.35
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
+set synth_keep_modules {chan_fifo byte_xbar retime_bank chan_out cfg_ring tile_config pe_cmac}
+
+# floorplan: side from the first synthesis, sqrt(1.25 * area / 0.54), on the 0.064 um pitch of M6 and M7
+set synth_area_first 3481
+set tile_side 89.792
+set core_margin 0.54
+set utilization_target 0.54
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set south_channel_span 0.40
+set south_control_span 0.12
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M6
+set min_clock_layer M4
+
+# placement
+set place_density 0.62
+set tap_distance 25
+
+# scan
+set scan_chains 4
+
+# supplies
+set power_net VDD_ARR
+set ground_net VSS
