@@ -11,7 +11,7 @@
             "plusargs": ["+test=smoke"]},
   "spec": "doc/interface.rst",
   "model": "model/puffin_model_pkg.sv",
-  "macros": [],
+  "macros": ["tile"],
   "platform": "asap7",
   "flow": {"config": "flow/cluster/setup.tcl", "sdc": ["flow/cluster/func.sdc"]},
   "goal": {"figure": "bench_boundary_words_per_cycle", "claimed": null},

@@ -5,3 +5,59 @@ design = "designs/cluster.json"
 synth = "build/cluster/synth.v"
 odb = "build/cluster/final.odb"
 gds = "build/cluster/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/cluster/func.sdc"]
+
+[[mode]]
+name = "off"
+sdc = ["flow/cluster/off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/cluster/shift.sdc"]
+
+# the hardened tile, with its abstract and timing models written from the tile's own layout
+[[macro]]
+name = "tile"
+lef = "build/tile/tile.lef"
+gds = "build/tile/final.gds"
+lib = { slow = "build/tile/tile_slow.lib", typical = "build/tile/tile_typical.lib", fast = "build/tile/tile_fast.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "reset of the clk domain, asynchronous at the pin; u_reset_sync gives the synchronous reset that every clk register uses"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+reason = "reset of the pclk domain, asynchronous at the pin; u_preset_sync gives the synchronous reset of the APB slave"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_req", "pwr_good"]
+reason = "level signals of the power manager, asynchronous to clk; each passes its own two-stage synchronizer before the sequencer reads it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request$*"]
+to = ["u_apb_bridge.u_request_sync.meta*"]
+reason = "request of the four-phase APB bridge, a level held until the answer returns; one bit into u_apb_bridge.u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.request_write*", "u_apb_slave.request_address*", "u_apb_slave.request_data*", "u_apb_slave.request_strobe*"]
+reason = "request fields, held by the pclk side from before the request rises until the answer returns; the clk side loads them only when the synchronized request starts an access"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.answer$*"]
+to = ["u_apb_slave.u_answer_sync.meta*"]
+reason = "answer of the four-phase APB bridge, a level held until the request falls; one bit into u_apb_slave.u_answer_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.answer_data*", "u_apb_bridge.answer_error*"]
+reason = "read data and error, held by the clk side while the answer is high; the pclk side takes them after the synchronized answer"

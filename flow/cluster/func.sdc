@@ -1,0 +1,2 @@
+set cluster_mode func
+source flow/cluster/cluster.sdc

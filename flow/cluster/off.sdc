@@ -1,0 +1,2 @@
+set cluster_mode off
+source flow/cluster/cluster.sdc

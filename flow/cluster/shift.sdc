@@ -1,0 +1,2 @@
+set cluster_mode shift
+source flow/cluster/cluster.sdc
