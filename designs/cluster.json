@@ -1,7 +1,7 @@
 {
   "top": "cluster",
   "files": ["rtl/puffin_pkg.sv", "rtl/clock_gate.sv", "rtl/sync_cell.sv", "rtl/iso_clamp.sv",
-            "rtl/chan_fifo.sv", "rtl/byte_xbar.sv", "rtl/retime_bank.sv", "rtl/chan_out.sv", "rtl/cfg_ring.sv", "rtl/tile_config.sv", "rtl/pe_cmac.sv", "rtl/tile.sv",
+            "rtl/chan_fifo.sv", "rtl/byte_xbar.sv", "rtl/retime_bank.sv", "rtl/chan_out.sv", "rtl/cfg_ring.sv", "rtl/tile_config.sv", "rtl/pe_booth.sv", "rtl/pe_compress.sv", "rtl/pe_products.sv", "rtl/pe_accumulate.sv", "rtl/pe_shift.sv", "rtl/pe_saturate.sv", "rtl/pe_cmac.sv", "rtl/tile.sv",
             "rtl/apb_slave.sv", "rtl/apb_bridge.sv", "rtl/cfg_image.sv", "rtl/cfg_loader.sv", "rtl/power_seq.sv", "rtl/edge_stage.sv", "rtl/cluster.sv"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}, {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}],

@@ -1,6 +1,6 @@
 {
   "top": "tile",
-  "files": ["rtl/puffin_pkg.sv", "rtl/clock_gate.sv", "rtl/chan_fifo.sv", "rtl/byte_xbar.sv", "rtl/retime_bank.sv", "rtl/chan_out.sv", "rtl/cfg_ring.sv", "rtl/tile_config.sv", "rtl/pe_cmac.sv", "rtl/tile.sv"],
+  "files": ["rtl/puffin_pkg.sv", "rtl/clock_gate.sv", "rtl/chan_fifo.sv", "rtl/byte_xbar.sv", "rtl/retime_bank.sv", "rtl/chan_out.sv", "rtl/cfg_ring.sv", "rtl/tile_config.sv", "rtl/pe_booth.sv", "rtl/pe_compress.sv", "rtl/pe_products.sv", "rtl/pe_accumulate.sv", "rtl/pe_shift.sv", "rtl/pe_saturate.sv", "rtl/pe_cmac.sv", "rtl/tile.sv"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
