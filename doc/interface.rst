@@ -243,6 +243,11 @@ In split mode (``split`` = 1) each half ``h`` works alone on lanes ``2h`` (real)
 
 The block count restarts at reset and at a commit. The PE is pipelined. A half takes one sample per cycle while its output buffer has room, and its results leave in sample order. Its output buffer holds two words per half and works like an input FIFO of two entries: lanes of a result that no output lane uses are discarded, and a half whose result lanes are all unused holds its ready at 0. The PE's input ready of each half comes straight from that half's buffer state, so a stall at a PE-fed output does not pass through the PE in the same cycle. In split mode the two halves stall apart, so a half with no input never blocks the other.
 
+Configurations not meant to be written
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Some configurations are legal to write but stall for good, with the outcome given here. A sender that offers words on a sub-channel that the receiver routes nowhere waits, since that sub-channel's ready stays 0. A PE half whose result lanes are all unused holds its ready at 0, so the sub-channel feeding it stops after the PE port's pipeline has filled. A PE output that feeds the PE's own input never forms a first sample. The compiler must not write these, as it must not write two output lanes selecting one input lane.
+
 Reset
 ~~~~~
 
