@@ -25,13 +25,13 @@ module cfg_loader
   localparam int RING_BYTES = TILES * CFG_BYTES;
   localparam int WORDS = CFG_BYTES / 4;
 
-  // a word is read every fourth step and sent over the next four, two passes in all
+  // a word is read every fourth step, arrives three steps later and is sent over the next four, two passes in all
   localparam logic [9:0] READ_LAST = 10'(2 * RING_BYTES - 4);
-  localparam logic [9:0] SEND_FIRST = 10'd3;
-  localparam logic [9:0] SEND_LAST = 10'(2 * RING_BYTES + 2);
-  localparam logic [9:0] SECOND_PASS = 10'(RING_BYTES + 3);
-  localparam logic [9:0] COMMIT_STEP = 10'(2 * RING_BYTES + 3);
-  localparam logic [9:0] FINISH_STEP = 10'(2 * RING_BYTES + 5);
+  localparam logic [9:0] SEND_FIRST = 10'd4;
+  localparam logic [9:0] SEND_LAST = 10'(2 * RING_BYTES + 3);
+  localparam logic [9:0] SECOND_PASS = 10'(RING_BYTES + 4);
+  localparam logic [9:0] COMMIT_STEP = 10'(2 * RING_BYTES + 4);
+  localparam logic [9:0] FINISH_STEP = 10'(2 * RING_BYTES + 6);
 
   logic       running;
   logic       finished;
@@ -53,9 +53,9 @@ module cfg_loader
 
   always_comb begin
     case (step[1:0])
-      2'd3: send_byte = word[31:24];
-      2'd0: send_byte = word[23:16];
-      2'd1: send_byte = word[15:8];
+      2'd0: send_byte = word[31:24];
+      2'd1: send_byte = word[23:16];
+      2'd2: send_byte = word[15:8];
       default: send_byte = word[7:0];
     endcase
   end
@@ -93,11 +93,11 @@ module cfg_loader
     end
   end
 
-  // word buffer, filled two steps after its read
+  // word buffer, filled three steps after its read
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       word <= '0;
-    end else if (running && step[1:0] == 2'd2) begin
+    end else if (running && step[1:0] == 2'd3) begin
       word <= read_data;
     end
   end
