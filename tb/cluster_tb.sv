@@ -1,0 +1,2386 @@
+module cluster_tb;
+
+  import puffin_model_pkg::RETIME_DEPTH;
+  import puffin_model_pkg::CFG_BYTES;
+  import puffin_model_pkg::cfg_bytes_t;
+  import puffin_model_pkg::tile_config;
+  import puffin_model_pkg::tile_model;
+  import puffin_model_pkg::word_queue;
+
+  localparam int CHANNELS = 12;
+  localparam int TILES = 8;
+  localparam int IMAGE_WORDS = 12;
+
+  localparam int PORT_N = 0;
+  localparam int PORT_E = 1;
+  localparam int PORT_S = 2;
+  localparam int PORT_W = 3;
+  localparam int PORT_PE = 4;
+
+  // sequencer state codes as STATUS reports them
+  localparam int ST_OFF = 0;
+  localparam int ST_WAIT_GOOD = 1;
+  localparam int ST_RESET = 2;
+  localparam int ST_RELEASE = 3;
+  localparam int ST_RING_OPEN = 4;
+  localparam int ST_LOAD = 5;
+  localparam int ST_OPEN = 6;
+  localparam int ST_ON = 7;
+  localparam int ST_CLOSE = 8;
+  localparam int ST_DOWN = 9;
+
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_VERIFY = 12'h00C;
+  localparam logic [31:0] ID_VALUE = 32'h5046_4301;
+
+  // shortest power-up the sequence allows: reset, release, ring open, two ring passes, open
+  localparam int MIN_POWER_UP = 8 + 4 + 2 + 2 * TILES * CFG_BYTES + 2;
+
+  // edges from a pin change to the synchronized effect being visible at a registered output
+  localparam int SYNC_EFFECT = 4;
+  localparam int GOOD_LOSS_ACK = 5;
+  localparam int GOOD_LOSS_CLEAR = 14;
+  localparam int REQ_FALL_MIN_ACK = 10;
+
+  localparam real WATCHDOG_NS = 600000.0;
+
+  // -------------------------------------------------------------------------
+  // dut
+
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [3:0] apb_pstrb = '0;
+  logic [2:0] apb_pprot = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  logic pwr_req = 1'b0;
+  logic pwr_good = 1'b0;
+  wire pwr_ack;
+  logic [127:0] ch_n_in_data;
+  logic [15:0] ch_n_in_valid;
+  wire [15:0] ch_n_in_ready;
+  wire [127:0] ch_n_out_data;
+  wire [15:0] ch_n_out_valid;
+  logic [15:0] ch_n_out_ready;
+  logic [127:0] ch_s_in_data;
+  logic [15:0] ch_s_in_valid;
+  wire [15:0] ch_s_in_ready;
+  wire [127:0] ch_s_out_data;
+  wire [15:0] ch_s_out_valid;
+  logic [15:0] ch_s_out_ready;
+  logic [63:0] ch_e_in_data;
+  logic [7:0] ch_e_in_valid;
+  wire [7:0] ch_e_in_ready;
+  wire [63:0] ch_e_out_data;
+  wire [7:0] ch_e_out_valid;
+  logic [7:0] ch_e_out_ready;
+  logic [63:0] ch_w_in_data;
+  logic [7:0] ch_w_in_valid;
+  wire [7:0] ch_w_in_ready;
+  wire [63:0] ch_w_out_data;
+  wire [7:0] ch_w_out_valid;
+  logic [7:0] ch_w_out_ready;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [39:0] scan_in = '0;
+  wire [39:0] scan_out;
+
+  cluster dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_pstrb(apb_pstrb),
+    .apb_pprot(apb_pprot),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .pwr_req(pwr_req),
+    .pwr_good(pwr_good),
+    .pwr_ack(pwr_ack),
+    .ch_n_in_data(ch_n_in_data),
+    .ch_n_in_valid(ch_n_in_valid),
+    .ch_n_in_ready(ch_n_in_ready),
+    .ch_n_out_data(ch_n_out_data),
+    .ch_n_out_valid(ch_n_out_valid),
+    .ch_n_out_ready(ch_n_out_ready),
+    .ch_s_in_data(ch_s_in_data),
+    .ch_s_in_valid(ch_s_in_valid),
+    .ch_s_in_ready(ch_s_in_ready),
+    .ch_s_out_data(ch_s_out_data),
+    .ch_s_out_valid(ch_s_out_valid),
+    .ch_s_out_ready(ch_s_out_ready),
+    .ch_e_in_data(ch_e_in_data),
+    .ch_e_in_valid(ch_e_in_valid),
+    .ch_e_in_ready(ch_e_in_ready),
+    .ch_e_out_data(ch_e_out_data),
+    .ch_e_out_valid(ch_e_out_valid),
+    .ch_e_out_ready(ch_e_out_ready),
+    .ch_w_in_data(ch_w_in_data),
+    .ch_w_in_valid(ch_w_in_valid),
+    .ch_w_in_ready(ch_w_in_ready),
+    .ch_w_out_data(ch_w_out_data),
+    .ch_w_out_valid(ch_w_out_valid),
+    .ch_w_out_ready(ch_w_out_ready),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // boundary channels are numbered n0-n3, s0-s3, e0-e1, w0-w1
+  logic [31:0] in_data [CHANNELS];
+  logic [3:0] in_valid [CHANNELS];
+  logic [3:0] out_ready [CHANNELS];
+  wire [3:0] in_ready [CHANNELS];
+  wire [31:0] out_data [CHANNELS];
+  wire [3:0] out_valid [CHANNELS];
+
+  for (genvar c = 0; c < 4; c++) begin : g_north_south
+    assign ch_n_in_data[32*c +: 32] = in_data[c];
+    assign ch_n_in_valid[4*c +: 4] = in_valid[c];
+    assign ch_n_out_ready[4*c +: 4] = out_ready[c];
+    assign in_ready[c] = ch_n_in_ready[4*c +: 4];
+    assign out_data[c] = ch_n_out_data[32*c +: 32];
+    assign out_valid[c] = ch_n_out_valid[4*c +: 4];
+    assign ch_s_in_data[32*c +: 32] = in_data[4+c];
+    assign ch_s_in_valid[4*c +: 4] = in_valid[4+c];
+    assign ch_s_out_ready[4*c +: 4] = out_ready[4+c];
+    assign in_ready[4+c] = ch_s_in_ready[4*c +: 4];
+    assign out_data[4+c] = ch_s_out_data[32*c +: 32];
+    assign out_valid[4+c] = ch_s_out_valid[4*c +: 4];
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_east_west
+    assign ch_e_in_data[32*c +: 32] = in_data[8+c];
+    assign ch_e_in_valid[4*c +: 4] = in_valid[8+c];
+    assign ch_e_out_ready[4*c +: 4] = out_ready[8+c];
+    assign in_ready[8+c] = ch_e_in_ready[4*c +: 4];
+    assign out_data[8+c] = ch_e_out_data[32*c +: 32];
+    assign out_valid[8+c] = ch_e_out_valid[4*c +: 4];
+    assign ch_w_in_data[32*c +: 32] = in_data[10+c];
+    assign ch_w_in_valid[4*c +: 4] = in_valid[10+c];
+    assign ch_w_out_ready[4*c +: 4] = out_ready[10+c];
+    assign in_ready[10+c] = ch_w_in_ready[4*c +: 4];
+    assign out_data[10+c] = ch_w_out_data[32*c +: 32];
+    assign out_valid[10+c] = ch_w_out_valid[4*c +: 4];
+  end
+
+  // -------------------------------------------------------------------------
+  // clocks, run options and random numbers
+
+  real clk_period = 1.0;
+  real pclk_period = 10.0;
+  real pclk_offset = 0.13;
+  string test_name = "smoke";
+  int unsigned seed = 1;
+  longint unsigned prng = 64'h2545_F491_4F6C_DD1D;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.0;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // pclk runs at its own 10 ns with a seed-dependent phase that never meets a clk edge
+  initial begin
+    int unsigned phase_seed;
+    phase_seed = 1;
+    void'($value$plusargs("seed=%d", phase_seed));
+    pclk_offset = 0.13 + 0.07 * real'(phase_seed % 11);
+    #(pclk_offset);
+    forever #(pclk_period / 2.0) pclk = ~pclk;
+  end
+
+  function automatic int unsigned rnd();
+    prng = prng ^ (prng << 13);
+    prng = prng ^ (prng >> 7);
+    prng = prng ^ (prng << 17);
+    return prng[31:0] ^ prng[63:32];
+  endfunction
+
+  function automatic int rnd_range(int low, int high);
+    return low + int'(rnd() % unsigned'(high - low + 1));
+  endfunction
+
+  function automatic bit rnd_pct(int percent);
+    return int'(rnd() % 100) < percent;
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // reporting
+
+  int errors = 0;
+  bit run_done = 1'b0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) $display("ERROR %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.3f ns] %s", $realtime, message);
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // array geometry
+
+  function automatic int chan_tile(int c);
+    if (c < 8) return c;
+    if (c < 10) return 4 * (c - 8) + 3;
+    return 4 * (c - 10);
+  endfunction
+
+  function automatic int chan_port(int c);
+    if (c < 8) return PORT_N;
+    if (c < 10) return PORT_E;
+    return PORT_W;
+  endfunction
+
+  function automatic string chan_name(int c);
+    if (c < 4) return $sformatf("ch_n%0d", c);
+    if (c < 8) return $sformatf("ch_s%0d", c - 4);
+    if (c < 10) return $sformatf("ch_e%0d", c - 8);
+    return $sformatf("ch_w%0d", c - 10);
+  endfunction
+
+  // the far end of a tile channel: another tile's channel, or a boundary channel
+  function automatic void peer_of(input int t, input int p, output int peer_tile, output int peer_port, output int peer_chan);
+    int row;
+    int col;
+    row = t / 4;
+    col = t % 4;
+    peer_tile = -1;
+    peer_port = -1;
+    peer_chan = -1;
+    case (p)
+      PORT_N: peer_chan = (row == 0) ? col : 4 + col;
+      PORT_E: begin
+        if (col < 3) begin
+          peer_tile = t + 1;
+          peer_port = PORT_W;
+        end else begin
+          peer_chan = 8 + row;
+        end
+      end
+      PORT_W: begin
+        if (col > 0) begin
+          peer_tile = t - 1;
+          peer_port = PORT_E;
+        end else begin
+          peer_chan = 10 + row;
+        end
+      end
+      default: begin
+        peer_tile = (t + 4) % 8;
+        peer_port = PORT_S;
+      end
+    endcase
+  endfunction
+
+  // sub-channels of a width code, numbered 0 up from the lowest lanes
+  function automatic int subs_of(int code);
+    if (code == 0) return 4;
+    if (code == 1) return 2;
+    return 1;
+  endfunction
+
+  function automatic logic [3:0] sub_lanes(int code, int s);
+    if (code == 0) return 4'b0001 << s;
+    if (code == 1) return 4'b0011 << (2 * s);
+    return 4'b1111;
+  endfunction
+
+  function automatic int sub_base(int code, int s);
+    if (code == 0) return s;
+    if (code == 1) return 2 * s;
+    return 0;
+  endfunction
+
+  function automatic logic [31:0] lane_bits(logic [3:0] mask);
+    logic [31:0] bits;
+    for (int b = 0; b < 4; b++) bits[8*b +: 8] = {8{mask[b]}};
+    return bits;
+  endfunction
+
+  function automatic logic [11:0] image_addr(int t, int w);
+    return 12'h400 + 12'(64 * t) + 12'(4 * w);
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // configuration images and their decoding
+  //
+  // slot 0 and 1 hold the configuration of alternate epochs (one power-up or reload each),
+  // slot 2 is scratch for checking a configuration under construction
+
+  cfg_bytes_t img_shadow [TILES];
+  cfg_bytes_t img_next [TILES];
+  cfg_bytes_t cfg_ep [3][TILES];
+  tile_config cfg_dec [3][TILES];
+
+  function automatic void decode(int e);
+    for (int t = 0; t < TILES; t++) cfg_dec[e][t].decode(cfg_ep[e][t]);
+  endfunction
+
+  function automatic int width_of(int e, int t, int p);
+    return int'(cfg_dec[e][t].port_code(p));
+  endfunction
+
+  function automatic int chan_width(int e, int c);
+    return width_of(e, chan_tile(c), chan_port(c));
+  endfunction
+
+  function automatic bit sub_active(int e, int t, int p, int s);
+    return cfg_dec[e][t].sub_active(p, sub_base(width_of(e, t, p), s));
+  endfunction
+
+  function automatic bit sub_routed(int e, int t, int p, int s);
+    return cfg_dec[e][t].sub_routed(p, sub_base(width_of(e, t, p), s));
+  endfunction
+
+  // every input sub-channel that receives words keeps a routed lane, every output
+  // sub-channel that feeds one keeps a used lane, and every PE half in use has an output
+  function automatic bit flows_balanced(int e);
+    int pt;
+    int pp;
+    int pc;
+    for (int t = 0; t < TILES; t++) begin
+      for (int p = 0; p < 4; p++) begin
+        for (int s = 0; s < subs_of(width_of(e, t, p)); s++) begin
+          if (!sub_routed(e, t, p, s)) return 1'b0;
+          if (!sub_active(e, t, p, s)) return 1'b0;
+        end
+        peer_of(t, p, pt, pp, pc);
+        if (pt >= 0 && width_of(e, t, p) != width_of(e, pt, pp)) return 1'b0;
+      end
+      for (int h = 0; h < subs_of(width_of(e, t, PORT_PE)); h++) begin
+        if (sub_active(e, t, PORT_PE, h) != cfg_dec[e][t].pe_half_routed(h)) return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // configuration builder, working on img_next
+
+  function automatic void cfg_clear();
+    for (int t = 0; t < TILES; t++) for (int b = 0; b < CFG_BYTES; b++) img_next[t][b] = 8'h00;
+  endfunction
+
+  // bits that the configuration table does not name are stored and ignored
+  function automatic void cfg_fill_unnamed();
+    for (int t = 0; t < TILES; t++) begin
+      img_next[t][1][7] = rnd_pct(50);
+      for (int o = 0; o < 20; o++) begin
+        img_next[t][7+o][7:5] = 3'(rnd());
+        img_next[t][27+o][7:3] = 5'(rnd());
+      end
+      img_next[t][47] = 8'(rnd());
+    end
+  endfunction
+
+  function automatic void cfg_width(int t, int p, int code);
+    img_next[t][0][2*p +: 2] = 2'(code);
+  endfunction
+
+  function automatic void cfg_link_width(int t, int p, int code);
+    int pt;
+    int pp;
+    int pc;
+    cfg_width(t, p, code);
+    peer_of(t, p, pt, pp, pc);
+    if (pt >= 0) cfg_width(pt, pp, code);
+  endfunction
+
+  function automatic void cfg_route(int t, int o, int i);
+    img_next[t][7+o][4:0] = 5'(i + 1);
+  endfunction
+
+  function automatic void cfg_unroute(int t, int o);
+    img_next[t][7+o][4:0] = rnd_pct(50) ? 5'd0 : 5'(rnd_range(21, 31));
+  endfunction
+
+  function automatic void cfg_depth(int t, int o, int d);
+    img_next[t][27+o][2:0] = 3'(d);
+  endfunction
+
+  function automatic void cfg_pe(int t, bit split, bit running, int shift, int length, logic [15:0] coef_r, logic [15:0] coef_i);
+    img_next[t][1][0] = split;
+    img_next[t][1][1] = running;
+    img_next[t][1][6:2] = 5'(shift);
+    img_next[t][2] = 8'(length);
+    img_next[t][3] = coef_r[7:0];
+    img_next[t][4] = coef_r[15:8];
+    img_next[t][5] = coef_i[7:0];
+    img_next[t][6] = coef_i[15:8];
+  endfunction
+
+  function automatic void cfg_random_pe(int t);
+    bit split;
+    int shift;
+    int length;
+    split = rnd_pct(50);
+    shift = split ? rnd_range(0, 9) : rnd_range(10, 18);
+    if (rnd_pct(10)) shift = rnd_range(0, 31);
+    length = rnd_pct(85) ? rnd_range(1, 6) : rnd_range(0, 255);
+    cfg_pe(t, split, rnd_pct(50), shift, length, 16'(rnd()), 16'(rnd()));
+  endfunction
+
+  // output lanes of port pout take input lanes of port pin, lane b from lane perm[b]
+  function automatic void cfg_flow(int t, int pin, int pout, int perm [4]);
+    for (int b = 0; b < 4; b++) cfg_route(t, 4 * pout + b, 4 * pin + perm[b]);
+  endfunction
+
+  function automatic void random_perm(output int perm [4], input bit identity);
+    int j;
+    int temp;
+    for (int b = 0; b < 4; b++) perm[b] = b;
+    if (!identity) begin
+      for (int b = 3; b > 0; b--) begin
+        j = rnd_range(0, b);
+        temp = perm[b];
+        perm[b] = perm[j];
+        perm[j] = temp;
+      end
+    end
+  endfunction
+
+  // Every tile carries four flows, n to s, s to n, w to e and e to w, so the array
+  // holds twelve independent paths from boundary inputs to boundary outputs: down
+  // and up each column, east and west along each row. One flow of a tile may pass
+  // its PE. width_mode 0 to 3 gives every link that code, 4 a random code per link.
+  function automatic void cfg_paths(int width_mode, bit use_pe, bit identity, int max_depth);
+    int flow_in [4];
+    int flow_out [4];
+    int perm [4];
+    int pt;
+    int pp;
+    int pc;
+    int pe_flow;
+    flow_in = '{PORT_N, PORT_S, PORT_W, PORT_E};
+    flow_out = '{PORT_S, PORT_N, PORT_E, PORT_W};
+    cfg_clear();
+    if (!identity) cfg_fill_unnamed();
+    for (int t = 0; t < TILES; t++) begin
+      for (int p = 0; p < 4; p++) begin
+        peer_of(t, p, pt, pp, pc);
+        if (pt >= 0 && pt < t) continue;
+        cfg_link_width(t, p, (width_mode < 4) ? width_mode : rnd_range(0, 3));
+      end
+    end
+    for (int t = 0; t < TILES; t++) begin
+      pe_flow = use_pe ? rnd_range(0, 3) : -1;
+      for (int f = 0; f < 4; f++) begin
+        if (f == pe_flow) begin
+          random_perm(perm, identity);
+          cfg_flow(t, flow_in[f], PORT_PE, perm);
+          random_perm(perm, identity);
+          cfg_flow(t, PORT_PE, flow_out[f], perm);
+        end else begin
+          random_perm(perm, identity);
+          cfg_flow(t, flow_in[f], flow_out[f], perm);
+        end
+      end
+      for (int o = 0; o < 20; o++) begin
+        if (max_depth <= 0) cfg_depth(t, o, 0);
+        else if (rnd_pct(10)) cfg_depth(t, o, rnd_range(0, 7));
+        else cfg_depth(t, o, rnd_range(0, max_depth));
+      end
+      if (use_pe) cfg_random_pe(t);
+    end
+  endfunction
+
+  // drop or duplicate a few selects, keeping every flow alive: an unused output lane
+  // carries 0, and a lane that nothing selects is discarded at its FIFO
+  function automatic void cfg_sparsify(int attempts);
+    logic [7:0] saved;
+    int t;
+    int o;
+    int donor;
+    for (int k = 0; k < attempts; k++) begin
+      t = rnd_range(0, TILES - 1);
+      o = rnd_range(0, 19);
+      saved = img_next[t][7+o];
+      if (rnd_pct(50)) begin
+        cfg_unroute(t, o);
+      end else begin
+        donor = rnd_range(0, 19);
+        if (donor >= o) begin
+          cfg_unroute(t, o);
+        end else begin
+          img_next[t][7+o][4:0] = img_next[t][7+donor][4:0];
+        end
+      end
+      cfg_ep[2] = img_next;
+      decode(2);
+      if (!flows_balanced(2)) img_next[t][7+o] = saved;
+    end
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // stream model of the array
+  //
+  // Every input lane of every tile is a byte queue; an output sub-channel fires when
+  // every input lane its used lanes select holds a byte, exactly as the crossbar rule
+  // states. The streams do not depend on timing, so the model runs untimed and the
+  // boundary outputs are compared in order against what it predicts.
+
+  int in_epoch = 0;
+  int out_epoch = 0;
+  bit model_dirty = 1'b0;
+
+  tile_model tile_m [TILES];
+  word_queue exp_q [2][CHANNELS][4];
+
+  function automatic void model_reset();
+    int e;
+    e = in_epoch % 2;
+    for (int t = 0; t < TILES; t++) begin
+      tile_m[t].reset();
+      tile_m[t].commit(cfg_ep[e][t]);
+    end
+  endfunction
+
+  // carry every word a tile has produced to its neighbor or to the boundary queues
+  function automatic void model_run();
+    bit moved;
+    int e;
+    int code;
+    int base;
+    int pt;
+    int pp;
+    int pc;
+    logic [31:0] word;
+    e = in_epoch % 2;
+    do begin
+      moved = 1'b0;
+      for (int t = 0; t < TILES; t++) begin
+        for (int p = 0; p < 4; p++) begin
+          code = width_of(e, t, p);
+          peer_of(t, p, pt, pp, pc);
+          for (int s = 0; s < subs_of(code); s++) begin
+            base = sub_base(code, s);
+            while (tile_m[t].expected_count(p, base) > 0) begin
+              word = tile_m[t].pop_expected(p, base);
+              moved = 1'b1;
+              if (pc >= 0) exp_q[e][pc][s].push(word);
+              else void'(tile_m[pt].input_transfer(pp, base, word));
+            end
+          end
+        end
+      end
+    end while (moved);
+  endfunction
+
+  function automatic void model_input(int c, int s, logic [31:0] word);
+    int e;
+    e = in_epoch % 2;
+    void'(tile_m[chan_tile(c)].input_transfer(chan_port(c), sub_base(chan_width(e, c), s), word));
+    model_dirty = 1'b1;
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // boundary traffic: sources, sinks and their state
+
+  int feed [CHANNELS][4];
+  bit pend [CHANNELS][4];
+  logic [31:0] pend_word [CHANNELS][4];
+  int in_rate = 100;
+  int out_rate = 100;
+  int in_burst = 0;
+  int out_burst = 0;
+  int in_stall [CHANNELS][4];
+  int out_stall [CHANNELS][4];
+  bit out_hold [CHANNELS][4];
+  bit held [CHANNELS][4];
+  logic [31:0] held_word [CHANNELS][4];
+  longint out_count [CHANNELS];
+  longint in_count [CHANNELS];
+  longint out_total = 0;
+  longint in_total = 0;
+  longint last_out_edge = 0;
+
+  // quiet: the array is known to be off or freshly reset, so no boundary output may be valid
+  bit quiet = 1'b1;
+  // disrupt: a power-off, reload or reset is under way, so a waiting output word may vanish
+  bit disrupt = 1'b0;
+  bit checking = 1'b0;
+  longint edge_count = 0;
+
+  // latency bookkeeping for pass-through configurations
+  bit lat_check = 1'b0;
+  int lat_dst [CHANNELS];
+  int lat_expect [CHANNELS][4];
+  word_queue lat_q [CHANNELS][4];
+
+  function automatic void traffic_clear();
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int s = 0; s < 4; s++) begin
+        feed[c][s] = 0;
+        pend[c][s] = 1'b0;
+        pend_word[c][s] = '0;
+        in_stall[c][s] = 0;
+        out_stall[c][s] = 0;
+        out_hold[c][s] = 1'b0;
+        held[c][s] = 1'b0;
+        held_word[c][s] = '0;
+        lat_expect[c][s] = 0;
+        lat_q[c][s].clear();
+      end
+      out_count[c] = 0;
+      in_count[c] = 0;
+      lat_dst[c] = c;
+      in_data[c] = '0;
+      in_valid[c] = '0;
+      out_ready[c] = '0;
+    end
+  endfunction
+
+  // Start a new epoch once the array is known to have stopped taking words. Input
+  // words taken from now on belong to it; outputs are still compared against the
+  // previous epoch until the first of its input words is taken.
+  function automatic void new_epoch();
+    int e;
+    int previous;
+    previous = in_epoch % 2;
+    in_epoch++;
+    e = in_epoch % 2;
+    cfg_ep[e] = img_shadow;
+    decode(e);
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int s = 0; s < 4; s++) exp_q[e][c][s].clear();
+      if (chan_width(e, c) != chan_width(previous, c)) begin
+        for (int s = 0; s < 4; s++) pend[c][s] = 1'b0;
+      end
+    end
+    model_reset();
+    if (in_epoch - out_epoch >= 2) out_epoch = in_epoch - 1;
+    quiet = 1'b1;
+    for (int c = 0; c < CHANNELS; c++) for (int s = 0; s < 4; s++) held[c][s] = 1'b0;
+  endfunction
+
+  // take the image again for the current epoch when it changed while the array was off
+  function automatic void refresh_epoch();
+    int e;
+    logic [1:0] width_then [CHANNELS];
+    if (!quiet) return;
+    e = in_epoch % 2;
+    for (int c = 0; c < CHANNELS; c++) width_then[c] = 2'(chan_width(e, c));
+    cfg_ep[e] = img_shadow;
+    decode(e);
+    model_reset();
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (2'(chan_width(e, c)) != width_then[c]) for (int s = 0; s < 4; s++) pend[c][s] = 1'b0;
+    end
+  endfunction
+
+  // sources and sinks change at the falling edge of clk, away from the sampling edge
+  always @(negedge clk) begin
+    int e;
+    int code;
+    logic [3:0] mask;
+    logic [31:0] data;
+    logic [3:0] valid;
+    logic [3:0] ready;
+    bit take;
+    e = in_epoch % 2;
+    for (int c = 0; c < CHANNELS; c++) begin
+      code = chan_width(e, c);
+      data = rnd();
+      valid = '0;
+      ready = '0;
+      for (int s = 0; s < subs_of(code); s++) begin
+        mask = sub_lanes(code, s);
+        if (!pend[c][s] && feed[c][s] != 0) begin
+          if (in_stall[c][s] > 0) begin
+            in_stall[c][s]--;
+          end else if (int'(rnd() % 1000) < in_burst) begin
+            in_stall[c][s] = rnd_range(1, 40);
+          end else if (rnd_pct(in_rate)) begin
+            pend[c][s] = 1'b1;
+            pend_word[c][s] = rnd();
+            if (feed[c][s] > 0) feed[c][s]--;
+          end
+        end
+        if (pend[c][s]) begin
+          valid = valid | mask;
+          data = (data & ~lane_bits(mask)) | (pend_word[c][s] & lane_bits(mask));
+        end
+        take = 1'b0;
+        if (out_hold[c][s]) begin
+          take = 1'b0;
+        end else if (out_stall[c][s] > 0) begin
+          out_stall[c][s]--;
+        end else if (int'(rnd() % 1000) < out_burst) begin
+          out_stall[c][s] = rnd_range(1, 60);
+        end else begin
+          take = rnd_pct(out_rate);
+        end
+        if (take) ready = ready | mask;
+      end
+      in_data[c] = data;
+      in_valid[c] = valid;
+      out_ready[c] = ready;
+    end
+  end
+
+  function automatic void check_outputs();
+    int e;
+    int t;
+    int p;
+    int code;
+    logic [3:0] mask;
+    logic [3:0] valid;
+    logic [31:0] word;
+    logic [31:0] expected;
+    longint start;
+    e = out_epoch % 2;
+    for (int c = 0; c < CHANNELS; c++) begin
+      t = chan_tile(c);
+      p = chan_port(c);
+      code = width_of(e, t, p);
+      if (quiet && out_valid[c] != 4'b0000) begin
+        fail($sformatf("%s out_valid %b while the array is off or freshly reset", chan_name(c), out_valid[c]));
+      end
+      for (int s = 0; s < subs_of(code); s++) begin
+        mask = sub_lanes(code, s);
+        valid = out_valid[c] & mask;
+        word = out_data[c] & lane_bits(mask);
+        if (valid != 4'b0000 && valid != mask) begin
+          fail($sformatf("%s sub-channel %0d valid %b differs between its lanes", chan_name(c), s, out_valid[c]));
+        end
+        if (valid == mask) begin
+          if (!disrupt && !quiet && !sub_active(e, t, p, s)) begin
+            fail($sformatf("%s sub-channel %0d is valid but no output lane of it is used", chan_name(c), s));
+          end
+          if (held[c][s] && word != held_word[c][s]) begin
+            fail($sformatf("%s sub-channel %0d data changed from %h to %h before the transfer", chan_name(c), s, held_word[c][s], word));
+          end
+          if (out_ready[c][sub_base(code, s)]) begin
+            held[c][s] = 1'b0;
+            out_count[c]++;
+            out_total++;
+            last_out_edge = edge_count;
+            if (exp_q[e][c][s].size() == 0) begin
+              fail($sformatf("%s sub-channel %0d gave %h where no word is due", chan_name(c), s, word));
+            end else begin
+              expected = exp_q[e][c][s].pop();
+              if (expected != word) begin
+                fail($sformatf("%s sub-channel %0d gave %h, model %h (word %0d)", chan_name(c), s, word, expected, out_count[c]));
+              end
+            end
+            if (lat_check) begin
+              if (lat_q[c][s].size() == 0) begin
+                fail($sformatf("%s sub-channel %0d: output with no input on record", chan_name(c), s));
+              end else begin
+                start = longint'(lat_q[c][s].pop());
+                if (edge_count - start != longint'(lat_expect[c][s])) begin
+                  fail($sformatf("%s sub-channel %0d latency %0d edges, expected %0d", chan_name(c), s, edge_count - start, lat_expect[c][s]));
+                end
+              end
+            end
+          end else begin
+            held[c][s] = 1'b1;
+            held_word[c][s] = word;
+          end
+        end else begin
+          if (held[c][s] && !disrupt) begin
+            fail($sformatf("%s sub-channel %0d valid fell before its word %h was taken", chan_name(c), s, held_word[c][s]));
+          end
+          held[c][s] = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void check_inputs();
+    int e;
+    int code;
+    logic [3:0] mask;
+    logic [3:0] ready;
+    logic [31:0] word;
+    e = in_epoch % 2;
+    for (int c = 0; c < CHANNELS; c++) begin
+      code = chan_width(e, c);
+      for (int s = 0; s < subs_of(code); s++) begin
+        mask = sub_lanes(code, s);
+        ready = in_ready[c] & mask;
+        if (ready != 4'b0000 && ready != mask) begin
+          fail($sformatf("%s sub-channel %0d ready %b differs between its lanes", chan_name(c), s, in_ready[c]));
+        end
+        if ((in_valid[c] & mask) == mask && in_ready[c][sub_base(code, s)]) begin
+          word = in_data[c] & lane_bits(mask);
+          pend[c][s] = 1'b0;
+          if (out_epoch != in_epoch) begin
+            out_epoch = in_epoch;
+            quiet = 1'b0;
+            for (int k = 0; k < CHANNELS; k++) for (int j = 0; j < 4; j++) held[k][j] = 1'b0;
+          end
+          in_count[c]++;
+          in_total++;
+          model_input(c, s, word);
+          if (lat_check) lat_q[lat_dst[c]][s].push(32'(edge_count));
+        end
+      end
+    end
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // power and reset monitor
+
+  longint req_rise_edge = 0;
+  longint req_fall_edge = 0;
+  longint good_rise_edge = 0;
+  longint good_fall_edge = -1000;
+  longint rst_fall_edge = -1000;
+  longint rst_rise_edge = 0;
+  longint ack_rise_edge = 0;
+  longint ack_fall_edge = 0;
+  bit ack_may_fall = 1'b0;
+  bit req_fall_check = 1'b0;
+  bit ack_prev = 1'b0;
+  int ack_low_edges = 0;
+
+  function automatic longint max3(longint a, longint b, longint d);
+    longint m;
+    m = (a > b) ? a : b;
+    return (m > d) ? m : d;
+  endfunction
+
+  function automatic bit any_in_ready();
+    for (int c = 0; c < CHANNELS; c++) if (in_ready[c] != 4'b0000) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit any_out_valid();
+    for (int c = 0; c < CHANNELS; c++) if (out_valid[c] != 4'b0000) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void check_power();
+    bit rst_held;
+    rst_held = !rst_n && (edge_count >= rst_fall_edge + SYNC_EFFECT);
+    if (rst_held) begin
+      if (pwr_ack) fail("pwr_ack is 1 while rst_n is low");
+      if (any_in_ready()) fail("a boundary inbound ready is 1 while rst_n is low");
+      if (any_out_valid()) fail("a boundary output is valid while rst_n is low");
+    end
+    if (pwr_ack && !ack_prev) begin
+      ack_rise_edge = edge_count;
+      if (!(pwr_req || edge_count - req_fall_edge <= SYNC_EFFECT)) fail("pwr_ack rose while pwr_req is 0");
+      if (!(pwr_good || edge_count - good_fall_edge <= SYNC_EFFECT)) fail("pwr_ack rose while pwr_good is 0");
+      if (edge_count - max3(req_rise_edge, good_rise_edge, rst_rise_edge) < MIN_POWER_UP) begin
+        fail($sformatf("pwr_ack rose %0d edges after the request, shorter than a power-up with reload",
+                       edge_count - max3(req_rise_edge, good_rise_edge, rst_rise_edge)));
+      end
+      ack_may_fall = !(pwr_req && pwr_good);
+    end
+    if (!pwr_ack && ack_prev) begin
+      ack_fall_edge = edge_count;
+      if (!ack_may_fall) fail("pwr_ack fell with pwr_req and pwr_good high and no reset");
+      if (req_fall_check) begin
+        // the sequencer isolates and resets the tiles before it acknowledges the off request
+        if (edge_count - req_fall_edge <= REQ_FALL_MIN_ACK) begin
+          fail($sformatf("pwr_ack fell %0d edges after pwr_req, before the tiles can have been isolated and reset",
+                         edge_count - req_fall_edge));
+        end
+        if (any_in_ready() || any_out_valid()) fail("pwr_ack fell while a boundary channel is still open");
+        req_fall_check = 1'b0;
+      end
+    end
+    if (pwr_ack && !pwr_good && edge_count >= good_fall_edge + GOOD_LOSS_ACK) fail("pwr_ack is still 1 after pwr_good fell");
+    ack_low_edges = pwr_ack ? 0 : ack_low_edges + 1;
+    if (ack_low_edges >= 2 && any_in_ready()) fail("a boundary inbound ready is 1 while the array is not on");
+    if (ack_low_edges >= GOOD_LOSS_CLEAR + 2 && any_out_valid()) fail("a boundary output is valid while the array is not on");
+    ack_prev = pwr_ack;
+  endfunction
+
+  always @(posedge clk) begin
+    edge_count = edge_count + 1;
+    if (checking) begin
+      check_outputs();
+      check_inputs();
+      check_power();
+    end
+    if (model_dirty) begin
+      model_dirty = 1'b0;
+      model_run();
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // APB master on pclk
+
+  longint apb_start_edge = 0;
+  longint apb_done_edge = 0;
+  bit apb_started = 1'b0;
+  int apb_max_cycles = 0;
+
+  // now = 1 starts the setup phase at once; the caller stands away from a pclk edge
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input logic [3:0] strb,
+                            output logic [31:0] rdata, output bit err, output bit aborted, input bit now = 1'b0);
+    int waits;
+    aborted = 1'b0;
+    rdata = '0;
+    err = 1'b0;
+    if (!now) @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = write ? wdata : rnd();
+    apb_pstrb = write ? strb : 4'b0000;
+    apb_pprot = 3'(rnd());
+    apb_start_edge = edge_count;
+    apb_started = 1'b1;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      @(posedge pclk);
+      if (!presetn) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (apb_pready) break;
+      waits++;
+      if (waits > 3000) begin
+        fail($sformatf("APB access to %h never completed", addr));
+        break;
+      end
+    end
+    rdata = apb_prdata;
+    err = apb_pslverr;
+    apb_done_edge = edge_count;
+    if (!aborted && rst_n && edge_count - rst_rise_edge > 200 && waits + 2 > apb_max_cycles) apb_max_cycles = waits + 2;
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = 12'(rnd());
+    apb_pwdata = rnd();
+    apb_pstrb = 4'(rnd());
+    apb_started = 1'b0;
+  endtask
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] data, input bit expect_err = 1'b0, input bit now = 1'b0);
+    bit err;
+    bit aborted;
+    apb_access(1'b0, addr, '0, 4'b0000, data, err, aborted, now);
+    if (aborted) fail($sformatf("APB read of %h was cut by presetn", addr));
+    if (err != expect_err) fail($sformatf("APB read of %h gave PSLVERR %0d, expected %0d", addr, err, expect_err));
+    if (expect_err && data != 32'h0) fail($sformatf("APB read of %h with PSLVERR returned %h, expected 0", addr, data));
+  endtask
+
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'b1111,
+                           input bit expect_err = 1'b0, input bit now = 1'b0);
+    bit err;
+    bit aborted;
+    logic [31:0] unused;
+    apb_access(1'b1, addr, data, strb, unused, err, aborted, now);
+    if (aborted) fail($sformatf("APB write of %h was cut by presetn", addr));
+    if (err != expect_err) fail($sformatf("APB write of %h gave PSLVERR %0d, expected %0d", addr, err, expect_err));
+  endtask
+
+  function automatic logic [31:0] shadow_word(int t, int w);
+    return {img_shadow[t][4*w+3], img_shadow[t][4*w+2], img_shadow[t][4*w+1], img_shadow[t][4*w]};
+  endfunction
+
+  function automatic void shadow_set(int t, int w, logic [31:0] value);
+    for (int b = 0; b < 4; b++) img_shadow[t][4*w+b] = value[8*b +: 8];
+  endfunction
+
+  function automatic void shadow_clear();
+    for (int t = 0; t < TILES; t++) for (int b = 0; b < CFG_BYTES; b++) img_shadow[t][b] = 8'h00;
+  endfunction
+
+  task automatic image_write(int t, int w, logic [31:0] value, logic [3:0] strb = 4'b1111);
+    logic [31:0] merged;
+    logic [11:0] addr;
+    addr = image_addr(t, w) | 12'(rnd() % 4);
+    apb_write(addr, value, strb);
+    merged = shadow_word(t, w);
+    for (int b = 0; b < 4; b++) if (strb[b]) merged[8*b +: 8] = value[8*b +: 8];
+    shadow_set(t, w, merged);
+  endtask
+
+  // write only the words of img_next that differ from the image
+  task automatic write_image();
+    logic [31:0] value;
+    for (int t = 0; t < TILES; t++) begin
+      for (int w = 0; w < IMAGE_WORDS; w++) begin
+        value = {img_next[t][4*w+3], img_next[t][4*w+2], img_next[t][4*w+1], img_next[t][4*w]};
+        if (value != shadow_word(t, w)) image_write(t, w, value);
+      end
+    end
+  endtask
+
+  task automatic check_image();
+    logic [31:0] data;
+    for (int t = 0; t < TILES; t++) begin
+      for (int w = 0; w < IMAGE_WORDS; w++) begin
+        apb_read(image_addr(t, w), data);
+        if (data != shadow_word(t, w)) fail($sformatf("IMAGE tile %0d word %0d reads %h, expected %h", t, w, data, shadow_word(t, w)));
+      end
+    end
+  endtask
+
+  typedef struct packed {
+    logic [3:0] state;
+    logic ack;
+    logic busy;
+    logic verify_failed;
+    logic good;
+    logic req;
+  } status_t;
+
+  task automatic read_status(output status_t status);
+    logic [31:0] data;
+    apb_read(ADDR_STATUS, data);
+    status.state = data[3:0];
+    status.ack = data[4];
+    status.busy = data[5];
+    status.verify_failed = data[6];
+    status.good = data[7];
+    status.req = data[8];
+  endtask
+
+  task automatic expect_state(int state, int polls = 6);
+    status_t status;
+    for (int k = 0; k < polls; k++) begin
+      read_status(status);
+      if (int'(status.state) == state) return;
+    end
+    fail($sformatf("STATUS state %0d, expected %0d", status.state, state));
+  endtask
+
+  task automatic check_on_status();
+    status_t status;
+    logic [31:0] data;
+    read_status(status);
+    if (int'(status.state) != ST_ON || !status.ack || status.busy || status.verify_failed || !status.good || !status.req) begin
+      fail($sformatf("STATUS after power-up: state %0d ack %0d busy %0d verify failed %0d good %0d req %0d",
+                     status.state, status.ack, status.busy, status.verify_failed, status.good, status.req));
+    end
+    apb_read(ADDR_VERIFY, data);
+    if (data[8:0] != 9'd0) fail($sformatf("VERIFY reports %0d mismatches after the reload", data[8:0]));
+  endtask
+
+  // -------------------------------------------------------------------------
+  // power manager and resets
+
+  task automatic set_req(bit value);
+    @(negedge clk);
+    if (value == pwr_req) return;
+    pwr_req = value;
+    if (value) begin
+      req_rise_edge = edge_count;
+      refresh_epoch();
+    end else begin
+      req_fall_edge = edge_count;
+      ack_may_fall = 1'b1;
+      disrupt = 1'b1;
+      req_fall_check = pwr_ack && pwr_good && rst_n;
+    end
+  endtask
+
+  task automatic set_good(bit value);
+    @(negedge clk);
+    if (value == pwr_good) return;
+    pwr_good = value;
+    if (value) begin
+      good_rise_edge = edge_count;
+      refresh_epoch();
+    end else begin
+      good_fall_edge = edge_count;
+      ack_may_fall = 1'b1;
+      disrupt = 1'b1;
+      req_fall_check = 1'b0;
+    end
+  endtask
+
+  task automatic wait_clk(int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic wait_edge(longint target);
+    while (edge_count < target) @(negedge clk);
+  endtask
+
+  task automatic wait_ack(bit value, int limit, string what);
+    int waited;
+    waited = 0;
+    while (pwr_ack != value && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (pwr_ack != value) fail($sformatf("pwr_ack did not become %0d (%s)", value, what));
+  endtask
+
+  // the array is stopped: start the next epoch
+  task automatic confirm_off();
+    @(negedge clk);
+    new_epoch();
+  endtask
+
+  task automatic power_up(bit req_first = 1'b0);
+    if (req_first) begin
+      set_req(1'b1);
+      wait_clk(rnd_range(0, 30));
+      set_good(1'b1);
+    end else begin
+      set_good(1'b1);
+      wait_clk(rnd_range(0, 30));
+      set_req(1'b1);
+    end
+    wait_ack(1'b1, 4 * MIN_POWER_UP, "power-up");
+    check_on_status();
+    disrupt = 1'b0;
+  endtask
+
+  task automatic power_down();
+    set_req(1'b0);
+    wait_ack(1'b0, 400, "power-down");
+    confirm_off();
+    expect_state(ST_OFF);
+  endtask
+
+  // a reload through CTRL keeps pwr_ack at 1; STATUS shows when the array left ON
+  task automatic reload();
+    status_t status;
+    int polls;
+    disrupt = 1'b1;
+    apb_write(ADDR_CTRL, 32'h1);
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (int'(status.state) == ST_ON && polls < 4);
+    if (int'(status.state) == ST_ON) fail("CTRL reload request did not leave ON");
+    wait_clk(12);
+    confirm_off();
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while ((int'(status.state) != ST_ON || status.busy) && polls < 200);
+    if (int'(status.state) != ST_ON) fail("reload did not return to ON");
+    check_on_status();
+    disrupt = 1'b0;
+  endtask
+
+  task automatic pulse_rst_n(int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    rst_fall_edge = edge_count;
+    ack_may_fall = 1'b1;
+    disrupt = 1'b1;
+    req_fall_check = 1'b0;
+    repeat (cycles) @(negedge clk);
+    wait_edge(rst_fall_edge + SYNC_EFFECT);
+    // the image, sequencer and edge stages are cleared by now
+    shadow_clear();
+    new_epoch();
+    rst_n = 1'b1;
+    rst_rise_edge = edge_count;
+  endtask
+
+  task automatic pulse_presetn(int cycles);
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (cycles) @(negedge pclk);
+    presetn = 1'b1;
+  endtask
+
+  task automatic reset_both();
+    checking = 1'b0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (6) @(negedge pclk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    rst_rise_edge = edge_count;
+    @(negedge pclk);
+    presetn = 1'b1;
+    repeat (2) @(negedge pclk);
+    shadow_clear();
+    new_epoch();
+    ack_prev = pwr_ack;
+    checking = 1'b1;
+  endtask
+
+  // -------------------------------------------------------------------------
+  // traffic control
+
+  // offer n words (or -1 for no end) on every input sub-channel that its tile routes
+  function automatic void feed_all(int n);
+    int e;
+    int t;
+    int p;
+    e = in_epoch % 2;
+    for (int c = 0; c < CHANNELS; c++) begin
+      t = chan_tile(c);
+      p = chan_port(c);
+      for (int s = 0; s < 4; s++) feed[c][s] = (s < subs_of(width_of(e, t, p)) && sub_routed(e, t, p, s)) ? n : 0;
+    end
+  endfunction
+
+  function automatic void counts_clear();
+    for (int c = 0; c < CHANNELS; c++) begin
+      out_count[c] = 0;
+      in_count[c] = 0;
+    end
+  endfunction
+
+  function automatic void feed_stop();
+    for (int c = 0; c < CHANNELS; c++) for (int s = 0; s < 4; s++) feed[c][s] = 0;
+  endfunction
+
+  function automatic void release_holds();
+    for (int c = 0; c < CHANNELS; c++) for (int s = 0; s < 4; s++) out_hold[c][s] = 1'b0;
+  endfunction
+
+  function automatic void set_rates(int in_percent, int out_percent, int in_bursts, int out_bursts);
+    in_rate = in_percent;
+    out_rate = out_percent;
+    in_burst = in_bursts;
+    out_burst = out_bursts;
+  endfunction
+
+  function automatic int outstanding();
+    int e;
+    int n;
+    e = out_epoch % 2;
+    n = 0;
+    for (int c = 0; c < CHANNELS; c++) for (int s = 0; s < 4; s++) n += exp_q[e][c][s].size();
+    return n;
+  endfunction
+
+  function automatic bit any_pending();
+    for (int c = 0; c < CHANNELS; c++) for (int s = 0; s < 4; s++) if (pend[c][s]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // stop the sources, let every word the model predicts come out, and check none is missing
+  task automatic drain(string what, int limit = 6000);
+    int waited;
+    feed_stop();
+    release_holds();
+    if (out_rate < 50) out_rate = 50;
+    out_burst = 0;
+    waited = 0;
+    while ((any_pending() || outstanding() > 0 || model_dirty || edge_count - last_out_edge < 40) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (any_pending()) fail($sformatf("%s: input words still waiting after %0d cycles", what, waited));
+    if (outstanding() > 0) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int s = 0; s < 4; s++) begin
+          if (exp_q[out_epoch % 2][c][s].size() > 0) begin
+            fail($sformatf("%s: %s sub-channel %0d lost %0d words (next %h)", what, chan_name(c), s,
+                           exp_q[out_epoch % 2][c][s].size(), exp_q[out_epoch % 2][c][s].peek()));
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic run_traffic(string what, int words, int in_percent, int out_percent, int in_bursts, int out_bursts);
+    set_rates(in_percent, out_percent, in_bursts, out_bursts);
+    feed_all(words);
+    drain(what, 40 * words + 4000);
+  endtask
+
+  task automatic bring_up(bit req_first = 1'b0);
+    write_image();
+    power_up(req_first);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // smoke: APB map, strobes and error responses with the array off
+
+  task automatic test_smoke();
+    logic [31:0] data;
+    logic [11:0] addr;
+    logic [31:0] value;
+    logic [3:0] strb;
+    status_t status;
+    int t;
+    int w;
+
+    apb_read(ADDR_ID, data);
+    if (data != ID_VALUE) fail($sformatf("ID reads %h", data));
+    for (int k = 1; k < 4; k++) begin
+      apb_read(ADDR_ID | 12'(k), data);
+      if (data != ID_VALUE) fail($sformatf("ID at offset %0d reads %h", k, data));
+    end
+    apb_write(ADDR_ID, rnd(), 4'b1111, 1'b1);
+    apb_read(ADDR_ID, data);
+    if (data != ID_VALUE) fail($sformatf("ID reads %h after a write", data));
+
+    // status with the array off
+    read_status(status);
+    if (int'(status.state) != ST_OFF || status.ack || status.busy || status.good || status.req) begin
+      fail($sformatf("STATUS after reset: state %0d ack %0d busy %0d good %0d req %0d", status.state, status.ack, status.busy, status.good, status.req));
+    end
+    set_good(1'b1);
+    wait_clk(10);
+    read_status(status);
+    if (!status.good || status.req || int'(status.state) != ST_OFF) fail("STATUS does not show pwr_good alone");
+    apb_write(ADDR_STATUS, 32'hFFFF_FFFF, 4'b1111, 1'b1);
+    apb_write(ADDR_VERIFY, 32'hFFFF_FFFF, 4'b1111, 1'b1);
+    apb_read(ADDR_VERIFY, data);
+    if (data != 32'h0) fail($sformatf("VERIFY reads %h before any reload", data));
+    apb_read(ADDR_CTRL, data);
+    if (data != 32'h0) fail($sformatf("CTRL reads %h", data));
+
+    // a reload asked while off is ignored
+    apb_write(ADDR_CTRL, 32'h1);
+    for (int k = 0; k < 3; k++) begin
+      read_status(status);
+      if (int'(status.state) != ST_OFF || status.busy) fail($sformatf("CTRL reload while off moved the sequencer to %0d", status.state));
+    end
+    set_good(1'b0);
+
+    // every image word, full strobes
+    for (t = 0; t < TILES; t++) for (w = 0; w < IMAGE_WORDS; w++) image_write(t, w, rnd());
+    check_image();
+
+    // unmapped addresses and the unused words of each image window
+    for (int k = 0; k < 24; k++) begin
+      case (k % 4)
+        0: addr = 12'h010 + 12'(4 * rnd_range(0, 251));
+        1: addr = image_addr(rnd_range(0, TILES - 1), rnd_range(12, 15));
+        2: addr = 12'h600 + 12'(4 * rnd_range(0, 383));
+        default: addr = (k < 8) ? 12'h3FC : 12'hFFC;
+      endcase
+      addr = addr | 12'(rnd() % 4);
+      apb_read(addr, data, 1'b1);
+      apb_write(addr, rnd(), 4'(rnd()), 1'b1);
+    end
+    for (t = 0; t < TILES; t++) begin
+      apb_read(image_addr(t, 12), data, 1'b1);
+      apb_write(image_addr(t, 15), rnd(), 4'b1111, 1'b1);
+    end
+    apb_write(12'h400 + 12'h200, rnd(), 4'b1111, 1'b1);
+    check_image();
+
+    // strobed writes, back to back with reads
+    for (int k = 0; k < 160; k++) begin
+      t = rnd_range(0, TILES - 1);
+      w = rnd_range(0, IMAGE_WORDS - 1);
+      value = rnd();
+      strb = 4'(rnd());
+      image_write(t, w, value, strb);
+      if (rnd_pct(50)) begin
+        apb_read(image_addr(t, w), data);
+        if (data != shadow_word(t, w)) fail($sformatf("IMAGE tile %0d word %0d reads %h after strobes %b, expected %h", t, w, data, strb, shadow_word(t, w)));
+      end
+    end
+    check_image();
+    note($sformatf("longest APB access %0d pclk cycles", apb_max_cycles));
+  endtask
+
+  // -------------------------------------------------------------------------
+  // power-up with reload: every tile takes its image (R3)
+
+  task automatic test_powerup();
+    status_t status;
+    logic [31:0] data;
+
+    cfg_paths(4, 1'b1, 1'b0, RETIME_DEPTH);
+    write_image();
+
+    // pwr_req first: the sequencer waits for the rail
+    set_req(1'b1);
+    wait_clk(40);
+    read_status(status);
+    if (int'(status.state) != ST_WAIT_GOOD || !status.req || status.good || status.ack) begin
+      fail($sformatf("STATUS while waiting for pwr_good: state %0d req %0d good %0d ack %0d", status.state, status.req, status.good, status.ack));
+    end
+    apb_read(ADDR_ID, data);
+    wait_clk(rnd_range(0, 50));
+    if (pwr_ack) fail("pwr_ack rose without pwr_good");
+    set_good(1'b1);
+    wait_ack(1'b1, 4 * MIN_POWER_UP, "power-up");
+    check_on_status();
+    disrupt = 1'b0;
+    note($sformatf("power-up took %0d edges from pwr_good", ack_rise_edge - good_rise_edge));
+    check_image();
+    run_traffic("first image", 48, 70, 70, 5, 5);
+
+    // a second image with other widths, through a full power cycle
+    power_down();
+    cfg_paths(4, 1'b1, 1'b0, RETIME_DEPTH);
+    write_image();
+    power_up(1'b0);
+    check_image();
+    run_traffic("second image", 48, 90, 60, 0, 10);
+
+    // the same image again: the reload must give the same streams
+    power_down();
+    set_good(1'b0);
+    wait_clk(20);
+    power_up(1'b1);
+    run_traffic("same image after a power cycle", 32, 100, 100, 0, 0);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // traffic in every width with stalls
+
+  task automatic configure_split_case();
+    int perm [4];
+    cfg_clear();
+    // w0 enters tile 0 fused and crosses to tile 1, which splits each word in two
+    cfg_width(0, PORT_W, 2);
+    cfg_link_width(0, PORT_E, 2);
+    cfg_link_width(1, PORT_E, 1);
+    cfg_width(1, PORT_N, 1);
+    cfg_width(2, PORT_N, 1);
+    random_perm(perm, 1'b1);
+    cfg_flow(0, PORT_W, PORT_E, perm);
+    cfg_route(1, 4 * PORT_E + 0, 4 * PORT_W + 0);
+    cfg_route(1, 4 * PORT_E + 1, 4 * PORT_W + 1);
+    cfg_route(1, 4 * PORT_N + 2, 4 * PORT_W + 2);
+    cfg_route(1, 4 * PORT_N + 3, 4 * PORT_W + 3);
+    cfg_route(2, 4 * PORT_N + 0, 4 * PORT_W + 0);
+    cfg_route(2, 4 * PORT_N + 1, 4 * PORT_W + 1);
+  endtask
+
+  task automatic test_traffic();
+    int rounds;
+    bit first;
+    first = 1'b1;
+    // one width everywhere, then random mixes with sparse and duplicate selects
+    for (int round = 0; round < 6; round++) begin
+      if (round < 4) cfg_paths(round, round >= 2, 1'b0, RETIME_DEPTH);
+      else begin
+        cfg_paths(4, 1'b1, 1'b0, RETIME_DEPTH);
+        cfg_sparsify(12);
+      end
+      write_image();
+      if (first) power_up(1'b0);
+      else if (round % 2 == 0) reload();
+      else begin
+        power_down();
+        power_up(1'b1);
+      end
+      first = 1'b0;
+      run_traffic($sformatf("traffic round %0d", round), 40, 30 + 14 * round, 100 - 10 * round, 4 * round, 6 * round);
+    end
+
+    // a fused word split in two sub-channels with one of them stalled (R1)
+    configure_split_case();
+    write_image();
+    reload();
+    counts_clear();
+    set_rates(100, 100, 0, 0);
+    out_hold[1][1] = 1'b1;
+    feed_all(60);
+    wait_clk(400);
+    if (out_count[1] != 0) fail("the stalled half of the split word moved");
+    release_holds();
+    drain("split word with one half stalled");
+    if (out_count[1] != 60 || out_count[2] != 60) fail($sformatf("split word halves: %0d and %0d words, expected 60 each", out_count[1], out_count[2]));
+  endtask
+
+  // -------------------------------------------------------------------------
+  // R4: loss of pwr_good in each sequencer state, pwr_req changed mid-sequence
+
+  task automatic lose_good(int settle, int state_after);
+    set_good(1'b0);
+    wait_edge(good_fall_edge + GOOD_LOSS_CLEAR);
+    if (pwr_ack) fail("pwr_ack still 1 after pwr_good was lost");
+    confirm_off();
+    wait_clk(settle);
+    expect_state(state_after);
+  endtask
+
+  task automatic test_power();
+    longint t_on_good;
+    longint t_on_req;
+    longint start;
+    status_t status;
+    int polls;
+
+    cfg_paths(4, 1'b1, 1'b0, 2);
+    write_image();
+    power_up(1'b0);
+    set_rates(90, 80, 2, 2);
+    feed_all(-1);
+    wait_clk(300);
+
+    // rail lost in ON with traffic in flight
+    lose_good(20, ST_WAIT_GOOD);
+    read_status(status);
+    if (status.good || !status.req || status.ack) fail("STATUS after the loss of pwr_good");
+
+    // back up, timing the whole sequence from pwr_good
+    set_good(1'b1);
+    wait_ack(1'b1, 4 * MIN_POWER_UP, "power-up after pwr_good returned");
+    t_on_good = ack_rise_edge - good_rise_edge;
+    check_on_status();
+    disrupt = 1'b0;
+    wait_clk(200);
+
+    // short states: pwr_good rises and falls again k cycles later
+    lose_good(20, ST_WAIT_GOOD);
+    for (int k = 0; k <= 20; k++) begin
+      set_good(1'b1);
+      wait_clk(k);
+      lose_good(12, ST_WAIT_GOOD);
+    end
+
+    // in LOAD, found through STATUS
+    set_good(1'b1);
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (int'(status.state) != ST_LOAD && polls < 40);
+    if (int'(status.state) != ST_LOAD || !status.busy) fail("STATUS never showed LOAD with the load busy");
+    lose_good(12, ST_WAIT_GOOD);
+
+    // late LOAD, OPEN and the first cycles of ON, timed from the calibrated sequence
+    for (int k = 0; k <= 7; k++) begin
+      set_good(1'b1);
+      start = good_rise_edge;
+      wait_edge(start + t_on_good - longint'(k));
+      lose_good(12, ST_WAIT_GOOD);
+    end
+
+    // in ON, then pwr_good lost k cycles into a power-down (CLOSE and DOWN)
+    for (int k = 0; k <= 14; k += (k < 6) ? 1 : 2) begin
+      set_good(1'b1);
+      wait_ack(1'b1, 4 * MIN_POWER_UP, "power-up before a power-down");
+      disrupt = 1'b0;
+      wait_clk(rnd_range(20, 120));
+      set_req(1'b0);
+      wait_clk(k);
+      set_good(1'b0);
+      wait_edge(good_fall_edge + GOOD_LOSS_CLEAR);
+      wait_ack(1'b0, 100, "power-down with pwr_good lost");
+      confirm_off();
+      expect_state(ST_OFF);
+      // in OFF a loss of pwr_good changes nothing
+      set_good(1'b1);
+      wait_clk(rnd_range(0, 10));
+      if (k == 0) begin
+        set_good(1'b0);
+        wait_clk(20);
+        expect_state(ST_OFF);
+        set_good(1'b1);
+      end
+      set_req(1'b1);
+    end
+    wait_ack(1'b1, 4 * MIN_POWER_UP, "power-up after the CLOSE and DOWN sweep");
+    t_on_req = ack_rise_edge - req_rise_edge;
+    disrupt = 1'b0;
+    wait_clk(200);
+
+    // pwr_req withdrawn k cycles into a power-up, against the four-phase rule
+    power_down();
+    for (int k = 0; k <= 20; k++) begin
+      set_req(1'b1);
+      wait_clk(k);
+      set_req(1'b0);
+      wait_edge(req_fall_edge + 24);
+      wait_ack(1'b0, 100, "withdrawn power-up");
+      confirm_off();
+      expect_state(ST_OFF);
+    end
+    set_req(1'b1);
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (int'(status.state) != ST_LOAD && polls < 40);
+    if (int'(status.state) != ST_LOAD) fail("STATUS never showed LOAD");
+    set_req(1'b0);
+    wait_edge(req_fall_edge + 24);
+    wait_ack(1'b0, 100, "power-up withdrawn in LOAD");
+    confirm_off();
+    expect_state(ST_OFF);
+    for (int k = 0; k <= 7; k++) begin
+      set_req(1'b1);
+      start = req_rise_edge;
+      wait_edge(start + t_on_req - longint'(k));
+      set_req(1'b0);
+      wait_edge(req_fall_edge + 24);
+      wait_ack(1'b0, 100, "late withdrawn power-up");
+      confirm_off();
+      expect_state(ST_OFF);
+    end
+
+    // pwr_req raised again k cycles into a power-down: acted on from OFF
+    for (int k = 0; k <= 14; k += (k < 6) ? 1 : 3) begin
+      set_req(1'b1);
+      wait_ack(1'b1, 4 * MIN_POWER_UP, "power-up before a withdrawn power-down");
+      disrupt = 1'b0;
+      wait_clk(rnd_range(20, 120));
+      set_req(1'b0);
+      wait_clk(k);
+      set_req(1'b1);
+      wait_ack(1'b0, 100, "power-down that was withdrawn");
+      confirm_off();
+      wait_ack(1'b1, 4 * MIN_POWER_UP, "power-up from OFF after the withdrawn power-down");
+      check_on_status();
+      disrupt = 1'b0;
+      wait_clk(100);
+      power_down();
+    end
+
+    // the final epoch must be whole
+    set_req(1'b1);
+    wait_ack(1'b1, 4 * MIN_POWER_UP, "final power-up");
+    check_on_status();
+    disrupt = 1'b0;
+    wait_clk(300);
+    drain("traffic after the power sequence sweep");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // R5: partial words held in inbound stages, width changed, power-on
+
+  task automatic test_width();
+    int accepted;
+    int idle;
+    int perm [4];
+
+    // e0 enters tile 3 as four bytes and leaves on n3 as four bytes
+    cfg_clear();
+    random_perm(perm, 1'b1);
+    cfg_width(3, PORT_E, 0);
+    cfg_width(3, PORT_N, 0);
+    cfg_flow(3, PORT_E, PORT_N, perm);
+    write_image();
+    power_up(1'b0);
+    set_rates(100, 100, 0, 0);
+
+    // fill lane 0 until the inbound stage stops taking words
+    out_hold[3][0] = 1'b1;
+    out_hold[3][2] = 1'b1;
+    feed[8][0] = -1;
+    idle = 0;
+    while (idle < 40) begin
+      @(negedge clk);
+      idle = (pend[8][0] && in_ready[8][0] == 1'b0) ? idle + 1 : 0;
+    end
+    accepted = int'(in_count[8]);
+    feed[8][0] = 0;
+    wait_clk(5);
+    // two words left in lane 0's stage, none in lane 1, one in lane 2, none in lane 3
+    feed[8][2] = accepted - 1;
+    feed[8][1] = 5;
+    feed[8][3] = 7;
+    wait_clk(200);
+    if (in_count[8] != longint'(3 * accepted - 1 + 12)) begin
+      fail($sformatf("inbound lanes took %0d words, expected %0d", in_count[8], 3 * accepted - 1 + 12));
+    end
+    note($sformatf("a stalled byte lane from e0 to n3 holds %0d words", accepted));
+
+    // off with the words held, then fused in the image
+    power_down();
+    pend[8][0] = 1'b0;
+    cfg_clear();
+    cfg_width(3, PORT_E, 2);
+    cfg_width(3, PORT_N, 2);
+    random_perm(perm, 1'b0);
+    cfg_flow(3, PORT_E, PORT_N, perm);
+    write_image();
+    power_up(1'b1);
+    release_holds();
+    counts_clear();
+    run_traffic("fused stream after the width change", 40, 100, 100, 0, 0);
+    if (out_count[3] != 40) fail($sformatf("n3 gave %0d fused words, expected 40", out_count[3]));
+
+    // the same across the whole array: random fill, random new widths
+    cfg_paths(4, 1'b1, 1'b0, RETIME_DEPTH);
+    write_image();
+    reload();
+    for (int c = 0; c < CHANNELS; c++) for (int s = 0; s < 4; s++) out_hold[c][s] = rnd_pct(60);
+    set_rates(60, 100, 0, 0);
+    for (int c = 0; c < CHANNELS; c++) for (int s = 0; s < 4; s++) feed[c][s] = (feed_is_routed(c, s)) ? rnd_range(0, 12) : 0;
+    wait_clk(300);
+    power_down();
+    cfg_paths(4, 1'b1, 1'b0, RETIME_DEPTH);
+    write_image();
+    power_up(1'b0);
+    release_holds();
+    run_traffic("whole array after width changes", 40, 80, 80, 2, 2);
+  endtask
+
+  function automatic bit feed_is_routed(int c, int s);
+    int e;
+    e = in_epoch % 2;
+    if (s >= subs_of(chan_width(e, c))) return 1'b0;
+    return sub_routed(e, chan_tile(c), chan_port(c), s);
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // outbound words held at power-off are dropped
+
+  task automatic test_drop();
+    int full;
+    cfg_paths(4, 1'b0, 1'b0, 0);
+    write_image();
+    power_up(1'b0);
+    for (int c = 0; c < CHANNELS; c++) for (int s = 0; s < 4; s++) out_hold[c][s] = 1'b1;
+    set_rates(100, 100, 0, 0);
+    feed_all(-1);
+    wait_clk(200);
+    full = 0;
+    for (int c = 0; c < CHANNELS; c++) if (out_valid[c] == 4'b1111) full++;
+    if (full != CHANNELS) fail($sformatf("only %0d of 12 boundary outputs hold a word", full));
+
+    // off with the outside ready held low: every waiting word must go
+    power_down();
+    if (any_out_valid()) fail("an outbound word is still valid after power-off");
+    wait_clk(50);
+
+    cfg_paths(4, 1'b1, 1'b0, RETIME_DEPTH);
+    write_image();
+    power_up(1'b1);
+    release_holds();
+    run_traffic("new stream after dropped outbound words", 40, 100, 70, 0, 4);
+
+    // the same across a reload
+    for (int c = 0; c < CHANNELS; c++) for (int s = 0; s < 4; s++) out_hold[c][s] = 1'b1;
+    feed_all(-1);
+    wait_clk(200);
+    cfg_paths(4, 1'b0, 1'b0, RETIME_DEPTH);
+    write_image();
+    fork
+      reload();
+      begin
+        wait (quiet);
+        release_holds();
+      end
+    join
+    run_traffic("new stream after a reload with words held", 40, 100, 100, 0, 0);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // image writes while the array runs change nothing until the next reload
+
+  task automatic test_image_running();
+    int perm [4];
+    logic [31:0] value;
+
+    // w0 as four bytes with only lane 0 routed, to n0 lane 0; tile 0 turns its other flows
+    cfg_paths(4, 1'b1, 1'b0, RETIME_DEPTH);
+    cfg_width(0, PORT_W, 0);
+    cfg_width(0, PORT_N, 0);
+    for (int o = 0; o < 20; o++) cfg_unroute(0, o);
+    cfg_route(0, 4 * PORT_N + 0, 4 * PORT_W + 0);
+    random_perm(perm, 1'b0);
+    cfg_flow(0, PORT_N, PORT_S, perm);
+    random_perm(perm, 1'b0);
+    cfg_flow(0, PORT_S, PORT_E, perm);
+    random_perm(perm, 1'b0);
+    cfg_flow(0, PORT_E, PORT_W, perm);
+    write_image();
+    power_up(1'b0);
+    counts_clear();
+    set_rates(80, 80, 2, 2);
+    feed_all(200);
+    feed[10][0] = 400;
+    wait_clk(150);
+
+    // the width of w0 changes to 32 bits in the image while lane 0 carries data
+    img_next[0][0][2*PORT_W +: 2] = 2'd2;
+    value = {img_next[0][3], img_next[0][2], img_next[0][1], img_next[0][0]};
+    image_write(0, 0, value);
+    if (in_count[10] == 0 || feed[10][0] == 0) fail("w0 lane 0 was not carrying data during the image write");
+    // then every other word of the image
+    cfg_paths(4, 1'b1, 1'b0, RETIME_DEPTH);
+    write_image();
+    check_image();
+    drain("lane 0 of w0 while the image changed");
+    if (out_count[0] != 400) fail($sformatf("n0 gave %0d of the 400 bytes of w0 lane 0", out_count[0]));
+
+    // the new image takes effect at the reload
+    reload();
+    run_traffic("the image written while running, after the reload", 40, 90, 90, 2, 2);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // R7: traffic waiting at every edge stage across the isolation release
+
+  task automatic test_isolation();
+    cfg_paths(4, 1'b1, 1'b0, RETIME_DEPTH);
+    write_image();
+    refresh_epoch();
+    set_rates(100, 70, 0, 3);
+    feed_all(-1);
+    wait_clk(50);
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int s = 0; s < subs_of(chan_width(in_epoch % 2, c)); s++) begin
+        if (feed_is_routed(c, s) && !pend[c][s]) fail($sformatf("%s sub-channel %0d has no word waiting", chan_name(c), s));
+      end
+    end
+    power_up(1'b0);
+    wait_clk(300);
+    drain("words waiting across the power-up");
+
+    // waiting across a reload, and across a power cycle, with sources that never pause
+    feed_all(-1);
+    set_rates(100, 100, 0, 0);
+    wait_clk(100);
+    reload();
+    wait_clk(200);
+    feed_stop();
+    drain("words waiting across the reload");
+    feed_all(-1);
+    set_rates(100, 60, 0, 5);
+    wait_clk(100);
+    power_down();
+    wait_clk(50);
+    power_up(1'b1);
+    wait_clk(200);
+    drain("words waiting across a power cycle");
+
+    // waiting across a lost rail
+    feed_all(-1);
+    wait_clk(100);
+    lose_good(30, ST_WAIT_GOOD);
+    set_good(1'b1);
+    wait_ack(1'b1, 4 * MIN_POWER_UP, "power-up after the rail returned");
+    check_on_status();
+    disrupt = 1'b0;
+    wait_clk(200);
+    drain("words waiting across a lost rail");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // R9: latency from boundary input to boundary output
+
+  // every boundary channel loops back through its own tile
+  task automatic configure_loopback(int depth_base);
+    int perm [4];
+    int t;
+    int p;
+    int d;
+    cfg_clear();
+    random_perm(perm, 1'b1);
+    for (int c = 0; c < CHANNELS; c++) begin
+      t = chan_tile(c);
+      p = chan_port(c);
+      cfg_width(t, p, 2);
+      cfg_flow(t, p, p, perm);
+      d = (depth_base < 0) ? 0 : (c + depth_base) % 6;
+      if (d == 5) d = 7;
+      for (int b = 0; b < 4; b++) cfg_depth(t, 4 * p + b, d);
+      lat_dst[c] = c;
+      lat_expect[c][0] = 3 + ((d > RETIME_DEPTH) ? RETIME_DEPTH : d);
+    end
+  endtask
+
+  task automatic test_latency();
+    int perm [4];
+    configure_loopback(-1);
+    write_image();
+    power_up(1'b0);
+    lat_check = 1'b1;
+    set_rates(100, 100, 0, 0);
+
+    // one word at a time into empty paths
+    for (int c = 0; c < CHANNELS; c++) begin
+      feed[c][0] = 1;
+      wait_clk(12);
+    end
+    drain("single words, no retiming");
+    // full-rate streams, every word three edges after it entered
+    feed_all(64);
+    drain("streams, no retiming");
+
+    // one cycle of stall at the output delays every later word by exactly one cycle
+    feed[5][0] = 40;
+    wait_clk(20);
+    wait (out_count[5] > 5);
+    @(negedge clk);
+    out_hold[5][0] = 1'b1;
+    lat_expect[5][0] = 4;
+    @(negedge clk);
+    out_hold[5][0] = 1'b0;
+    drain("stream with a one-cycle output stall");
+    lat_expect[5][0] = 3;
+
+    // retiming depths 0 to 4, and 7 acting as the maximum
+    lat_check = 1'b0;
+    configure_loopback(0);
+    write_image();
+    reload();
+    lat_check = 1'b1;
+    feed_all(1);
+    drain("single words with retiming");
+    feed_all(50);
+    drain("streams with retiming");
+
+    // across tiles: two cycles a hop
+    lat_check = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) lat_expect[c][0] = 0;
+    cfg_clear();
+    random_perm(perm, 1'b1);
+    cfg_width(0, PORT_W, 2);
+    cfg_link_width(0, PORT_E, 2);
+    cfg_width(1, PORT_N, 2);
+    cfg_flow(0, PORT_W, PORT_E, perm);
+    cfg_flow(1, PORT_W, PORT_N, perm);
+    cfg_width(0, PORT_N, 2);
+    cfg_link_width(0, PORT_S, 2);
+    cfg_width(4, PORT_N, 2);
+    cfg_flow(0, PORT_N, PORT_S, perm);
+    cfg_flow(4, PORT_S, PORT_N, perm);
+    cfg_width(5, PORT_W, 2);
+    cfg_width(4, PORT_W, 2);
+    cfg_link_width(4, PORT_E, 2);
+    cfg_link_width(5, PORT_E, 2);
+    cfg_link_width(6, PORT_E, 2);
+    cfg_width(7, PORT_E, 2);
+    cfg_flow(4, PORT_W, PORT_E, perm);
+    cfg_flow(5, PORT_W, PORT_E, perm);
+    cfg_flow(6, PORT_W, PORT_E, perm);
+    cfg_flow(7, PORT_W, PORT_E, perm);
+    write_image();
+    reload();
+    for (int c = 0; c < CHANNELS; c++) lat_q[c][0].clear();
+    lat_dst[10] = 1;
+    lat_expect[1][0] = 5;
+    lat_dst[0] = 4;
+    lat_expect[4][0] = 5;
+    lat_dst[11] = 9;
+    lat_expect[9][0] = 9;
+    lat_check = 1'b1;
+    feed[10][0] = 1;
+    feed[0][0] = 1;
+    feed[11][0] = 1;
+    drain("single words across tiles");
+    feed[10][0] = 50;
+    feed[0][0] = 50;
+    feed[11][0] = 50;
+    drain("streams across tiles");
+    lat_check = 1'b0;
+  endtask
+
+  // -------------------------------------------------------------------------
+  // image writes during a reload, and reloads through CTRL
+
+  task automatic test_reload();
+    status_t status;
+    logic [31:0] data;
+    logic [31:0] previous_value;
+    int polls;
+    int t;
+    int w;
+
+    cfg_paths(4, 1'b1, 1'b0, RETIME_DEPTH);
+    write_image();
+    power_up(1'b0);
+    set_rates(90, 90, 2, 2);
+    feed_all(-1);
+    wait_clk(200);
+
+    // writes while the ring load runs are refused, reads give the image
+    disrupt = 1'b1;
+    apb_write(ADDR_CTRL, 32'h1);
+    read_status(status);
+    if (int'(status.state) == ST_ON) fail("CTRL reload request did not leave ON");
+    wait_clk(12);
+    confirm_off();
+    polls = 0;
+    while (!(int'(status.state) == ST_LOAD && status.busy) && polls < 40) begin
+      read_status(status);
+      polls++;
+    end
+    if (!(int'(status.state) == ST_LOAD && status.busy)) fail("STATUS never showed the load running");
+    for (int k = 0; k < 3; k++) begin
+      t = rnd_range(0, TILES - 1);
+      w = rnd_range(0, IMAGE_WORDS - 1);
+      previous_value = shadow_word(t, w);
+      apb_write(image_addr(t, w), ~previous_value, (k == 0) ? 4'b1111 : 4'(rnd() | 1), 1'b1);
+      apb_read(image_addr(t, w), data);
+      if (data != previous_value) fail($sformatf("IMAGE tile %0d word %0d reads %h during the load, expected %h", t, w, data, previous_value));
+    end
+    // a second request while the reload runs is ignored
+    apb_write(ADDR_CTRL, 32'h1);
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while ((int'(status.state) != ST_ON || status.busy) && polls < 200);
+    check_on_status();
+    disrupt = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      read_status(status);
+      if (int'(status.state) != ST_ON) fail("a CTRL request during the reload started a second one");
+    end
+    check_image();
+    wait_clk(200);
+    drain("traffic after the reload with refused writes");
+
+    // CTRL written with bit 0 clear asks for nothing
+    apb_write(ADDR_CTRL, 32'hFFFF_FFFE);
+    for (int k = 0; k < 3; k++) begin
+      read_status(status);
+      if (int'(status.state) != ST_ON) fail("CTRL written with bit 0 clear started a reload");
+    end
+
+    // a new image written in ON, loaded by CTRL
+    feed_all(-1);
+    cfg_paths(4, 1'b1, 1'b0, RETIME_DEPTH);
+    write_image();
+    wait_clk(100);
+    reload();
+    wait_clk(300);
+    drain("traffic after the reload of a new image");
+    for (int k = 0; k < 2; k++) begin
+      cfg_paths(4, 1'b1, 1'b0, RETIME_DEPTH);
+      cfg_sparsify(6);
+      write_image();
+      reload();
+      run_traffic($sformatf("reload %0d", k), 30, 100, 80, 0, 3);
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // resets alone, together, from a random start and in each cycle of an APB transfer
+
+  task automatic access_after_reset(bit now);
+    logic [31:0] data;
+    apb_read(ADDR_ID, data, 1'b0, now);
+    if (data != ID_VALUE) fail($sformatf("ID reads %h in the first access after a reset", data));
+  endtask
+
+  task automatic restore_array();
+    status_t status;
+    // pwr_req stayed 1, so the sequencer comes up on its own with the cleared image
+    wait_ack(1'b1, 4 * MIN_POWER_UP, "power-up after rst_n");
+    check_on_status();
+    check_image();
+    cfg_paths(4, 1'b1, 1'b0, RETIME_DEPTH);
+    write_image();
+    reload();
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] rdata;
+    bit err;
+    bit aborted;
+    longint length_clk;
+    int length_pclk;
+    int t;
+    int w;
+    longint done_edge;
+    bit saw_ready;
+
+    cfg_paths(4, 1'b1, 1'b0, RETIME_DEPTH);
+    write_image();
+    power_up(1'b0);
+    set_rates(90, 90, 2, 2);
+    feed_all(-1);
+    wait_clk(rnd_range(100, 400));
+
+    // rst_n alone, minimum length, in mid-traffic, then an access in the first pclk cycle after
+    pulse_rst_n(4);
+    access_after_reset(1'b1);
+    check_image();
+    restore_array();
+    feed_all(-1);
+    wait_clk(200);
+
+    // presetn alone in mid-access, minimum length: the array keeps running
+    t = rnd_range(0, TILES - 1);
+    w = rnd_range(0, IMAGE_WORDS - 1);
+    new_value = rnd();
+    old_value = shadow_word(t, w);
+    fork
+      apb_access(1'b1, image_addr(t, w), new_value, 4'b1111, rdata, err, aborted);
+      begin
+        wait (apb_started);
+        repeat (2) @(negedge pclk);
+        pulse_presetn(4);
+      end
+    join
+    apb_read(image_addr(t, w), data, 1'b0, 1'b1);
+    if (data != old_value && data != new_value) fail($sformatf("image word after presetn cut a write: %h, expected %h or %h", data, old_value, new_value));
+    shadow_set(t, w, data);
+    check_image();
+    if (!pwr_ack) fail("presetn alone took the array down");
+    wait_clk(200);
+    drain("traffic across presetn alone");
+
+    // a long rst_n: an access that meets it waits, then runs on the reset state
+    feed_all(-1);
+    wait_clk(100);
+    saw_ready = 1'b0;
+    fork
+      pulse_rst_n(120);
+      begin
+        wait_clk(10);
+        fork
+          apb_read(image_addr(0, 0), data);
+          begin
+            while (!rst_n) begin
+              @(posedge pclk);
+              if (!rst_n && apb_psel && apb_penable && apb_pready) saw_ready = 1'b1;
+            end
+          end
+        join
+      end
+    join
+    if (saw_ready) fail("an APB access completed while rst_n was low");
+    if (data != 32'h0) fail($sformatf("image read across rst_n gave %h, not the reset state", data));
+    restore_array();
+
+    // both together from a random start: mid-traffic and mid-access
+    feed_all(-1);
+    wait_clk(rnd_range(1, 600));
+    t = rnd_range(0, TILES - 1);
+    w = rnd_range(0, IMAGE_WORDS - 1);
+    new_value = rnd();
+    fork
+      apb_access(1'b1, image_addr(t, w), new_value, 4'b1111, rdata, err, aborted);
+      begin
+        wait_clk(rnd_range(0, 40));
+        fork
+          pulse_rst_n(4);
+          pulse_presetn(4);
+        join
+      end
+    join
+    access_after_reset(1'b1);
+    // rst_n cleared the image; the cut write may have landed after that
+    apb_read(image_addr(t, w), data);
+    if (data != 32'h0 && data != new_value) fail($sformatf("write cut by both resets left %h", data));
+    shadow_set(t, w, data);
+    check_image();
+    restore_array();
+    feed_all(-1);
+    wait_clk(200);
+    drain("traffic after both resets");
+
+    // both together in the middle of a power-up
+    power_down();
+    set_req(1'b1);
+    wait_clk(rnd_range(20, 600));
+    fork
+      pulse_rst_n(4);
+      pulse_presetn(4);
+    join
+    access_after_reset(1'b1);
+    restore_array();
+    run_traffic("traffic after resets during a power-up", 24, 100, 100, 0, 0);
+
+    // each cycle of an APB write, with the array off so that rst_n costs no power-up
+    power_down();
+    t = 2;
+    w = 5;
+    image_write(t, w, 32'h1234_5678);
+    apb_access(1'b1, image_addr(t, w), 32'h1357_9BDF, 4'b1111, rdata, err, aborted);
+    shadow_set(t, w, 32'h1357_9BDF);
+    length_clk = apb_done_edge - apb_start_edge;
+    note($sformatf("an APB write spans %0d clk edges", length_clk));
+    for (int k = 0; k <= int'(length_clk) + 4; k++) begin
+      old_value = rnd();
+      new_value = rnd();
+      image_write(t, w, old_value);
+      fork
+        apb_access(1'b1, image_addr(t, w), new_value, 4'b1111, rdata, err, aborted);
+        begin
+          wait (apb_started);
+          repeat (k) @(negedge clk);
+          pulse_rst_n(4);
+        end
+      join
+      done_edge = apb_done_edge;
+      if (err || aborted) fail($sformatf("write cut by rst_n at edge %0d ended with PSLVERR %0d", k, err));
+      apb_read(image_addr(t, w), data, 1'b0, 1'b1);
+      if (data != 32'h0 && data != new_value) fail($sformatf("write cut by rst_n at edge %0d left %h", k, data));
+      if (done_edge < rst_fall_edge && data != 32'h0) fail($sformatf("write done before rst_n at edge %0d survived the reset", k));
+      shadow_set(t, w, data);
+      // the read side of the same crossing
+      if (k % 2 == 0) begin
+        image_write(t, w, old_value);
+        fork
+          apb_access(1'b0, image_addr(t, w), '0, 4'b0000, rdata, err, aborted);
+          begin
+            wait (apb_started);
+            repeat (k) @(negedge clk);
+            pulse_rst_n(4);
+          end
+        join
+        if (err || aborted) fail($sformatf("read cut by rst_n at edge %0d ended with PSLVERR %0d", k, err));
+        if (rdata != old_value && rdata != 32'h0) fail($sformatf("read cut by rst_n at edge %0d gave %h", k, rdata));
+        if (apb_done_edge < rst_fall_edge && rdata != old_value) fail($sformatf("read done before rst_n at edge %0d gave %h", k, rdata));
+      end
+    end
+    check_image();
+
+    // each pclk cycle of an APB write and read cut by presetn
+    length_pclk = int'(length_clk / 10) + 2;
+    for (int k = 0; k <= length_pclk + 1; k++) begin
+      old_value = rnd();
+      new_value = rnd();
+      image_write(t, w, old_value);
+      fork
+        apb_access(1'b1, image_addr(t, w), new_value, 4'b1111, rdata, err, aborted);
+        begin
+          wait (apb_started);
+          repeat (k) @(negedge pclk);
+          pulse_presetn(4);
+        end
+      join
+      apb_read(image_addr(t, w), data, 1'b0, 1'b1);
+      if (!aborted && data != new_value) fail($sformatf("write completed before presetn at cycle %0d but reads %h", k, data));
+      if (data != old_value && data != new_value) fail($sformatf("write cut by presetn at cycle %0d left %h", k, data));
+      shadow_set(t, w, data);
+      fork
+        apb_access(1'b0, image_addr(t, w), '0, 4'b0000, rdata, err, aborted);
+        begin
+          wait (apb_started);
+          repeat (k) @(negedge pclk);
+          pulse_presetn(4);
+        end
+      join
+      if (!aborted && rdata != data) fail($sformatf("read completed before presetn at cycle %0d gave %h", k, rdata));
+      access_after_reset(1'b1);
+    end
+    check_image();
+
+    // and the array still comes up and carries traffic
+    cfg_paths(4, 1'b1, 1'b0, RETIME_DEPTH);
+    write_image();
+    power_up(1'b0);
+    run_traffic("traffic after the reset sweep", 24, 90, 90, 0, 0);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // workload: every channel fused, every PE busy, all boundary channels at full rate
+
+  task automatic configure_stressmark();
+    int perm [4];
+    random_perm(perm, 1'b1);
+    cfg_clear();
+    for (int t = 0; t < TILES; t++) begin
+      for (int p = 0; p < 4; p++) cfg_width(t, p, 2);
+      cfg_flow(t, PORT_N, PORT_PE, perm);
+      cfg_flow(t, PORT_PE, PORT_S, perm);
+      cfg_flow(t, PORT_S, PORT_N, perm);
+      cfg_flow(t, PORT_W, PORT_E, perm);
+      cfg_flow(t, PORT_E, PORT_W, perm);
+      cfg_pe(t, 1'b0, 1'b1, 15, rnd_range(1, 255), 16'(rnd()), 16'(rnd()));
+    end
+  endtask
+
+  task automatic test_workload();
+    longint start_edge;
+    longint start_words;
+    longint window;
+    int ready_channels;
+    real figure;
+
+    configure_stressmark();
+    write_image();
+    power_up(1'b0);
+    set_rates(100, 100, 0, 0);
+    feed_all(-1);
+
+    // wait until every boundary output streams, then measure
+    ready_channels = 0;
+    while (ready_channels < CHANNELS) begin
+      @(negedge clk);
+      ready_channels = 0;
+      for (int c = 0; c < CHANNELS; c++) if (out_count[c] > 0) ready_channels++;
+    end
+    wait_clk(50);
+    start_edge = edge_count;
+    start_words = out_total;
+    window = 3000;
+    wait_edge(start_edge + window);
+    figure = real'(out_total - start_words) / real'(edge_count - start_edge);
+    $display("FIGURE boundary_words_per_cycle %0.2f", figure);
+    if (figure < 12.0) note("the boundary outputs did not all run every cycle");
+    drain("stressmark");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // run control
+
+  task automatic finish_run();
+    if (run_done) return;
+    run_done = 1'b1;
+    note($sformatf("%0d words in, %0d words out, %0d errors", in_total, out_total, errors));
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  initial begin : watchdog
+    #(WATCHDOG_NS);
+    fail($sformatf("watchdog: test %s did not finish", test_name));
+    finish_run();
+  end
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    prng = prng ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
+    if (prng == 0) prng = 64'h1;
+    for (int t = 0; t < TILES; t++) begin
+      tile_m[t] = new();
+      for (int e = 0; e < 3; e++) cfg_dec[e][t] = new();
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int s = 0; s < 4; s++) begin
+        lat_q[c][s] = new();
+        for (int e = 0; e < 2; e++) exp_q[e][c][s] = new();
+      end
+    end
+    traffic_clear();
+    for (int e = 0; e < 3; e++) begin
+      for (int t = 0; t < TILES; t++) for (int b = 0; b < CFG_BYTES; b++) cfg_ep[e][t][b] = 8'h00;
+      decode(e);
+    end
+    shadow_clear();
+    model_reset();
+    note($sformatf("test %s seed %0d", test_name, seed));
+    reset_both();
+    case (test_name)
+      "smoke": test_smoke();
+      "powerup": test_powerup();
+      "traffic": test_traffic();
+      "power": test_power();
+      "width": test_width();
+      "drop": test_drop();
+      "image": test_image_running();
+      "isolation": test_isolation();
+      "latency": test_latency();
+      "reload": test_reload();
+      "resets": test_resets();
+      "workload": test_workload();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_clk(20);
+    finish_run();
+  end
+
+endmodule
