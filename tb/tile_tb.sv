@@ -286,6 +286,12 @@ module tile_tb;
              word[8*b +: 8] = ($urandom_range(0, 1) == 1) ? 8'h80 : 8'h7f;
         2: for (int h = 0; h < 2; h++)
              word[16*h +: 16] = ($urandom_range(0, 1) == 1) ? 16'h8000 : 16'h7fff;
+        3: for (int b = 0; b < 4; b++)
+             word[8*b +: 8] = 8'($urandom_range(0, 3));
+        4: for (int b = 0; b < 4; b++)
+             word[8*b +: 8] = 8'(-$urandom_range(0, 3));
+        5: for (int h = 0; h < 2; h++)
+             word[16*h +: 16] = 16'(($urandom_range(0, 1) == 1 ? 1 : -1) * $urandom_range(253, 257));
         default: ;
       endcase
       return word;
@@ -1050,6 +1056,8 @@ module tile_tb;
   endtask
 
   // PE in both modes; returns the saturations seen
+  int pe_port_depth = 0;
+
   task automatic pe_job(bit split, bit running, int shift, int length, int cycles, int mode);
     image.clear();
     image.set_width(0, split ? 2'd1 : 2'd2);
@@ -1061,10 +1069,17 @@ module tile_tb;
       image.route(8 + b, 16 + b);
       image.route(12 + b, 4 + b);
     end
+    for (int b = 0; b < 4; b++)
+      image.set_depth(16 + b, pe_port_depth);
+    pe_port_depth = (pe_port_depth + 1) % 8;
     image.set_pe(split, running, shift, length);
     image.set_coef(16'($urandom), 16'($urandom));
     if (mode == 2)
       image.set_coef(16'h8000, 16'h7fff);
+    if (mode == 3 || mode == 4)
+      image.set_coef(16'h0101, 16'h0000);
+    if (mode == 5)
+      image.set_coef(16'd257 << (shift - 1), 16'h0000);
     configure(image);
     bench.set_traffic(90, 70);
     bench.data_mode[0] = mode;
@@ -1086,6 +1101,8 @@ module tile_tb;
     pe_job(1'b0, 1'b0, 3, 5, 300, 0);
     pe_job(1'b0, 1'b0, 24, 0, 700, 0);
     pe_job(1'b0, 1'b0, 16, 7, 300, 2);
+    pe_job(1'b0, 1'b1, 1, 1, 200, 5);
+    pe_job(1'b0, 1'b1, 2, 1, 200, 5);
     if (bench.model.pe.saturations == saturations)
       bench.fail("pe: no saturation in 16-bit mode");
     if (bench.model.pe.results - results < 250)
@@ -1098,6 +1115,10 @@ module tile_tb;
     pe_job(1'b1, 1'b0, 2, 3, 300, 1);
     pe_job(1'b1, 1'b0, 9, 16, 400, 0);
     pe_job(1'b1, 1'b0, 0, 0, 700, 0);
+    pe_job(1'b1, 1'b1, 1, 0, 400, 3);
+    pe_job(1'b1, 1'b1, 2, 0, 700, 3);
+    pe_job(1'b1, 1'b1, 1, 0, 400, 4);
+    pe_job(1'b1, 1'b1, 0, 0, 300, 4);
     if (bench.model.pe.saturations == saturations)
       bench.fail("pe: no saturation in split mode");
     if (bench.model.pe.results - results < 250)
@@ -1137,15 +1158,18 @@ module tile_tb;
   task automatic test_pe_stall();
     int start_words;
     int results;
+    int words;
     start_words = bench.total_words_out;
     for (int split = 0; split < 2; split++) begin
       image.clear();
       for (int p = 0; p < 4; p++)
         image.set_width(p, (split != 0) ? 2'd1 : 2'd2);
-      for (int b = 0; b < 4; b++) begin
+      for (int b = 0; b < 4; b++)
         image.route(16 + b, 0 + b);
-        image.route(8 + b, 16 + b);
-      end
+
+      // in split mode half 1 goes east and keeps its pace while half 0 is stalled
+      for (int b = 0; b < 4; b++)
+        image.route((split != 0 && b >= 2) ? 4 + b - 2 : 8 + b, 16 + b);
       image.set_pe(split[0], 1'b1, 12, 0);
       image.set_coef(16'($urandom), 16'($urandom));
       configure(image);
@@ -1154,9 +1178,12 @@ module tile_tb;
       bench.ready_mode[2] = 1;
       bench.ready_low_held[0] = 0;
       results = bench.model.pe.results;
+      words = bench.words_out[1];
       run_cycles(1200);
       if (bench.ready_low_held[0] < 100)
         bench.fail($sformatf("pe_stall: the PE input was held back in only %0d cycles", bench.ready_low_held[0]));
+      if (split != 0 && bench.words_out[1] - words < 1150)
+        bench.fail($sformatf("pe_stall: the free half gave %0d results in 1200 cycles", bench.words_out[1] - words));
       drain($sformatf("pe_stall split %0d", split));
       if (bench.model.pe.results - results < 100)
         bench.fail($sformatf("pe_stall: only %0d results", bench.model.pe.results - results));
@@ -1193,6 +1220,19 @@ module tile_tb;
       bench.offer_percent[1] = 25;
       bench.offer_percent[3] = 100;
       run_cycles(300);
+
+      // both halves fed every cycle with the output always ready: one result per cycle each
+      if (running == 1) begin
+        int words;
+        for (int p = 0; p < 4; p++)
+          bench.ready_percent[p] = 100;
+        bench.offer_percent[1] = 100;
+        run_cycles(40);
+        words = bench.words_out[2];
+        run_cycles(200);
+        if (bench.words_out[2] - words < 196)
+          bench.fail($sformatf("split at full rate: %0d fused results in 200 cycles", bench.words_out[2] - words));
+      end
       drain($sformatf("split halves apart, running %0d", running));
     end
 
@@ -1221,6 +1261,50 @@ module tile_tb;
     int start_words;
     int words;
     start_words = bench.total_words_out;
+
+    // every channel input lane to every channel output lane
+    for (int rotation = 0; rotation < 16; rotation++) begin
+      image.clear();
+      for (int p = 0; p < 4; p++)
+        image.set_width(p, 2'($urandom_range(0, 3)));
+      for (int o = 0; o < 16; o++) begin
+        image.route(o, (o + rotation) % 16);
+        image.set_depth(o, $urandom_range(0, 7));
+      end
+      configure(image);
+      bench.set_traffic(90, 80);
+      run_cycles(100);
+      drain($sformatf("lane rotation %0d", rotation));
+    end
+
+    // every PE result lane to every channel output lane, every channel lane into every PE input lane
+    for (int port = 0; port < 4; port++)
+      for (int rotation = 0; rotation < 4; rotation++) begin
+        int feed;
+        feed = (port + 1) % 4;
+        image.clear();
+        for (int p = 0; p < 4; p++)
+          image.set_width(p, 2'($urandom_range(0, 3)));
+        image.set_width(port, 2'd2);
+        for (int j = 0; j < 4; j++) begin
+          image.route(16 + j, 4*feed + (j + rotation) % 4);
+          image.route(4*port + (j + rotation) % 4, 16 + j);
+        end
+        for (int t = 0; t < 4; t++)
+          if (t != port && (t + 2) % 4 != feed)
+            for (int b = 0; b < 4; b++)
+              image.route(4*t + b, 4*((t + 2) % 4) + b);
+        image.set_pe(1'b0, 1'b1, $urandom_range(0, 20), 0);
+        image.set_coef(16'($urandom), 16'($urandom));
+        configure(image);
+        bench.set_traffic(90, 80);
+        words = bench.words_out[port];
+        run_cycles(100);
+        drain($sformatf("PE lanes on port %0d, rotation %0d", port, rotation));
+        if (bench.words_out[port] - words < 40)
+          bench.fail($sformatf("PE lanes on port %0d, rotation %0d: only %0d results", port, rotation,
+                               bench.words_out[port] - words));
+      end
 
     image.clear();
     image.set_width(0, 2'd2);
@@ -1274,7 +1358,7 @@ module tile_tb;
     drain("conflicting selects");
     if (bench.words_out[2] == 0)
       bench.fail("conflicting selects: south lane 3 moved nothing");
-    bench.require_words("routing", 900, start_words);
+    bench.require_words("routing", 5000, start_words);
   endtask
 
   task automatic test_reset();
