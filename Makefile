@@ -39,7 +39,7 @@ $(BUILD)/1_synth.stamp: FORCE
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
 	yosys -c flow/lib/synth.tcl > $(BUILD)/1_synth.log 2>&1 || { tail -20 $(BUILD)/1_synth.log; exit 1; }
-	@grep -A12 '=== $(DESIGN) ===' $(BUILD)/synth_stat.txt | grep -m1 ' cells' | awk '{print "synthesis: " $$1 " cells, " $$2 " um2"}'
+	@echo "synthesis: $$(grep -A12 '=== $(DESIGN) ===' $(BUILD)/synth_stat.txt | grep -m1 ' cells' | awk '{print $$1}') cells, $$(grep 'Chip area' $(BUILD)/synth_stat.txt | awk '{print $$NF}') um2"
 	$(if $(RETIME_DEPTH),,cp $@ $(BUILD)/synth.v)
 
 $(BUILD)/2_floorplan.stamp: $(BUILD)/1_synth.v FORCE
@@ -73,11 +73,11 @@ runs/$(DESIGN)_place.png: $(BUILD)/3_place.odb
 # checks held in CI
 check-floorplan: $(BUILD)/3_place.odb
 	$(OPENROAD) tests/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; \
-	status=$$?; grep -E '^(PASS|FAIL)' $(BUILD)/check_floorplan.log; exit $$status
+	status=$$?; grep -E '^(PASS|FAIL|  )' $(BUILD)/check_floorplan.log; exit $$status
 
 check-floorplan-bad: $(BUILD)/3_place.odb
 	CASE=tests/cases/floorplan_pins_moved.tcl $(OPENROAD) tests/check_floorplan.tcl > $(BUILD)/check_floorplan_bad.log 2>&1; \
-	status=$$?; grep -E '^(PASS|FAIL)' $(BUILD)/check_floorplan_bad.log; exit $$status
+	status=$$?; grep -E '^(PASS|FAIL|  )' $(BUILD)/check_floorplan_bad.log; exit $$status
 
 early: $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $< --out $(BUILD)/signoff_early -j $(THREADS)

@@ -81,7 +81,8 @@ if {$mode eq "func"} {
   }
   verdict "macros legal ([llength $macros] macros)" $illegal
 
-  # every supply pin on its net, and each net a connected grid
+  # Every supply pin on its net, and each net a connected grid. Cells are not
+  # yet on rows after global placement, so the grid is checked without them.
   set unconnected {}
   foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
@@ -96,7 +97,7 @@ if {$mode eq "func"} {
   verdict "supply pins connected" $unconnected
   foreach net [list $power_net $ground_net] {
     set problems {}
-    if {[catch {check_power_grid -net $net -error_file $build/ci_grid_$net.rpt} message]} {
+    if {[catch {check_power_grid -net $net -floorplanning -error_file $build/ci_grid_$net.rpt} message]} {
       lappend problems $message
     }
     verdict "power grid $net" $problems

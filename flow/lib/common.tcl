@@ -30,8 +30,19 @@ proc load_stage {odb} {
   read_libraries
   read_db $build/$odb
   read_sdc $sdc_file
+  free_test_inputs
   set_routing_rc
   set_dont_use $dont_use
+}
+
+# The flow repairs with the test inputs free of their case analysis, so that
+# their nets are buffered and shift paths get hold repair; sign-off's modes
+# hold them again.
+proc free_test_inputs {} {
+  global flow_free_inputs
+  if {[info exists flow_free_inputs]} {
+    unset_case_analysis [get_ports $flow_free_inputs]
+  }
 }
 
 proc save_stage {name} {

@@ -66,7 +66,7 @@ setattr -mod -unset keep_hierarchy
 flatten
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell [primary_cell TIEHIx1 $vt_list] H -locell [primary_cell TIELOx1 $vt_list] L
+hilomap -hicell [primary_cell TIEHIx1 $vt_list] H -locell [primary_cell TIELOx1 $vt_list] L
 insbuf -buf [primary_cell BUFx2 $vt_list] A Y
 
 tee -o $build/synth_check.txt check

@@ -94,3 +94,22 @@ set channel_to [expr {0.7 * $tile_side}]
 place_pairs [channel_pairs n 0] north $channel_from $channel_to
 place_pairs [channel_pairs e 0] east $channel_from $channel_to
 place_pairs [channel_pairs w 1] west $channel_from $channel_to
+
+# The PE takes the south-east quadrant, under its denser straps, except a
+# corner under the control pins that the ring and the port buffers need. The
+# region is inclusive: PE cells stay inside it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set half [expr {round($tile_side / 2 * $dbu)}]
+set control_x [expr {round((1 - $south_control_span) * $tile_side * $dbu)}]
+set control_rows 24
+set control_y [expr {[$core yMin] + round($control_rows * $row_height * $dbu)}]
+set pe_region [odb::dbRegion_create $block pe]
+odb::dbBox_create $pe_region $half [$core yMin] $control_x $half
+odb::dbBox_create $pe_region $control_x $control_y [$core xMax] $half
+$pe_region setRegionType INCLUSIVE
+set pe_group [odb::dbGroup_create $pe_region pe]
+foreach inst [get_cells u_pe_cmac.*] {
+  $pe_group addInst [sta::sta_to_db_inst $inst]
+}

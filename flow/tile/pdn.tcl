@@ -16,14 +16,16 @@ add_pdn_connect -grid tile -layers {M2 M5}
 add_pdn_connect -grid tile -layers {M5 M6}
 pdngen
 
-# Thinning cuts a strap's M5 and the V2 to V5 cuts under it inside the box,
-# keeping every keep-th strap of each net.
+# Thinning cuts a strap's M5, the V2 to V5 cuts and the M3 and M4 landing
+# pads under it inside the box, keeping every keep-th strap of each net.
 proc thin_straps {box keep} {
   global strap_pitch
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   lassign [lmap value $box {expr {round($value * $dbu)}}] box_x1 box_y1 box_x2 box_y2
-  set m5 [[ord::get_db_tech] findLayer M5]
+  set tech [ord::get_db_tech]
+  set m5 [$tech findLayer M5]
+  set pad_layers [list [$tech findLayer M3] [$tech findLayer M4]]
   foreach net_name [list $::power_net $::ground_net] {
     set net [$block findNet $net_name]
     foreach swire [$net getSWires] {
@@ -36,6 +38,8 @@ proc thin_straps {box keep} {
           }
         } elseif {[$shape getTechLayer] eq $m5} {
           lappend straps $shape
+        } elseif {[$shape getTechLayer] in $pad_layers} {
+          lappend vias [list $shape [expr {([$shape xMin] + [$shape xMax]) / 2}] [expr {([$shape yMin] + [$shape yMax]) / 2}]]
         }
       }
       set first [tcl::mathfunc::min {*}[lmap shape $straps {$shape xMin}]]

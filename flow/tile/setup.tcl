@@ -8,9 +8,11 @@ set slvt_share_max 0.35
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
 set synth_keep_modules {chan_fifo byte_xbar retime_bank chan_out cfg_ring tile_config pe_cmac}
 
-# floorplan: side from the first synthesis, sqrt(1.25 * area / 0.54), on the 0.064 um pitch of M6 and M7
-set synth_area_first 3481
-set tile_side 89.792
+# floorplan: the side from the cell area of the first synthesis (um2), so that
+# scan, repair and the tree, about a quarter more, end at 54%; on the 0.064 um
+# pitch of M6 and M7
+set synth_area_first 3337.1
+set tile_side [format %.3f [expr {round(sqrt(1.25 * $synth_area_first / 0.54) / 0.064) * 0.064}]]
 set core_margin 0.54
 set utilization_target 0.54
 
@@ -26,11 +28,12 @@ set max_routing_layer M6
 set min_clock_layer M4
 
 # placement
-set place_density 0.62
+set place_density 0.66
 set tap_distance 25
 
 # scan
 set scan_chains 4
+set flow_free_inputs {scan_en test_mode}
 
 # supplies
 set power_net VDD_ARR
