@@ -67,8 +67,8 @@ $(BUILD)/3_place.odb: $(BUILD)/3_place.stamp
 image: runs/$(DESIGN)_place.png
 
 runs/$(DESIGN)_place.png: $(BUILD)/3_place.odb
-	STAGE=3_place $(OPENROAD) flow/lib/write_def.tcl > $(BUILD)/write_def.log 2>&1
-	$(PYTHON_EXE) flow/lib/layout_image.py $(BUILD)/3_place.def $@
+	STAGE=3_place $(OPENROAD) flow/lib/layout_image.tcl > $(BUILD)/layout_image.log 2>&1
+	$(PYTHON_EXE) flow/lib/layout_image.py $(BUILD)/3_place.shapes $@
 
 # checks held in CI
 check-floorplan: $(BUILD)/3_place.odb

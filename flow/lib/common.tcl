@@ -61,6 +61,12 @@ proc report_stage {name} {
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 1 >> $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  set channel [open $report a]
+  puts $channel "\nworst path by class: inputs to registers, registers to registers, to outputs"
+  close $channel
+  report_checks -path_delay max -from [all_inputs] -to [all_registers -data_pins] -fields {fanout} -digits 1 >> $report
+  report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] -fields {fanout} -digits 1 >> $report
+  report_checks -path_delay max -to [all_outputs] -fields {fanout} -digits 1 >> $report
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]

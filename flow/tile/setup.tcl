@@ -35,6 +35,9 @@ set tap_distance 25
 set scan_chains 4
 set flow_free_inputs {scan_en test_mode}
 
+# layout picture: units by instance name
+set image_units {u_pe_cmac.* PE u_byte_xbar.* crossbar g_fifo* FIFO *u_retime_bank.* retiming *u_chan_out.* output u_cfg_ring.* ring u_tile_config.* configuration}
+
 # supplies
 set power_net VDD_ARR
 set ground_net VSS

@@ -1,0 +1,12 @@
+run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells
+tile-synth-first,2026-12-23,tile,1_synth,,,,,,3334.9,26243
+tile-synth-retime2,2026-12-23,tile,1_synth,,,,,,3099.0,24566
+tile-synth-retime6,2026-12-23,tile,1_synth,,,,,,3571.6,28004
+tile-place-control-corner,2026-12-23,tile,3_1_global_place,19.2,0.0,,,,3232.9,25165
+tile-place-slew,2026-12-23,tile,3_place,19.7,0.0,-5.3,,,3232.6,25162
+tile-ci-grid,2026-12-23,tile,3_1_global_place,21.8,0.0,-5.1,,,3233.3,25190
+tile-place-1ghz,2026-12-23,tile,3_place,21.5,0.0,-5.2,,,3233.3,25190
+tile-place-retime2,2026-12-23,tile,3_place,17.1,0.0,-4.7,,,3011.8,23561
+tile-place-retime6,2026-12-23,tile,3_place,28.4,0.0,5.4,,,3463.1,26877
+tile-place-flat,2026-12-23,tile,3_place,30.2,0.0,-5.2,,,3107.1,23008
+tile-place-pe-hierarchy,2026-12-23,tile,3_place,21.0,0.0,-5.2,,,3160.7,23959
