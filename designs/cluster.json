@@ -8,7 +8,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
   "bench": {"top": "cluster_tb", "files": ["model/puffin_model_pkg.sv", "tb/cluster_tb.sv"], "inc": [], "data": [], "seconds": 40,
-            "plusargs": ["+test=smoke"]},
+            "plusargs": ["+test=smoke +seed=1", "+test=powerup +seed=2", "+test=traffic +seed=3", "+test=power +seed=4", "+test=width +seed=5", "+test=drop +seed=6", "+test=image +seed=7", "+test=isolation +seed=8", "+test=latency +seed=9", "+test=reload +seed=10", "+test=resets +seed=11", "+test=workload +seed=12"]},
   "spec": "doc/interface.rst",
   "model": "model/puffin_model_pkg.sv",
   "macros": ["tile"],

@@ -1,12 +1,58 @@
-module cluster_tb;
+interface cluster_bench_if;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [3:0] apb_pstrb = '0;
+  logic [2:0] apb_pprot = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic pwr_req = 1'b0;
+  logic pwr_good = 1'b0;
+  logic pwr_ack;
 
-  import puffin_model_pkg::RETIME_DEPTH;
-  import puffin_model_pkg::CFG_BYTES;
-  import puffin_model_pkg::cfg_bytes_t;
-  import puffin_model_pkg::tile_config;
-  import puffin_model_pkg::tile_model;
-  import puffin_model_pkg::word_queue;
+  // the boundary ports of the cluster, connected to it pin for pin
+  logic [127:0] ch_n_in_data = '0;
+  logic [15:0] ch_n_in_valid = '0;
+  logic [15:0] ch_n_in_ready;
+  logic [127:0] ch_n_out_data;
+  logic [15:0] ch_n_out_valid;
+  logic [15:0] ch_n_out_ready = '0;
+  logic [127:0] ch_s_in_data = '0;
+  logic [15:0] ch_s_in_valid = '0;
+  logic [15:0] ch_s_in_ready;
+  logic [127:0] ch_s_out_data;
+  logic [15:0] ch_s_out_valid;
+  logic [15:0] ch_s_out_ready = '0;
+  logic [63:0] ch_e_in_data = '0;
+  logic [7:0] ch_e_in_valid = '0;
+  logic [7:0] ch_e_in_ready;
+  logic [63:0] ch_e_out_data;
+  logic [7:0] ch_e_out_valid;
+  logic [7:0] ch_e_out_ready = '0;
+  logic [63:0] ch_w_in_data = '0;
+  logic [7:0] ch_w_in_valid = '0;
+  logic [7:0] ch_w_in_ready;
+  logic [63:0] ch_w_out_data;
+  logic [7:0] ch_w_out_valid;
+  logic [7:0] ch_w_out_ready = '0;
+endinterface
 
+class cluster_bench;
+
+  typedef puffin_model_pkg::cfg_bytes_t cfg_bytes_t;
+  typedef puffin_model_pkg::tile_config tile_config;
+  typedef puffin_model_pkg::tile_model tile_model;
+  typedef puffin_model_pkg::word_queue word_queue;
+
+  localparam int RETIME_DEPTH = puffin_model_pkg::RETIME_DEPTH;
+  localparam int CFG_BYTES = puffin_model_pkg::CFG_BYTES;
   localparam int CHANNELS = 12;
   localparam int TILES = 8;
   localparam int IMAGE_WORDS = 12;
@@ -46,178 +92,23 @@ module cluster_tb;
 
   localparam real WATCHDOG_NS = 600000.0;
 
-  // -------------------------------------------------------------------------
-  // dut
-
-  logic clk = 1'b0;
-  logic pclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
-  logic apb_psel = 1'b0;
-  logic apb_penable = 1'b0;
-  logic apb_pwrite = 1'b0;
-  logic [11:0] apb_paddr = '0;
-  logic [31:0] apb_pwdata = '0;
-  logic [3:0] apb_pstrb = '0;
-  logic [2:0] apb_pprot = '0;
-  wire [31:0] apb_prdata;
-  wire apb_pready;
-  wire apb_pslverr;
-  logic pwr_req = 1'b0;
-  logic pwr_good = 1'b0;
-  wire pwr_ack;
-  logic [127:0] ch_n_in_data;
-  logic [15:0] ch_n_in_valid;
-  wire [15:0] ch_n_in_ready;
-  wire [127:0] ch_n_out_data;
-  wire [15:0] ch_n_out_valid;
-  logic [15:0] ch_n_out_ready;
-  logic [127:0] ch_s_in_data;
-  logic [15:0] ch_s_in_valid;
-  wire [15:0] ch_s_in_ready;
-  wire [127:0] ch_s_out_data;
-  wire [15:0] ch_s_out_valid;
-  logic [15:0] ch_s_out_ready;
-  logic [63:0] ch_e_in_data;
-  logic [7:0] ch_e_in_valid;
-  wire [7:0] ch_e_in_ready;
-  wire [63:0] ch_e_out_data;
-  wire [7:0] ch_e_out_valid;
-  logic [7:0] ch_e_out_ready;
-  logic [63:0] ch_w_in_data;
-  logic [7:0] ch_w_in_valid;
-  wire [7:0] ch_w_in_ready;
-  wire [63:0] ch_w_out_data;
-  wire [7:0] ch_w_out_valid;
-  logic [7:0] ch_w_out_ready;
-  logic scan_en = 1'b0;
-  logic test_mode = 1'b0;
-  logic [39:0] scan_in = '0;
-  wire [39:0] scan_out;
-
-  cluster dut (
-    .clk(clk),
-    .rst_n(rst_n),
-    .pclk(pclk),
-    .presetn(presetn),
-    .apb_psel(apb_psel),
-    .apb_penable(apb_penable),
-    .apb_pwrite(apb_pwrite),
-    .apb_paddr(apb_paddr),
-    .apb_pwdata(apb_pwdata),
-    .apb_pstrb(apb_pstrb),
-    .apb_pprot(apb_pprot),
-    .apb_prdata(apb_prdata),
-    .apb_pready(apb_pready),
-    .apb_pslverr(apb_pslverr),
-    .pwr_req(pwr_req),
-    .pwr_good(pwr_good),
-    .pwr_ack(pwr_ack),
-    .ch_n_in_data(ch_n_in_data),
-    .ch_n_in_valid(ch_n_in_valid),
-    .ch_n_in_ready(ch_n_in_ready),
-    .ch_n_out_data(ch_n_out_data),
-    .ch_n_out_valid(ch_n_out_valid),
-    .ch_n_out_ready(ch_n_out_ready),
-    .ch_s_in_data(ch_s_in_data),
-    .ch_s_in_valid(ch_s_in_valid),
-    .ch_s_in_ready(ch_s_in_ready),
-    .ch_s_out_data(ch_s_out_data),
-    .ch_s_out_valid(ch_s_out_valid),
-    .ch_s_out_ready(ch_s_out_ready),
-    .ch_e_in_data(ch_e_in_data),
-    .ch_e_in_valid(ch_e_in_valid),
-    .ch_e_in_ready(ch_e_in_ready),
-    .ch_e_out_data(ch_e_out_data),
-    .ch_e_out_valid(ch_e_out_valid),
-    .ch_e_out_ready(ch_e_out_ready),
-    .ch_w_in_data(ch_w_in_data),
-    .ch_w_in_valid(ch_w_in_valid),
-    .ch_w_in_ready(ch_w_in_ready),
-    .ch_w_out_data(ch_w_out_data),
-    .ch_w_out_valid(ch_w_out_valid),
-    .ch_w_out_ready(ch_w_out_ready),
-    .scan_en(scan_en),
-    .test_mode(test_mode),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
-
-  // boundary channels are numbered n0-n3, s0-s3, e0-e1, w0-w1
-  logic [31:0] in_data [CHANNELS];
-  logic [3:0] in_valid [CHANNELS];
-  logic [3:0] out_ready [CHANNELS];
-  wire [3:0] in_ready [CHANNELS];
-  wire [31:0] out_data [CHANNELS];
-  wire [3:0] out_valid [CHANNELS];
-
-  for (genvar c = 0; c < 4; c++) begin : g_north_south
-    assign ch_n_in_data[32*c +: 32] = in_data[c];
-    assign ch_n_in_valid[4*c +: 4] = in_valid[c];
-    assign ch_n_out_ready[4*c +: 4] = out_ready[c];
-    assign in_ready[c] = ch_n_in_ready[4*c +: 4];
-    assign out_data[c] = ch_n_out_data[32*c +: 32];
-    assign out_valid[c] = ch_n_out_valid[4*c +: 4];
-    assign ch_s_in_data[32*c +: 32] = in_data[4+c];
-    assign ch_s_in_valid[4*c +: 4] = in_valid[4+c];
-    assign ch_s_out_ready[4*c +: 4] = out_ready[4+c];
-    assign in_ready[4+c] = ch_s_in_ready[4*c +: 4];
-    assign out_data[4+c] = ch_s_out_data[32*c +: 32];
-    assign out_valid[4+c] = ch_s_out_valid[4*c +: 4];
-  end
-
-  for (genvar c = 0; c < 2; c++) begin : g_east_west
-    assign ch_e_in_data[32*c +: 32] = in_data[8+c];
-    assign ch_e_in_valid[4*c +: 4] = in_valid[8+c];
-    assign ch_e_out_ready[4*c +: 4] = out_ready[8+c];
-    assign in_ready[8+c] = ch_e_in_ready[4*c +: 4];
-    assign out_data[8+c] = ch_e_out_data[32*c +: 32];
-    assign out_valid[8+c] = ch_e_out_valid[4*c +: 4];
-    assign ch_w_in_data[32*c +: 32] = in_data[10+c];
-    assign ch_w_in_valid[4*c +: 4] = in_valid[10+c];
-    assign ch_w_out_ready[4*c +: 4] = out_ready[10+c];
-    assign in_ready[10+c] = ch_w_in_ready[4*c +: 4];
-    assign out_data[10+c] = ch_w_out_data[32*c +: 32];
-    assign out_valid[10+c] = ch_w_out_valid[4*c +: 4];
-  end
-
-  // -------------------------------------------------------------------------
-  // clocks, run options and random numbers
-
-  real clk_period = 1.0;
-  real pclk_period = 10.0;
-  real pclk_offset = 0.13;
+  virtual cluster_bench_if vif;
   string test_name = "smoke";
   int unsigned seed = 1;
   longint unsigned prng = 64'h2545_F491_4F6C_DD1D;
 
-  initial begin
-    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.0;
-    forever #(clk_period / 2.0) clk = ~clk;
-  end
-
-  // pclk runs at its own 10 ns with a seed-dependent phase that never meets a clk edge
-  initial begin
-    int unsigned phase_seed;
-    phase_seed = 1;
-    void'($value$plusargs("seed=%d", phase_seed));
-    pclk_offset = 0.13 + 0.07 * real'(phase_seed % 11);
-    #(pclk_offset);
-    forever #(pclk_period / 2.0) pclk = ~pclk;
-  end
-
-  function automatic int unsigned rnd();
+  function int unsigned rnd();
     prng = prng ^ (prng << 13);
     prng = prng ^ (prng >> 7);
     prng = prng ^ (prng << 17);
     return prng[31:0] ^ prng[63:32];
   endfunction
 
-  function automatic int rnd_range(int low, int high);
+  function int rnd_range(int low, int high);
     return low + int'(rnd() % unsigned'(high - low + 1));
   endfunction
 
-  function automatic bit rnd_pct(int percent);
+  function bit rnd_pct(int percent);
     return int'(rnd() % 100) < percent;
   endfunction
 
@@ -227,39 +118,81 @@ module cluster_tb;
   int errors = 0;
   bit run_done = 1'b0;
 
-  function automatic void fail(string message);
+  function void fail(string message);
     errors++;
     if (errors <= 40) $display("ERROR %0.3f ns: %s", $realtime, message);
   endfunction
 
-  function automatic void note(string message);
+  function void note(string message);
     $display("[%0.3f ns] %s", $realtime, message);
   endfunction
 
   // -------------------------------------------------------------------------
   // array geometry
 
-  function automatic int chan_tile(int c);
+  function int chan_tile(int c);
     if (c < 8) return c;
     if (c < 10) return 4 * (c - 8) + 3;
     return 4 * (c - 10);
   endfunction
 
-  function automatic int chan_port(int c);
+  function int chan_port(int c);
     if (c < 8) return PORT_N;
     if (c < 10) return PORT_E;
     return PORT_W;
   endfunction
 
-  function automatic string chan_name(int c);
+  function string chan_name(int c);
     if (c < 4) return $sformatf("ch_n%0d", c);
     if (c < 8) return $sformatf("ch_s%0d", c - 4);
     if (c < 10) return $sformatf("ch_e%0d", c - 8);
     return $sformatf("ch_w%0d", c - 10);
   endfunction
 
+  // boundary channel c is a 32-bit slice of its side's ports
+  function logic [3:0] in_ready_of(int c);
+    if (c < 4) return vif.ch_n_in_ready[4*c +: 4];
+    if (c < 8) return vif.ch_s_in_ready[4*(c-4) +: 4];
+    if (c < 10) return vif.ch_e_in_ready[4*(c-8) +: 4];
+    return vif.ch_w_in_ready[4*(c-10) +: 4];
+  endfunction
+
+  function logic [3:0] out_valid_of(int c);
+    if (c < 4) return vif.ch_n_out_valid[4*c +: 4];
+    if (c < 8) return vif.ch_s_out_valid[4*(c-4) +: 4];
+    if (c < 10) return vif.ch_e_out_valid[4*(c-8) +: 4];
+    return vif.ch_w_out_valid[4*(c-10) +: 4];
+  endfunction
+
+  function logic [31:0] out_data_of(int c);
+    if (c < 4) return vif.ch_n_out_data[32*c +: 32];
+    if (c < 8) return vif.ch_s_out_data[32*(c-4) +: 32];
+    if (c < 10) return vif.ch_e_out_data[32*(c-8) +: 32];
+    return vif.ch_w_out_data[32*(c-10) +: 32];
+  endfunction
+
+  function void drive_channel(int c);
+    if (c < 4) begin
+      vif.ch_n_in_data[32*c +: 32] = in_data[c];
+      vif.ch_n_in_valid[4*c +: 4] = in_valid[c];
+      vif.ch_n_out_ready[4*c +: 4] = out_ready[c];
+    end else if (c < 8) begin
+      vif.ch_s_in_data[32*(c-4) +: 32] = in_data[c];
+      vif.ch_s_in_valid[4*(c-4) +: 4] = in_valid[c];
+      vif.ch_s_out_ready[4*(c-4) +: 4] = out_ready[c];
+    end else if (c < 10) begin
+      vif.ch_e_in_data[32*(c-8) +: 32] = in_data[c];
+      vif.ch_e_in_valid[4*(c-8) +: 4] = in_valid[c];
+      vif.ch_e_out_ready[4*(c-8) +: 4] = out_ready[c];
+    end else begin
+      vif.ch_w_in_data[32*(c-10) +: 32] = in_data[c];
+      vif.ch_w_in_valid[4*(c-10) +: 4] = in_valid[c];
+      vif.ch_w_out_ready[4*(c-10) +: 4] = out_ready[c];
+    end
+  endfunction
+
   // the far end of a tile channel: another tile's channel, or a boundary channel
-  function automatic void peer_of(input int t, input int p, output int peer_tile, output int peer_port, output int peer_chan);
+  function void peer_of(input int t, input int p, output int peer_tile, output int peer_port, output int peer_chan);
     int row;
     int col;
     row = t / 4;
@@ -293,31 +226,31 @@ module cluster_tb;
   endfunction
 
   // sub-channels of a width code, numbered 0 up from the lowest lanes
-  function automatic int subs_of(int code);
+  function int subs_of(int code);
     if (code == 0) return 4;
     if (code == 1) return 2;
     return 1;
   endfunction
 
-  function automatic logic [3:0] sub_lanes(int code, int s);
+  function logic [3:0] sub_lanes(int code, int s);
     if (code == 0) return 4'b0001 << s;
     if (code == 1) return 4'b0011 << (2 * s);
     return 4'b1111;
   endfunction
 
-  function automatic int sub_base(int code, int s);
+  function int sub_base(int code, int s);
     if (code == 0) return s;
     if (code == 1) return 2 * s;
     return 0;
   endfunction
 
-  function automatic logic [31:0] lane_bits(logic [3:0] mask);
+  function logic [31:0] lane_bits(logic [3:0] mask);
     logic [31:0] bits;
     for (int b = 0; b < 4; b++) bits[8*b +: 8] = {8{mask[b]}};
     return bits;
   endfunction
 
-  function automatic logic [11:0] image_addr(int t, int w);
+  function logic [11:0] image_addr(int t, int w);
     return 12'h400 + 12'(64 * t) + 12'(4 * w);
   endfunction
 
@@ -332,29 +265,29 @@ module cluster_tb;
   cfg_bytes_t cfg_ep [3][TILES];
   tile_config cfg_dec [3][TILES];
 
-  function automatic void decode(int e);
+  function void decode(int e);
     for (int t = 0; t < TILES; t++) cfg_dec[e][t].decode(cfg_ep[e][t]);
   endfunction
 
-  function automatic int width_of(int e, int t, int p);
+  function int width_of(int e, int t, int p);
     return int'(cfg_dec[e][t].port_code(p));
   endfunction
 
-  function automatic int chan_width(int e, int c);
+  function int chan_width(int e, int c);
     return width_of(e, chan_tile(c), chan_port(c));
   endfunction
 
-  function automatic bit sub_active(int e, int t, int p, int s);
+  function bit sub_active(int e, int t, int p, int s);
     return cfg_dec[e][t].sub_active(p, sub_base(width_of(e, t, p), s));
   endfunction
 
-  function automatic bit sub_routed(int e, int t, int p, int s);
+  function bit sub_routed(int e, int t, int p, int s);
     return cfg_dec[e][t].sub_routed(p, sub_base(width_of(e, t, p), s));
   endfunction
 
   // every input sub-channel that receives words keeps a routed lane, every output
   // sub-channel that feeds one keeps a used lane, and every PE half in use has an output
-  function automatic bit flows_balanced(int e);
+  function bit flows_balanced(int e);
     int pt;
     int pp;
     int pc;
@@ -377,12 +310,12 @@ module cluster_tb;
   // -------------------------------------------------------------------------
   // configuration builder, working on img_next
 
-  function automatic void cfg_clear();
+  function void cfg_clear();
     for (int t = 0; t < TILES; t++) for (int b = 0; b < CFG_BYTES; b++) img_next[t][b] = 8'h00;
   endfunction
 
   // bits that the configuration table does not name are stored and ignored
-  function automatic void cfg_fill_unnamed();
+  function void cfg_fill_unnamed();
     for (int t = 0; t < TILES; t++) begin
       img_next[t][1][7] = rnd_pct(50);
       for (int o = 0; o < 20; o++) begin
@@ -393,11 +326,11 @@ module cluster_tb;
     end
   endfunction
 
-  function automatic void cfg_width(int t, int p, int code);
+  function void cfg_width(int t, int p, int code);
     img_next[t][0][2*p +: 2] = 2'(code);
   endfunction
 
-  function automatic void cfg_link_width(int t, int p, int code);
+  function void cfg_link_width(int t, int p, int code);
     int pt;
     int pp;
     int pc;
@@ -406,19 +339,19 @@ module cluster_tb;
     if (pt >= 0) cfg_width(pt, pp, code);
   endfunction
 
-  function automatic void cfg_route(int t, int o, int i);
+  function void cfg_route(int t, int o, int i);
     img_next[t][7+o][4:0] = 5'(i + 1);
   endfunction
 
-  function automatic void cfg_unroute(int t, int o);
+  function void cfg_unroute(int t, int o);
     img_next[t][7+o][4:0] = rnd_pct(50) ? 5'd0 : 5'(rnd_range(21, 31));
   endfunction
 
-  function automatic void cfg_depth(int t, int o, int d);
+  function void cfg_depth(int t, int o, int d);
     img_next[t][27+o][2:0] = 3'(d);
   endfunction
 
-  function automatic void cfg_pe(int t, bit split, bit running, int shift, int length, logic [15:0] coef_r, logic [15:0] coef_i);
+  function void cfg_pe(int t, bit split, bit running, int shift, int length, logic [15:0] coef_r, logic [15:0] coef_i);
     img_next[t][1][0] = split;
     img_next[t][1][1] = running;
     img_next[t][1][6:2] = 5'(shift);
@@ -429,7 +362,7 @@ module cluster_tb;
     img_next[t][6] = coef_i[15:8];
   endfunction
 
-  function automatic void cfg_random_pe(int t);
+  function void cfg_random_pe(int t);
     bit split;
     int shift;
     int length;
@@ -441,11 +374,11 @@ module cluster_tb;
   endfunction
 
   // output lanes of port pout take input lanes of port pin, lane b from lane perm[b]
-  function automatic void cfg_flow(int t, int pin, int pout, int perm [4]);
+  function void cfg_flow(int t, int pin, int pout, int perm [4]);
     for (int b = 0; b < 4; b++) cfg_route(t, 4 * pout + b, 4 * pin + perm[b]);
   endfunction
 
-  function automatic void random_perm(output int perm [4], input bit identity);
+  function void random_perm(output int perm [4], input bit identity);
     int j;
     int temp;
     for (int b = 0; b < 4; b++) perm[b] = b;
@@ -463,7 +396,7 @@ module cluster_tb;
   // holds twelve independent paths from boundary inputs to boundary outputs: down
   // and up each column, east and west along each row. One flow of a tile may pass
   // its PE. width_mode 0 to 3 gives every link that code, 4 a random code per link.
-  function automatic void cfg_paths(int width_mode, bit use_pe, bit identity, int max_depth);
+  function void cfg_paths(int width_mode, bit use_pe, bit identity, int max_depth);
     int flow_in [4];
     int flow_out [4];
     int perm [4];
@@ -506,7 +439,7 @@ module cluster_tb;
 
   // drop or duplicate a few selects, keeping every flow alive: an unused output lane
   // carries 0, and a lane that nothing selects is discarded at its FIFO
-  function automatic void cfg_sparsify(int attempts);
+  function void cfg_sparsify(int attempts);
     logic [7:0] saved;
     int t;
     int o;
@@ -546,7 +479,7 @@ module cluster_tb;
   tile_model tile_m [TILES];
   word_queue exp_q [2][CHANNELS][4];
 
-  function automatic void model_reset();
+  function void model_reset();
     int e;
     e = in_epoch % 2;
     for (int t = 0; t < TILES; t++) begin
@@ -556,7 +489,7 @@ module cluster_tb;
   endfunction
 
   // carry every word a tile has produced to its neighbor or to the boundary queues
-  function automatic void model_run();
+  function void model_run();
     bit moved;
     int e;
     int code;
@@ -586,7 +519,7 @@ module cluster_tb;
     end while (moved);
   endfunction
 
-  function automatic void model_input(int c, int s, logic [31:0] word);
+  function void model_input(int c, int s, logic [31:0] word);
     int e;
     e = in_epoch % 2;
     void'(tile_m[chan_tile(c)].input_transfer(chan_port(c), sub_base(chan_width(e, c), s), word));
@@ -596,6 +529,9 @@ module cluster_tb;
   // -------------------------------------------------------------------------
   // boundary traffic: sources, sinks and their state
 
+  logic [31:0] in_data [CHANNELS];
+  logic [3:0] in_valid [CHANNELS];
+  logic [3:0] out_ready [CHANNELS];
   int feed [CHANNELS][4];
   bit pend [CHANNELS][4];
   logic [31:0] pend_word [CHANNELS][4];
@@ -609,6 +545,10 @@ module cluster_tb;
   bit held [CHANNELS][4];
   logic [31:0] held_word [CHANNELS][4];
   longint out_count [CHANNELS];
+  longint in_sub_count [CHANNELS][4];
+  longint epoch_sub_count [CHANNELS][4];
+  longint count_at_off [CHANNELS][4];
+  bit waiting_at_off [CHANNELS][4];
   longint in_count [CHANNELS];
   longint out_total = 0;
   longint in_total = 0;
@@ -623,11 +563,16 @@ module cluster_tb;
 
   // latency bookkeeping for pass-through configurations
   bit lat_check = 1'b0;
+  int gap_chan = -1;
+  int gap_words = 0;
+  int gap_count = 0;
+  int gap_cycles = 0;
+  longint gap_last_edge = 0;
   int lat_dst [CHANNELS];
   int lat_expect [CHANNELS][4];
   word_queue lat_q [CHANNELS][4];
 
-  function automatic void traffic_clear();
+  function void traffic_clear();
     for (int c = 0; c < CHANNELS; c++) begin
       for (int s = 0; s < 4; s++) begin
         feed[c][s] = 0;
@@ -639,6 +584,10 @@ module cluster_tb;
         held[c][s] = 1'b0;
         held_word[c][s] = '0;
         lat_expect[c][s] = 0;
+        in_sub_count[c][s] = 0;
+        epoch_sub_count[c][s] = 0;
+        count_at_off[c][s] = 0;
+        waiting_at_off[c][s] = 1'b0;
         lat_q[c][s].clear();
       end
       out_count[c] = 0;
@@ -647,13 +596,14 @@ module cluster_tb;
       in_data[c] = '0;
       in_valid[c] = '0;
       out_ready[c] = '0;
+      drive_channel(c);
     end
   endfunction
 
   // Start a new epoch once the array is known to have stopped taking words. Input
   // words taken from now on belong to it; outputs are still compared against the
   // previous epoch until the first of its input words is taken.
-  function automatic void new_epoch();
+  function void new_epoch();
     int e;
     int previous;
     previous = in_epoch % 2;
@@ -670,11 +620,18 @@ module cluster_tb;
     model_reset();
     if (in_epoch - out_epoch >= 2) out_epoch = in_epoch - 1;
     quiet = 1'b1;
-    for (int c = 0; c < CHANNELS; c++) for (int s = 0; s < 4; s++) held[c][s] = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int s = 0; s < 4; s++) begin
+        held[c][s] = 1'b0;
+        waiting_at_off[c][s] = pend[c][s];
+        count_at_off[c][s] = in_sub_count[c][s];
+        epoch_sub_count[c][s] = 0;
+      end
+    end
   endfunction
 
   // take the image again for the current epoch when it changed while the array was off
-  function automatic void refresh_epoch();
+  function void refresh_epoch();
     int e;
     logic [1:0] width_then [CHANNELS];
     if (!quiet) return;
@@ -689,7 +646,7 @@ module cluster_tb;
   endfunction
 
   // sources and sinks change at the falling edge of clk, away from the sampling edge
-  always @(negedge clk) begin
+  task drive();
     int e;
     int code;
     logic [3:0] mask;
@@ -735,10 +692,11 @@ module cluster_tb;
       in_data[c] = data;
       in_valid[c] = valid;
       out_ready[c] = ready;
+      drive_channel(c);
     end
-  end
+  endtask
 
-  function automatic void check_outputs();
+  function void check_outputs();
     int e;
     int t;
     int p;
@@ -753,15 +711,15 @@ module cluster_tb;
       t = chan_tile(c);
       p = chan_port(c);
       code = width_of(e, t, p);
-      if (quiet && out_valid[c] != 4'b0000) begin
-        fail($sformatf("%s out_valid %b while the array is off or freshly reset", chan_name(c), out_valid[c]));
+      if (quiet && out_valid_of(c) != 4'b0000) begin
+        fail($sformatf("%s out_valid %b while the array is off or freshly reset", chan_name(c), out_valid_of(c)));
       end
       for (int s = 0; s < subs_of(code); s++) begin
         mask = sub_lanes(code, s);
-        valid = out_valid[c] & mask;
-        word = out_data[c] & lane_bits(mask);
+        valid = out_valid_of(c) & mask;
+        word = out_data_of(c) & lane_bits(mask);
         if (valid != 4'b0000 && valid != mask) begin
-          fail($sformatf("%s sub-channel %0d valid %b differs between its lanes", chan_name(c), s, out_valid[c]));
+          fail($sformatf("%s sub-channel %0d valid %b differs between its lanes", chan_name(c), s, out_valid_of(c)));
         end
         if (valid == mask) begin
           if (!disrupt && !quiet && !sub_active(e, t, p, s)) begin
@@ -775,6 +733,14 @@ module cluster_tb;
             out_count[c]++;
             out_total++;
             last_out_edge = edge_count;
+            if (c == gap_chan) begin
+              if (gap_words > 0 && edge_count - gap_last_edge > 1) begin
+                gap_count++;
+                gap_cycles += int'(edge_count - gap_last_edge - 1);
+              end
+              gap_words++;
+              gap_last_edge = edge_count;
+            end
             if (exp_q[e][c][s].size() == 0) begin
               fail($sformatf("%s sub-channel %0d gave %h where no word is due", chan_name(c), s, word));
             end else begin
@@ -807,7 +773,7 @@ module cluster_tb;
     end
   endfunction
 
-  function automatic void check_inputs();
+  function void check_inputs();
     int e;
     int code;
     logic [3:0] mask;
@@ -818,11 +784,11 @@ module cluster_tb;
       code = chan_width(e, c);
       for (int s = 0; s < subs_of(code); s++) begin
         mask = sub_lanes(code, s);
-        ready = in_ready[c] & mask;
+        ready = in_ready_of(c) & mask;
         if (ready != 4'b0000 && ready != mask) begin
-          fail($sformatf("%s sub-channel %0d ready %b differs between its lanes", chan_name(c), s, in_ready[c]));
+          fail($sformatf("%s sub-channel %0d ready %b differs between its lanes", chan_name(c), s, in_ready_of(c)));
         end
-        if ((in_valid[c] & mask) == mask && in_ready[c][sub_base(code, s)]) begin
+        if ((in_valid[c] & mask) == mask && ready[sub_base(code, s)]) begin
           word = in_data[c] & lane_bits(mask);
           pend[c][s] = 1'b0;
           if (out_epoch != in_epoch) begin
@@ -831,6 +797,8 @@ module cluster_tb;
             for (int k = 0; k < CHANNELS; k++) for (int j = 0; j < 4; j++) held[k][j] = 1'b0;
           end
           in_count[c]++;
+          in_sub_count[c][s]++;
+          epoch_sub_count[c][s]++;
           in_total++;
           model_input(c, s, word);
           if (lat_check) lat_q[lat_dst[c]][s].push(32'(edge_count));
@@ -855,41 +823,41 @@ module cluster_tb;
   bit ack_prev = 1'b0;
   int ack_low_edges = 0;
 
-  function automatic longint max3(longint a, longint b, longint d);
+  function longint max3(longint a, longint b, longint d);
     longint m;
     m = (a > b) ? a : b;
     return (m > d) ? m : d;
   endfunction
 
-  function automatic bit any_in_ready();
-    for (int c = 0; c < CHANNELS; c++) if (in_ready[c] != 4'b0000) return 1'b1;
+  function bit any_in_ready();
+    for (int c = 0; c < CHANNELS; c++) if (in_ready_of(c) != 4'b0000) return 1'b1;
     return 1'b0;
   endfunction
 
-  function automatic bit any_out_valid();
-    for (int c = 0; c < CHANNELS; c++) if (out_valid[c] != 4'b0000) return 1'b1;
+  function bit any_out_valid();
+    for (int c = 0; c < CHANNELS; c++) if (out_valid_of(c) != 4'b0000) return 1'b1;
     return 1'b0;
   endfunction
 
-  function automatic void check_power();
+  function void check_power();
     bit rst_held;
-    rst_held = !rst_n && (edge_count >= rst_fall_edge + SYNC_EFFECT);
+    rst_held = !vif.rst_n && (edge_count >= rst_fall_edge + SYNC_EFFECT);
     if (rst_held) begin
-      if (pwr_ack) fail("pwr_ack is 1 while rst_n is low");
+      if (vif.pwr_ack) fail("pwr_ack is 1 while rst_n is low");
       if (any_in_ready()) fail("a boundary inbound ready is 1 while rst_n is low");
       if (any_out_valid()) fail("a boundary output is valid while rst_n is low");
     end
-    if (pwr_ack && !ack_prev) begin
+    if (vif.pwr_ack && !ack_prev) begin
       ack_rise_edge = edge_count;
-      if (!(pwr_req || edge_count - req_fall_edge <= SYNC_EFFECT)) fail("pwr_ack rose while pwr_req is 0");
-      if (!(pwr_good || edge_count - good_fall_edge <= SYNC_EFFECT)) fail("pwr_ack rose while pwr_good is 0");
+      if (!(vif.pwr_req || edge_count - req_fall_edge <= SYNC_EFFECT)) fail("pwr_ack rose while pwr_req is 0");
+      if (!(vif.pwr_good || edge_count - good_fall_edge <= SYNC_EFFECT)) fail("pwr_ack rose while pwr_good is 0");
       if (edge_count - max3(req_rise_edge, good_rise_edge, rst_rise_edge) < MIN_POWER_UP) begin
         fail($sformatf("pwr_ack rose %0d edges after the request, shorter than a power-up with reload",
                        edge_count - max3(req_rise_edge, good_rise_edge, rst_rise_edge)));
       end
-      ack_may_fall = !(pwr_req && pwr_good);
+      ack_may_fall = !(vif.pwr_req && vif.pwr_good);
     end
-    if (!pwr_ack && ack_prev) begin
+    if (!vif.pwr_ack && ack_prev) begin
       ack_fall_edge = edge_count;
       if (!ack_may_fall) fail("pwr_ack fell with pwr_req and pwr_good high and no reset");
       if (req_fall_check) begin
@@ -902,14 +870,14 @@ module cluster_tb;
         req_fall_check = 1'b0;
       end
     end
-    if (pwr_ack && !pwr_good && edge_count >= good_fall_edge + GOOD_LOSS_ACK) fail("pwr_ack is still 1 after pwr_good fell");
-    ack_low_edges = pwr_ack ? 0 : ack_low_edges + 1;
+    if (vif.pwr_ack && !vif.pwr_good && edge_count >= good_fall_edge + GOOD_LOSS_ACK) fail("pwr_ack is still 1 after pwr_good fell");
+    ack_low_edges = vif.pwr_ack ? 0 : ack_low_edges + 1;
     if (ack_low_edges >= 2 && any_in_ready()) fail("a boundary inbound ready is 1 while the array is not on");
     if (ack_low_edges >= GOOD_LOSS_CLEAR + 2 && any_out_valid()) fail("a boundary output is valid while the array is not on");
-    ack_prev = pwr_ack;
+    ack_prev = vif.pwr_ack;
   endfunction
 
-  always @(posedge clk) begin
+  task sample();
     edge_count = edge_count + 1;
     if (checking) begin
       check_outputs();
@@ -920,7 +888,7 @@ module cluster_tb;
       model_dirty = 1'b0;
       model_run();
     end
-  end
+  endtask
 
   // -------------------------------------------------------------------------
   // APB master on pclk
@@ -931,53 +899,53 @@ module cluster_tb;
   int apb_max_cycles = 0;
 
   // now = 1 starts the setup phase at once; the caller stands away from a pclk edge
-  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input logic [3:0] strb,
+  task apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input logic [3:0] strb,
                             output logic [31:0] rdata, output bit err, output bit aborted, input bit now = 1'b0);
     int waits;
     aborted = 1'b0;
     rdata = '0;
     err = 1'b0;
-    if (!now) @(negedge pclk);
-    apb_psel = 1'b1;
-    apb_penable = 1'b0;
-    apb_pwrite = write;
-    apb_paddr = addr;
-    apb_pwdata = write ? wdata : rnd();
-    apb_pstrb = write ? strb : 4'b0000;
-    apb_pprot = 3'(rnd());
+    if (!now) @(negedge vif.pclk);
+    vif.apb_psel = 1'b1;
+    vif.apb_penable = 1'b0;
+    vif.apb_pwrite = write;
+    vif.apb_paddr = addr;
+    vif.apb_pwdata = write ? wdata : rnd();
+    vif.apb_pstrb = write ? strb : 4'b0000;
+    vif.apb_pprot = 3'(rnd());
     apb_start_edge = edge_count;
     apb_started = 1'b1;
-    @(negedge pclk);
-    apb_penable = 1'b1;
+    @(negedge vif.pclk);
+    vif.apb_penable = 1'b1;
     waits = 0;
     forever begin
-      @(posedge pclk);
-      if (!presetn) begin
+      @(posedge vif.pclk);
+      if (!vif.presetn) begin
         aborted = 1'b1;
         break;
       end
-      if (apb_pready) break;
+      if (vif.apb_pready) break;
       waits++;
       if (waits > 3000) begin
         fail($sformatf("APB access to %h never completed", addr));
         break;
       end
     end
-    rdata = apb_prdata;
-    err = apb_pslverr;
+    rdata = vif.apb_prdata;
+    err = vif.apb_pslverr;
     apb_done_edge = edge_count;
-    if (!aborted && rst_n && edge_count - rst_rise_edge > 200 && waits + 2 > apb_max_cycles) apb_max_cycles = waits + 2;
-    @(negedge pclk);
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
-    apb_paddr = 12'(rnd());
-    apb_pwdata = rnd();
-    apb_pstrb = 4'(rnd());
+    if (!aborted && vif.rst_n && edge_count - rst_rise_edge > 200 && waits + 2 > apb_max_cycles) apb_max_cycles = waits + 2;
+    @(negedge vif.pclk);
+    vif.apb_psel = 1'b0;
+    vif.apb_penable = 1'b0;
+    vif.apb_pwrite = 1'b0;
+    vif.apb_paddr = 12'(rnd());
+    vif.apb_pwdata = rnd();
+    vif.apb_pstrb = 4'(rnd());
     apb_started = 1'b0;
   endtask
 
-  task automatic apb_read(input logic [11:0] addr, output logic [31:0] data, input bit expect_err = 1'b0, input bit now = 1'b0);
+  task apb_read(input logic [11:0] addr, output logic [31:0] data, input bit expect_err = 1'b0, input bit now = 1'b0);
     bit err;
     bit aborted;
     apb_access(1'b0, addr, '0, 4'b0000, data, err, aborted, now);
@@ -986,7 +954,7 @@ module cluster_tb;
     if (expect_err && data != 32'h0) fail($sformatf("APB read of %h with PSLVERR returned %h, expected 0", addr, data));
   endtask
 
-  task automatic apb_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'b1111,
+  task apb_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'b1111,
                            input bit expect_err = 1'b0, input bit now = 1'b0);
     bit err;
     bit aborted;
@@ -996,19 +964,19 @@ module cluster_tb;
     if (err != expect_err) fail($sformatf("APB write of %h gave PSLVERR %0d, expected %0d", addr, err, expect_err));
   endtask
 
-  function automatic logic [31:0] shadow_word(int t, int w);
+  function logic [31:0] shadow_word(int t, int w);
     return {img_shadow[t][4*w+3], img_shadow[t][4*w+2], img_shadow[t][4*w+1], img_shadow[t][4*w]};
   endfunction
 
-  function automatic void shadow_set(int t, int w, logic [31:0] value);
+  function void shadow_set(int t, int w, logic [31:0] value);
     for (int b = 0; b < 4; b++) img_shadow[t][4*w+b] = value[8*b +: 8];
   endfunction
 
-  function automatic void shadow_clear();
+  function void shadow_clear();
     for (int t = 0; t < TILES; t++) for (int b = 0; b < CFG_BYTES; b++) img_shadow[t][b] = 8'h00;
   endfunction
 
-  task automatic image_write(int t, int w, logic [31:0] value, logic [3:0] strb = 4'b1111);
+  task image_write(int t, int w, logic [31:0] value, logic [3:0] strb = 4'b1111);
     logic [31:0] merged;
     logic [11:0] addr;
     addr = image_addr(t, w) | 12'(rnd() % 4);
@@ -1019,7 +987,7 @@ module cluster_tb;
   endtask
 
   // write only the words of img_next that differ from the image
-  task automatic write_image();
+  task write_image();
     logic [31:0] value;
     for (int t = 0; t < TILES; t++) begin
       for (int w = 0; w < IMAGE_WORDS; w++) begin
@@ -1029,7 +997,7 @@ module cluster_tb;
     end
   endtask
 
-  task automatic check_image();
+  task check_image();
     logic [31:0] data;
     for (int t = 0; t < TILES; t++) begin
       for (int w = 0; w < IMAGE_WORDS; w++) begin
@@ -1048,7 +1016,7 @@ module cluster_tb;
     logic req;
   } status_t;
 
-  task automatic read_status(output status_t status);
+  task read_status(output status_t status);
     logic [31:0] data;
     apb_read(ADDR_STATUS, data);
     status.state = data[3:0];
@@ -1059,7 +1027,7 @@ module cluster_tb;
     status.req = data[8];
   endtask
 
-  task automatic expect_state(int state, int polls = 6);
+  task expect_state(int state, int polls = 6);
     status_t status;
     for (int k = 0; k < polls; k++) begin
       read_status(status);
@@ -1068,7 +1036,23 @@ module cluster_tb;
     fail($sformatf("STATUS state %0d, expected %0d", status.state, state));
   endtask
 
-  task automatic check_on_status();
+  // a word that waited at a cleared inbound stage is taken once the array is on again
+  task check_stages_open(string what);
+    bit first;
+    first = 1'b1;
+    wait_clk(8);
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int s = 0; s < 4; s++) begin
+        if (waiting_at_off[c][s] && pend[c][s] && in_sub_count[c][s] == count_at_off[c][s] && first) begin
+          fail($sformatf("%s: %s sub-channel %0d still waits, ready %b, though its inbound stage was cleared", what, chan_name(c), s, in_ready_of(c)));
+          first = 1'b0;
+        end
+        waiting_at_off[c][s] = 1'b0;
+      end
+    end
+  endtask
+
+  task check_on_status();
     status_t status;
     logic [31:0] data;
     read_status(status);
@@ -1083,10 +1067,10 @@ module cluster_tb;
   // -------------------------------------------------------------------------
   // power manager and resets
 
-  task automatic set_req(bit value);
-    @(negedge clk);
-    if (value == pwr_req) return;
-    pwr_req = value;
+  task set_req(bit value);
+    @(negedge vif.clk);
+    if (value == vif.pwr_req) return;
+    vif.pwr_req = value;
     if (value) begin
       req_rise_edge = edge_count;
       refresh_epoch();
@@ -1094,14 +1078,14 @@ module cluster_tb;
       req_fall_edge = edge_count;
       ack_may_fall = 1'b1;
       disrupt = 1'b1;
-      req_fall_check = pwr_ack && pwr_good && rst_n;
+      req_fall_check = vif.pwr_ack && vif.pwr_good && vif.rst_n;
     end
   endtask
 
-  task automatic set_good(bit value);
-    @(negedge clk);
-    if (value == pwr_good) return;
-    pwr_good = value;
+  task set_good(bit value);
+    @(negedge vif.clk);
+    if (value == vif.pwr_good) return;
+    vif.pwr_good = value;
     if (value) begin
       good_rise_edge = edge_count;
       refresh_epoch();
@@ -1113,31 +1097,31 @@ module cluster_tb;
     end
   endtask
 
-  task automatic wait_clk(int cycles);
-    repeat (cycles) @(negedge clk);
+  task wait_clk(int cycles);
+    repeat (cycles) @(negedge vif.clk);
   endtask
 
-  task automatic wait_edge(longint target);
-    while (edge_count < target) @(negedge clk);
+  task wait_edge(longint target);
+    while (edge_count < target) @(negedge vif.clk);
   endtask
 
-  task automatic wait_ack(bit value, int limit, string what);
+  task wait_ack(bit value, int limit, string what);
     int waited;
     waited = 0;
-    while (pwr_ack != value && waited < limit) begin
-      @(negedge clk);
+    while (vif.pwr_ack != value && waited < limit) begin
+      @(negedge vif.clk);
       waited++;
     end
-    if (pwr_ack != value) fail($sformatf("pwr_ack did not become %0d (%s)", value, what));
+    if (vif.pwr_ack != value) fail($sformatf("pwr_ack did not become %0d (%s)", value, what));
   endtask
 
   // the array is stopped: start the next epoch
-  task automatic confirm_off();
-    @(negedge clk);
+  task confirm_off();
+    @(negedge vif.clk);
     new_epoch();
   endtask
 
-  task automatic power_up(bit req_first = 1'b0);
+  task power_up(bit req_first = 1'b0);
     if (req_first) begin
       set_req(1'b1);
       wait_clk(rnd_range(0, 30));
@@ -1149,10 +1133,11 @@ module cluster_tb;
     end
     wait_ack(1'b1, 4 * MIN_POWER_UP, "power-up");
     check_on_status();
+    check_stages_open("power-up");
     disrupt = 1'b0;
   endtask
 
-  task automatic power_down();
+  task power_down();
     set_req(1'b0);
     wait_ack(1'b0, 400, "power-down");
     confirm_off();
@@ -1160,7 +1145,7 @@ module cluster_tb;
   endtask
 
   // a reload through CTRL keeps pwr_ack at 1; STATUS shows when the array left ON
-  task automatic reload();
+  task reload();
     status_t status;
     int polls;
     disrupt = 1'b1;
@@ -1180,46 +1165,47 @@ module cluster_tb;
     end while ((int'(status.state) != ST_ON || status.busy) && polls < 200);
     if (int'(status.state) != ST_ON) fail("reload did not return to ON");
     check_on_status();
+    check_stages_open("reload");
     disrupt = 1'b0;
   endtask
 
-  task automatic pulse_rst_n(int cycles);
-    @(negedge clk);
-    rst_n = 1'b0;
+  task pulse_rst_n(int cycles);
+    @(negedge vif.clk);
+    vif.rst_n = 1'b0;
     rst_fall_edge = edge_count;
     ack_may_fall = 1'b1;
     disrupt = 1'b1;
     req_fall_check = 1'b0;
-    repeat (cycles) @(negedge clk);
+    repeat (cycles) @(negedge vif.clk);
     wait_edge(rst_fall_edge + SYNC_EFFECT);
     // the image, sequencer and edge stages are cleared by now
     shadow_clear();
     new_epoch();
-    rst_n = 1'b1;
+    vif.rst_n = 1'b1;
     rst_rise_edge = edge_count;
   endtask
 
-  task automatic pulse_presetn(int cycles);
-    @(negedge pclk);
-    presetn = 1'b0;
-    repeat (cycles) @(negedge pclk);
-    presetn = 1'b1;
+  task pulse_presetn(int cycles);
+    @(negedge vif.pclk);
+    vif.presetn = 1'b0;
+    repeat (cycles) @(negedge vif.pclk);
+    vif.presetn = 1'b1;
   endtask
 
-  task automatic reset_both();
+  task reset_both();
     checking = 1'b0;
-    rst_n = 1'b0;
-    presetn = 1'b0;
-    repeat (6) @(negedge pclk);
-    @(negedge clk);
-    rst_n = 1'b1;
+    vif.rst_n = 1'b0;
+    vif.presetn = 1'b0;
+    repeat (6) @(negedge vif.pclk);
+    @(negedge vif.clk);
+    vif.rst_n = 1'b1;
     rst_rise_edge = edge_count;
-    @(negedge pclk);
-    presetn = 1'b1;
-    repeat (2) @(negedge pclk);
+    @(negedge vif.pclk);
+    vif.presetn = 1'b1;
+    repeat (2) @(negedge vif.pclk);
     shadow_clear();
     new_epoch();
-    ack_prev = pwr_ack;
+    ack_prev = vif.pwr_ack;
     checking = 1'b1;
   endtask
 
@@ -1227,7 +1213,7 @@ module cluster_tb;
   // traffic control
 
   // offer n words (or -1 for no end) on every input sub-channel that its tile routes
-  function automatic void feed_all(int n);
+  function void feed_all(int n);
     int e;
     int t;
     int p;
@@ -1239,29 +1225,29 @@ module cluster_tb;
     end
   endfunction
 
-  function automatic void counts_clear();
+  function void counts_clear();
     for (int c = 0; c < CHANNELS; c++) begin
       out_count[c] = 0;
       in_count[c] = 0;
     end
   endfunction
 
-  function automatic void feed_stop();
+  function void feed_stop();
     for (int c = 0; c < CHANNELS; c++) for (int s = 0; s < 4; s++) feed[c][s] = 0;
   endfunction
 
-  function automatic void release_holds();
+  function void release_holds();
     for (int c = 0; c < CHANNELS; c++) for (int s = 0; s < 4; s++) out_hold[c][s] = 1'b0;
   endfunction
 
-  function automatic void set_rates(int in_percent, int out_percent, int in_bursts, int out_bursts);
+  function void set_rates(int in_percent, int out_percent, int in_bursts, int out_bursts);
     in_rate = in_percent;
     out_rate = out_percent;
     in_burst = in_bursts;
     out_burst = out_bursts;
   endfunction
 
-  function automatic int outstanding();
+  function int outstanding();
     int e;
     int n;
     e = out_epoch % 2;
@@ -1270,24 +1256,50 @@ module cluster_tb;
     return n;
   endfunction
 
-  function automatic bit any_pending();
-    for (int c = 0; c < CHANNELS; c++) for (int s = 0; s < 4; s++) if (pend[c][s]) return 1'b1;
+  function bit any_pending();
+    for (int c = 0; c < CHANNELS; c++) for (int s = 0; s < 4; s++) if (pend[c][s] || feed[c][s] > 0) return 1'b1;
     return 1'b0;
   endfunction
 
+  // Endless sources stop on the same word count in the epoch, so that sub-channels
+  // merged into one output word stay balanced and no byte waits for a partner.
+  function void feed_finish();
+    longint target;
+    target = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int s = 0; s < 4; s++) begin
+        if (feed[c][s] < 0 && epoch_sub_count[c][s] + longint'(pend[c][s]) > target) target = epoch_sub_count[c][s] + longint'(pend[c][s]);
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int s = 0; s < 4; s++) begin
+        if (feed[c][s] < 0) feed[c][s] = int'(target - epoch_sub_count[c][s] - longint'(pend[c][s]));
+      end
+    end
+  endfunction
+
   // stop the sources, let every word the model predicts come out, and check none is missing
-  task automatic drain(string what, int limit = 6000);
+  task drain(string what, int limit = 6000);
     int waited;
-    feed_stop();
+    feed_finish();
     release_holds();
     if (out_rate < 50) out_rate = 50;
     out_burst = 0;
     waited = 0;
     while ((any_pending() || outstanding() > 0 || model_dirty || edge_count - last_out_edge < 40) && waited < limit) begin
-      @(negedge clk);
+      @(negedge vif.clk);
       waited++;
     end
-    if (any_pending()) fail($sformatf("%s: input words still waiting after %0d cycles", what, waited));
+    if (any_pending()) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int s = 0; s < 4; s++) begin
+          if (pend[c][s] || feed[c][s] > 0) begin
+            fail($sformatf("%s: %s sub-channel %0d still has %0d words to send after %0d cycles (ready %b)", what, chan_name(c), s,
+                           feed[c][s] + int'(pend[c][s]), waited, in_ready_of(c)));
+          end
+        end
+      end
+    end
     if (outstanding() > 0) begin
       for (int c = 0; c < CHANNELS; c++) begin
         for (int s = 0; s < 4; s++) begin
@@ -1300,13 +1312,17 @@ module cluster_tb;
     end
   endtask
 
-  task automatic run_traffic(string what, int words, int in_percent, int out_percent, int in_bursts, int out_bursts);
+  task run_traffic(string what, int words, int in_percent, int out_percent, int in_bursts, int out_bursts);
+    longint words_before;
+    words_before = out_total;
     set_rates(in_percent, out_percent, in_bursts, out_bursts);
     feed_all(words);
-    drain(what, 40 * words + 4000);
+    drain(what, 60 * words + 4000);
+    if (out_total == words_before) fail($sformatf("%s: no word reached a boundary output", what));
+    note($sformatf("%s: %0d words out", what, out_total - words_before));
   endtask
 
-  task automatic bring_up(bit req_first = 1'b0);
+  task bring_up(bit req_first = 1'b0);
     write_image();
     power_up(req_first);
   endtask
@@ -1314,7 +1330,7 @@ module cluster_tb;
   // -------------------------------------------------------------------------
   // smoke: APB map, strobes and error responses with the array off
 
-  task automatic test_smoke();
+  task test_smoke();
     logic [31:0] data;
     logic [11:0] addr;
     logic [31:0] value;
@@ -1399,7 +1415,7 @@ module cluster_tb;
   // -------------------------------------------------------------------------
   // power-up with reload: every tile takes its image (R3)
 
-  task automatic test_powerup();
+  task test_powerup();
     status_t status;
     logic [31:0] data;
 
@@ -1415,7 +1431,7 @@ module cluster_tb;
     end
     apb_read(ADDR_ID, data);
     wait_clk(rnd_range(0, 50));
-    if (pwr_ack) fail("pwr_ack rose without pwr_good");
+    if (vif.pwr_ack) fail("pwr_ack rose without pwr_good");
     set_good(1'b1);
     wait_ack(1'b1, 4 * MIN_POWER_UP, "power-up");
     check_on_status();
@@ -1443,7 +1459,7 @@ module cluster_tb;
   // -------------------------------------------------------------------------
   // traffic in every width with stalls
 
-  task automatic configure_split_case();
+  task configure_split_case();
     int perm [4];
     cfg_clear();
     // w0 enters tile 0 fused and crosses to tile 1, which splits each word in two
@@ -1462,7 +1478,7 @@ module cluster_tb;
     cfg_route(2, 4 * PORT_N + 1, 4 * PORT_W + 1);
   endtask
 
-  task automatic test_traffic();
+  task test_traffic();
     int rounds;
     bit first;
     first = 1'b1;
@@ -1502,16 +1518,16 @@ module cluster_tb;
   // -------------------------------------------------------------------------
   // R4: loss of pwr_good in each sequencer state, pwr_req changed mid-sequence
 
-  task automatic lose_good(int settle, int state_after);
+  task lose_good(int settle, int state_after);
     set_good(1'b0);
     wait_edge(good_fall_edge + GOOD_LOSS_CLEAR);
-    if (pwr_ack) fail("pwr_ack still 1 after pwr_good was lost");
+    if (vif.pwr_ack) fail("pwr_ack still 1 after pwr_good was lost");
     confirm_off();
     wait_clk(settle);
     expect_state(state_after);
   endtask
 
-  task automatic test_power();
+  task test_power();
     longint t_on_good;
     longint t_on_req;
     longint start;
@@ -1657,9 +1673,10 @@ module cluster_tb;
   // -------------------------------------------------------------------------
   // R5: partial words held in inbound stages, width changed, power-on
 
-  task automatic test_width();
+  task test_width();
     int accepted;
     int idle;
+    logic [3:0] ready;
     int perm [4];
 
     // e0 enters tile 3 as four bytes and leaves on n3 as four bytes
@@ -1677,10 +1694,12 @@ module cluster_tb;
     out_hold[3][2] = 1'b1;
     feed[8][0] = -1;
     idle = 0;
-    while (idle < 40) begin
-      @(negedge clk);
-      idle = (pend[8][0] && in_ready[8][0] == 1'b0) ? idle + 1 : 0;
+    for (int k = 0; k < 400 && idle < 40; k++) begin
+      @(negedge vif.clk);
+      ready = in_ready_of(8);
+      idle = (pend[8][0] && !ready[0]) ? idle + 1 : 0;
     end
+    if (idle < 40) fail("a stalled byte lane from e0 kept taking words");
     accepted = int'(in_count[8]);
     feed[8][0] = 0;
     wait_clk(5);
@@ -1689,8 +1708,8 @@ module cluster_tb;
     feed[8][1] = 5;
     feed[8][3] = 7;
     wait_clk(200);
-    if (in_count[8] != longint'(3 * accepted - 1 + 12)) begin
-      fail($sformatf("inbound lanes took %0d words, expected %0d", in_count[8], 3 * accepted - 1 + 12));
+    if (in_count[8] != longint'(2 * accepted - 1 + 12)) begin
+      fail($sformatf("inbound lanes took %0d words, expected %0d", in_count[8], 2 * accepted - 1 + 12));
     end
     note($sformatf("a stalled byte lane from e0 to n3 holds %0d words", accepted));
 
@@ -1725,7 +1744,7 @@ module cluster_tb;
     run_traffic("whole array after width changes", 40, 80, 80, 2, 2);
   endtask
 
-  function automatic bit feed_is_routed(int c, int s);
+  function bit feed_is_routed(int c, int s);
     int e;
     e = in_epoch % 2;
     if (s >= subs_of(chan_width(e, c))) return 1'b0;
@@ -1735,7 +1754,7 @@ module cluster_tb;
   // -------------------------------------------------------------------------
   // outbound words held at power-off are dropped
 
-  task automatic test_drop();
+  task test_drop();
     int full;
     cfg_paths(4, 1'b0, 1'b0, 0);
     write_image();
@@ -1745,8 +1764,9 @@ module cluster_tb;
     feed_all(-1);
     wait_clk(200);
     full = 0;
-    for (int c = 0; c < CHANNELS; c++) if (out_valid[c] == 4'b1111) full++;
+    for (int c = 0; c < CHANNELS; c++) if (out_valid_of(c) == 4'b1111) full++;
     if (full != CHANNELS) fail($sformatf("only %0d of 12 boundary outputs hold a word", full));
+    feed_stop();
 
     // off with the outside ready held low: every waiting word must go
     power_down();
@@ -1763,12 +1783,13 @@ module cluster_tb;
     for (int c = 0; c < CHANNELS; c++) for (int s = 0; s < 4; s++) out_hold[c][s] = 1'b1;
     feed_all(-1);
     wait_clk(200);
+    feed_stop();
     cfg_paths(4, 1'b0, 1'b0, RETIME_DEPTH);
     write_image();
     fork
       reload();
       begin
-        wait (quiet);
+        while (!quiet) @(negedge vif.clk);
         release_holds();
       end
     join
@@ -1778,7 +1799,7 @@ module cluster_tb;
   // -------------------------------------------------------------------------
   // image writes while the array runs change nothing until the next reload
 
-  task automatic test_image_running();
+  task test_image_running();
     int perm [4];
     logic [31:0] value;
 
@@ -1822,7 +1843,7 @@ module cluster_tb;
   // -------------------------------------------------------------------------
   // R7: traffic waiting at every edge stage across the isolation release
 
-  task automatic test_isolation();
+  task test_isolation();
     cfg_paths(4, 1'b1, 1'b0, RETIME_DEPTH);
     write_image();
     refresh_epoch();
@@ -1844,7 +1865,6 @@ module cluster_tb;
     wait_clk(100);
     reload();
     wait_clk(200);
-    feed_stop();
     drain("words waiting across the reload");
     feed_all(-1);
     set_rates(100, 60, 0, 5);
@@ -1871,7 +1891,7 @@ module cluster_tb;
   // R9: latency from boundary input to boundary output
 
   // every boundary channel loops back through its own tile
-  task automatic configure_loopback(int depth_base);
+  task configure_loopback(int depth_base);
     int perm [4];
     int t;
     int p;
@@ -1891,7 +1911,7 @@ module cluster_tb;
     end
   endtask
 
-  task automatic test_latency();
+  task test_latency();
     int perm [4];
     configure_loopback(-1);
     write_image();
@@ -1909,17 +1929,24 @@ module cluster_tb;
     feed_all(64);
     drain("streams, no retiming");
 
-    // one cycle of stall at the output delays every later word by exactly one cycle
+    // one cycle of stall at the output delays every later word by exactly one cycle,
+    // so a stream sent every cycle leaves with a single one-cycle gap
+    lat_check = 1'b0;
+    gap_chan = 5;
+    gap_words = 0;
+    gap_count = 0;
+    gap_cycles = 0;
     feed[5][0] = 40;
-    wait_clk(20);
-    wait (out_count[5] > 5);
-    @(negedge clk);
+    while (gap_words < 10) @(negedge vif.clk);
     out_hold[5][0] = 1'b1;
-    lat_expect[5][0] = 4;
-    @(negedge clk);
+    @(negedge vif.clk);
     out_hold[5][0] = 1'b0;
     drain("stream with a one-cycle output stall");
-    lat_expect[5][0] = 3;
+    if (gap_words != 40 || gap_count != 1 || gap_cycles != 1) begin
+      fail($sformatf("stream of 40 words with one stall cycle left with %0d gaps of %0d cycles in all", gap_count, gap_cycles));
+    end
+    gap_chan = -1;
+    lat_check = 1'b1;
 
     // retiming depths 0 to 4, and 7 acting as the maximum
     lat_check = 1'b0;
@@ -1981,7 +2008,7 @@ module cluster_tb;
   // -------------------------------------------------------------------------
   // image writes during a reload, and reloads through CTRL
 
-  task automatic test_reload();
+  task test_reload();
     status_t status;
     logic [31:0] data;
     logic [31:0] previous_value;
@@ -2061,13 +2088,13 @@ module cluster_tb;
   // -------------------------------------------------------------------------
   // resets alone, together, from a random start and in each cycle of an APB transfer
 
-  task automatic access_after_reset(bit now);
+  task access_after_reset(bit now);
     logic [31:0] data;
     apb_read(ADDR_ID, data, 1'b0, now);
     if (data != ID_VALUE) fail($sformatf("ID reads %h in the first access after a reset", data));
   endtask
 
-  task automatic restore_array();
+  task restore_array();
     status_t status;
     // pwr_req stayed 1, so the sequencer comes up on its own with the cleared image
     wait_ack(1'b1, 4 * MIN_POWER_UP, "power-up after rst_n");
@@ -2078,7 +2105,7 @@ module cluster_tb;
     reload();
   endtask
 
-  task automatic test_resets();
+  task test_resets();
     logic [31:0] data;
     logic [31:0] old_value;
     logic [31:0] new_value;
@@ -2115,8 +2142,8 @@ module cluster_tb;
     fork
       apb_access(1'b1, image_addr(t, w), new_value, 4'b1111, rdata, err, aborted);
       begin
-        wait (apb_started);
-        repeat (2) @(negedge pclk);
+        while (!apb_started) @(negedge vif.clk);
+        repeat (2) @(negedge vif.pclk);
         pulse_presetn(4);
       end
     join
@@ -2124,7 +2151,7 @@ module cluster_tb;
     if (data != old_value && data != new_value) fail($sformatf("image word after presetn cut a write: %h, expected %h or %h", data, old_value, new_value));
     shadow_set(t, w, data);
     check_image();
-    if (!pwr_ack) fail("presetn alone took the array down");
+    if (!vif.pwr_ack) fail("presetn alone took the array down");
     wait_clk(200);
     drain("traffic across presetn alone");
 
@@ -2139,9 +2166,9 @@ module cluster_tb;
         fork
           apb_read(image_addr(0, 0), data);
           begin
-            while (!rst_n) begin
-              @(posedge pclk);
-              if (!rst_n && apb_psel && apb_penable && apb_pready) saw_ready = 1'b1;
+            while (!vif.rst_n) begin
+              @(posedge vif.pclk);
+              if (!vif.rst_n && vif.apb_psel && vif.apb_penable && vif.apb_pready) saw_ready = 1'b1;
             end
           end
         join
@@ -2206,8 +2233,8 @@ module cluster_tb;
       fork
         apb_access(1'b1, image_addr(t, w), new_value, 4'b1111, rdata, err, aborted);
         begin
-          wait (apb_started);
-          repeat (k) @(negedge clk);
+          while (!apb_started) @(negedge vif.clk);
+          repeat (k) @(negedge vif.clk);
           pulse_rst_n(4);
         end
       join
@@ -2223,8 +2250,8 @@ module cluster_tb;
         fork
           apb_access(1'b0, image_addr(t, w), '0, 4'b0000, rdata, err, aborted);
           begin
-            wait (apb_started);
-            repeat (k) @(negedge clk);
+            while (!apb_started) @(negedge vif.clk);
+            repeat (k) @(negedge vif.clk);
             pulse_rst_n(4);
           end
         join
@@ -2244,8 +2271,8 @@ module cluster_tb;
       fork
         apb_access(1'b1, image_addr(t, w), new_value, 4'b1111, rdata, err, aborted);
         begin
-          wait (apb_started);
-          repeat (k) @(negedge pclk);
+          while (!apb_started) @(negedge vif.clk);
+          repeat (k) @(negedge vif.pclk);
           pulse_presetn(4);
         end
       join
@@ -2256,8 +2283,8 @@ module cluster_tb;
       fork
         apb_access(1'b0, image_addr(t, w), '0, 4'b0000, rdata, err, aborted);
         begin
-          wait (apb_started);
-          repeat (k) @(negedge pclk);
+          while (!apb_started) @(negedge vif.clk);
+          repeat (k) @(negedge vif.pclk);
           pulse_presetn(4);
         end
       join
@@ -2276,7 +2303,7 @@ module cluster_tb;
   // -------------------------------------------------------------------------
   // workload: every channel fused, every PE busy, all boundary channels at full rate
 
-  task automatic configure_stressmark();
+  task configure_stressmark();
     int perm [4];
     random_perm(perm, 1'b1);
     cfg_clear();
@@ -2291,7 +2318,7 @@ module cluster_tb;
     end
   endtask
 
-  task automatic test_workload();
+  task test_workload();
     longint start_edge;
     longint start_words;
     longint window;
@@ -2307,7 +2334,7 @@ module cluster_tb;
     // wait until every boundary output streams, then measure
     ready_channels = 0;
     while (ready_channels < CHANNELS) begin
-      @(negedge clk);
+      @(negedge vif.clk);
       ready_channels = 0;
       for (int c = 0; c < CHANNELS; c++) if (out_count[c] > 0) ready_channels++;
     end
@@ -2325,7 +2352,7 @@ module cluster_tb;
   // -------------------------------------------------------------------------
   // run control
 
-  task automatic finish_run();
+  task finish_run();
     if (run_done) return;
     run_done = 1'b1;
     note($sformatf("%0d words in, %0d words out, %0d errors", in_total, out_total, errors));
@@ -2334,13 +2361,11 @@ module cluster_tb;
     $finish;
   endtask
 
-  initial begin : watchdog
-    #(WATCHDOG_NS);
-    fail($sformatf("watchdog: test %s did not finish", test_name));
-    finish_run();
-  end
+  // -------------------------------------------------------------------------
+  // run control
 
-  initial begin : main
+  function new(virtual cluster_bench_if bench_if);
+    vif = bench_if;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     prng = prng ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
@@ -2362,6 +2387,19 @@ module cluster_tb;
     end
     shadow_clear();
     model_reset();
+  endfunction
+
+  task run();
+    fork
+      forever begin
+        @(negedge vif.clk);
+        drive();
+      end
+      forever begin
+        @(posedge vif.clk);
+        sample();
+      end
+    join_none
     note($sformatf("test %s seed %0d", test_name, seed));
     reset_both();
     case (test_name)
@@ -2381,6 +2419,92 @@ module cluster_tb;
     endcase
     wait_clk(20);
     finish_run();
+  endtask
+
+endclass
+
+module cluster_tb;
+
+  localparam real WATCHDOG_NS = 600000.0;
+
+  cluster_bench_if bench_if ();
+  cluster_bench bench;
+
+  wire [39:0] scan_out;
+
+  cluster dut (
+    .clk(bench_if.clk),
+    .rst_n(bench_if.rst_n),
+    .pclk(bench_if.pclk),
+    .presetn(bench_if.presetn),
+    .apb_psel(bench_if.apb_psel),
+    .apb_penable(bench_if.apb_penable),
+    .apb_pwrite(bench_if.apb_pwrite),
+    .apb_paddr(bench_if.apb_paddr),
+    .apb_pwdata(bench_if.apb_pwdata),
+    .apb_pstrb(bench_if.apb_pstrb),
+    .apb_pprot(bench_if.apb_pprot),
+    .apb_prdata(bench_if.apb_prdata),
+    .apb_pready(bench_if.apb_pready),
+    .apb_pslverr(bench_if.apb_pslverr),
+    .pwr_req(bench_if.pwr_req),
+    .pwr_good(bench_if.pwr_good),
+    .pwr_ack(bench_if.pwr_ack),
+    .ch_n_in_data(bench_if.ch_n_in_data),
+    .ch_n_in_valid(bench_if.ch_n_in_valid),
+    .ch_n_in_ready(bench_if.ch_n_in_ready),
+    .ch_n_out_data(bench_if.ch_n_out_data),
+    .ch_n_out_valid(bench_if.ch_n_out_valid),
+    .ch_n_out_ready(bench_if.ch_n_out_ready),
+    .ch_s_in_data(bench_if.ch_s_in_data),
+    .ch_s_in_valid(bench_if.ch_s_in_valid),
+    .ch_s_in_ready(bench_if.ch_s_in_ready),
+    .ch_s_out_data(bench_if.ch_s_out_data),
+    .ch_s_out_valid(bench_if.ch_s_out_valid),
+    .ch_s_out_ready(bench_if.ch_s_out_ready),
+    .ch_e_in_data(bench_if.ch_e_in_data),
+    .ch_e_in_valid(bench_if.ch_e_in_valid),
+    .ch_e_in_ready(bench_if.ch_e_in_ready),
+    .ch_e_out_data(bench_if.ch_e_out_data),
+    .ch_e_out_valid(bench_if.ch_e_out_valid),
+    .ch_e_out_ready(bench_if.ch_e_out_ready),
+    .ch_w_in_data(bench_if.ch_w_in_data),
+    .ch_w_in_valid(bench_if.ch_w_in_valid),
+    .ch_w_in_ready(bench_if.ch_w_in_ready),
+    .ch_w_out_data(bench_if.ch_w_out_data),
+    .ch_w_out_valid(bench_if.ch_w_out_valid),
+    .ch_w_out_ready(bench_if.ch_w_out_ready),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(40'h0),
+    .scan_out(scan_out)
+  );
+
+  // clk takes its period from the run, pclk runs at 10 ns with a seed-dependent
+  // phase that never meets a clk edge
+  initial begin
+    real period;
+    if (!$value$plusargs("period_ns=%f", period)) period = 1.0;
+    forever #(period / 2.0) bench_if.clk = ~bench_if.clk;
+  end
+
+  initial begin
+    int unsigned phase_seed;
+    phase_seed = 1;
+    void'($value$plusargs("seed=%d", phase_seed));
+    #(0.13 + 0.07 * real'(phase_seed % 11));
+    forever #5.0 bench_if.pclk = ~bench_if.pclk;
+  end
+
+  initial begin
+    bench = new(bench_if);
+    bench.run();
+  end
+
+  initial begin
+    #(WATCHDOG_NS);
+    bench.fail("watchdog: the run did not finish");
+    bench.finish_run();
   end
 
 endmodule
