@@ -613,9 +613,8 @@ class cluster_bench;
     decode(e);
     for (int c = 0; c < CHANNELS; c++) begin
       for (int s = 0; s < 4; s++) exp_q[e][c][s].clear();
-      if (chan_width(e, c) != chan_width(previous, c)) begin
-        for (int s = 0; s < 4; s++) pend[c][s] = 1'b0;
-      end
+      if (chan_width(e, c) != chan_width(previous, c)) respread_feed(c);
+      else drop_unrouted(c);
     end
     model_reset();
     if (in_epoch - out_epoch >= 2) out_epoch = in_epoch - 1;
@@ -626,6 +625,36 @@ class cluster_bench;
         waiting_at_off[c][s] = pend[c][s];
         count_at_off[c][s] = in_sub_count[c][s];
         epoch_sub_count[c][s] = 0;
+      end
+    end
+  endfunction
+
+  // a channel whose width changed drops its waiting words; an endless source goes on
+  // in every routed sub-channel of the new width
+  function void respread_feed(int c);
+    int e;
+    bit endless;
+    e = in_epoch % 2;
+    endless = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      pend[c][s] = 1'b0;
+      if (feed[c][s] < 0) endless = 1'b1;
+      feed[c][s] = 0;
+    end
+    if (endless) begin
+      for (int s = 0; s < subs_of(chan_width(e, c)); s++) begin
+        if (sub_routed(e, chan_tile(c), chan_port(c), s)) feed[c][s] = -1;
+      end
+    end
+  endfunction
+
+  function void drop_unrouted(int c);
+    int e;
+    e = in_epoch % 2;
+    for (int s = 0; s < 4; s++) begin
+      if (s >= subs_of(chan_width(e, c)) || !sub_routed(e, chan_tile(c), chan_port(c), s)) begin
+        pend[c][s] = 1'b0;
+        feed[c][s] = 0;
       end
     end
   endfunction
@@ -641,7 +670,8 @@ class cluster_bench;
     decode(e);
     model_reset();
     for (int c = 0; c < CHANNELS; c++) begin
-      if (2'(chan_width(e, c)) != width_then[c]) for (int s = 0; s < 4; s++) pend[c][s] = 1'b0;
+      if (2'(chan_width(e, c)) != width_then[c]) respread_feed(c);
+      else drop_unrouted(c);
     end
   endfunction
 
@@ -1261,17 +1291,15 @@ class cluster_bench;
     return 1'b0;
   endfunction
 
-  // Endless sources stop on the same word count in the epoch, so that sub-channels
-  // merged into one output word stay balanced and no byte waits for a partner.
+  // Endless sources of a channel stop on the same word count in the epoch, so that
+  // its sub-channels, which may be merged into one output word, stay balanced.
   function void feed_finish();
     longint target;
-    target = 0;
     for (int c = 0; c < CHANNELS; c++) begin
+      target = 0;
       for (int s = 0; s < 4; s++) begin
         if (feed[c][s] < 0 && epoch_sub_count[c][s] + longint'(pend[c][s]) > target) target = epoch_sub_count[c][s] + longint'(pend[c][s]);
       end
-    end
-    for (int c = 0; c < CHANNELS; c++) begin
       for (int s = 0; s < 4; s++) begin
         if (feed[c][s] < 0) feed[c][s] = int'(target - epoch_sub_count[c][s] - longint'(pend[c][s]));
       end
