@@ -25,6 +25,13 @@ lef = "build/tile/tile.lef"
 gds = "build/tile/final.gds"
 lib = { slow = "build/tile/tile_slow.lib", typical = "build/tile/tile_typical.lib", fast = "build/tile/tile_fast.lib" }
 
+# scan ports keep the shift budget in the other modes, where false paths leave them untimed
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "off"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -61,3 +68,9 @@ reason = "answer of the four-phase APB bridge, a level held until the request fa
 scheme = "qualified"
 from = ["u_apb_bridge.answer_data*", "u_apb_bridge.answer_error*"]
 reason = "read data and error, held by the clk side while the answer is high; the pclk side takes them after the synchronized answer"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's scan chains are stitched by the flow after synthesis, and the tiles' chains inside the tile flow; until then the top ties its own scan outputs low and leaves its scan inputs unread"

@@ -69,7 +69,7 @@ set_input_delay {*}$pclk_outside -min 0 $apb_inputs
 set_output_delay {*}$pclk_outside -max 5000 $apb_outputs
 set_output_delay {*}$pclk_outside -min 0 $apb_outputs
 
-# scan chains: 0 to 38 on clk (tiles, then the top), 39 on pclk
+# scan chains: 0 to 38 on clk (tiles, then the top), 39 on pclk, 5 ns in every mode
 set clk_scan_inputs {}
 set clk_scan_outputs {}
 for {set chain 0} {$chain < 39} {incr chain} {
@@ -80,18 +80,13 @@ set clk_scan_inputs [get_ports $clk_scan_inputs]
 set clk_scan_outputs [get_ports $clk_scan_outputs]
 set pclk_scan_input [get_ports {scan_in[39]}]
 set pclk_scan_output [get_ports {scan_out[39]}]
-if {$cluster_mode eq "shift"} {
-  set scan_delay 5000
-} else {
-  set scan_delay 0
-}
-set_input_delay {*}$clk_outside -max $scan_delay $clk_scan_inputs
+set_input_delay {*}$clk_outside -max 5000 $clk_scan_inputs
 set_input_delay {*}$clk_outside -min 0 $clk_scan_inputs
-set_output_delay {*}$clk_outside -max $scan_delay $clk_scan_outputs
+set_output_delay {*}$clk_outside -max 5000 $clk_scan_outputs
 set_output_delay {*}$clk_outside -min 0 $clk_scan_outputs
-set_input_delay {*}$pclk_outside -max $scan_delay $pclk_scan_input
+set_input_delay {*}$pclk_outside -max 5000 $pclk_scan_input
 set_input_delay {*}$pclk_outside -min 0 $pclk_scan_input
-set_output_delay {*}$pclk_outside -max $scan_delay $pclk_scan_output
+set_output_delay {*}$pclk_outside -max 5000 $pclk_scan_output
 set_output_delay {*}$pclk_outside -min 0 $pclk_scan_output
 if {$cluster_mode ne "shift"} {
   # scan data moves only while scan_en is 1, which this mode holds at 0
