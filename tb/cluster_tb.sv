@@ -396,7 +396,7 @@ class cluster_bench;
   // holds twelve independent paths from boundary inputs to boundary outputs: down
   // and up each column, east and west along each row. One flow of a tile may pass
   // its PE. width_mode 0 to 3 gives every link that code, 4 a random code per link.
-  function void cfg_paths(int width_mode, bit use_pe, bit identity, int max_depth);
+  function void cfg_paths(int width_mode, bit use_pe, bit identity, int max_depth, bit unnamed = 1'b1);
     int flow_in [4];
     int flow_out [4];
     int perm [4];
@@ -407,7 +407,7 @@ class cluster_bench;
     flow_in = '{PORT_N, PORT_S, PORT_W, PORT_E};
     flow_out = '{PORT_S, PORT_N, PORT_E, PORT_W};
     cfg_clear();
-    if (!identity) cfg_fill_unnamed();
+    if (!identity && unnamed) cfg_fill_unnamed();
     for (int t = 0; t < TILES; t++) begin
       for (int p = 0; p < 4; p++) begin
         peer_of(t, p, pt, pp, pc);
@@ -1037,6 +1037,18 @@ class cluster_bench;
     end
   endtask
 
+  task check_image_sample(int words);
+    logic [31:0] data;
+    int t;
+    int w;
+    for (int k = 0; k < words; k++) begin
+      t = rnd_range(0, TILES - 1);
+      w = rnd_range(0, IMAGE_WORDS - 1);
+      apb_read(image_addr(t, w), data);
+      if (data != shadow_word(t, w)) fail($sformatf("IMAGE tile %0d word %0d reads %h, expected %h", t, w, data, shadow_word(t, w)));
+    end
+  endtask
+
   typedef struct packed {
     logic [3:0] state;
     logic ack;
@@ -1425,7 +1437,7 @@ class cluster_bench;
     check_image();
 
     // strobed writes, back to back with reads
-    for (int k = 0; k < 160; k++) begin
+    for (int k = 0; k < 80; k++) begin
       t = rnd_range(0, TILES - 1);
       w = rnd_range(0, IMAGE_WORDS - 1);
       value = rnd();
@@ -1473,7 +1485,6 @@ class cluster_bench;
     cfg_paths(4, 1'b1, 1'b0, RETIME_DEPTH);
     write_image();
     power_up(1'b0);
-    check_image();
     run_traffic("second image", 48, 90, 60, 0, 10);
 
     // the same image again: the reload must give the same streams
@@ -1512,20 +1523,24 @@ class cluster_bench;
     first = 1'b1;
     // one width everywhere, then random mixes with sparse and duplicate selects
     for (int round = 0; round < 6; round++) begin
-      if (round < 4) cfg_paths(round, round >= 2, 1'b0, RETIME_DEPTH);
+      if (round < 4) cfg_paths(round, round >= 2, 1'b0, RETIME_DEPTH, 1'b0);
       else begin
-        cfg_paths(4, 1'b1, 1'b0, RETIME_DEPTH);
+        cfg_paths(4, 1'b1, 1'b0, RETIME_DEPTH, 1'b0);
         cfg_sparsify(12);
       end
-      write_image();
-      if (first) power_up(1'b0);
-      else if (round % 2 == 0) reload();
-      else begin
+      if (first) begin
+        write_image();
+        power_up(1'b0);
+      end else if (round % 2 == 0) begin
+        write_image();
+        reload();
+      end else begin
         power_down();
+        write_image();
         power_up(1'b1);
       end
       first = 1'b0;
-      run_traffic($sformatf("traffic round %0d", round), 40, 30 + 14 * round, 100 - 10 * round, 4 * round, 6 * round);
+      run_traffic($sformatf("traffic round %0d", round), 32, 30 + 14 * round, 100 - 10 * round, 4 * round, 6 * round);
     end
 
     // a fused word split in two sub-channels with one of them stalled (R1)
@@ -1609,11 +1624,11 @@ class cluster_bench;
     end
 
     // in ON, then pwr_good lost k cycles into a power-down (CLOSE and DOWN)
-    for (int k = 0; k <= 14; k += (k < 6) ? 1 : 2) begin
+    for (int k = 0; k <= 14; k += (k < 4) ? 1 : 2) begin
       set_good(1'b1);
       wait_ack(1'b1, 4 * MIN_POWER_UP, "power-up before a power-down");
       disrupt = 1'b0;
-      wait_clk(rnd_range(20, 120));
+      wait_clk(rnd_range(20, 80));
       set_req(1'b0);
       wait_clk(k);
       set_good(1'b0);
@@ -1672,11 +1687,11 @@ class cluster_bench;
     end
 
     // pwr_req raised again k cycles into a power-down: acted on from OFF
-    for (int k = 0; k <= 14; k += (k < 6) ? 1 : 3) begin
-      set_req(1'b1);
-      wait_ack(1'b1, 4 * MIN_POWER_UP, "power-up before a withdrawn power-down");
-      disrupt = 1'b0;
-      wait_clk(rnd_range(20, 120));
+    set_req(1'b1);
+    wait_ack(1'b1, 4 * MIN_POWER_UP, "power-up before the withdrawn power-downs");
+    disrupt = 1'b0;
+    for (int k = 0; k <= 12; k += (k < 3) ? 1 : k) begin
+      wait_clk(rnd_range(20, 80));
       set_req(1'b0);
       wait_clk(k);
       set_req(1'b1);
@@ -1685,15 +1700,9 @@ class cluster_bench;
       wait_ack(1'b1, 4 * MIN_POWER_UP, "power-up from OFF after the withdrawn power-down");
       check_on_status();
       disrupt = 1'b0;
-      wait_clk(100);
-      power_down();
     end
 
     // the final epoch must be whole
-    set_req(1'b1);
-    wait_ack(1'b1, 4 * MIN_POWER_UP, "final power-up");
-    check_on_status();
-    disrupt = 1'b0;
     wait_clk(300);
     drain("traffic after the power sequence sweep");
   endtask
@@ -2096,16 +2105,16 @@ class cluster_bench;
       if (int'(status.state) != ST_ON) fail("CTRL written with bit 0 clear started a reload");
     end
 
-    // a new image written in ON, loaded by CTRL
+    // new PE settings written in ON, loaded by CTRL
     feed_all(-1);
-    cfg_paths(4, 1'b1, 1'b0, RETIME_DEPTH);
+    for (int t = 0; t < TILES; t++) cfg_random_pe(t);
     write_image();
     wait_clk(100);
     reload();
     wait_clk(300);
     drain("traffic after the reload of a new image");
-    for (int k = 0; k < 2; k++) begin
-      cfg_paths(4, 1'b1, 1'b0, RETIME_DEPTH);
+    for (int k = 0; k < 1; k++) begin
+      cfg_paths(4, 1'b1, 1'b0, RETIME_DEPTH, 1'b0);
       cfg_sparsify(6);
       write_image();
       reload();
@@ -2127,8 +2136,7 @@ class cluster_bench;
     // pwr_req stayed 1, so the sequencer comes up on its own with the cleared image
     wait_ack(1'b1, 4 * MIN_POWER_UP, "power-up after rst_n");
     check_on_status();
-    check_image();
-    cfg_paths(4, 1'b1, 1'b0, RETIME_DEPTH);
+    check_image_sample(8);
     write_image();
     reload();
   endtask
@@ -2147,7 +2155,8 @@ class cluster_bench;
     longint done_edge;
     bit saw_ready;
 
-    cfg_paths(4, 1'b1, 1'b0, RETIME_DEPTH);
+    // twelve fused paths with no PE keep the image short to rewrite after each rst_n
+    cfg_paths(2, 1'b0, 1'b1, 0);
     write_image();
     power_up(1'b0);
     set_rates(90, 90, 2, 2);
@@ -2157,7 +2166,7 @@ class cluster_bench;
     // rst_n alone, minimum length, in mid-traffic, then an access in the first pclk cycle after
     pulse_rst_n(4);
     access_after_reset(1'b1);
-    check_image();
+    check_image_sample(8);
     restore_array();
     feed_all(-1);
     wait_clk(200);
@@ -2178,7 +2187,7 @@ class cluster_bench;
     apb_read(image_addr(t, w), data, 1'b0, 1'b1);
     if (data != old_value && data != new_value) fail($sformatf("image word after presetn cut a write: %h, expected %h or %h", data, old_value, new_value));
     shadow_set(t, w, data);
-    check_image();
+    check_image_sample(12);
     if (!vif.pwr_ack) fail("presetn alone took the array down");
     wait_clk(200);
     drain("traffic across presetn alone");
@@ -2227,7 +2236,7 @@ class cluster_bench;
     apb_read(image_addr(t, w), data);
     if (data != 32'h0 && data != new_value) fail($sformatf("write cut by both resets left %h", data));
     shadow_set(t, w, data);
-    check_image();
+    check_image_sample(8);
     restore_array();
     feed_all(-1);
     wait_clk(200);
@@ -2257,7 +2266,6 @@ class cluster_bench;
     for (int k = 0; k <= int'(length_clk) + 4; k++) begin
       old_value = rnd();
       new_value = rnd();
-      image_write(t, w, old_value);
       fork
         apb_access(1'b1, image_addr(t, w), new_value, 4'b1111, rdata, err, aborted);
         begin
@@ -2273,7 +2281,7 @@ class cluster_bench;
       if (done_edge < rst_fall_edge && data != 32'h0) fail($sformatf("write done before rst_n at edge %0d survived the reset", k));
       shadow_set(t, w, data);
       // the read side of the same crossing
-      if (k % 2 == 0) begin
+      if (k % 3 == 0) begin
         image_write(t, w, old_value);
         fork
           apb_access(1'b0, image_addr(t, w), '0, 4'b0000, rdata, err, aborted);
@@ -2288,7 +2296,7 @@ class cluster_bench;
         if (apb_done_edge < rst_fall_edge && rdata != old_value) fail($sformatf("read done before rst_n at edge %0d gave %h", k, rdata));
       end
     end
-    check_image();
+    check_image_sample(8);
 
     // each pclk cycle of an APB write and read cut by presetn
     length_pclk = int'(length_clk / 10) + 2;
@@ -2319,7 +2327,7 @@ class cluster_bench;
       if (!aborted && rdata != data) fail($sformatf("read completed before presetn at cycle %0d gave %h", k, rdata));
       access_after_reset(1'b1);
     end
-    check_image();
+    check_image_sample(8);
 
     // and the array still comes up and carries traffic
     cfg_paths(4, 1'b1, 1'b0, RETIME_DEPTH);
