@@ -1,0 +1,78 @@
+# cluster: the always-on top around eight hardened tiles
+
+CLUSTER_BUILD := build/cluster
+CLUSTER_THREADS := 4
+CLUSTER_OPENROAD := openroad -threads $(CLUSTER_THREADS) -no_init -no_splash -exit
+CLUSTER_ENV := DESIGN=cluster BUILD_DIR=$(CLUSTER_BUILD) THREADS=$(CLUSTER_THREADS)
+CLUSTER_RTL := $(shell jq -r '.files | join(" ")' designs/cluster.json)
+TILE_RTL := $(shell jq -r '.files | join(" ")' designs/tile.json)
+TILE_TOP_RTL := $(shell grep -lw '^module tile' $(CLUSTER_RTL))
+CLUSTER_SYNTH_RTL := $(filter-out $(TILE_TOP_RTL),$(CLUSTER_RTL)) $(CLUSTER_BUILD)/tile_blackbox.v
+CLUSTER_LIBRARY := flow/lib/platform.tcl flow/lib/common.tcl flow/cluster/setup.tcl
+CLUSTER_SDC := flow/cluster/cluster.sdc flow/cluster/func.sdc flow/cluster/off.sdc flow/cluster/shift.sdc
+TILE_VIEWS := build/tile/tile.lef build/tile/tile_slow.lib build/tile/tile_typical.lib build/tile/tile_fast.lib
+
+.PHONY: cluster-synth cluster-floorplan cluster-place cluster-image cluster-check-floorplan cluster-check-floorplan-bad tile-views ci-cluster
+
+cluster-synth: $(CLUSTER_BUILD)/1_synth.v
+cluster-floorplan: $(CLUSTER_BUILD)/2_floorplan.odb
+cluster-place: $(CLUSTER_BUILD)/3_place.odb
+tile-views: $(TILE_VIEWS)
+
+# the tile enters the cluster's synthesis as a black box with its RTL's ports
+$(CLUSTER_BUILD)/tile_blackbox.stamp: FORCE
+	$(call stamp,$(TILE_RTL) flow/cluster/blackbox.tcl flow/lib/platform.tcl)
+
+$(CLUSTER_BUILD)/tile_blackbox.v: $(CLUSTER_BUILD)/tile_blackbox.stamp
+	BUILD_DIR=$(CLUSTER_BUILD) RTL_FILES="$(TILE_RTL)" yosys -c flow/cluster/blackbox.tcl > $(CLUSTER_BUILD)/tile_blackbox.log 2>&1 || { tail -20 $(CLUSTER_BUILD)/tile_blackbox.log; exit 1; }
+
+$(CLUSTER_BUILD)/1_synth.stamp: $(CLUSTER_BUILD)/tile_blackbox.v FORCE
+	$(call stamp,$(CLUSTER_SYNTH_RTL) flow/lib/synth.tcl flow/lib/platform.tcl flow/cluster/setup.tcl)
+
+$(CLUSTER_BUILD)/1_synth.v: $(CLUSTER_BUILD)/1_synth.stamp
+	$(CLUSTER_ENV) RTL_FILES="$(CLUSTER_SYNTH_RTL)" yosys -c flow/lib/synth.tcl > $(CLUSTER_BUILD)/1_synth.log 2>&1 || { tail -20 $(CLUSTER_BUILD)/1_synth.log; exit 1; }
+	@grep -A12 '=== cluster ===' $(CLUSTER_BUILD)/synth_stat.txt | grep -m1 ' cells' | awk '{print "cluster synthesis: " $$1 " cells, " $$2 " um2, tiles aside"}'
+	cp $@ $(CLUSTER_BUILD)/synth.v
+
+# tile views from the placed tile: its abstract, and a timing model at each corner in a session of its own
+build/tile/views.stamp: FORCE
+	$(MAKE) --no-print-directory DESIGN=tile THREADS=$(CLUSTER_THREADS) place
+	$(call stamp,build/tile/3_place.odb flow/cluster/tile_views.tcl flow/tile/func.sdc flow/tile/setup.tcl flow/lib/platform.tcl)
+
+build/tile/tile.lef: build/tile/views.stamp
+	VIEW=lef $(CLUSTER_OPENROAD) flow/cluster/tile_views.tcl > build/tile/tile_lef.log 2>&1 || { tail -20 build/tile/tile_lef.log; exit 1; }
+
+build/tile/tile_%.lib: build/tile/views.stamp
+	VIEW=$* $(CLUSTER_OPENROAD) flow/cluster/tile_views.tcl > build/tile/tile_$*.log 2>&1 || { tail -20 build/tile/tile_$*.log; exit 1; }
+
+$(CLUSTER_BUILD)/2_floorplan.stamp: $(CLUSTER_BUILD)/1_synth.v $(TILE_VIEWS) FORCE
+	$(call stamp,$(CLUSTER_BUILD)/1_synth.v $(TILE_VIEWS) flow/cluster/floorplan.tcl flow/cluster/pdn.tcl $(CLUSTER_LIBRARY) $(CLUSTER_SDC))
+
+$(CLUSTER_BUILD)/2_floorplan.odb: $(CLUSTER_BUILD)/2_floorplan.stamp
+	$(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/floorplan.tcl > $(CLUSTER_BUILD)/2_floorplan.log 2>&1 || { tail -20 $(CLUSTER_BUILD)/2_floorplan.log; exit 1; }
+	@grep '^2_floorplan:' $(CLUSTER_BUILD)/2_floorplan.log
+
+$(CLUSTER_BUILD)/3_place.stamp: $(CLUSTER_BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$(CLUSTER_BUILD)/2_floorplan.odb $(TILE_VIEWS) flow/cluster/place.tcl $(CLUSTER_LIBRARY) $(CLUSTER_SDC))
+
+$(CLUSTER_BUILD)/3_place.odb: $(CLUSTER_BUILD)/3_place.stamp
+	$(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/place.tcl > $(CLUSTER_BUILD)/3_place.log 2>&1 || { tail -20 $(CLUSTER_BUILD)/3_place.log; exit 1; }
+	@grep '^3_1_global_place:\|^3_place:\|^SLVT' $(CLUSTER_BUILD)/3_place.log
+
+# layout picture of the placed cluster
+cluster-image: runs/cluster_place.png
+
+runs/cluster_place.png: $(CLUSTER_BUILD)/3_place.odb
+	$(PYTHON_EXE) flow/cluster/layout_image.py $(CLUSTER_BUILD)/3_place.def $@ build/tile/tile.lef
+
+# floorplan and settings held to the specification's floorplan, and a broken case that must fail
+cluster-check-floorplan: $(CLUSTER_BUILD)/3_place.odb
+	$(CLUSTER_ENV) $(CLUSTER_OPENROAD) tests/check_cluster_floorplan.tcl > $(CLUSTER_BUILD)/check_floorplan.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|  )' $(CLUSTER_BUILD)/check_floorplan.log; exit $$status
+
+cluster-check-floorplan-bad: $(CLUSTER_BUILD)/3_place.odb
+	CASE=tests/cases/cluster_floorplan_broken.tcl $(CLUSTER_ENV) $(CLUSTER_OPENROAD) tests/check_cluster_floorplan.tcl > $(CLUSTER_BUILD)/check_floorplan_bad.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL)' $(CLUSTER_BUILD)/check_floorplan_bad.log; exit $$status
+
+ci-cluster: $(CLUSTER_BUILD)/1_synth.v
+	signoff run signoff/cluster.toml --early $(CLUSTER_BUILD)/synth.v --out build/ci/cluster-early -j $(CLUSTER_THREADS)

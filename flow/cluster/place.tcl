@@ -1,0 +1,68 @@
+source flow/lib/common.tcl
+
+read_libraries
+foreach corner {slow fast} {
+  read_liberty -corner $corner $tile_liberty($corner)
+}
+read_db $build/2_floorplan.odb
+read_sdc $sdc_file
+set_routing_rc
+# the platform gives M8 and M9 no resistance; these are the extraction rules' values
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+set_dont_use $dont_use
+
+# The resizer leaves nets under case analysis alone, so the test controls, which
+# func holds constant, get their port buffers and trees with it lifted.
+set test_controls [get_ports {scan_en test_mode}]
+unset_case_analysis $test_controls
+
+# synthesis buffers go, so that timing-driven placement sees the real nets
+remove_buffers
+buffer_ports -inputs -outputs -buffer_cell [primary_cell BUFx2 $vt_list]
+
+global_placement -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+report_stage 3_1_global_place
+save_stage 3_1_global_place
+
+# Synthesis maps more than the SLVT share of the top. Cells with slack to spare
+# go to their RVT twins, and timing repair gives SLVT back only where paths need it.
+set vt_slack_margin 150
+set swapped 0
+foreach inst [get_cells *] {
+  set name [get_property $inst ref_name]
+  if {![regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_R} twin]} continue
+  set slack inf
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    set slack [expr {min($slack, [get_property $pin slack_max])}]
+  }
+  if {$slack > $vt_slack_margin} {
+    replace_cell $inst [lindex [get_lib_cells $twin] 0]
+    incr swapped
+  }
+}
+puts "SLVT cells moved to RVT: $swapped"
+estimate_parasitics -placement
+
+# electrical repair, then legal placement
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+estimate_parasitics -placement
+
+set_case_analysis 0 $test_controls
+
+# setup repair before the tree, at the slow corner
+repair_timing -setup -setup_margin 0 -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# supplies of the cells that placement and repair added
+global_connect
+
+report_stage 3_place
+report_cells 3_place
+save_stage 3_place
+write_def $build/3_place.def
