@@ -94,3 +94,4 @@ ci-tile:
 
 clean:
 	rm -rf $(BUILD)
+include flow/cluster/cluster.mk
