@@ -1,0 +1,14 @@
+# checks run at every landing
+.PHONY: ci ci-function model
+
+ci: ci-function
+	$(MAKE) DESIGN=tile ci-tile
+	$(MAKE) ci-cluster
+
+ci-function:
+	signoff run signoff/tile.toml --only lock,design,bench,coverage,mutants --out build/ci/tile-function
+	signoff run signoff/cluster.toml --only lock,design,bench --out build/ci/cluster-function
+
+# protocol model checks, outside CI
+model:
+	murphi/run.sh
