@@ -10,3 +10,7 @@ tile-place-retime2,2026-12-23,tile,3_place,17.1,0.0,-4.7,,,3011.8,23561
 tile-place-retime6,2026-12-23,tile,3_place,28.4,0.0,5.4,,,3463.1,26877
 tile-place-flat,2026-12-23,tile,3_place,30.2,0.0,-5.2,,,3107.1,23008
 tile-place-pe-hierarchy,2026-12-23,tile,3_place,21.0,0.0,-5.2,,,3160.7,23959
+cluster-synth-first,2026-12-23,cluster,1_synth,,,,,,4241.5,31045
+cluster-place-test-controls,2026-12-23,cluster,3_place,42.8,0.0,9.5,,,3537.9,25491
+cluster-place-vt,2026-12-23,cluster,3_place,41.5,0.0,13.5,,,3543.3,25533
+cluster-place-1ghz,2026-12-23,cluster,3_place,37.3,0.0,14.7,,,3547.8,25586
