@@ -90,8 +90,6 @@ class cluster_bench;
   localparam int GOOD_LOSS_CLEAR = 14;
   localparam int REQ_FALL_MIN_ACK = 10;
 
-  localparam real WATCHDOG_NS = 600000.0;
-
   virtual cluster_bench_if vif;
   string test_name = "smoke";
   int unsigned seed = 1;
@@ -932,6 +930,7 @@ class cluster_bench;
   task apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input logic [3:0] strb,
                             output logic [31:0] rdata, output bit err, output bit aborted, input bit now = 1'b0);
     int waits;
+    bit done;
     aborted = 1'b0;
     rdata = '0;
     err = 1'b0;
@@ -948,17 +947,21 @@ class cluster_bench;
     @(negedge vif.pclk);
     vif.apb_penable = 1'b1;
     waits = 0;
-    forever begin
+    // loops with waits end on a flag: Verilator loses a task's locals at a break there
+    done = 1'b0;
+    while (!done) begin
       @(posedge vif.pclk);
       if (!vif.presetn) begin
         aborted = 1'b1;
-        break;
-      end
-      if (vif.apb_pready) break;
-      waits++;
-      if (waits > 3000) begin
-        fail($sformatf("APB access to %h never completed", addr));
-        break;
+        done = 1'b1;
+      end else if (vif.apb_pready) begin
+        done = 1'b1;
+      end else begin
+        waits++;
+        if (waits > 3000) begin
+          fail($sformatf("APB access to %h never completed", addr));
+          done = 1'b1;
+        end
       end
     end
     rdata = vif.apb_prdata;
@@ -1067,6 +1070,40 @@ class cluster_bench;
     status.verify_failed = data[6];
     status.good = data[7];
     status.req = data[8];
+  endtask
+
+  // STATUS read back to back through a sequence: the codes seen follow the state
+  // table's order from first to last, and the load is busy only in LOAD
+  task watch_states(int first, int last, string what);
+    status_t status;
+    int order [10];
+    int previous;
+    int position;
+    bit saw_load;
+    int polls;
+    status.state = 4'hF;
+    order = '{ST_OFF, ST_WAIT_GOOD, ST_RESET, ST_RELEASE, ST_RING_OPEN, ST_LOAD, ST_OPEN, ST_ON, ST_CLOSE, ST_DOWN};
+    previous = -1;
+    saw_load = 1'b0;
+    polls = 0;
+    while (polls < 100 && int'(status.state) != last) begin
+      polls++;
+      read_status(status);
+      position = -1;
+      // the power-down runs ON, CLOSE, DOWN, OFF: rank OFF after DOWN there
+      for (int j = 0; j < 10; j++) if (order[j] == int'(status.state)) position = j;
+      if (last == ST_OFF && int'(status.state) == ST_OFF) position = 10;
+      if (position < 0) fail($sformatf("%s: STATUS state code %0d is not in the table", what, status.state));
+      if (position < previous) fail($sformatf("%s: STATUS went back to state %0d", what, status.state));
+      if (int'(status.state) == ST_LOAD) begin
+        saw_load = 1'b1;
+      end else if (status.busy) begin
+        fail($sformatf("%s: STATUS shows the load busy in state %0d", what, status.state));
+      end
+      previous = position;
+    end
+    if (int'(status.state) != last) fail($sformatf("%s: STATUS never reached state %0d", what, last));
+    if (last == ST_ON && !saw_load) fail($sformatf("%s: STATUS never showed LOAD", what));
   endtask
 
   task expect_state(int state, int polls = 6);
@@ -1473,6 +1510,7 @@ class cluster_bench;
     wait_clk(rnd_range(0, 50));
     if (vif.pwr_ack) fail("pwr_ack rose without pwr_good");
     set_good(1'b1);
+    watch_states(ST_WAIT_GOOD, ST_ON, "power-up");
     wait_ack(1'b1, 4 * MIN_POWER_UP, "power-up");
     check_on_status();
     disrupt = 1'b0;
@@ -1481,7 +1519,10 @@ class cluster_bench;
     run_traffic("first image", 48, 70, 70, 5, 5);
 
     // a second image with other widths, through a full power cycle
-    power_down();
+    set_req(1'b0);
+    watch_states(ST_ON, ST_OFF, "power-down");
+    wait_ack(1'b0, 400, "power-down");
+    confirm_off();
     cfg_paths(4, 1'b1, 1'b0, RETIME_DEPTH);
     write_image();
     power_up(1'b0);
@@ -2461,7 +2502,7 @@ endclass
 
 module cluster_tb;
 
-  localparam real WATCHDOG_NS = 600000.0;
+  localparam real WATCHDOG_NS = 150000.0;
 
   cluster_bench_if bench_if ();
   cluster_bench bench;
