@@ -110,7 +110,6 @@ class cluster_bench;
     return int'(rnd() % 100) < percent;
   endfunction
 
-  // -------------------------------------------------------------------------
   // reporting
 
   int errors = 0;
@@ -125,7 +124,6 @@ class cluster_bench;
     $display("[%0.3f ns] %s", $realtime, message);
   endfunction
 
-  // -------------------------------------------------------------------------
   // array geometry
 
   function int chan_tile(int c);
@@ -252,11 +250,10 @@ class cluster_bench;
     return 12'h400 + 12'(64 * t) + 12'(4 * w);
   endfunction
 
-  // -------------------------------------------------------------------------
   // configuration images and their decoding
   //
-  // slot 0 and 1 hold the configuration of alternate epochs (one power-up or reload each),
-  // slot 2 is scratch for checking a configuration under construction
+  // Slots 0 and 1 hold the configuration of alternate epochs, one for each power-up or
+  // reload; slot 2 is scratch for checking a configuration under construction.
 
   cfg_bytes_t img_shadow [TILES];
   cfg_bytes_t img_next [TILES];
@@ -305,7 +302,6 @@ class cluster_bench;
     return 1'b1;
   endfunction
 
-  // -------------------------------------------------------------------------
   // configuration builder, working on img_next
 
   function void cfg_clear();
@@ -462,13 +458,13 @@ class cluster_bench;
     end
   endfunction
 
-  // -------------------------------------------------------------------------
   // stream model of the array
   //
-  // Every input lane of every tile is a byte queue; an output sub-channel fires when
-  // every input lane its used lanes select holds a byte, exactly as the crossbar rule
-  // states. The streams do not depend on timing, so the model runs untimed and the
-  // boundary outputs are compared in order against what it predicts.
+  // Each tile is a tile model of the reference package, which gives the words of every
+  // output sub-channel from the bytes pushed into its input lanes. The bench carries
+  // those words over the links and into one queue per boundary output sub-channel.
+  // The streams do not depend on timing, so the model runs untimed and the boundary
+  // outputs are compared in order against what it predicts.
 
   int in_epoch = 0;
   int out_epoch = 0;
@@ -524,7 +520,6 @@ class cluster_bench;
     model_dirty = 1'b1;
   endfunction
 
-  // -------------------------------------------------------------------------
   // boundary traffic: sources, sinks and their state
 
   logic [31:0] in_data [CHANNELS];
@@ -835,7 +830,6 @@ class cluster_bench;
     end
   endfunction
 
-  // -------------------------------------------------------------------------
   // power and reset monitor
 
   longint req_rise_edge = 0;
@@ -918,7 +912,6 @@ class cluster_bench;
     end
   endtask
 
-  // -------------------------------------------------------------------------
   // APB master on pclk
 
   longint apb_start_edge = 0;
@@ -1143,7 +1136,6 @@ class cluster_bench;
     if (data[8:0] != 9'd0) fail($sformatf("VERIFY reports %0d mismatches after the reload", data[8:0]));
   endtask
 
-  // -------------------------------------------------------------------------
   // power manager and resets
 
   task set_req(bit value);
@@ -1288,7 +1280,6 @@ class cluster_bench;
     checking = 1'b1;
   endtask
 
-  // -------------------------------------------------------------------------
   // traffic control
 
   // offer n words (or -1 for no end) on every input sub-channel that its tile routes
@@ -1404,7 +1395,6 @@ class cluster_bench;
     power_up(req_first);
   endtask
 
-  // -------------------------------------------------------------------------
   // smoke: APB map, strobes and error responses with the array off
 
   task test_smoke();
@@ -1473,7 +1463,7 @@ class cluster_bench;
     apb_write(12'h400 + 12'h200, rnd(), 4'b1111, 1'b1);
     check_image();
 
-    // strobed writes, back to back with reads
+    // strobed writes, some read back at once
     for (int k = 0; k < 80; k++) begin
       t = rnd_range(0, TILES - 1);
       w = rnd_range(0, IMAGE_WORDS - 1);
@@ -1489,7 +1479,6 @@ class cluster_bench;
     note($sformatf("longest APB access %0d pclk cycles", apb_max_cycles));
   endtask
 
-  // -------------------------------------------------------------------------
   // power-up with reload: every tile takes its image (R3)
 
   task test_powerup();
@@ -1536,7 +1525,6 @@ class cluster_bench;
     run_traffic("same image after a power cycle", 32, 100, 100, 0, 0);
   endtask
 
-  // -------------------------------------------------------------------------
   // traffic in every width with stalls
 
   task configure_split_case();
@@ -1559,7 +1547,6 @@ class cluster_bench;
   endtask
 
   task test_traffic();
-    int rounds;
     bit first;
     first = 1'b1;
     // one width everywhere, then random mixes with sparse and duplicate selects
@@ -1599,7 +1586,6 @@ class cluster_bench;
     if (out_count[1] != 60 || out_count[2] != 60) fail($sformatf("split word halves: %0d and %0d words, expected 60 each", out_count[1], out_count[2]));
   endtask
 
-  // -------------------------------------------------------------------------
   // R4: loss of pwr_good in each sequencer state, pwr_req changed mid-sequence
 
   task lose_good(int settle, int state_after);
@@ -1748,7 +1734,6 @@ class cluster_bench;
     drain("traffic after the power sequence sweep");
   endtask
 
-  // -------------------------------------------------------------------------
   // R5: partial words held in inbound stages, width changed, power-on
 
   task test_width();
@@ -1829,7 +1814,6 @@ class cluster_bench;
     return sub_routed(e, chan_tile(c), chan_port(c), s);
   endfunction
 
-  // -------------------------------------------------------------------------
   // outbound words held at power-off are dropped
 
   task test_drop();
@@ -1874,7 +1858,6 @@ class cluster_bench;
     run_traffic("new stream after a reload with words held", 40, 100, 100, 0, 0);
   endtask
 
-  // -------------------------------------------------------------------------
   // image writes while the array runs change nothing until the next reload
 
   task test_image_running();
@@ -1918,7 +1901,6 @@ class cluster_bench;
     run_traffic("the image written while running, after the reload", 40, 90, 90, 2, 2);
   endtask
 
-  // -------------------------------------------------------------------------
   // R7: traffic waiting at every edge stage across the isolation release
 
   task test_isolation();
@@ -1965,7 +1947,6 @@ class cluster_bench;
     drain("words waiting across a lost rail");
   endtask
 
-  // -------------------------------------------------------------------------
   // R9: latency from boundary input to boundary output
 
   // every boundary channel loops back through its own tile
@@ -2083,7 +2064,6 @@ class cluster_bench;
     lat_check = 1'b0;
   endtask
 
-  // -------------------------------------------------------------------------
   // image writes during a reload, and reloads through CTRL
 
   task test_reload();
@@ -2148,7 +2128,7 @@ class cluster_bench;
 
     // new PE settings written in ON, loaded by CTRL
     feed_all(-1);
-    for (int t = 0; t < TILES; t++) cfg_random_pe(t);
+    for (int tile = 0; tile < TILES; tile++) cfg_random_pe(tile);
     write_image();
     wait_clk(100);
     reload();
@@ -2163,7 +2143,6 @@ class cluster_bench;
     end
   endtask
 
-  // -------------------------------------------------------------------------
   // resets alone, together, from a random start and in each cycle of an APB transfer
 
   task access_after_reset(bit now);
@@ -2377,7 +2356,6 @@ class cluster_bench;
     run_traffic("traffic after the reset sweep", 24, 90, 90, 0, 0);
   endtask
 
-  // -------------------------------------------------------------------------
   // workload: every channel fused, every PE busy, all boundary channels at full rate
 
   task configure_stressmark();
@@ -2426,7 +2404,6 @@ class cluster_bench;
     drain("stressmark");
   endtask
 
-  // -------------------------------------------------------------------------
   // run control
 
   task finish_run();
@@ -2438,8 +2415,7 @@ class cluster_bench;
     $finish;
   endtask
 
-  // -------------------------------------------------------------------------
-  // run control
+  // construction and the test sequence
 
   function new(virtual cluster_bench_if bench_if);
     vif = bench_if;
