@@ -2134,6 +2134,26 @@ class cluster_bench;
     reload();
     wait_clk(300);
     drain("traffic after the reload of a new image");
+    // pwr_req lowered during a reload, which pwr_ack = 1 allows: the sequencer ends in OFF
+    feed_all(-1);
+    wait_clk(100);
+    disrupt = 1'b1;
+    apb_write(ADDR_CTRL, 32'h1);
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (int'(status.state) != ST_LOAD && polls < 40);
+    if (int'(status.state) != ST_LOAD) fail("STATUS never showed LOAD in the reload");
+    if (!vif.pwr_ack) fail("pwr_ack fell during a reload");
+    set_req(1'b0);
+    wait_ack(1'b0, 400, "power-down during a reload");
+    confirm_off();
+    expect_state(ST_OFF);
+    power_up(1'b1);
+    wait_clk(200);
+    drain("traffic after a power-down during a reload");
+
     for (int k = 0; k < 1; k++) begin
       cfg_paths(4, 1'b1, 1'b0, RETIME_DEPTH, 1'b0);
       cfg_sparsify(6);
