@@ -15,7 +15,7 @@ OPENROAD := openroad -threads $(THREADS) -no_init -no_splash -exit
 LIBRARY := flow/lib/platform.tcl flow/lib/common.tcl flow/$(DESIGN)/setup.tcl
 SDC := flow/$(DESIGN)/func.sdc flow/$(DESIGN)/off.sdc flow/$(DESIGN)/shift.sdc
 
-.PHONY: all synth floorplan global_place place cts ci-tile check-floorplan check-floorplan-bad early image clean FORCE
+.PHONY: all synth floorplan global_place place ci-tile check-floorplan check-floorplan-bad early image clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -24,7 +24,6 @@ synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 global_place: $(BUILD)/3_1_global_place.odb
 place: $(BUILD)/3_place.odb
-cts: $(BUILD)/4_cts.odb
 
 # A stage's stamp holds the hash of its inputs' content and of its settings, and
 # is rewritten only when that hash changes, so a stage reruns when an input
@@ -63,13 +62,6 @@ $(BUILD)/3_place.stamp: $(BUILD)/3_1_global_place.odb FORCE
 $(BUILD)/3_place.odb: $(BUILD)/3_place.stamp
 	$(OPENROAD) flow/lib/place.tcl > $(BUILD)/3_place.log 2>&1 || { tail -20 $(BUILD)/3_place.log; exit 1; }
 	@grep '^3_place:' $(BUILD)/3_place.log
-
-$(BUILD)/4_cts.stamp: $(BUILD)/3_place.odb FORCE
-	$(call stamp,$< flow/lib/cts.tcl flow/$(DESIGN)/clock.tcl $(LIBRARY) $(SDC))
-
-$(BUILD)/4_cts.odb: $(BUILD)/4_cts.stamp
-	$(OPENROAD) flow/lib/cts.tcl > $(BUILD)/4_cts.log 2>&1 || { tail -20 $(BUILD)/4_cts.log; exit 1; }
-	@grep '^4_cts:' $(BUILD)/4_cts.log
 
 # layout picture of the placed block
 image: runs/$(DESIGN)_place.png
