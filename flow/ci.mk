@@ -4,10 +4,12 @@
 ci: ci-function
 	$(MAKE) DESIGN=tile ci-tile
 	$(MAKE) ci-cluster
+	$(MAKE) cluster-check-floorplan
+	! $(MAKE) cluster-check-floorplan-bad
 
 ci-function:
 	signoff run signoff/tile.toml --only lock,design,bench,coverage,mutants --out build/ci/tile-function
-	signoff run signoff/cluster.toml --only lock,design,bench --out build/ci/cluster-function
+	signoff run signoff/cluster.toml --only lock,design,bench,coverage,mutants --out build/ci/cluster-function
 
 # protocol model checks, outside CI
 model:
