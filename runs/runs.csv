@@ -14,3 +14,4 @@ cluster-synth-first,2026-12-23,cluster,1_synth,,,,,,4241.5,31045
 cluster-place-test-controls,2026-12-23,cluster,3_place,42.8,0.0,9.5,,,3537.9,25491
 cluster-place-vt,2026-12-23,cluster,3_place,41.5,0.0,13.5,,,3543.3,25533
 cluster-place-1ghz,2026-12-23,cluster,3_place,37.3,0.0,14.7,,,3547.8,25586
+tile-cts-groute-trial,2026-12-23,tile,5_global_route,-12.1,-12.5,9.7,0,,3444.2,26654
