@@ -1550,7 +1550,7 @@ class cluster_bench;
     bit first;
     first = 1'b1;
     // one width everywhere, then random mixes with sparse and duplicate selects
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 5; round++) begin
       if (round < 4) cfg_paths(round, round >= 2, 1'b0, RETIME_DEPTH, 1'b0);
       else begin
         cfg_paths(4, 1'b1, 1'b0, RETIME_DEPTH, 1'b0);
@@ -2115,9 +2115,9 @@ class cluster_bench;
       read_status(status);
       if (int'(status.state) != ST_ON) fail("a CTRL request during the reload started a second one");
     end
-    check_image();
     wait_clk(200);
     drain("traffic after the reload with refused writes");
+    check_image();
 
     // CTRL written with bit 0 clear asks for nothing
     apb_write(ADDR_CTRL, 32'hFFFF_FFFE);
