@@ -43,18 +43,22 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
 	$(if $(RETIME_DEPTH),,cp $@ $(BUILD)/synth.v)
 
 $(BUILD)/2_floorplan.stamp: $(BUILD)/1_synth.v FORCE
-	$(call stamp,$< flow/lib/floorplan.tcl flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl $(LIBRARY) $(SDC))
+	$(call stamp,$< flow/lib/floorplan.tcl flow/lib/scan_replace.tcl flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl $(LIBRARY) $(SDC))
 
+# every flop but a synchronizer's first stage becomes its scan twin
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.stamp
 	$(OPENROAD) flow/lib/floorplan.tcl > $(BUILD)/2_floorplan.log 2>&1 || { tail -20 $(BUILD)/2_floorplan.log; exit 1; }
-	@grep '^2_floorplan:' $(BUILD)/2_floorplan.log
+	INPUT_DB=$@ OUTPUT_DB=$@ $(OPENROAD) flow/lib/scan_replace.tcl > $(BUILD)/2_scan_replace.log 2>&1 || { tail -20 $(BUILD)/2_scan_replace.log; exit 1; }
+	@grep '^2_floorplan:\|^scan_replace:' $(BUILD)/2_floorplan.log $(BUILD)/2_scan_replace.log
 
 $(BUILD)/3_1_global_place.stamp: $(BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$< flow/lib/global_place.tcl $(LIBRARY) $(SDC))
+	$(call stamp,$< flow/lib/global_place.tcl flow/lib/scan_stitch.tcl $(LIBRARY) $(SDC))
 
+# chains stitched by location once the flops have their places
 $(BUILD)/3_1_global_place.odb: $(BUILD)/3_1_global_place.stamp
 	$(OPENROAD) flow/lib/global_place.tcl > $(BUILD)/3_1_global_place.log 2>&1 || { tail -20 $(BUILD)/3_1_global_place.log; exit 1; }
-	@grep '^3_1_global_place:' $(BUILD)/3_1_global_place.log
+	INPUT_DB=$@ OUTPUT_DB=$@ $(OPENROAD) flow/lib/scan_stitch.tcl > $(BUILD)/3_1_scan_stitch.log 2>&1 || { tail -20 $(BUILD)/3_1_scan_stitch.log; exit 1; }
+	@grep '^3_1_global_place:\|^scan_stitch:' $(BUILD)/3_1_global_place.log $(BUILD)/3_1_scan_stitch.log
 
 $(BUILD)/3_place.stamp: $(BUILD)/3_1_global_place.odb FORCE
 	$(call stamp,$< flow/lib/place.tcl $(LIBRARY) $(SDC))
@@ -94,5 +98,6 @@ ci-tile:
 
 clean:
 	rm -rf $(BUILD)
+include flow/lib/backend.mk
 include flow/cluster/cluster.mk
 include flow/ci.mk

@@ -4,8 +4,8 @@
 ci: ci-function
 	$(MAKE) DESIGN=tile ci-tile
 	$(MAKE) ci-cluster
-	$(MAKE) cluster-check-floorplan
-	! $(MAKE) cluster-check-floorplan-bad
+	$(MAKE) TILE_STAGE=3_place cluster-check-floorplan
+	! $(MAKE) TILE_STAGE=3_place cluster-check-floorplan-bad
 
 ci-function:
 	signoff run signoff/tile.toml --only lock,design,bench,coverage,mutants --out build/ci/tile-function

@@ -21,9 +21,9 @@ sdc = ["flow/cluster/shift.sdc"]
 # the hardened tile, with its abstract and timing models written from the tile's own layout
 [[macro]]
 name = "tile"
-lef = "build/tile/tile.lef"
+lef = "build/tile/views/tile.lef"
 gds = "build/tile/final.gds"
-lib = { slow = "build/tile/tile_slow.lib", typical = "build/tile/tile_typical.lib", fast = "build/tile/tile_fast.lib" }
+lib = { slow = "build/tile/views/tile_slow.lib", typical = "build/tile/views/tile_typical.lib", fast = "build/tile/views/tile_fast.lib" }
 
 # scan ports keep the shift budget in the other modes, where false paths leave them untimed
 [[timing.port]]

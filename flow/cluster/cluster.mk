@@ -10,7 +10,8 @@ TILE_TOP_RTL := $(shell grep -lw '^module tile' $(CLUSTER_RTL))
 CLUSTER_SYNTH_RTL := $(filter-out $(TILE_TOP_RTL),$(CLUSTER_RTL)) $(CLUSTER_BUILD)/tile_blackbox.v
 CLUSTER_LIBRARY := flow/lib/platform.tcl flow/lib/common.tcl flow/cluster/setup.tcl
 CLUSTER_SDC := flow/cluster/cluster.sdc flow/cluster/func.sdc flow/cluster/off.sdc flow/cluster/shift.sdc
-TILE_VIEWS := build/tile/tile.lef build/tile/tile_slow.lib build/tile/tile_typical.lib build/tile/tile_fast.lib
+TILE_STAGE ?= final
+TILE_VIEWS := $(addprefix build/tile/views/tile,.lef _slow.lib _typical.lib _fast.lib)
 
 .PHONY: cluster-synth cluster-floorplan cluster-place cluster-image cluster-check-floorplan cluster-check-floorplan-bad tile-views ci-cluster
 
@@ -34,16 +35,22 @@ $(CLUSTER_BUILD)/1_synth.v: $(CLUSTER_BUILD)/1_synth.stamp
 	@grep -A12 '=== cluster ===' $(CLUSTER_BUILD)/synth_stat.txt | grep -m1 ' cells' | awk '{print "cluster synthesis: " $$1 " cells, " $$2 " um2, tiles aside"}'
 	cp $@ $(CLUSTER_BUILD)/synth.v
 
-# tile views from the placed tile: its abstract, and a timing model at each corner in a session of its own
+# Tile views: its abstract, and a timing model at each corner in a session of
+# its own. They come from the routed tile, or from the placed one where
+# TILE_STAGE is 3_place, so that the cluster can be placed before the tile is routed.
+TILE_VIEW_ENV := DESIGN=tile BUILD_DIR=build/tile THREADS=$(CLUSTER_THREADS) STAGE=$(TILE_STAGE)
+
 build/tile/views.stamp: FORCE
-	$(MAKE) --no-print-directory DESIGN=tile THREADS=$(CLUSTER_THREADS) place
-	$(call stamp,build/tile/3_place.odb flow/cluster/tile_views.tcl flow/tile/func.sdc flow/tile/setup.tcl flow/lib/platform.tcl)
+	$(MAKE) --no-print-directory DESIGN=tile $(if $(filter final,$(TILE_STAGE)),finish,place)
+	$(call stamp,build/tile/$(TILE_STAGE).odb $(if $(filter final,$(TILE_STAGE)),build/tile/final.spef) flow/lib/views.tcl flow/tile/func.sdc flow/tile/setup.tcl flow/lib/platform.tcl,TILE_STAGE=$(TILE_STAGE))
 
-build/tile/tile.lef: build/tile/views.stamp
-	VIEW=lef $(CLUSTER_OPENROAD) flow/cluster/tile_views.tcl > build/tile/tile_lef.log 2>&1 || { tail -20 build/tile/tile_lef.log; exit 1; }
+build/tile/views/tile.lef: build/tile/views.stamp
+	@mkdir -p $(dir $@)
+	VIEW=lef $(TILE_VIEW_ENV) $(CLUSTER_OPENROAD) flow/lib/views.tcl > build/tile/views/lef.log 2>&1 || { tail -20 build/tile/views/lef.log; exit 1; }
 
-build/tile/tile_%.lib: build/tile/views.stamp
-	VIEW=$* $(CLUSTER_OPENROAD) flow/cluster/tile_views.tcl > build/tile/tile_$*.log 2>&1 || { tail -20 build/tile/tile_$*.log; exit 1; }
+build/tile/views/tile_%.lib: build/tile/views.stamp
+	@mkdir -p $(dir $@)
+	VIEW=$* $(TILE_VIEW_ENV) $(CLUSTER_OPENROAD) flow/lib/views.tcl > build/tile/views/$*.log 2>&1 || { tail -20 build/tile/views/$*.log; exit 1; }
 
 $(CLUSTER_BUILD)/2_floorplan.stamp: $(CLUSTER_BUILD)/1_synth.v $(TILE_VIEWS) FORCE
 	$(call stamp,$(CLUSTER_BUILD)/1_synth.v $(TILE_VIEWS) flow/cluster/floorplan.tcl flow/cluster/pdn.tcl $(CLUSTER_LIBRARY) $(CLUSTER_SDC))
@@ -63,7 +70,7 @@ $(CLUSTER_BUILD)/3_place.odb: $(CLUSTER_BUILD)/3_place.stamp
 cluster-image: runs/cluster_place.png
 
 runs/cluster_place.png: $(CLUSTER_BUILD)/3_place.odb
-	$(PYTHON_EXE) flow/cluster/layout_image.py $(CLUSTER_BUILD)/3_place.def $@ build/tile/tile.lef
+	$(PYTHON_EXE) flow/cluster/layout_image.py $(CLUSTER_BUILD)/3_place.def $@ build/tile/views/tile.lef
 
 # floorplan and settings held to the specification's floorplan, and a broken case that must fail
 cluster-check-floorplan: $(CLUSTER_BUILD)/3_place.odb

@@ -10,7 +10,7 @@ set synth_keep_modules {apb_slave apb_bridge cfg_image cfg_loader power_seq edge
 set synth_blackboxes {tile}
 
 # tile views from the tile flow
-set tile_views [expr {[info exists ::env(TILE_VIEWS)] ? $::env(TILE_VIEWS) : "build/tile"}]
+set tile_views [expr {[info exists ::env(TILE_VIEWS)] ? $::env(TILE_VIEWS) : "build/tile/views"}]
 set tile_lef $tile_views/tile.lef
 set tile_liberty(slow) $tile_views/tile_slow.lib
 set tile_liberty(fast) $tile_views/tile_fast.lib

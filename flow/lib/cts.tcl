@@ -1,0 +1,44 @@
+source flow/lib/common.tcl
+source flow/$design/clock.tcl
+source flow/lib/backend.tcl
+load_stage 3_place.odb
+estimate_parasitics -placement
+
+# The tree is built without sink clustering: leaf buffers then serve the
+# registers behind each clock gate as they serve free registers, and gated
+# and free branches end within the port window of the mean arrival.
+set_wire_rc -clock -layer $clock_wire_layer
+repair_clock_inverters
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -balance_levels -repair_clock_nets -apply_ndr none
+release_regions
+detailed_placement
+
+# clock wires at double spacing
+create_ndr -name clock_spacing \
+  -spacing [list $min_clock_layer:$max_routing_layer *$clock_ndr_spacing]
+assign_ndr -ndr clock_spacing -all_clocks
+
+# The port delays follow the built tree: with the tree flag set, the SDC
+# measures the mean arrival again and refers the ports to it.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+free_test_inputs
+estimate_parasitics -placement
+report_clock_arrival 4_cts_tree
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# setup, then hold at both corners
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+report_clock_arrival 4_cts
+report_stage 4_cts
+report_cells 4_cts
+save_stage 4_cts
