@@ -37,11 +37,12 @@ $(CLUSTER_BUILD)/1_synth.v: $(CLUSTER_BUILD)/1_synth.stamp
 
 # Tile views: its abstract, and a timing model at each corner in a session of
 # its own. They come from the routed tile, or from the placed one where
-# TILE_STAGE is 3_place, so that the cluster can be placed before the tile is routed.
+# TILE_STAGE is 3_place, so that the cluster can be placed before the tile is
+# routed. The tile's own targets build that database first.
 TILE_VIEW_ENV := DESIGN=tile BUILD_DIR=build/tile THREADS=$(CLUSTER_THREADS) STAGE=$(TILE_STAGE)
 
 build/tile/views.stamp: FORCE
-	$(MAKE) --no-print-directory DESIGN=tile $(if $(filter final,$(TILE_STAGE)),finish,place)
+	@test -f build/tile/$(TILE_STAGE).odb || { echo "build/tile/$(TILE_STAGE).odb missing: make DESIGN=tile $(if $(filter final,$(TILE_STAGE)),finish,place) first"; exit 1; }
 	$(call stamp,build/tile/$(TILE_STAGE).odb $(if $(filter final,$(TILE_STAGE)),build/tile/final.spef) flow/lib/views.tcl flow/tile/func.sdc flow/tile/setup.tcl flow/lib/platform.tcl,TILE_STAGE=$(TILE_STAGE))
 
 build/tile/views/tile.lef: build/tile/views.stamp
