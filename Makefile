@@ -15,7 +15,7 @@ OPENROAD := openroad -threads $(THREADS) -no_init -no_splash -exit
 LIBRARY := flow/lib/platform.tcl flow/lib/common.tcl flow/$(DESIGN)/setup.tcl
 SDC := flow/$(DESIGN)/func.sdc flow/$(DESIGN)/off.sdc flow/$(DESIGN)/shift.sdc
 
-.PHONY: all synth floorplan global_place place ci-tile check-floorplan check-floorplan-bad early image clean FORCE
+.PHONY: all synth floorplan global_place place ci-tile check-floorplan check-floorplan-bad check-scan check-scan-bad early image clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -79,9 +79,26 @@ check-floorplan: $(BUILD)/3_place.odb
 	$(OPENROAD) tests/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL|  )' $(BUILD)/check_floorplan.log; exit $$status
 
+# Each broken case must fail the check on its own; the target fails if any passes.
+FLOORPLAN_BAD_CASES := floorplan_pins_moved scan_chain_cut
+
 check-floorplan-bad: $(BUILD)/3_place.odb
-	CASE=tests/cases/floorplan_pins_moved.tcl $(OPENROAD) tests/check_floorplan.tcl > $(BUILD)/check_floorplan_bad.log 2>&1; \
-	status=$$?; grep -E '^(PASS|FAIL|  )' $(BUILD)/check_floorplan_bad.log; exit $$status
+	@passed=0; for case in $(FLOORPLAN_BAD_CASES); do \
+	  CASE=tests/cases/$$case.tcl $(OPENROAD) tests/check_floorplan.tcl > $(BUILD)/check_floorplan_$$case.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|  |cut:)' $(BUILD)/check_floorplan_$$case.log; \
+	  if [ $$status -eq 0 ]; then echo "$$case: passed the floorplan check"; passed=1; else echo "$$case: failed the floorplan check, as it must"; fi; \
+	done; exit $$passed
+
+# shift through every scan chain of a stage's netlist, and a cut chain that must fail
+SCAN_STAGE ?= 3_place
+
+check-scan: $(BUILD)/$(SCAN_STAGE).odb
+	STAGE=$(SCAN_STAGE) $(OPENROAD) tests/scan_shift.tcl > $(BUILD)/check_scan.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|chain )' $(BUILD)/check_scan.log; exit $$status
+
+check-scan-bad: $(BUILD)/$(SCAN_STAGE).odb
+	STAGE=$(SCAN_STAGE) CASE=tests/cases/scan_chain_cut.tcl $(OPENROAD) tests/scan_shift.tcl > $(BUILD)/check_scan_bad.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|chain |cut:)' $(BUILD)/check_scan_bad.log; exit $$status
 
 early: $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $< --out $(BUILD)/signoff_early -j $(THREADS)
@@ -93,8 +110,9 @@ ci-tile:
 	  status=$$?; grep -E '^(PASS|FAIL|  )' build/tile/ci_checks_$$mode.log; \
 	  [ $$status -eq 0 ] || { tail -3 build/tile/ci_checks_$$mode.log; exit 1; }; \
 	done
-	$(MAKE) DESIGN=tile place check-floorplan early
-	! $(MAKE) DESIGN=tile check-floorplan-bad
+	$(MAKE) DESIGN=tile place check-floorplan check-scan early
+	$(MAKE) DESIGN=tile check-floorplan-bad
+	! $(MAKE) DESIGN=tile check-scan-bad
 
 clean:
 	rm -rf $(BUILD)

@@ -225,6 +225,81 @@ foreach port {scan_en test_mode} {
 }
 verdict "four scan chains declared" $problems
 
+# Each chain traced from its scan input through buffers and scan flops to its
+# scan output: every scan flop in exactly one chain, at most 1,000 in each.
+proc chain_successor {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      return [list flop $inst]
+    }
+    if {[string match BUF* $master] && [[$iterm getMTerm] getName] eq "A"} {
+      return [list buffer $inst]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      return [list port [$bterm getName]]
+    }
+  }
+  return {}
+}
+set problems {}
+set chained {}
+set lengths {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set bterm [$block findBTerm scan_in\[$chain\]]
+  if {$bterm eq "NULL"} continue
+  set net [$bterm getNet]
+  set length 0
+  set end ""
+  for {set step 0} {$step < 100000} {incr step} {
+    set next [chain_successor $net]
+    if {$next eq {}} {
+      lappend problems "chain $chain breaks after $length flops at net [$net getName]"
+      break
+    }
+    lassign $next kind object
+    if {$kind eq "port"} {
+      set end $object
+      break
+    }
+    if {$kind eq "buffer"} {
+      set net [[$object findITerm Y] getNet]
+      continue
+    }
+    if {[dict exists $chained [$object getName]]} {
+      lappend problems "chain $chain meets [$object getName] a second time"
+      break
+    }
+    dict set chained [$object getName] $chain
+    incr length
+    set net [[$object findITerm QN] getNet]
+  }
+  if {$end ne "" && $end ne "scan_out\[$chain\]"} {
+    lappend problems "chain $chain ends at $end"
+  }
+  if {$length > 1000} {
+    lappend problems "chain $chain has $length flops, over 1,000"
+  }
+  lappend lengths $length
+}
+set flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    incr flops
+    if {![dict exists $chained [$inst getName]]} {
+      lappend problems "[$inst getName] is in no chain"
+    }
+  }
+}
+if {$flops == 0} {
+  lappend problems "no scan flops"
+}
+verdict "scan chains of [join $lengths {, }] flops hold all $flops scan flops" $problems
+
 if {$failures} {
   puts "FAIL $failures checks"
   exit 1
