@@ -443,6 +443,124 @@ dict for {row columns} $tiles {
 }
 verdict "tile scan chains on their own pins" $problems
 
+# The top's chains: each from its scan_in pin to its scan_out pin over scan
+# flops of one clock, at most the chain limit long, together every scan flop
+# of the top once, and no synchronizer's first stage among them.
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set iterm [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# scan inputs and output ports reached from a net through buffers
+proc scan_loads {net} {
+  set found {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          lappend found $bterm
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+          lappend found $iterm
+        } elseif {[regexp {^(BUF|HB)} $master] && [$iterm isInputSignal]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+set problems {}
+set chained [dict create]
+set lengths {}
+dict for {clock bits} $scan_chains_by_clock {
+  foreach bit $bits {
+    set port_in [$block findBTerm "scan_in\[$bit\]"]
+    set port_out [$block findBTerm "scan_out\[$bit\]"]
+    if {$port_in eq "NULL" || $port_out eq "NULL" || [$port_in getNet] eq "NULL"} {
+      lappend problems "scan_in or scan_out $bit missing"
+      continue
+    }
+    set loads [scan_loads [$port_in getNet]]
+    set length 0
+    set ended 0
+    while {[llength $loads] == 1} {
+      set load [lindex $loads 0]
+      if {$load eq $port_out} {
+        set ended 1
+        break
+      }
+      if {[string match *BTerm* $load]} {
+        lappend problems "chain $bit ends on [$load getName]"
+        break
+      }
+      set inst [$load getInst]
+      set name [$inst getName]
+      if {[dict exists $chained $name]} {
+        lappend problems "chain $bit meets $name a second time"
+        break
+      }
+      dict set chained $name $bit
+      incr length
+      if {[regexp {\.meta(\$|$)} $name]} {
+        lappend problems "chain $bit holds the synchronizer stage $name"
+      }
+      set root [clock_root [$inst findITerm CLK]]
+      if {$root ne $clock} {
+        lappend problems "chain $bit of $clock holds $name on '$root'"
+      }
+      set loads [scan_loads [[$inst findITerm QN] getNet]]
+    }
+    if {!$ended && [llength $loads] != 1} {
+      lappend problems "chain $bit stops after $length flops at [llength $loads] scan loads"
+    }
+    if {$length > $scan_chain_limit} {
+      lappend problems "chain $bit has $length flops, over $scan_chain_limit"
+    }
+    lappend lengths "$bit $clock $length"
+  }
+}
+set unchained 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $chained [$inst getName]]} {
+    incr unchained
+    if {$unchained <= 5} {
+      lappend problems "[$inst getName] is in no chain"
+    }
+  }
+}
+if {$unchained > 5} {
+  lappend problems "[expr {$unchained - 5}] more scan flops in no chain"
+}
+verdict "top scan chains (bit, clock, flops): [join $lengths {, }]" $problems
+
 if {$failures} {
   puts "FAIL $failures checks"
   exit 1

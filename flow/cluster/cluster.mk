@@ -54,18 +54,29 @@ build/tile/views/tile_%.lib: build/tile/views.stamp
 	VIEW=$* $(TILE_VIEW_ENV) $(CLUSTER_OPENROAD) flow/lib/views.tcl > build/tile/views/$*.log 2>&1 || { tail -20 build/tile/views/$*.log; exit 1; }
 
 $(CLUSTER_BUILD)/2_floorplan.stamp: $(CLUSTER_BUILD)/1_synth.v $(TILE_VIEWS) FORCE
-	$(call stamp,$(CLUSTER_BUILD)/1_synth.v $(TILE_VIEWS) flow/cluster/floorplan.tcl flow/cluster/pdn.tcl $(CLUSTER_LIBRARY) $(CLUSTER_SDC))
+	$(call stamp,$(CLUSTER_BUILD)/1_synth.v $(TILE_VIEWS) flow/cluster/floorplan.tcl flow/cluster/pdn.tcl flow/lib/scan_replace.tcl $(CLUSTER_LIBRARY) $(CLUSTER_SDC))
 
+# every flop but a synchronizer's first stage becomes its scan twin
 $(CLUSTER_BUILD)/2_floorplan.odb: $(CLUSTER_BUILD)/2_floorplan.stamp
 	$(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/floorplan.tcl > $(CLUSTER_BUILD)/2_floorplan.log 2>&1 || { tail -20 $(CLUSTER_BUILD)/2_floorplan.log; exit 1; }
-	@grep '^2_floorplan:' $(CLUSTER_BUILD)/2_floorplan.log
+	INPUT_DB=$@ OUTPUT_DB=$@ $(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/lib/scan_replace.tcl > $(CLUSTER_BUILD)/2_scan_replace.log 2>&1 || { tail -20 $(CLUSTER_BUILD)/2_scan_replace.log; exit 1; }
+	@grep '^2_floorplan:\|^scan_replace:' $(CLUSTER_BUILD)/2_floorplan.log $(CLUSTER_BUILD)/2_scan_replace.log
 
-$(CLUSTER_BUILD)/3_place.stamp: $(CLUSTER_BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$(CLUSTER_BUILD)/2_floorplan.odb $(TILE_VIEWS) flow/cluster/place.tcl $(CLUSTER_LIBRARY) $(CLUSTER_SDC))
+$(CLUSTER_BUILD)/3_1_global_place.stamp: $(CLUSTER_BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$(CLUSTER_BUILD)/2_floorplan.odb $(TILE_VIEWS) flow/cluster/global_place.tcl flow/cluster/scan_stitch.tcl flow/cluster/load.tcl $(CLUSTER_LIBRARY) $(CLUSTER_SDC))
+
+# the top's chains stitched by location once the flops have their places
+$(CLUSTER_BUILD)/3_1_global_place.odb: $(CLUSTER_BUILD)/3_1_global_place.stamp
+	$(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/global_place.tcl > $(CLUSTER_BUILD)/3_1_global_place.log 2>&1 || { tail -20 $(CLUSTER_BUILD)/3_1_global_place.log; exit 1; }
+	INPUT_DB=$@ OUTPUT_DB=$@ $(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/scan_stitch.tcl > $(CLUSTER_BUILD)/3_1_scan_stitch.log 2>&1 || { tail -20 $(CLUSTER_BUILD)/3_1_scan_stitch.log; exit 1; }
+	@grep '^3_1_global_place:\|^scan_stitch:' $(CLUSTER_BUILD)/3_1_global_place.log $(CLUSTER_BUILD)/3_1_scan_stitch.log
+
+$(CLUSTER_BUILD)/3_place.stamp: $(CLUSTER_BUILD)/3_1_global_place.odb FORCE
+	$(call stamp,$(CLUSTER_BUILD)/3_1_global_place.odb $(TILE_VIEWS) flow/cluster/place.tcl flow/cluster/load.tcl $(CLUSTER_LIBRARY) $(CLUSTER_SDC))
 
 $(CLUSTER_BUILD)/3_place.odb: $(CLUSTER_BUILD)/3_place.stamp
 	$(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/place.tcl > $(CLUSTER_BUILD)/3_place.log 2>&1 || { tail -20 $(CLUSTER_BUILD)/3_place.log; exit 1; }
-	@grep '^3_1_global_place:\|^3_place:\|^SLVT' $(CLUSTER_BUILD)/3_place.log
+	@grep '^3_place:\|^SLVT' $(CLUSTER_BUILD)/3_place.log
 
 # layout picture of the placed cluster
 cluster-image: runs/cluster_place.png

@@ -1,30 +1,8 @@
 source flow/lib/common.tcl
-
-read_libraries
-foreach corner {slow fast} {
-  read_liberty -corner $corner $tile_liberty($corner)
-}
-read_db $build/2_floorplan.odb
-read_sdc $sdc_file
-set_routing_rc
-# the platform gives M8 and M9 no resistance; these are the extraction rules' values
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
-set_dont_use $dont_use
-
-# The resizer leaves nets under case analysis alone, so the test controls, which
-# func holds constant, get their port buffers and trees with it lifted.
+source flow/cluster/load.tcl
+load_cluster_stage 3_1_global_place.odb
 set test_controls [get_ports {scan_en test_mode}]
-unset_case_analysis $test_controls
-
-# synthesis buffers go, so that timing-driven placement sees the real nets
-remove_buffers
-buffer_ports -inputs -outputs -buffer_cell [primary_cell BUFx2 $vt_list]
-
-global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
-report_stage 3_1_global_place
-save_stage 3_1_global_place
 
 # Synthesis maps more than the SLVT share of the top. Cells with slack to spare
 # go to their RVT twins, and timing repair gives SLVT back only where paths need it.

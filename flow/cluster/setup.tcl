@@ -38,6 +38,12 @@ set min_clock_layer M4
 set place_density 0.60
 set tap_distance 25
 
+# scan: the top's chains by clock and scan pin; the resizer leaves nets under
+# case analysis alone, so the flow times and repairs with the test controls free
+set scan_chains_by_clock {clk {32 33 34 35 36 37 38} pclk {39}}
+set scan_chain_limit 1000
+set flow_free_inputs {scan_en test_mode}
+
 # supplies: straps in um; cut pitches that keep the via arrays within the deck's spacing
 set power_net VDD
 set array_power_net VDD_ARR

@@ -1,5 +1,6 @@
 # A floorplan that breaks the plan: one bottom-row tile turned back to R0, a
-# north channel pin moved to the east edge, and a cell in the keep-out.
+# north channel pin moved to the east edge, a cell in the keep-out, and the
+# first flop of the pclk chain spliced into a clk chain.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 
@@ -15,3 +16,20 @@ odb::dbBox_create $bpin $layer [expr {[$die xMax] - 200}] 100000 [$die xMax] 100
 
 set cell [lindex [lmap inst [$block getInsts] {expr {[string match u_power_seq.pwr_ack* [$inst getName]] ? $inst : [continue]}}] 0]
 $cell setLocation [expr {[$die xMax] * 2 / 3}] [expr {113000 - 113000 % 270}]
+
+proc first_flop {net_name} {
+  foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return [$iterm getInst]
+    }
+  }
+  error "no scan input on $net_name"
+}
+set pclk_flop [first_flop scan_chain_39_in]
+set clk_flop [first_flop scan_chain_34_in]
+set scan_input [$pclk_flop findITerm SI]
+$scan_input disconnect
+$scan_input connect [$block findNet scan_chain_34_in]
+set scan_input [$clk_flop findITerm SI]
+$scan_input disconnect
+$scan_input connect [[$pclk_flop findITerm QN] getNet]
