@@ -12,3 +12,4 @@ The switchable array domain of a reconfigurable radar-array cluster: eight width
    integration
    design_review
    model_check
+   signoff

@@ -1,0 +1,108 @@
+Sign-off checks
+===============
+
+Both levels are signed off by the ``signoff`` command, one run per level, and by the project's own checks for what that command does not judge: the four-state isolation and reset simulations, flat timing across the hierarchy, the SLVT share, utilization, the clock trees seen across both levels, and scan shift through every chain. Only a run that ends in ``SIGNOFF PASS`` at both levels, with every check below passing, signs the design off.
+
+Running
+-------
+
+``make signoff`` removes the build folders of both levels and rebuilds them from the checkout in order: the tile to its final database and GDS, the tile's abstract and timing views from that database, then the cluster to its final database and merged GDS. It then runs ``signoff run signoff/tile.toml`` and ``signoff run signoff/cluster.toml`` whole, each with its own output folder under ``build/signoff``, and last every check below. Every step runs even when an earlier one has failed, so that each figure is produced. The run takes hours and is not part of CI.
+
+``make checks`` runs only the checks, on what is built. They read the netlists and parasitics that sign-off writes (``build/signoff/LEVEL/layout/final.v`` and ``build/signoff/LEVEL/parasitics/CORNER.spef``) and the flow's final databases (``build/LEVEL/final.odb``). Other inputs can be named through ``CHECK_ENV``.
+
+Each step writes its log to ``build/checks/logs`` and adds one line to the summary, ``PASS name figure`` or ``FAIL name figure reason``. The summary of ``make checks`` is ``build/checks/summary.txt``, and that of ``make signoff`` is ``build/signoff/summary.txt``, which adds the build steps and the two sign-off verdicts. A sign-off run counts as passed only on ``SIGNOFF PASS``. A step without a summary line, or with a non-zero exit status, fails. Both targets exit non-zero when any line is a failure.
+
+Every check fails when it cannot run: a missing file, tool or netlist object, a bench without a verdict, a crash or a time-out (30 minutes a simulation or timing session by default, ``TIME_LIMIT`` in seconds).
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - script
+     - what it measures
+     - limit
+     - bad case, which must fail
+   * - isolation simulation
+     - ``tests/isolation_sim.tcl``, ``tests/isolation_sim.sv``
+     - the cluster netlist with the tile netlists, four-state, from an unknown start, through a power-up and a reload
+     - no unknown at any cluster output or always-on register after reset, every tile register known in the cycle before its channel enable opens, ``STATUS`` and ``VERIFY`` correct after each ring load, the image read back, 16 words through a tile after each
+     - ``clamp_bypassed.tcl``, the clamp of bit 0 of ``u_tile_r0c0`` ``n_out_data`` bypassed
+   * - reset simulation, tile
+     - ``tests/reset_outputs.tcl`` with ``LEVEL=tile``, ``tests/reset_outputs_tile.sv``
+     - the tile netlist from an unknown start, reset at its minimum length, then random traffic and ring activity, a second reset in mid-traffic
+     - no unknown control output in any cycle after the first reset
+     - ``reset_cut_tile.tcl``, the register behind ``n_out_valid[0]`` holding its state through reset
+   * - reset simulation, cluster
+     - ``tests/reset_outputs.tcl`` with ``LEVEL=cluster``, ``tests/reset_outputs_cluster.sv``
+     - the cluster netlist with the tile netlists from an unknown start, both resets at their minimum length together, then APB accesses and random boundary traffic with the array off
+     - as for the tile
+     - ``reset_cut_cluster.tcl``, the register behind ``pwr_ack`` holding its state
+   * - flat timing
+     - ``tests/flat_timing.tcl``
+     - setup and hold in ``func``, ``off`` and ``shift`` at the slow and fast corners, one session each, with the cluster's SDC of the mode and each tile's netlist and parasitics by its instance path
+     - no negative setup or hold slack in any mode and corner, every driver annotated
+     - ``flat_timing_output_delay.tcl``, 900 ps of output delay on the boundary valids
+   * - clock trees
+     - ``tests/clock_tree.tcl``
+     - mean insertion delay and register skew of the tile alone and of the top, each tile's mean insertion in the flat cluster, and the worst delay from a tile output through its clamp to the next tile's input plus the two tiles' difference in insertion, at SS and FF
+     - the link with skew within the top's 150 ps budget between tiles; the other figures are reported
+     - ``tile_clock_late.tcl``, the clock gate of ``u_tile_r0c0`` at 300 ps
+   * - SLVT share
+     - ``tests/vt_share.tcl``
+     - SLVT cells over the cells of the tile, of the top, and of the cluster with its eight tiles, taps, fill and decap aside
+     - at most 35% at each level
+     - ``vt_all_slvt.tcl``, every tile cell swapped to SLVT
+   * - utilization
+     - ``tests/utilization.tcl``
+     - the tile's cell area over its core, taps included, and the top's cell area over the always-on area beside the tiles and the keep-out
+     - tile 54% within 6 points, top at most its placement density of 60%
+     - ``tile_overfilled.tcl``, 4,000 cells added to the tile
+   * - scan shift, tile
+     - ``tests/scan_shift.tcl``
+     - the final tile, as described in the Scan document (section Shift check)
+     - every chain shifts, every scan flop reached
+     - ``scan_chain_cut.tcl``
+   * - scan shift, cluster
+     - ``tests/cluster_scan_shift.tcl``, with the bench of the tile check
+     - the cluster netlist with the tile netlists through the cluster's 40 scan pins, both clocks shifting together, ``test_mode`` and ``scan_en`` at 1
+     - every chain shifts, every scan flop of both levels reached
+     - a chain without scan flops, as the top's are until they are stitched
+   * - floorplan, both levels
+     - ``tests/check_floorplan.tcl``, ``tests/check_cluster_floorplan.tcl``
+     - the CI floorplan checks, on the final databases
+     - as in CI
+     - as in CI
+
+Each bad case is a Tcl file in ``tests/cases``, named by ``CASE``. It edits the netlists or databases in memory after they are read, so nothing built is changed, and the check writes into a folder of its own, for example:
+
+.. code-block:: sh
+
+   CASE=tests/cases/clamp_bypassed.tcl TILE_NETLIST=... CLUSTER_NETLIST=... \
+     sta -no_init -no_splash -exit tests/isolation_sim.tcl
+
+Four-state simulations
+----------------------
+
+The simulations run in Icarus on the kit's RVT Verilog models, as the tile's scan check does, with every Vt mapped to its RVT name, 50 ps on every flop output so that a register behind a clock gate takes its neighbour's old value, and the models' timing checks removed. Every register starts unknown. Unknown values are found by a reduction over the values, because Icarus can keep the first result of ``$isunknown`` over a concatenation of nets.
+
+In the isolation simulation each tile's channel outputs are forced to X while its channel enable register is closed or unknown, and its ring and scan outputs while its ring enable register is, from time 0. An enable's closed value is read once after reset, when the sequencer holds every tile isolated. The script finds the enable registers by name in the sequencer (``u_power_seq.channel_open`` and ``ring_open``), one of each per tile, and every register of both levels from the timing libraries. The bench writes a random image for every tile but tile 0, which passes ``ch_w`` 0 to ``ch_n`` 0, raises ``pwr_req`` and ``pwr_good``, waits for ``pwr_ack``, reads ``STATUS``, ``VERIFY`` and the image, and sends 16 words. A reload through ``CTRL`` follows with ``pwr_ack`` held at 1, and the same checks. The always-on side is checked at every falling edge of ``clk`` from the end of reset.
+
+The control outputs of the reset simulations are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - control outputs
+   * - tile
+     - ``n_in_ready``, ``e_in_ready``, ``s_in_ready``, ``w_in_ready``, ``n_out_valid``, ``e_out_valid``, ``s_out_valid``, ``w_out_valid``, ``cfg_out_data``, ``scan_out``
+   * - cluster
+     - ``ch_n_in_ready``, ``ch_s_in_ready``, ``ch_e_in_ready``, ``ch_w_in_ready``, ``ch_n_out_valid``, ``ch_s_out_valid``, ``ch_e_out_valid``, ``ch_w_out_valid``, ``pwr_ack``, ``apb_pready``, ``apb_pslverr``, ``scan_out``
+
+What the checks do not cover
+----------------------------
+
+The simulations have no delays. They show that unknowns stay behind the clamps and that reset reaches every register, but not the timing of the enable's release, which is sign-off's in ``func``. The isolation simulation starts the tiles unknown only at the first power-up. At the reload the tiles stay powered, so only their outputs are forced. Traffic passes one tile and two boundary channels. Tile-to-tile paths are timed only by flat timing. The utilization band of 6 points is the floorplan check's allowance for one run's repair, not a figure of the specification. The cluster's scan check needs the top's chains, which the flow stitches only once the cluster's scan insertion is in place.
