@@ -120,3 +120,4 @@ include flow/lib/backend.mk
 include flow/cluster/cluster.mk
 include flow/ci.mk
 include flow/signoff.mk
+include flow/cluster/power.mk

@@ -1,4 +1,4 @@
-include = "signoff/cluster.limits.toml"
+include = ["signoff/cluster.limits.toml", "signoff/cluster_power.toml"]
 design = "designs/cluster.json"
 
 [files]

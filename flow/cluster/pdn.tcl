@@ -18,26 +18,28 @@ add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
-# tiles: M7 straps of VDD_ARR and VSS over each tile land on its M6 supply pins
+# Tiles: M7 straps of VDD_ARR and VSS over each tile land on its M6 supply
+# pins. They are four times as dense as in the always-on regions, since the
+# top routes little over the tiles and the straps carry a tile's whole current
+# and part of its spreading between the bumps.
 define_pdn_grid -name tiles -macro -cells tile -grid_over_boundary -halo {0 0 0 0}
-add_pdn_stripe -grid tiles -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] -pitch $m7_pitch -offset 1 -nets [list $array_power_net $ground_net]
+set tile_m7_pitch 2.7
+add_pdn_stripe -grid tiles -layer M7 -width $m7_width -spacing [expr {$tile_m7_pitch / 2 - $m7_width}] -pitch $tile_m7_pitch -offset 1 -nets [list $array_power_net $ground_net]
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
-# M8 and M9 mesh over the whole cluster. M9 runs the full height with the
-# three nets in turn, so a pad of any net finds its strap, and VDD reaches the
-# outer strips over the tile rows. M8 carries VDD_ARR and VSS over the tile
-# rows and channels, VDD and VSS over the spine and the strips.
-proc strap {net layer x1 y1 x2 y2} {
-  global block dbu
-  set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
-  odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}] STRIPE
-}
+# The bumps lie on a 50 um grid with one row on the spine's centre line and
+# the columns centred on the outline; every site whose pad lies inside the die
+# carries a bump. Along the spine VDD and VSS alternate, and over the tile rows
+# VDD_ARR and VSS alternate in a checkerboard that skips the spine row.
+set bump_pitch 50.0
+set pad_side 16.0
+set pad_half [expr {$pad_side / 2}]
 
 set array_west $width
 set array_east 0
 set array_south $height
 set array_north 0
+set tile_columns {}
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $tile_master} continue
   set box [$inst getBBox]
@@ -45,13 +47,95 @@ foreach inst [$block getInsts] {
   set array_east [expr {max($array_east, [microns [$box xMax]])}]
   set array_south [expr {min($array_south, [microns [$box yMin]])}]
   set array_north [expr {max($array_north, [microns [$box yMax]])}]
+  lappend tile_columns [list [microns [$box xMin]] [microns [$box xMax]]]
 }
+set tile_columns [lsort -unique $tile_columns]
+
+set spine_centre [expr {($spine_bottom + $spine_top) / 2}]
+set bump_rows {}
+for {set j [expr {-int($height / $bump_pitch)}]} {$j <= int($height / $bump_pitch)} {incr j} {
+  set y [expr {$spine_centre + $j * $bump_pitch}]
+  if {$y - $pad_half >= 0 && $y + $pad_half <= $height} {
+    lappend bump_rows [list $j $y]
+  }
+}
+set bump_columns {}
+for {set k [expr {-int($width / $bump_pitch)}]} {$k <= int($width / $bump_pitch)} {incr k} {
+  set x [expr {$width / 2 + $k * $bump_pitch}]
+  if {$x - $pad_half >= 0 && $x + $pad_half <= $width} {
+    lappend bump_columns [list $k $x]
+  }
+}
+
+proc bump_net {j k} {
+  global power_net array_power_net ground_net
+  if {$j == 0} {
+    return [expr {$k % 2 ? $power_net : $ground_net}]
+  }
+  set rank [expr {$j > 0 ? $j - 1 : $j}]
+  return [expr {($rank + $k) % 2 ? $array_power_net : $ground_net}]
+}
+
+proc strap {net layer x1 y1 x2 y2} {
+  global block dbu
+  set swire [odb::dbSWire_create [$block findNet $net] ROUTED]
+  odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}] STRIPE
+}
+
+# M8 and M9 carry power only, so their straps are as wide as the deck allows
+# (2 um) at its wide-metal spacing of 1 um: 65% of each layer.
+set mesh_width 1.92
+set mesh_pitch 2.96
+set mesh_gap 1.04
 set mesh_x1 [microns [$core xMin]]
 set mesh_x2 [microns [$core xMax]]
 set mesh_y1 [microns [$core yMin]]
 set mesh_y2 [microns [$core yMax]]
 
-# the M9 straps are also the cluster's supply pins, where the bumps land
+# M8: VDD_ARR and VSS in turn over the tile rows, with VDD in the west and
+# east strips; VDD and VSS in turn over the spine and the north and south strips
+set count [expr {int(($mesh_y2 - $mesh_y1 - $mesh_width) / $mesh_pitch) + 1}]
+for {set index 0} {$index < $count} {incr index} {
+  set y [expr {$mesh_y1 + $index * $mesh_pitch}]
+  set centre [expr {$y + $mesh_width / 2}]
+  set top [expr {$y + $mesh_width}]
+  if {$index % 2} {
+    strap $ground_net M8 $mesh_x1 $y $mesh_x2 $top
+  } elseif {($centre > $array_south && $centre < $spine_bottom) || ($centre > $spine_top && $centre < $array_north)} {
+    strap $power_net M8 $mesh_x1 $y [expr {$array_west - $mesh_gap}] $top
+    strap $array_power_net M8 $array_west $y $array_east $top
+    strap $power_net M8 [expr {$array_east + $mesh_gap}] $y $mesh_x2 $top
+  } else {
+    strap $power_net M8 $mesh_x1 $y $mesh_x2 $top
+  }
+}
+
+# The M9 straps under a column of pads are cut between the bump rows, and
+# each piece takes the net of its bump; the cut lies on the spine's edge
+# next to the spine row and halfway between two tile-row bumps. Elsewhere M9
+# runs the full height: VDD_ARR and VSS in turn over the tile columns, VDD and
+# VSS in turn over the channels and the west and east strips, which feeds VDD
+# from the spine to the outer strips.
+proc row_limits {rows index} {
+  global spine_bottom spine_top mesh_y1 mesh_y2 mesh_gap
+  lassign [lindex $rows $index] j y
+  set lower $mesh_y1
+  set upper $mesh_y2
+  if {$index > 0} {
+    lassign [lindex $rows [expr {$index - 1}]] below_j below_y
+    set cut [expr {$j == 0 ? $spine_bottom : ($below_j == 0 ? $spine_top : ($y + $below_y) / 2)}]
+    set lower [expr {$cut + $mesh_gap / 2}]
+  }
+  if {$index < [llength $rows] - 1} {
+    lassign [lindex $rows [expr {$index + 1}]] above_j above_y
+    set cut [expr {$j == 0 ? $spine_top : ($above_j == 0 ? $spine_bottom : ($y + $above_y) / 2)}]
+    set upper [expr {$cut - $mesh_gap / 2}]
+  }
+  list $lower $upper
+}
+
+# the pieces under each pad are the cluster's supply pins, one pin a bump
 foreach name [list $power_net $array_power_net $ground_net] {
   set net [$block findNet $name]
   $net setSpecial
@@ -61,33 +145,51 @@ foreach name [list $power_net $array_power_net $ground_net] {
   set supply_pin($name) $bterm
 }
 set m9 [$tech findLayer M9]
-set nets [list $array_power_net $ground_net $power_net $ground_net]
-set count [expr {int(($mesh_x2 - $mesh_x1 - $upper_width) / $upper_pitch) + 1}]
-for {set index 0} {$index < $count} {incr index} {
-  set x [expr {$mesh_x1 + $index * $upper_pitch}]
-  set net [lindex $nets [expr {$index % 4}]]
-  strap $net M9 $x $mesh_y1 [expr {$x + $upper_width}] $mesh_y2
-  set bpin [odb::dbBPin_create $supply_pin($net)]
-  odb::dbBox_create $bpin $m9 [expr {round($x * $dbu)}] [expr {round($mesh_y1 * $dbu)}] \
-    [expr {round(($x + $upper_width) * $dbu)}] [expr {round($mesh_y2 * $dbu)}]
-  $bpin setPlacementStatus FIRM
+foreach column $bump_columns {
+  lassign $column k x
+  foreach row $bump_rows {
+    lassign $row j y
+    set bump_pin($j,$k) [odb::dbBPin_create $supply_pin([bump_net $j $k])]
+    $bump_pin($j,$k) setPlacementStatus FIRM
+  }
 }
 
-set gap 1.0
-set count [expr {int(($mesh_y2 - $mesh_y1 - $upper_width) / $upper_pitch) + 1}]
+set count [expr {int(($mesh_x2 - $mesh_x1 - $mesh_width) / $mesh_pitch) + 1}]
 for {set index 0} {$index < $count} {incr index} {
-  set y [expr {$mesh_y1 + $index * $upper_pitch}]
-  set centre [expr {$y + $upper_width / 2}]
-  set top [expr {$y + $upper_width}]
-  if {$index % 2} {
-    strap $ground_net M8 $mesh_x1 $y $mesh_x2 $top
-  } elseif {($centre > $array_south && $centre < $spine_bottom) || ($centre > $spine_top && $centre < $array_north)} {
-    strap $power_net M8 $mesh_x1 $y [expr {$array_west - $gap}] $top
-    strap $array_power_net M8 $array_west $y $array_east $top
-    strap $power_net M8 [expr {$array_east + $gap}] $y $mesh_x2 $top
-  } else {
-    strap $power_net M8 $mesh_x1 $y $mesh_x2 $top
+  set x [expr {$mesh_x1 + $index * $mesh_pitch}]
+  set right [expr {$x + $mesh_width}]
+  set centre [expr {$x + $mesh_width / 2}]
+  set under {}
+  foreach column $bump_columns {
+    lassign $column k column_x
+    if {$right > $column_x - $pad_half && $x < $column_x + $pad_half} {
+      set under $k
+      set bump_x $column_x
+    }
   }
+  if {$under ne {}} {
+    for {set row 0} {$row < [llength $bump_rows]} {incr row} {
+      lassign [lindex $bump_rows $row] j y
+      lassign [row_limits $bump_rows $row] lower upper
+      strap [bump_net $j $under] M9 $x $lower $right $upper
+      odb::dbBox_create $bump_pin($j,$under) $m9 \
+        [expr {round(max($x, $bump_x - $pad_half) * $dbu)}] [expr {round(max($lower, $y - $pad_half) * $dbu)}] \
+        [expr {round(min($right, $bump_x + $pad_half) * $dbu)}] [expr {round(min($upper, $y + $pad_half) * $dbu)}]
+    }
+    continue
+  }
+  set over_tile 0
+  foreach span $tile_columns {
+    if {$centre > [lindex $span 0] && $centre < [lindex $span 1]} {
+      set over_tile 1
+    }
+  }
+  if {$index % 2} {
+    set net $ground_net
+  } else {
+    set net [expr {$over_tile ? $array_power_net : $power_net}]
+  }
+  strap $net M9 $x $mesh_y1 $right $mesh_y2
 }
 
 define_pdn_grid -name upper -existing
