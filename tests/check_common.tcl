@@ -44,7 +44,9 @@ proc env_or {name default} {
   return $default
 }
 
-# the netlists, lowest level first, linked under the top
+# The netlists, the top's first, linked under the top. A lower level's
+# netlist is read after the top's, so that its module replaces any stub of it
+# that the top's netlist carries.
 proc read_netlists {top netlists {corner slow}} {
   global vt_list
   require_files {*}$netlists
@@ -56,6 +58,11 @@ proc read_netlists {top netlists {corner slow}} {
   }
   if {![link_design $top]} {
     error "$top does not link"
+  }
+  foreach cell [get_cells -filter "is_hierarchical == 1" *] {
+    if {[llength [get_cells [get_full_name $cell]/*]] == 0} {
+      error "[get_full_name $cell] has no cells: its netlist was not read"
+    }
   }
 }
 
@@ -206,8 +213,8 @@ proc read_flat_cluster {corner tile_out cluster_out} {
   foreach lib [liberty_files $corner $vt_list] {
     read_liberty $lib
   }
-  read_verilog $tile_out/layout/final.v
   read_verilog $cluster_out/layout/final.v
+  read_verilog $tile_out/layout/final.v
   if {![link_design cluster]} {
     error "cluster does not link"
   }
@@ -215,6 +222,11 @@ proc read_flat_cluster {corner tile_out cluster_out} {
   set tiles [lmap cell [get_cells -filter "ref_name == tile" *] {get_full_name $cell}]
   if {[llength $tiles] != 8} {
     error "[llength $tiles] tile instances, 8 expected"
+  }
+  foreach tile $tiles {
+    if {[llength [get_cells $tile/*]] == 0} {
+      error "$tile has no cells: the tile's netlist was not read"
+    }
   }
   foreach tile $tiles {
     read_spef -path $tile $tile_out/parasitics/$corner.spef

@@ -10,7 +10,7 @@ run_check $name {
   set seed [env_or SEED 1]
   require_files tests/scan_shift.sv
 
-  read_netlists cluster [list $tile_netlist $cluster_netlist]
+  read_netlists cluster [list $cluster_netlist $tile_netlist]
   set case [apply_case]
   if {$case ne ""} {
     append work _$case

@@ -8,7 +8,7 @@ run_check $name {
   set seed [env_or SEED 1]
   require_files tests/isolation_sim.sv
 
-  read_netlists cluster [list $tile_netlist $cluster_netlist]
+  read_netlists cluster [list $cluster_netlist $tile_netlist]
   set case [apply_case]
   if {$case ne ""} {
     append work _$case

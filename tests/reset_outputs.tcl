@@ -13,7 +13,7 @@ run_check $name {
   if {$level eq "tile"} {
     read_netlists tile [list $tile_netlist]
   } else {
-    read_netlists cluster [list $tile_netlist $cluster_netlist]
+    read_netlists cluster [list $cluster_netlist $tile_netlist]
   }
   set case [apply_case]
   if {$case ne ""} {
