@@ -15,3 +15,5 @@ cluster-place-test-controls,2026-12-23,cluster,3_place,42.8,0.0,9.5,,,3537.9,254
 cluster-place-vt,2026-12-23,cluster,3_place,41.5,0.0,13.5,,,3543.3,25533
 cluster-place-1ghz,2026-12-23,cluster,3_place,37.3,0.0,14.7,,,3547.8,25586
 tile-cts-groute-trial,2026-12-23,tile,5_global_route,-12.1,-12.5,9.7,0,,3444.2,26654
+tile-route-first,2026-12-24,tile,6_final,14.7,0.0,8.0,0,0,3833.4,28285
+tile-groute-side,2026-12-24,tile,5_1_grt,18.0,0.0,12.0,0,,,

@@ -44,3 +44,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after synthesis; the RTL ties scan_out low and leaves scan_in unread"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile carries the cluster's test_mode so that both levels have one set of test ports; only the top acts on it (clamps and tile clock gates), and the tile's own clock gates take scan_en"

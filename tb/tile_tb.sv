@@ -523,7 +523,8 @@ module tile_tb;
           logic [3:0] mask;
           base = sub_lowest(code, k);
           mask = sub_mask(code, base);
-          if (seen_out_valid[p][base] && ready_low_drive[p][base]) begin
+          // outputs of a netlist start random, and mean nothing until the reset has acted
+          if (checks_on && seen_out_valid[p][base] && ready_low_drive[p][base]) begin
             out_transfer(p, base);
             prev_out_taken[p][base] = 1'b1;
             any = 1'b1;

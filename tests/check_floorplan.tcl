@@ -51,11 +51,11 @@ if {abs($width / 0.064 - round($width / 0.064)) > 1e-6} {
 }
 verdict "square outline of $width um" $problems
 
-# Utilization over the core, taps included. The final target is 54%; before
-# scan insertion, the clock tree and hold repair the design is expected to be
-# about a quarter smaller, so earlier stages are held to 54% / 1.25 = 43%.
-# The band of 6 points either way allows for the repair of one run.
-set growth [expr {[string match {[1-3]_*} $stage] ? 1.25 : 1.0}]
+# Utilization over the core, taps included. The final target is 54%. Scan is
+# inserted at the floorplan; the tree and repair then added a tenth in the
+# first routed tile (3,507 to 3,866 um2), so placed stages are held to
+# 54% / 1.10 = 49%. The band of 6 points either way allows for the repair of one run.
+set growth [expr {[string match {[1-3]_*} $stage] ? 1.10 : 1.0}]
 set target [expr {$utilization_target / $growth}]
 set cell_area 0.0
 set slvt 0

@@ -1,6 +1,13 @@
 # Registers that capture from an input port or launch to an output port. Each
 # path list is read before the next search, which frees it.
 proc port_registers {} {
+  global flow_free_inputs
+  # Held as in func while searching: with scan_en free, every register would
+  # be on a port path through its scan enable.
+  set freed [expr {[info exists ::test_inputs_free] && $::test_inputs_free}]
+  if {$freed} {
+    set_case_analysis 0 [get_ports $flow_free_inputs]
+  }
   set registers {}
   foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
     set inst [[get_property $path endpoint] instance]
@@ -13,6 +20,9 @@ proc port_registers {} {
     if {$inst ne "NULL"} {
       dict set registers [get_full_name $inst] 1
     }
+  }
+  if {$freed} {
+    free_test_inputs
   }
   return $registers
 }

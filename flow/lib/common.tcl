@@ -26,13 +26,16 @@ proc set_routing_rc {} {
 }
 
 proc load_stage {odb} {
-  global build sdc_file dont_use
+  global build sdc_file dont_use max_fanout
   read_libraries
   read_db $build/$odb
   read_sdc $sdc_file
   free_test_inputs
   set_routing_rc
   set_dont_use $dont_use
+  if {[info exists max_fanout]} {
+    set_max_fanout $max_fanout [current_design]
+  }
 }
 
 # The flow repairs with the test inputs free of their case analysis, so that
@@ -42,6 +45,7 @@ proc free_test_inputs {} {
   global flow_free_inputs
   if {[info exists flow_free_inputs]} {
     unset_case_analysis [get_ports $flow_free_inputs]
+    set ::test_inputs_free 1
   }
 }
 
@@ -70,7 +74,7 @@ proc report_stage {name} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  puts "$name: WNS [format %.1f $setup] ps, TNS [format %.1f $total] ps, hold [format %.1f $hold] ps (slow corner, func)"
+  puts "$name: WNS [format %.1f $setup] ps, TNS [format %.1f $total] ps, hold [format %.1f $hold] ps (func, worst of both corners)"
 }
 
 # cell count and area without taps, fill and decap, with the share of each Vt
