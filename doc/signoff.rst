@@ -47,9 +47,9 @@ Checks
      - ``flat_timing_output_delay.tcl``, 900 ps of output delay on the boundary valids
    * - clock trees
      - ``tests/clock_tree.tcl``
-     - mean insertion delay and register skew of the tile alone and of the top, each tile's mean insertion in the flat cluster, and the worst delay from a tile output through its clamp to the next tile's input plus the two tiles' difference in insertion, at SS and FF
+     - mean insertion delay and register skew of the tile alone and of the top, each tile's mean insertion in the flat cluster, and the worst delay from a tile output through its clamp to the next tile's input plus the two tiles' difference in insertion (lanes 0 and 3 of valid and ready and bits 0 and 31 of data on every link), at SS and FF
      - the link with skew within the top's 150 ps budget between tiles; the other figures are reported
-     - ``tile_clock_late.tcl``, the clock gate of ``u_tile_r0c0`` at 300 ps
+     - ``tile_clock_late.tcl``, 24 buffers ahead of the clock pin of ``u_tile_r0c0``
    * - SLVT share
      - ``tests/vt_share.tcl``
      - SLVT cells over the cells of the tile, of the top, and of the cluster with its eight tiles, taps, fill and decap aside
@@ -69,7 +69,7 @@ Checks
      - ``tests/cluster_scan_shift.tcl``, with the bench of the tile check
      - the cluster netlist with the tile netlists through the cluster's 40 scan pins, both clocks shifting together, ``test_mode`` and ``scan_en`` at 1
      - every chain shifts, every scan flop of both levels reached
-     - a chain without scan flops, as the top's are until they are stitched
+     - ``cluster_scan_open.tcl``, tile 1's ``scan_in[1]`` cut from cluster chain 5
    * - floorplan, both levels
      - ``tests/check_floorplan.tcl``, ``tests/check_cluster_floorplan.tcl``
      - the CI floorplan checks, on the final databases
