@@ -244,13 +244,8 @@ proc run_sessions {script sessions} {
     set running {}
     foreach session [lrange $sessions 0 2] {
       set log [dict get $session log]
-      set saved [array get ::env]
-      dict for {key value} [dict remove $session log] {
-        set ::env($key) $value
-      }
-      lappend running [list $log [open "|sh -c {timeout $time_limit sta -no_init -no_splash -threads 1 -exit $script > $log 2>&1; echo \$?}"]]
-      array unset ::env
-      array set ::env $saved
+      set variables [lmap {key value} [dict remove $session log] {string cat $key = $value}]
+      lappend running [list $log [open "|sh -c {env $variables timeout $time_limit sta -no_init -no_splash -threads 1 -exit $script > $log 2>&1; echo \$?}"]]
     }
     set sessions [lrange $sessions 3 end]
     foreach entry $running {
