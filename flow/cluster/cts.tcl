@@ -1,0 +1,276 @@
+source flow/lib/common.tcl
+source flow/cluster/clock.tcl
+source flow/lib/backend.tcl
+source flow/cluster/load.tcl
+load_cluster_stage 3_place.odb
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# The tile's timing model carries its own tree as the clock pin's minimum and
+# maximum clock tree path (ps), and its arcs count from the pin. A view of the
+# placed tile has ideal clocks: its arcs count from ideal registers, its
+# minimum path is 0 and its maximum is not a tree, so its insertion counts 0.
+proc tile_insertion {corner pin} {
+  global tile_liberty
+  set channel [open $tile_liberty($corner)]
+  set lines [split [read $channel] \n]
+  close $channel
+  set start [lsearch -regexp $lines "^\\s*pin\\(\"?$pin\"?\\)"]
+  if {$start < 0} {
+    error "cts: no pin $pin in $tile_liberty($corner)"
+  }
+  set path(min) ""
+  set path(max) ""
+  set side ""
+  foreach line [lrange $lines [expr {$start + 1}] end] {
+    if {[regexp {^\s*pin\(} $line]} break
+    if {[regexp {timing_type : (min|max)_clock_tree_path;} $line -> side]} continue
+    if {$side ne "" && $path($side) eq "" && [regexp {values\("([-0-9.e]+)"\)} $line -> value]} {
+      set path($side) $value
+    }
+  }
+  if {$path(min) eq "" || $path(max) eq ""} {
+    error "cts: no clock tree path on $pin in $tile_liberty($corner)"
+  }
+  if {$path(min) == 0} {
+    return 0.0
+  }
+  expr {($path(min) + $path(max)) / 2.0}
+}
+
+proc place_near {inst x y} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set master [$inst getMaster]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# tile clock gates: the clock gates whose gated clock reaches a tile
+set clock_net [[$block findBTerm $clock_port] getNet]
+set tile_gates {}
+set tile_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      lappend tile_gates $inst
+      lappend tile_clock_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    }
+  }
+}
+if {[llength $tile_gates] != 8} {
+  error "cts: [llength $tile_gates] tile clock gates found, 8 expected"
+}
+set tile_pin [lindex [split [lindex $tile_clock_pins 0] /] 1]
+foreach corner {slow fast} {
+  set insertion($corner) [tile_insertion $corner $tile_pin]
+  puts "cts: tile insertion delay at $corner [format %.1f $insertion($corner)] ps"
+}
+
+# The clock splits at the port into branches, each with a tree of its own:
+# one to the tile clock gates, and one to the top's registers in each region
+# around the tile array, so that the sparse strips do not hang off the tree
+# of the dense west end.
+set array_box {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {$array_box eq {}} {
+    set array_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lassign $array_box x1 y1 x2 y2
+  set array_box [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+                      [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+}
+
+proc region {inst} {
+  global array_box
+  lassign $array_box x1 y1 x2 y2
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$x < $x1} { return west }
+  if {$x > $x2} { return east }
+  if {$y > $y2} { return north }
+  if {$y < $y1} { return south }
+  return spine
+}
+
+set port_box [[$block findBTerm $clock_port] getBBox]
+set root_master [$db findMaster $clock_root_buffer]
+set branches {tiles west north south east spine}
+foreach branch $branches {
+  set root($branch) [odb::dbInst_create $block $root_master clock_${branch}_root]
+  place_near $root($branch) [$port_box xMax] [$port_box yMin]
+  [$root($branch) findITerm A] connect $clock_net
+  set branch_net($branch) [odb::dbNet_create $block clock_$branch]
+  [$root($branch) findITerm Y] connect $branch_net($branch)
+  set sinks($branch) 0
+}
+set roots [lmap branch $branches {set root($branch)}]
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {$inst in $roots} continue
+  set branch [expr {$inst in $tile_gates ? "tiles" : [region $inst]}]
+  set branch_of([$inst getName]) $branch
+  incr sinks($branch)
+  $iterm disconnect
+  $iterm connect $branch_net($branch)
+}
+foreach branch $branches {
+  puts "cts: branch $branch, $sinks($branch) sinks"
+  if {$sinks($branch) == 0} {
+    odb::dbInst_destroy $root($branch)
+    odb::dbNet_destroy $branch_net($branch)
+  }
+}
+set branches [lmap branch $branches {expr {$sinks($branch) ? $branch : [continue]}}]
+
+# The tree is built without sink clustering, as in the tile. The nets behind
+# the tile clock gates each drive one tile pin and need no tree.
+set_wire_rc -clock -layer $clock_wire_layer
+repair_clock_inverters
+set pclk_net [[[$block findBTerm pclk] getNet] getName]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -clk_nets [concat [lmap branch $branches {string cat clock_ $branch}] $pclk_net] \
+  -repair_clock_nets -apply_ndr none
+release_regions
+detailed_placement
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+free_test_inputs
+estimate_parasitics -placement
+
+# Mean arrival of each branch at the slow corner (ps): its registers, or for
+# the tiles their clock pins plus the tiles' insertion delay.
+proc branch_arrivals {} {
+  global clock_port tile_clock_pins insertion branch_of
+  lassign [::clock_arrival::measure $clock_port] clock pins means
+  set sum [dict create]
+  set count [dict create]
+  dict for {pin corners} $pins {
+    set name [[sta::sta_to_db_inst [$pin instance]] getName]
+    if {![info exists branch_of($name)]} continue
+    dict incr count $branch_of($name)
+    dict set sum $branch_of($name) [expr {[dict get $corners slow] * 1e12 + ([dict exists $sum $branch_of($name)] ? [dict get $sum $branch_of($name)] : 0)}]
+  }
+  set total 0.0
+  foreach name $tile_clock_pins {
+    set vertex [lindex [[get_pins $name] vertices] 0]
+    set total [expr {$total + [dict get [::clock_arrival::at_vertex $vertex rise] $clock slow] * 1e12}]
+  }
+  set arrivals [dict create tiles [expr {$total / [llength $tile_clock_pins] + $insertion(slow)}]]
+  dict for {branch value} $sum {
+    dict set arrivals $branch [expr {$value / [dict get $count $branch]}]
+  }
+  return $arrivals
+}
+
+proc report_branches {stage} {
+  set line {}
+  dict for {branch arrival} [branch_arrivals] {
+    lappend line "$branch [format %.1f $arrival]"
+  }
+  puts "$stage: branch arrivals at slow (ps): [join $line {, }]"
+}
+
+# Every branch is brought to the latest: the earlier ones get delay buffers
+# behind their roots, then the buffer nearest each root takes the drive that
+# leaves the branch closest. A view of the placed tile also gives its pin the
+# load of an unbuffered clock net, so the tiles are left out of the balance
+# until the tile is routed.
+set delay_master [$db findMaster $clock_delay_buffer]
+set delay_buffers 0
+set balanced [expr {$insertion(slow) > 0 ? $branches : [lrange $branches 1 end]}]
+proc add_delay {branch count} {
+  global block root delay_master delay_buffers
+  for {set k 0} {$k < $count} {incr k} {
+    set input [$root($branch) findITerm A]
+    set feed [$input getNet]
+    set buffer [odb::dbInst_create $block $delay_master clock_delay_$delay_buffers]
+    set location [$root($branch) getLocation]
+    place_near $buffer [lindex $location 0] [lindex $location 1]
+    set net [odb::dbNet_create $block clock_delay_$delay_buffers]
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $input disconnect
+    $input connect $net
+    incr delay_buffers
+  }
+}
+report_branches cts_built
+for {set round 0} {$round < 4} {incr round} {
+  set arrivals [branch_arrivals]
+  set target [tcl::mathfunc::max {*}[lmap branch $balanced {dict get $arrivals $branch}]]
+  set changed 0
+  foreach branch $balanced {
+    set count [expr {int(round(($target - [dict get $arrivals $branch]) / $clock_delay_step))}]
+    if {$count > 0 && $delay_buffers + $count <= $clock_delay_limit} {
+      add_delay $branch $count
+      set changed 1
+    }
+  }
+  if {!$changed} break
+  estimate_parasitics -placement
+}
+report_branches cts_coarse
+
+# fine step: the drive of the first delay buffer of each branch
+set drives [lmap size {2 3 4 5 6f 8 10 12} {primary_cell BUFx$size $vt_list}]
+set target [tcl::mathfunc::max {*}[lmap branch $balanced {dict get [branch_arrivals] $branch}]]
+foreach branch $balanced {
+  set first [[[$root($branch) findITerm A] getNet] getFirstOutput]
+  if {$first eq "NULL" || ![string match clock_delay_* [[$first getInst] getName]]} continue
+  set buffer [get_cells [[$first getInst] getName]]
+  set best {}
+  foreach drive $drives {
+    replace_cell $buffer [lindex [get_lib_cells $drive] 0]
+    estimate_parasitics -placement
+    set offset [expr {abs([dict get [branch_arrivals] $branch] - $target)}]
+    if {$best eq {} || $offset < [lindex $best 0]} {
+      set best [list $offset $drive]
+    }
+  }
+  replace_cell $buffer [lindex [get_lib_cells [lindex $best 1]] 0]
+}
+estimate_parasitics -placement
+puts "cts: $delay_buffers delay buffers"
+report_branches cts_balanced
+detailed_placement
+
+# clock wires at double spacing
+create_ndr -name clock_spacing \
+  -spacing [list $min_clock_layer:$max_routing_layer *$clock_ndr_spacing]
+assign_ndr -ndr clock_spacing -all_clocks
+
+# The port delays follow the built tree: with the tree flag set, the SDC
+# measures the mean arrival again and refers the ports to it.
+read_sdc $sdc_file
+free_test_inputs
+estimate_parasitics -placement
+report_branches 4_cts_tree
+report_clock_arrival 4_cts_tree
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# setup, then hold at both corners
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+report_branches 4_cts
+report_clock_arrival 4_cts
+report_stage 4_cts
+report_cells 4_cts
+save_stage 4_cts
