@@ -8,7 +8,7 @@ Running
 
 ``make signoff`` removes the build folders of both levels and rebuilds them from the checkout in order: the tile to its final database and GDS, the tile's abstract and timing views from that database, then the cluster to its final database and merged GDS. It then runs ``signoff run signoff/tile.toml`` and ``signoff run signoff/cluster.toml`` whole, each with its own output folder under ``build/signoff``, and last every check below. Every step runs even when an earlier one has failed, so that each figure is produced. The run takes hours and is not part of CI.
 
-``make checks`` runs only the checks, on what is built. They read the netlists and parasitics that sign-off writes (``build/signoff/LEVEL/layout/final.v`` and ``build/signoff/LEVEL/parasitics/CORNER.spef``) and the flow's final databases (``build/LEVEL/final.odb``). Other inputs can be named through ``CHECK_ENV``.
+``make checks`` runs only the checks, on what is built. They read the netlists and parasitics that sign-off writes (``build/signoff/LEVEL/layout/final.v`` and ``build/signoff/LEVEL/parasitics/SS.spef`` and ``FF.spef``) and the flow's final databases (``build/LEVEL/final.odb``). Other inputs can be named through ``CHECK_ENV``.
 
 Each step writes its log to ``build/checks/logs`` and adds one line to the summary, ``PASS name figure`` or ``FAIL name figure reason``. The summary of ``make checks`` is ``build/checks/summary.txt``, and that of ``make signoff`` is ``build/signoff/summary.txt``, which adds the build steps and the two sign-off verdicts. A sign-off run counts as passed only on ``SIGNOFF PASS``. A step without a summary line, or with a non-zero exit status, fails. Both targets exit non-zero when any line is a failure.
 

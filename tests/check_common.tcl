@@ -205,11 +205,12 @@ proc cut_register_reset {port} {
 
 # The cluster's netlist with each tile's netlist below it, the cluster's
 # parasitics and each tile's by its instance path, at one corner. The
-# folders are sign-off's outputs of each level. Returns the tile instances.
+# folders are sign-off's outputs of each level, whose parasitics are named
+# by the kit's corners. Returns the tile instances.
 proc read_flat_cluster {corner tile_out cluster_out} {
-  global vt_list
-  require_files $tile_out/layout/final.v $cluster_out/layout/final.v \
-    $tile_out/parasitics/$corner.spef $cluster_out/parasitics/$corner.spef
+  global vt_list corner_tag
+  set spef parasitics/$corner_tag($corner).spef
+  require_files $tile_out/layout/final.v $cluster_out/layout/final.v $tile_out/$spef $cluster_out/$spef
   foreach lib [liberty_files $corner $vt_list] {
     read_liberty $lib
   }
@@ -218,7 +219,7 @@ proc read_flat_cluster {corner tile_out cluster_out} {
   if {![link_design cluster]} {
     error "cluster does not link"
   }
-  read_spef $cluster_out/parasitics/$corner.spef
+  read_spef $cluster_out/$spef
   set tiles [lmap cell [get_cells -filter "ref_name == tile" *] {get_full_name $cell}]
   if {[llength $tiles] != 8} {
     error "[llength $tiles] tile instances, 8 expected"
@@ -229,7 +230,7 @@ proc read_flat_cluster {corner tile_out cluster_out} {
     }
   }
   foreach tile $tiles {
-    read_spef -path $tile $tile_out/parasitics/$corner.spef
+    read_spef -path $tile $tile_out/$spef
   }
   return $tiles
 }

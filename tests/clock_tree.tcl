@@ -52,8 +52,9 @@ proc mean {values} {
 
 # The tile alone, with its own parasitics and constraints.
 proc tile_session {corner} {
-  global vt_list tile_out
-  require_files $tile_out/layout/final.v $tile_out/parasitics/$corner.spef
+  global vt_list tile_out corner_tag
+  set spef $tile_out/parasitics/$corner_tag($corner).spef
+  require_files $tile_out/layout/final.v $spef
   foreach lib [liberty_files $corner $vt_list] {
     read_liberty $lib
   }
@@ -61,7 +62,7 @@ proc tile_session {corner} {
   if {![link_design tile]} {
     error "tile does not link"
   }
-  read_spef $tile_out/parasitics/$corner.spef
+  read_spef $spef
   set ::clock_tree_built 1
   read_sdc flow/tile/func.sdc
   set registers [dict get [register_arrivals] ""]
