@@ -86,7 +86,7 @@ Each bad case is a Tcl file in ``tests/cases``, named by ``CASE``. It edits the 
 Four-state simulations
 ----------------------
 
-The simulations run in Icarus on the kit's RVT Verilog models, as the tile's scan check does, with every Vt mapped to its RVT name, 50 ps on every flop output so that a register behind a clock gate takes its neighbour's old value, and the models' timing checks removed. Every register starts unknown. Unknown values are found by a reduction over the values, because Icarus can keep the first result of ``$isunknown`` over a concatenation of nets.
+The simulations run in Icarus on the kit's RVT Verilog models, as the tile's scan check does, with every Vt mapped to its RVT name, 50 ps on every flop output so that a register behind a clock gate takes its neighbour's old value, and the models' timing checks removed. Every register starts unknown. Unknown values are found by a reduction over the values, because Icarus can keep the first result of ``$isunknown`` over a concatenation of nets. A net named like an instance of its own module is renamed in the simulation's copy of the netlist, since Icarus takes it for a redeclaration.
 
 In the isolation simulation each tile's channel outputs are forced to X while its channel enable register is closed or unknown, and its ring and scan outputs while its ring enable register is, from time 0. An enable's closed value is read once after reset, when the sequencer holds every tile isolated. The script finds the enable registers by name in the sequencer (``u_power_seq.channel_open`` and ``ring_open``), one of each per tile, and every register of both levels from the timing libraries. The bench writes a random image for every tile but tile 0, which passes ``ch_w`` 0 to ``ch_n`` 0, raises ``pwr_req`` and ``pwr_good``, waits for ``pwr_ack``, reads ``STATUS``, ``VERIFY`` and the image, and sends 16 words. A reload through ``CTRL`` follows with ``pwr_ack`` held at 1, and the same checks. The always-on side is checked at every falling edge of ``clk`` from the end of reset.
 

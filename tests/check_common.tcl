@@ -85,6 +85,30 @@ proc write_sim_netlist {file} {
   close $channel
   file delete $file.full
   regsub -all {_ASAP7_75t_(SL|L)\M} $netlist {_ASAP7_75t_R} netlist
+
+  # A net named like an instance of its module is a redeclaration to Icarus
+  # (the cluster's clock delay chain names each buffer and its net alike), so
+  # such a net is renamed in the simulation's copy.
+  set renamed 0
+  set modules {}
+  foreach module [regexp -all -inline {module .*?endmodule} $netlist] {
+    set instances [regexp -all -inline -line {^\s*\w+\s+(\w+)\s*\(} $module]
+    set names {}
+    foreach {match instance} $instances {
+      dict set names $instance 1
+    }
+    foreach {match net} [regexp -all -inline -line {^\s*wire\s+(\w+);} $module] {
+      if {[dict exists $names $net]} {
+        regsub -all "\\m$net\\M(?!\\s*\\()" $module ${net}_net module
+        incr renamed
+      }
+    }
+    lappend modules $module
+  }
+  if {$renamed} {
+    puts "write_sim_netlist: $renamed nets named like an instance renamed"
+    set netlist [join $modules \n]
+  }
   set channel [open $file w]
   puts -nonewline $channel $netlist
   close $channel
