@@ -298,6 +298,26 @@ Bumps lie on a 50 um grid with one row on the spine's centre line. Over the tile
 
 This gives 21 bumps: 7 VDD_ARR, 4 VDD and 10 VSS. Each VDD_ARR bump serves about 8 x 76 x 76 / 7 = 6,600 um2 of tile. VDD_ARR bumps are about 50 x 1.41 = 71 um apart, so the M8 and M9 straps are wide. The bumps are given to sign-off as source points on the M9 straps under their pads.
 
+The cluster carries a bump at every site of this grid whose pad, 16 um square, lies inside its outline. The rows 100 um from the spine's centre line are therefore present when the tile side ``s`` is at least 84 um, and a fourth column on each side when ``s`` is at least 88 um. For the sides from 84 to 88 um the map has five rows of seven bumps. The two outer rows continue the checkerboard of the tile rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bumps, three rows (s below 84 um)
+     - bumps, five rows (s from 84 to 88 um)
+   * - VDD
+     - 4
+     - 4
+   * - VDD_ARR
+     - 7
+     - 14
+   * - VSS
+     - 10
+     - 17
+
+The M9 straps under a pad are cut to the length of their bump row and belong to the bump's net, so every strap under a pad is a strap of its own net. The bump's source points for sign-off are the centres of the M8 to M9 via arrays of its net under the pad. They are written from the cluster's floorplan database, and a check compares the committed points with those written from the current floorplan.
+
 The tile grid has M1 and M2 rails and M5 and M6 straps, and its M6 straps are its supply pins. The top has rails and M5 and M6 straps in the always-on regions, and M7, M8 and M9 meshes over the whole cluster, with M7 landing on the tiles' M6 pins.
 
 The limit is 3% static drop on each rail at 1.25 times the stressmark power. Static drop is proportional to current, so at the stressmark's own power, where it is measured, the limit is 3 / 1.25 = 2.4%. A tile cell's drop is the sum of the drop from the bumps to the tile pins and the drop inside the tile, so the 2.4% is shared between the levels as 0.3% inside the tile and 2.1% at the cluster, from the bumps to the tile pins and to the top's cells. The cluster takes the larger share because its bump spacing, not its straps, sets its drop. These are the two levels' IR limits.

@@ -1,0 +1,109 @@
+Cluster grid for the bump map
+=============================
+
+The cluster's grid was judged before routing in scratch OpenROAD sessions on
+a copy of the cluster placed without timing repair (the floorplan scripts with
+the tile views of the placed tile, then global and detailed placement). Each
+variant of the grid was built on that copy and analyzed with
+``analyze_power_grid`` per net. The sources were the bumps as the plan draws
+them, given as points at the M8 to M9 via arrays of each bump's net under its
+16 um pad. M8 and M9 had ``set_layer_rc -resistance 0.01``, the value that
+sign-off uses, and the other layers the platform's values. The top's cells took
+``report_power`` with a 10% input toggle rate (8.2 mW), which is not the
+stressmark. Each tile took a fixed power on its pins, first 51 mW from the
+same kind of estimate on the placed tile, then 10.854 mW, the stressmark power
+that sign-off measured on the routed tile. Drops are against 0.7 V, and the
+limit at the cluster is 2.1%.
+
+With the outline of 415.5 x 223.7 um, the bump rows 100 um from the spine's
+centre line lie inside the die, so the map has five rows of seven bumps: 4 VDD,
+14 VDD_ARR and 17 VSS.
+
+Cause
+-----
+
+The first grid ran every M9 strap over the full height, 1.6 um wide at a
+4 um pitch, with the nets in the order VDD_ARR, VSS, VDD, VSS. A 16 um pad
+covered one strap of its own net, or two for VSS, so a bump fed 1.6 um of
+M9. M8 gave each net one 1.6 um strap in 8 um over the tile rows. Each net
+therefore had 10% to 20% of M8 and M9, whose sheet resistance is 0.4 ohm per
+square, while each VDD_ARR bump feeds about 5,000 um2 of tile. Made ideal,
+M8 and M9 took VDD_ARR from 6.59% to 0.84% at 51 mW a tile, so these two
+layers held most of the drop. The first grid also left VDD_ARR M9 straps in the
+west and east strips, where no VDD_ARR M8 crosses them; they float,
+and the connectivity check stopped on them:
+
+.. code-block:: text
+
+   [WARNING PSM-0039] Unconnected instance u_tile_r1c0/VDD_ARR at location (67.635um, 55.385um).
+   [ERROR PSM-0069] Check connectivity failed on VDD_ARR.
+
+Those straps were removed in the scratch copy to measure the first grid.
+
+Fix
+---
+
+The grid script now computes the bump map from the outline and the spine
+found by query. Under each column of pads, the M9 straps are cut at the
+spine's edges and halfway between two tile-row bumps, and every piece takes
+the net of its bump, so a pad covers only straps of its own net. Each bump is
+one supply pin with a box on every strap under its pad, and the sign-off
+sources are written from those pins. Elsewhere M9 runs the full height with
+VDD_ARR and VSS in turn over the tile columns and VDD and VSS in turn over the
+channels and outer strips, and M8 carries VDD_ARR and VSS over the tile rows
+and VDD and VSS over the spine and the north and south strips. Straps on both
+layers are 1.92 um wide at a 2.96 um pitch, the widest that the deck's 2 um
+limit and 1 um wide-metal spacing allow, 65% of each layer. The remaining
+VSS drop then sat in the tile's M7 straps: at a 10.8 um pitch VSS read 31.2 mV
+at 51 mW a tile, at 5.4 um 21.6 mV and at 2.7 um 16.1 mV, so the M7 straps
+over the tiles are at 2.7 um. A 5.4 um pitch of M7 in the always-on regions
+changed VDD by 0.1% and was not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - first grid, 51 mW a tile
+     - new grid, 51 mW a tile
+     - first grid, 10.854 mW a tile
+     - new grid, 10.854 mW a tile
+   * - VDD_ARR
+     - 6.59%
+     - 2.15%
+     - 1.40%
+     - 0.46%
+   * - VSS
+     - 5.63%
+     - 2.40%
+     - 2.23%
+     - 1.84%
+   * - VDD
+     - 3.87%
+     - 3.64%
+     - 3.87%
+     - 3.64%
+
+At the stressmark power of the tiles, VDD_ARR reaches the tile pins within
+0.46% (3.2 mV), and with the tile's own 0.19% that is 0.65% against the
+plan's 2.4%. The worst VDD and VSS figures are not at the tiles. Both lie at
+three gates of the power sequencer at (22.4, 80.7) um, beside the west edge
+of tile ``u_tile_r1c0``, which drive the long control nets of the sequencer
+(20 to 50 uW each at the assumed 10% toggle rate). Their rail ends at the
+tile's halo, 5.3 um past the last M2 to M5 via stack, because the next M5
+strap lies in the halo. In the stressmark those nets hold still. Apart from
+that spot, VDD reads at most 7.2 mV (1.0%) at the edge stages of the south
+strip. M5 straps at 2.7 um in the always-on regions took that spot from
+3.64% to 2.24% for VDD and from 1.84% to 1.08% for VSS; that change was not
+made, since it costs the top half of its M5 tracks for a drop that rests on
+an assumed toggle rate.
+
+Open
+----
+
+Sign-off on the routed cluster, with the workload's own activity for the top
+and the tile's measured power, decides these figures; the scratch figures
+are estimates. The sources in the sign-off configuration follow the outline:
+once the tile is built at its corrected side, ``make cluster-power`` writes
+them again, and ``make cluster-power-check`` fails until that file is
+committed. ``make cluster-power-check-bad`` shows the check failing on stale
+sources and on a pad with no via array under it.
