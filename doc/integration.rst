@@ -62,7 +62,7 @@ The boundary channel budgets are counted from the mean arrival of ``clk`` at the
 Resets
 ------
 
-``rst_n`` (``clk`` domain) and ``presetn`` (``pclk`` domain) are asynchronous and low active. They may be asserted at any time, alone or together, and must each be held low for the minimum length given in the Interface specification (section Resets) with its clock running. A ``clk`` domain reset while the array is on takes the array out of service. The sequencer then powers it up again with the image cleared, which leaves every tile idle.
+``rst_n`` (``clk`` domain) and ``presetn`` (``pclk`` domain) are asynchronous and low active. They may be asserted at any time, alone or together, and must each be held low for the minimum length given in the Interface specification (section Resets) with its clock running. At power-on ``rst_n`` must stay low until ``presetn`` has been low for its minimum length. A ``clk`` domain reset while the array is on takes the array out of service. The sequencer then powers it up again with the image cleared, which leaves every tile idle.
 
 VDD_ARR must stay off, and ``pwr_good`` low, from chip power-on until ``rst_n`` has been held for its minimum length with ``clk`` running and has ended. Until then the isolation registers are not known, and the clamps that they drive cannot be relied on.
 

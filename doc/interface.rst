@@ -510,6 +510,8 @@ Resets
      - 4 ``clk`` cycles at the tile's ``rst_n``
      - held by the sequencer for 8 cycles, with the clock running
 
+At power-on every register of both domains is unknown, and ``rst_n`` must stay low until ``presetn`` has been low for its minimum length. The ``clk`` side of the bridge takes a request that it sees high when its reset ends, and the request of an APB side that has not been reset is unknown, so it could otherwise start an access with unknown fields.
+
 A reset of one domain alone leaves the other running. An APB access that meets a ``clk`` domain reset waits, with ``PREADY`` low, until that reset ends, and is then carried out on the reset state. An access cut by ``presetn`` is abandoned; if its request had already reached the ``clk`` domain, a write may have taken effect. The bridge starts a new request only after the answer to the previous one has returned to 0, so an access in the first cycle after either reset completes normally. While ``rst_n`` is low the boundary inbound ready and ``pwr_ack`` are 0 and no boundary output is valid.
 
 A ``clk`` domain reset while the array is on leaves ``pwr_req`` at 1 and ``pwr_ack`` at 0, so the sequencer powers up again from ``WAIT_GOOD`` with the image cleared, which configures every tile as idle.

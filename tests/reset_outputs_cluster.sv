@@ -172,10 +172,14 @@ module reset_outputs_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("clk_reset_cycles=%d", clk_reset_cycles));
 
-    // both resets at their minimum length from an unknown state, the array off
+    // Power-on from an unknown state, the array off: both resets at least at
+    // their minimum length, and rst_n held until presetn has been low for its
+    // minimum, as the interface requires at power-on.
     fork
       begin
         repeat (clk_reset_cycles) @(negedge clk);
+        wait (presetn);
+        @(negedge clk);
         rst_n = 1'b1;
       end
       begin
