@@ -97,6 +97,28 @@ strip. M5 straps at 2.7 um in the always-on regions took that spot from
 made, since it costs the top half of its M5 tracks for a drop that rests on
 an assumed toggle rate.
 
+Via arrays at the keep-out
+--------------------------
+
+The supply shapes of M7 to M9 of the cluster's floorplan database, cuts and
+via enclosures included, were written to a GDS file and checked with the
+kit's KLayout rules for M7, V7, M8, V8 and M9 (a run-time copy of those
+sections of the deck). Two V7 arrays failed:
+
+.. code-block:: text
+
+   V7.AUX.1 : V7 must be inside M7 and M8      14 cuts at x = 271.6 and 282.4 um, y = 121.37 um
+
+Two M7 straps of the always-on grid end at the keep-out's north edge, 28 nm
+below the top edge of a VSS strap on M8, and pdngen put a row of 32 nm cuts
+into that 28 nm overlap. Whether an M8 edge falls that close to the keep-out
+depends on the outline, so the grid script now removes, after pdngen, every
+V6, V7 or V8 array whose cuts leave a strap of its own net on either layer.
+It removed those two arrays, the rule passed, and every net stayed connected.
+The one class the rules still report, V7.M8.AUX.2 (a V7 cut as wide as its
+M8 across that wire), flags every cut inside a wide M8 strap; the first grid
+had it on all of its 313,768 V7 cuts as well.
+
 Open
 ----
 

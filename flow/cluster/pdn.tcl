@@ -197,3 +197,68 @@ add_pdn_connect -grid upper -layers {M7 M8} -cut_pitch $m7_m8_cut_pitch
 add_pdn_connect -grid upper -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 pdngen
+
+# pdngen fits a row of cuts into an overlap thinner than a cut where an M7
+# strap ends at the keep-out, and that array sticks out of both straps; every
+# via array of M6 to M9 whose cuts leave a strap of its own net is removed
+set bin [expr {round(20 * $dbu)}]
+set removed 0
+foreach name [list $power_net $array_power_net $ground_net] {
+  set net [$block findNet $name]
+  array unset straps
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} continue
+      set layer [[$shape getTechLayer] getName]
+      if {$layer ni {M6 M7 M8 M9}} continue
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      for {set i [expr {[$shape xMin] / $bin}]} {$i <= [$shape xMax] / $bin} {incr i} {
+        for {set j [expr {[$shape yMin] / $bin}]} {$j <= [$shape yMax] / $bin} {incr j} {
+          lappend straps($layer,$i,$j) $box
+        }
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] || [$shape getBlockVia] eq "NULL"} continue
+      set params [[$shape getBlockVia] getViaParams]
+      if {[[$params getCutLayer] getName] ni {V6 V7 V8}} continue
+      set width [expr {[$params getNumCutCols] * [$params getXCutSize] + ([$params getNumCutCols] - 1) * [$params getXCutSpacing]}]
+      set height [expr {[$params getNumCutRows] * [$params getYCutSize] + ([$params getNumCutRows] - 1) * [$params getYCutSpacing]}]
+      set x1 [expr {([$shape xMin] + [$shape xMax] - $width) / 2 + [$params getXOrigin]}]
+      set y1 [expr {([$shape yMin] + [$shape yMax] - $height) / 2 + [$params getYOrigin]}]
+      set x2 [expr {$x1 + $width}]
+      set y2 [expr {$y1 + $height}]
+      set keys [lsort -unique [list "[expr {$x1 / $bin}],[expr {$y1 / $bin}]" "[expr {$x2 / $bin}],[expr {$y1 / $bin}]" \
+        "[expr {$x1 / $bin}],[expr {$y2 / $bin}]" "[expr {$x2 / $bin}],[expr {$y2 / $bin}]"]]
+      set bad 0
+      foreach layer [list [[$params getBottomLayer] getName] [[$params getTopLayer] getName]] {
+        set nearby {}
+        foreach key $keys {
+          if {[info exists straps($layer,$key)]} {
+            lappend nearby {*}$straps($layer,$key)
+          }
+        }
+        set touched 0
+        set inside 0
+        foreach box [lsort -unique $nearby] {
+          lassign $box bx1 by1 bx2 by2
+          if {$bx2 <= $x1 || $bx1 >= $x2 || $by2 <= $y1 || $by1 >= $y2} continue
+          set touched 1
+          if {$bx1 <= $x1 && $bx2 >= $x2 && $by1 <= $y1 && $by2 >= $y2} {
+            set inside 1
+          }
+        }
+        if {$touched && !$inside} {
+          set bad 1
+        }
+      }
+      if {$bad} {
+        odb::dbSBox_destroy $shape
+        incr removed
+      }
+    }
+  }
+}
+puts "via arrays removed where their cuts leave the straps: $removed"
