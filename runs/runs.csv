@@ -17,3 +17,4 @@ cluster-place-1ghz,2026-12-23,cluster,3_place,37.3,0.0,14.7,,,3547.8,25586
 tile-cts-groute-trial,2026-12-23,tile,5_global_route,-12.1,-12.5,9.7,0,,3444.2,26654
 tile-route-first,2026-12-24,tile,6_final,14.7,0.0,8.0,0,0,3833.4,28285
 tile-groute-side,2026-12-24,tile,5_1_grt,18.0,0.0,12.0,0,,,
+tile-signoff,2026-12-24,tile,6_final,5.9,0.0,7.7,0,0,3856.7,28648
