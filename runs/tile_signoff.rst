@@ -54,6 +54,6 @@ Before and after
      - 22.0%
      - 21.8%
 
-Setup is met in every mode with 6.0 ps to spare at SS in ``func``, on a path from the configuration's active copy into the PE's partial products. Hold is 7.7 ps at FF on a scan path. The DRC deck ran on 36 of the die's 81 windows, as sign-off draws them, and left 21,214 markers in the 15 rules that stock blocks break too, which sign-off does not judge. ASAP7 has no LVS deck, so lvs traced the GDS's metal and vias to the cells' pins and extracted no device.
+Setup is met in every mode with 6.0 ps to spare at SS in ``func``, on the ready path of design review finding R8: from ``n_out_ready[3]``, which arrives 350 ps after the mean clock arrival, to the registered ready of the PE's output buffer. Hold is 7.7 ps at FF, between two retiming registers of ports 4 and 2. The DRC deck ran on 36 of the die's 81 windows, as sign-off draws them, and left 21,214 markers in the 15 rules that stock blocks break too, which sign-off does not judge. ASAP7 has no LVS deck, so lvs traced the GDS's metal and vias to the cells' pins and extracted no device.
 
 Mutant survivors, listed by sign-off and not yet given better tests: an inverted term of ``lowest`` in ``chan_out`` of the PE port, a constant bit of the FIFO's nearly-full compare as used by the PE buffer, and a stuck configuration bit in ``chan_out`` of port 2.
