@@ -182,6 +182,8 @@ Tiles are square and placed at 54% utilization, which leaves the wire-bound cros
 
 rounded up to a multiple of 0.064 um, the track pitch of M6 and M7 across their direction. The side is set from the first synthesis and corrected once from the first routed tile. The estimate gives 66 to 76 um, which corresponds to a synthesized area of 1,880 to 2,500 um2 (for example 0.54 x 76 x 76 / 1.25 = 2,495 um2). The dimensions below follow from 76 um.
 
+The first synthesis gave 3,337.1 um2 and a side of 87.872 um. Scan, the tree and repair then added only a sixth, so the first routed tile filled 51% of its core with 3,866 um2 of cells and taps. The side was corrected once from that area, to the multiple of 0.064 um nearest to the core that 3,866 um2 fills at 54%, plus the two core margins of 0.54 um: 85.696 um. The signed-off tile fills 54.4% of its 84.51 um core (run tile-signoff). The cluster outline follows from the tile's abstract, so its dimensions grow with the side as the formulas below give.
+
 Cluster outline
 ~~~~~~~~~~~~~~~
 
@@ -249,7 +251,7 @@ Boundary channel pins of the cluster lie in the strip of their side, over the ti
 Tile floorplan
 ~~~~~~~~~~~~~~
 
-Each channel's FIFO and output register sit against its own edge, and the crossbar and retiming bank fill the centre. The PE takes the south-east quadrant, which has denser M2 and M5 straps. The crossbar area has lighter straps to leave it tracks. The ring runs along the south edge, beside its pins.
+Each channel's FIFO and output register sit against its own edge, and the crossbar and retiming bank fill the centre. The PE takes the south-east quadrant. The ring runs along the south edge, beside its pins. The plan gave the crossbar area lighter M5 straps than the PE, to leave it tracks. In the first routed tile the straps 10.8 um apart over the crossbar dropped 0.62% against the tile's 0.3%, while routing used 28% of the tracks, so the M5 straps are 2.7 um apart over the whole tile (run tile-route-first).
 
 Power grid and IR budget
 ------------------------
