@@ -81,7 +81,10 @@ dict for {row columns} $tiles {
       lappend problems "$name is [$inst getOrient], wanted $wanted"
     }
     set box [$inst getBBox]
-    if {([$box xMin] - [$core xMin]) % $site || ([$box yMin] - [$core yMin]) % $row_step} {
+    # a mirrored tile may sit a few nm off its row, so that its M4 pins meet the tracks
+    set row_offset [expr {([$box yMin] - [$core yMin]) % $row_step}]
+    set row_offset [expr {min($row_offset, $row_step - $row_offset)}]
+    if {([$box xMin] - [$core xMin]) % $site || $row_offset > round(0.024 * $dbu)} {
       lappend problems "$name at [box_of $inst] is off the site and row grid"
     }
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
@@ -95,7 +98,7 @@ dict for {row columns} $tiles {
 if {$placed != 8} {
   lappend problems "$placed tiles found"
 }
-verdict "tiles in two rows of four, top row R0, bottom row MX, on the grid" $problems
+verdict "tiles in two rows of four, top row R0, bottom row MX, on the site grid and within half an M4 track of a row" $problems
 
 # regions between the tiles
 set problems {}

@@ -95,3 +95,49 @@ cluster-check-floorplan-bad: $(CLUSTER_BUILD)/3_place.odb
 
 ci-cluster: $(CLUSTER_BUILD)/1_synth.v
 	signoff run signoff/cluster.toml --early $(CLUSTER_BUILD)/synth.v --out build/ci/cluster-early -j $(CLUSTER_THREADS)
+
+# back end: clock tree, global and detailed routing, finishing with the tile's
+# layout merged into the GDS
+CLUSTER_BACKEND := $(CLUSTER_LIBRARY) flow/cluster/load.tcl flow/cluster/clock.tcl flow/lib/backend.tcl $(TILE_VIEWS) $(CLUSTER_SDC)
+
+.PHONY: cluster-cts cluster-grt cluster-route cluster-finish cluster-route-image
+
+cluster-cts: $(CLUSTER_BUILD)/4_cts.odb
+cluster-grt: $(CLUSTER_BUILD)/5_1_grt.odb
+cluster-route: $(CLUSTER_BUILD)/5_route.odb
+cluster-finish: $(CLUSTER_BUILD)/final.odb
+
+$(CLUSTER_BUILD)/4_cts.stamp: $(CLUSTER_BUILD)/3_place.odb FORCE
+	$(call stamp,$< flow/cluster/cts.tcl $(CLUSTER_BACKEND))
+
+$(CLUSTER_BUILD)/4_cts.odb: $(CLUSTER_BUILD)/4_cts.stamp
+	$(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/cts.tcl > $(CLUSTER_BUILD)/4_cts.log 2>&1 || { tail -20 $(CLUSTER_BUILD)/4_cts.log; exit 1; }
+	@grep '^cts:\|^4_cts' $(CLUSTER_BUILD)/4_cts.log
+
+$(CLUSTER_BUILD)/5_1_grt.stamp: $(CLUSTER_BUILD)/4_cts.odb FORCE
+	$(call stamp,$< flow/cluster/global_route.tcl $(CLUSTER_BACKEND))
+
+$(CLUSTER_BUILD)/5_1_grt.odb: $(CLUSTER_BUILD)/5_1_grt.stamp
+	$(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/global_route.tcl > $(CLUSTER_BUILD)/5_1_grt.log 2>&1 || { tail -20 $(CLUSTER_BUILD)/5_1_grt.log; exit 1; }
+	@grep '^5_1_grt' $(CLUSTER_BUILD)/5_1_grt.log; grep -A1 '^Total' $(CLUSTER_BUILD)/5_1_grt.log | tail -2
+
+$(CLUSTER_BUILD)/5_route.stamp: $(CLUSTER_BUILD)/5_1_grt.odb FORCE
+	$(call stamp,$< flow/cluster/route.tcl $(CLUSTER_BACKEND))
+
+$(CLUSTER_BUILD)/5_route.odb: $(CLUSTER_BUILD)/5_route.stamp
+	$(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/route.tcl > $(CLUSTER_BUILD)/5_route.log 2>&1 || { tail -20 $(CLUSTER_BUILD)/5_route.log; exit 1; }
+	@grep '^5_route:' $(CLUSTER_BUILD)/5_route.log
+
+# fill, the final database, DEF, netlist and merged GDS, then extracted timing
+$(CLUSTER_BUILD)/final.stamp: $(CLUSTER_BUILD)/5_route.odb FORCE
+	$(call stamp,$< build/tile/final.gds flow/cluster/finish.tcl $(CLUSTER_BACKEND))
+
+$(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/final.stamp
+	$(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/finish.tcl > $(CLUSTER_BUILD)/6_final.log 2>&1 || { tail -20 $(CLUSTER_BUILD)/6_final.log; exit 1; }
+	@grep '^6_final:' $(CLUSTER_BUILD)/6_final.log
+
+# layout picture of the routed cluster
+cluster-route-image: runs/cluster_route.png
+
+runs/cluster_route.png: $(CLUSTER_BUILD)/final.odb
+	$(PYTHON_EXE) flow/cluster/route_image.py $(CLUSTER_BUILD)/final.gds $@

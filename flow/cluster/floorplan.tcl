@@ -92,8 +92,23 @@ proc place_tile {inst x y orient} {
     }
   }
   $inst setLocation [expr {$origin_x + $column * $site}] [expr {$origin_y + ($line + [lindex $best 2]) * $row}]
+
+  # A mirrored tile's M4 pins miss the tracks by a few nm in every row, since
+  # the side is not a multiple of the row and track pitches, and the router
+  # finds no access to a pin off its track. The tile moves off the row by
+  # that much, which leaves every pin on a track.
+  set centre [pin_centre $horizontal_pin y]
+  set index [lsearch -sorted -integer -bisect $horizontal_tracks $centre]
+  set shift {}
+  foreach track [lrange $horizontal_tracks [expr {max($index, 0)}] [expr {$index + 1}]] {
+    if {$shift eq {} || abs($track - $centre) < abs($shift)} {
+      set shift [expr {$track - $centre}]
+    }
+  }
+  lassign [$inst getLocation] x y
+  $inst setLocation $x [expr {$y + $shift}]
   $inst setPlacementStatus FIRM
-  puts "[$inst getName] $orient at [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] yMin]] um, pins off the tracks by $offset_x nm in x and [lindex $best 1] nm in y"
+  puts "[$inst getName] $orient at [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] yMin]] um, pins off the tracks by $offset_x nm in x and [track_offset $horizontal_tracks [pin_centre $horizontal_pin y]] nm in y, [expr {$shift}] nm off its row"
 }
 
 set spine_top [expr {$edge_strip + $tile_side + $spine}]
