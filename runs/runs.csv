@@ -18,3 +18,6 @@ tile-cts-groute-trial,2026-12-23,tile,5_global_route,-12.1,-12.5,9.7,0,,3444.2,2
 tile-route-first,2026-12-24,tile,6_final,14.7,0.0,8.0,0,0,3833.4,28285
 tile-groute-side,2026-12-24,tile,5_1_grt,18.0,0.0,12.0,0,,,
 tile-signoff,2026-12-24,tile,6_final,5.9,0.0,7.7,0,0,3856.7,28648
+cluster-place-scan,2026-12-24,cluster,3_place,5.3,0.0,-1.3,,,3965.9,25949
+cluster-cts-branches,2026-12-24,cluster,4_cts,-0.3,-0.3,12.0,,,4420.3,30180
+cluster-grt,2026-12-24,cluster,5_1_grt,7.1,0.0,11.8,0,,4657.2,33183
