@@ -1,7 +1,7 @@
 # cluster: the always-on top around eight hardened tiles
 
 CLUSTER_BUILD := build/cluster
-CLUSTER_THREADS := 4
+CLUSTER_THREADS := 8
 CLUSTER_OPENROAD := openroad -threads $(CLUSTER_THREADS) -no_init -no_splash -exit
 CLUSTER_ENV := DESIGN=cluster BUILD_DIR=$(CLUSTER_BUILD) THREADS=$(CLUSTER_THREADS)
 CLUSTER_RTL := $(shell jq -r '.files | join(" ")' designs/cluster.json)
