@@ -224,14 +224,14 @@ foreach name [list $power_net $array_power_net $ground_net] {
       if {![$shape isVia] || [$shape getBlockVia] eq "NULL"} continue
       set params [[$shape getBlockVia] getViaParams]
       if {[[$params getCutLayer] getName] ni {V6 V7 V8}} continue
-      set width [expr {[$params getNumCutCols] * [$params getXCutSize] + ([$params getNumCutCols] - 1) * [$params getXCutSpacing]}]
-      set height [expr {[$params getNumCutRows] * [$params getYCutSize] + ([$params getNumCutRows] - 1) * [$params getYCutSpacing]}]
-      set x1 [expr {([$shape xMin] + [$shape xMax] - $width) / 2 + [$params getXOrigin]}]
-      set y1 [expr {([$shape yMin] + [$shape yMax] - $height) / 2 + [$params getYOrigin]}]
-      set x2 [expr {$x1 + $width}]
-      set y2 [expr {$y1 + $height}]
-      set keys [lsort -unique [list "[expr {$x1 / $bin}],[expr {$y1 / $bin}]" "[expr {$x2 / $bin}],[expr {$y1 / $bin}]" \
-        "[expr {$x1 / $bin}],[expr {$y2 / $bin}]" "[expr {$x2 / $bin}],[expr {$y2 / $bin}]"]]
+      set cut_width [expr {[$params getNumCutCols] * [$params getXCutSize] + ([$params getNumCutCols] - 1) * [$params getXCutSpacing]}]
+      set cut_height [expr {[$params getNumCutRows] * [$params getYCutSize] + ([$params getNumCutRows] - 1) * [$params getYCutSpacing]}]
+      set cut_x1 [expr {([$shape xMin] + [$shape xMax] - $cut_width) / 2 + [$params getXOrigin]}]
+      set cut_y1 [expr {([$shape yMin] + [$shape yMax] - $cut_height) / 2 + [$params getYOrigin]}]
+      set cut_x2 [expr {$cut_x1 + $cut_width}]
+      set cut_y2 [expr {$cut_y1 + $cut_height}]
+      set keys [lsort -unique [list "[expr {$cut_x1 / $bin}],[expr {$cut_y1 / $bin}]" "[expr {$cut_x2 / $bin}],[expr {$cut_y1 / $bin}]" \
+        "[expr {$cut_x1 / $bin}],[expr {$cut_y2 / $bin}]" "[expr {$cut_x2 / $bin}],[expr {$cut_y2 / $bin}]"]]
       set bad 0
       foreach layer [list [[$params getBottomLayer] getName] [[$params getTopLayer] getName]] {
         set nearby {}
@@ -244,9 +244,9 @@ foreach name [list $power_net $array_power_net $ground_net] {
         set inside 0
         foreach box [lsort -unique $nearby] {
           lassign $box bx1 by1 bx2 by2
-          if {$bx2 <= $x1 || $bx1 >= $x2 || $by2 <= $y1 || $by1 >= $y2} continue
+          if {$bx2 <= $cut_x1 || $bx1 >= $cut_x2 || $by2 <= $cut_y1 || $by1 >= $cut_y2} continue
           set touched 1
-          if {$bx1 <= $x1 && $bx2 >= $x2 && $by1 <= $y1 && $by2 >= $y2} {
+          if {$bx1 <= $cut_x1 && $bx2 >= $cut_x2 && $by1 <= $cut_y1 && $by2 >= $cut_y2} {
             set inside 1
           }
         }
