@@ -97,6 +97,31 @@ strip. M5 straps at 2.7 um in the always-on regions took that spot from
 made, since it costs the top half of its M5 tracks for a drop that rests on
 an assumed toggle rate.
 
+Corrected tile side
+-------------------
+
+The tile was rebuilt at its corrected side of 85.696 um, which gives an
+outline of 406.8 x 219.5 um with the same 35 bumps. The sources were written
+again, and the same analysis on a placed copy of that floorplan, with each
+tile at the 10.937 mW that sign-off measured on the rebuilt tile, read:
+
+.. code-block:: text
+
+   Net              : VDD_ARR
+   Total power      : 8.75e-02 W
+   Worstcase IR drop: 3.94e-03 V
+   Percentage drop  : 0.56 %
+   Net              : VSS
+   Worstcase IR drop: 5.52e-03 V
+   Percentage drop  : 0.79 %
+   Net              : VDD
+   Worstcase IR drop: 9.15e-03 V
+   Percentage drop  : 1.31 %
+
+The worst VDD and VSS points are again the power sequencer's gates, now
+placed away from the tile's halo. With the tile's own 0.19%, a tile cell sees
+at most 0.56 + 0.19 = 0.75% on VDD_ARR against the plan's 2.4%.
+
 Via arrays at the keep-out
 --------------------------
 

@@ -54,7 +54,16 @@ configuration that differs from the tile's only in the database:
      - 0.3%
 
 The rebuilt copy is not a routable layout: its new straps cross the signal
-wires already on M5. It measures the grid only. The tile rebuilt at its
-corrected side of 85.696 um must pass the check itself. A scratch analysis
+wires already on M5. It measures the grid only. The tile was then built again
+at its corrected side of 85.696 um with that grid, and the same checks on its
+routed database passed:
+
+.. code-block:: text
+
+   PASS  power        3 of 3 items passed, 208 s
+   PASS  ir           2 of 2 items passed, 263 s
+   figures: power_mw=10.937, ir_drop_pct=0.186, ir_drop_mv=1.301
+
+VDD_ARR read 0.17% (1.19 mV) and VSS 0.19% (1.30 mV). A scratch analysis
 that set every cell's power from sign-off's per-instance list read 30% on the
 same database and did not correlate, so only sign-off's figures are used here.
