@@ -149,8 +149,10 @@ Open
 
 Sign-off on the routed cluster, with the workload's own activity for the top
 and the tile's measured power, decides these figures; the scratch figures
-are estimates. The sources in the sign-off configuration follow the outline:
-once the tile is built at its corrected side, ``make cluster-power`` writes
-them again, and ``make cluster-power-check`` fails until that file is
-committed. ``make cluster-power-check-bad`` shows the check failing on stale
-sources and on a pad with no via array under it.
+are estimates. The sources in the sign-off configuration follow the outline,
+and were written from a scratch floorplan of the corrected outline, built by
+the cluster's own floorplan scripts. ``make cluster-power-check`` compares them
+with those written from the cluster's floorplan database and fails until
+``make cluster-power`` is run and its output committed; ``make
+cluster-power-check-bad`` shows the check failing on stale sources and on a
+pad with no via array under it.
