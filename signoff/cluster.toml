@@ -1,4 +1,4 @@
-include = ["signoff/cluster.limits.toml", "signoff/cluster_power.toml"]
+include = "signoff/cluster_power.toml"
 design = "designs/cluster.json"
 
 [files]
