@@ -61,6 +61,31 @@ A scan flop has only QN, so each flop inverts. A chain of odd length gives its i
 
 Stitching writes this table for every run to ``scan_chains.rpt`` in the build folder, with each chain's first and last flop.
 
+Cluster chains
+--------------
+
+The top's 5,152 registers but the six synchronizer first stages are replaced by the same script after the cluster's floorplan, and ``flow/cluster/scan_stitch.tcl`` stitches them after global placement into chains of one clock each: seven ``clk`` chains on ``scan_in[32]`` to ``scan_in[38]`` and one ``pclk`` chain on ``scan_in[39]``, each in a sector around the scan pins on the west side. The tiles' 32 chains pass from the cluster's pins through each tile's own pins, and their outputs through the ring clamp, which ``test_mode`` opens. The table below is the chain report of the cluster build (``scan_chains.rpt`` in its build folder).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops
+     - estimated wire (um)
+   * - 32 to 38
+     - ``clk``
+     - 722 or 723 each, 5,059 in all
+     - 3,252 to 3,992 each
+   * - 39
+     - ``pclk``
+     - 87
+     - 377
+   * - 0 to 31
+     - ``clk``, in the tiles
+     - 860 or 861 each
+     - see above
+
 Cost
 ----
 
@@ -135,4 +160,4 @@ The broken case disconnects the scan input of the 400th flop of chain 2 before t
 What the check does not cover
 -----------------------------
 
-The simulation has no delays, so it shows the chains' connections and order but not their timing. Hold on the shift paths after the clock tree is sign-off's, in ``shift``. The check does not capture through the functional D inputs, does not toggle ``scan_en`` between shift and capture, and grades no faults. It does not show that the chain order follows the placement, which only the wire estimate reflects. The cluster's chains, which pass the tiles' clamps and include the top's ``clk`` and ``pclk`` chains, are outside it, and stitching does not yet build them.
+The simulation has no delays, so it shows the chains' connections and order but not their timing. Hold on the shift paths after the clock tree is sign-off's, in ``shift``. The check does not capture through the functional D inputs, does not toggle ``scan_en`` between shift and capture, and grades no faults. It does not show that the chain order follows the placement, which only the wire estimate reflects. The cluster's 40 chains are shifted through the cluster's pins by ``tests/cluster_scan_shift.tcl``, one of the sign-off checks.
