@@ -136,26 +136,10 @@ module chan_fifo #(
     assign out_valid[lane] = occupied[lane];
   end
 
-  // The crossbar pops only a lane that holds a byte, so pops are not qualified
-  // here. A netlist starts in a random state, so in simulation the check waits
-  // for a reset; synthesis sees the block as it was before that flag.
-`ifndef SYNTHESIS
-  logic reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      reset_seen <= 1'b1;
-    end
-  end
-`endif
-
+  // the crossbar pops only a lane that holds a byte, so pops are not qualified here
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-`ifndef SYNTHESIS
-      if (!rst && reset_seen) begin
-`else
       if (!rst) begin
-`endif
         assert (!(pop[lane] && count[lane] == '0));
       end
     end
