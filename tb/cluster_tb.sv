@@ -2574,6 +2574,16 @@ module cluster_tb;
     bench.run();
   end
 
+  // A netlist starts in a random state, and a tile's reset pipeline keeps its
+  // random start until the tile clock first runs, so the tiles' RTL
+  // assertions stay off until the first power-up has finished.
+  initial begin
+    $assertoff;
+    wait (bench_if.rst_n);
+    wait (bench_if.pwr_ack);
+    $asserton;
+  end
+
   initial begin
     #(WATCHDOG_NS);
     bench.fail("watchdog: the run did not finish");
