@@ -100,7 +100,7 @@ ci-cluster: $(CLUSTER_BUILD)/1_synth.v
 # layout merged into the GDS
 CLUSTER_BACKEND := $(CLUSTER_LIBRARY) flow/cluster/load.tcl flow/cluster/clock.tcl flow/lib/backend.tcl $(TILE_VIEWS) $(CLUSTER_SDC)
 
-.PHONY: cluster-cts cluster-grt cluster-route cluster-finish cluster-route-image
+.PHONY: cluster-cts cluster-grt cluster-route cluster-eco cluster-finish cluster-route-image
 
 cluster-cts: $(CLUSTER_BUILD)/4_cts.odb
 cluster-grt: $(CLUSTER_BUILD)/5_1_grt.odb
@@ -128,8 +128,18 @@ $(CLUSTER_BUILD)/5_route.odb: $(CLUSTER_BUILD)/5_route.stamp
 	$(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/route.tcl > $(CLUSTER_BUILD)/5_route.log 2>&1 || { tail -20 $(CLUSTER_BUILD)/5_route.log; exit 1; }
 	@grep '^5_route:' $(CLUSTER_BUILD)/5_route.log
 
+# ECO on the routed top: net names, slew, setup and the scan inputs' hold
+cluster-eco: $(CLUSTER_BUILD)/5_eco.odb
+
+$(CLUSTER_BUILD)/5_eco.stamp: $(CLUSTER_BUILD)/5_route.odb FORCE
+	$(call stamp,$< flow/cluster/eco.tcl $(CLUSTER_BACKEND))
+
+$(CLUSTER_BUILD)/5_eco.odb: $(CLUSTER_BUILD)/5_eco.stamp
+	$(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco.tcl > $(CLUSTER_BUILD)/5_eco.log 2>&1 || { tail -20 $(CLUSTER_BUILD)/5_eco.log; exit 1; }
+	@grep '^5_eco:' $(CLUSTER_BUILD)/5_eco.log
+
 # fill, the final database, DEF, netlist and merged GDS, then extracted timing
-$(CLUSTER_BUILD)/final.stamp: $(CLUSTER_BUILD)/5_route.odb FORCE
+$(CLUSTER_BUILD)/final.stamp: $(CLUSTER_BUILD)/5_eco.odb FORCE
 	$(call stamp,$< build/tile/final.gds flow/cluster/finish.tcl $(CLUSTER_BACKEND))
 
 $(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/final.stamp

@@ -5,7 +5,7 @@ read_libraries
 foreach corner {slow fast} {
   read_liberty -corner $corner $tile_liberty($corner)
 }
-read_db $build/5_route.odb
+read_db $build/5_eco.odb
 
 # Every row is filled with plain filler, each gap with the Vt of its
 # neighbours. Decap added after routing could break spacing to the wires.
