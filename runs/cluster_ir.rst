@@ -122,6 +122,71 @@ The worst VDD and VSS points are again the power sequencer's gates, now
 placed away from the tile's halo. With the tile's own 0.19%, a tile cell sees
 at most 0.56 + 0.19 = 0.75% on VDD_ARR against the plan's 2.4%.
 
+Sign-off on the routed cluster
+------------------------------
+
+``signoff run signoff/cluster.toml --only power,ir`` on the routed cluster
+stopped before any figure, because the netlist written from the database
+holds a net and a cell both named ``clock_delay_0`` (77 such names from the
+clock delay chains), which the flattening rejects:
+
+.. code-block:: text
+
+   ERROR power        0 of 1 items passed, 64 s
+           error run: yosys exited with 1: .../layout/final.v:32775: ERROR: Cannot add cell `\clock_delay_0' because a signal with the same name was already created at .../layout/final.v:13452.7-13452.20!
+
+The same checks were then run through a scratch configuration that differs
+from the cluster's only in the database: a copy of the routed database with
+those 77 nets renamed. The workload's own activity gives the top 15.3 mW, and
+each tile counts with the 10.94 mW of its own run:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 180 s
+   PASS  ir           3 of 3 items passed, 549 s
+           drop/VDD 2.0907 % (at most 2.1), 14.6 mV at clkbuf_6_38__f_clock_south (269.298, 4.59)
+           drop/VSS 0.92243 % (at most 2.1), 6.46 mV at clkbuf_7_56_0_clock_west (22.086, 91.8)
+           drop/VDD_ARR 0.54914 % (at most 2.1), 3.84 mV at u_tile_r1c0 (66.555, 53.751)
+
+VDD passed by 0.01%. Its worst cell is a clock buffer of the south strip
+under the keep-out's column, 36 um from the nearest full-height VDD strap on
+M9, which ran only over the channels and the west and east strips, since
+VDD has bumps only on the spine. Every third VDD_ARR strap of M9 over the
+tiles now carries VDD, which gives the north and south strips a vertical VDD
+path about every 18 um. The grid of a copy of the routed database was rebuilt
+with the old and the new script, and the same checks were run on each: the
+old script gave the figures above again, and the new one
+
+.. code-block:: text
+
+   drop/VDD 1.2323 % (at most 2.1), 8.63 mV at clkbuf_7_121_0_clock_west (20.952, 159.03)
+   drop/VSS 0.92243 % (at most 2.1), 6.46 mV at clkbuf_7_56_0_clock_west (22.086, 91.8)
+   drop/VDD_ARR 0.56329 % (at most 2.1), 3.94 mV at u_tile_r1c0 (66.555, 53.751)
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - VDD over channels and strips only
+     - every third tile strap VDD
+     - limit
+   * - VDD
+     - 2.09% (14.6 mV)
+     - 1.23% (8.63 mV)
+     - 2.1%
+   * - VDD_ARR
+     - 0.55% (3.84 mV)
+     - 0.56% (3.94 mV)
+     - 2.1%
+   * - VSS
+     - 0.92% (6.46 mV)
+     - 0.92% (6.46 mV)
+     - 2.1%
+
+The source points are the same with both scripts. The rebuilt copies measure
+the grid only; the cluster built again from its floorplan must pass the
+check itself.
+
 Via arrays at the keep-out
 --------------------------
 
