@@ -54,7 +54,7 @@ channels and outer strips, and M8 carries VDD_ARR and VSS over the tile rows
 and VDD and VSS over the spine and the north and south strips. Straps on both
 layers are 1.92 um wide at a 2.96 um pitch, the widest that the deck's 2 um
 limit and 1 um wide-metal spacing allow, 65% of each layer. The remaining
-VSS drop then sat in the tile's M7 straps: at a 10.8 um pitch VSS read 31.2 mV
+VSS drop then sat in the M7 straps over the tiles: at a 10.8 um pitch VSS read 31.2 mV
 at 51 mW a tile, at 5.4 um 21.6 mV and at 2.7 um 16.1 mV, so the M7 straps
 over the tiles are at 2.7 um. A 5.4 um pitch of M7 in the always-on regions
 changed VDD by 0.1% and was not kept.
