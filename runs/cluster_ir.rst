@@ -185,7 +185,11 @@ old script gave the figures above again, and the new one
 
 The source points are the same with both scripts. The rebuilt copies measure
 the grid only; the cluster built again from its floorplan must pass the
-check itself.
+check itself. The change was not kept: the cluster had been routed on the
+earlier grid, and a rebuild from its floorplan, through the tree, routing and
+the ECO stage, would not end in time for this milestone's sign-off run, so the
+committed grid is the one that the routed cluster carries. VDD's margin of
+0.01% is listed as a weakness, with this change as its fix.
 
 Via arrays at the keep-out
 --------------------------
