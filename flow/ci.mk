@@ -6,6 +6,8 @@ ci: ci-function
 	$(MAKE) ci-cluster
 	$(MAKE) TILE_STAGE=3_place cluster-check-floorplan
 	! $(MAKE) TILE_STAGE=3_place cluster-check-floorplan-bad
+	$(MAKE) TILE_STAGE=3_place cluster-power-check
+	! $(MAKE) TILE_STAGE=3_place cluster-power-check-bad
 
 ci-function:
 	signoff run signoff/tile.toml --only lock,design,bench,coverage,mutants --out build/ci/tile-function
