@@ -15,7 +15,7 @@ OPENROAD := openroad -threads $(THREADS) -no_init -no_splash -exit
 LIBRARY := flow/lib/platform.tcl flow/lib/common.tcl flow/$(DESIGN)/setup.tcl
 SDC := flow/$(DESIGN)/func.sdc flow/$(DESIGN)/off.sdc flow/$(DESIGN)/shift.sdc
 
-.PHONY: all synth floorplan global_place place ci-tile check-floorplan check-floorplan-bad check-scan check-scan-bad early image clean FORCE
+.PHONY: all synth floorplan global_place place ci-tile check-floorplan check-floorplan-bad check-scan check-scan-bad early image handoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan
@@ -113,6 +113,19 @@ ci-tile:
 	$(MAKE) DESIGN=tile place check-floorplan check-scan early
 	$(MAKE) DESIGN=tile check-floorplan-bad
 	! $(MAKE) DESIGN=tile check-scan-bad
+
+# hand-off to chip integration, collected from the built levels: the tile's
+# abstract, timing models, netlist, model SDC, parasitics and GDS, and the
+# cluster's merged GDS, netlist, parasitics, SDC and UPF
+HANDOFF := build/handoff
+
+handoff:
+	$(MAKE) TILE_STAGE=final tile-views cluster-finish
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/tile $(HANDOFF)/cluster
+	cp build/tile/views/tile.lef build/tile/views/tile_slow.lib build/tile/views/tile_typical.lib build/tile/views/tile_fast.lib \
+	  build/tile/views/tile.v build/tile/views/tile_slow.sdc build/tile/final.spef build/tile/final.gds $(HANDOFF)/tile/
+	cp build/cluster/final.gds build/cluster/6_final.v build/cluster/final.spef build/cluster/final.sdc upf/cluster.upf $(HANDOFF)/cluster/
 
 clean:
 	rm -rf $(BUILD)
