@@ -45,11 +45,6 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 unset_path_exceptions -from [get_ports {scan_in[*]}]
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
 
-# Leaf clock nets in the spine that the tree step's long-wire buffers drive
-# reached 198 ps of slew at TT against 60 at some loader registers: long
-# clock wires get buffers at a shorter length.
-repair_clock_nets -max_wire_length 40
-
 detailed_placement
 check_placement -verbose
 
