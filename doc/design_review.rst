@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work, against the requirements alone, by working concrete cases through it: area and pins against the floorplan, budgets across boundaries and corners, the clock and power plans and the design's own hazards. Each finding below was shown by a failing case and was fixed. Runs marked planned belong to a later milestone.
+The plan was reviewed before any design work, against the requirements alone, by working concrete cases through it: area and pins against the floorplan, budgets across boundaries and corners, the clock and power plans and the design's own hazards. Each finding below was shown by a failing case and was fixed. Runs are named as in ``runs/runs.csv``; ``make checks`` names the project's own checks of ``doc/signoff.rst`` on the final netlists.
 
 First review
 ------------
@@ -24,17 +24,17 @@ First review
      - The PE feeds an output and is fed from a FIFO. A stall at that output had to stop the PE pipeline and then the source FIFO in the same cycle, crossing the crossbar twice, about twice the budgeted path.
      - high
      - The PE has an output buffer whose registered state gives both the pipeline enable and the PE port's ready.
-     - tile bench run ``pe_stall``, a PE-fed output stalled while the PE is fed every cycle, no result lost; placed tile timing of the ready paths (run ``tile-place-1ghz``, before the clock tree)
+     - tile bench run ``pe_stall``, a PE-fed output stalled while the PE is fed every cycle, no result lost; signed-off tile timing of the ready paths in every mode and corner (run ``tile-signoff``)
    * - R3
      - The ring passes through the isolation clamps, which are closed during the reload, so every tile after the first commits an all-zero configuration. The ring hops were also untimed, since ``off`` closed every clamp.
      - high
      - The ring and scan outputs have their own clamp enable, released after the tile reset ends and before the reload. ``off`` is timed with the ring clamps open and the channel clamps closed.
-     - cluster bench run ``powerup``, traffic through every tile as configured and ``VERIFY`` at 0; ``off`` timing of the ring hops (planned)
+     - cluster bench run ``powerup``, traffic through every tile as configured and ``VERIFY`` at 0; ``off`` timing of the ring hops at the cluster (run ``cluster-signoff``)
    * - R4
      - A power-up can end on a dead rail: ``pwr_good`` falls during the reload and the sequencer still commits and opens the clamps; the manager lowers ``pwr_req`` mid-sequence, sees ``pwr_ack`` equal to it and cuts the rail; at chip power-on the isolation registers are random until ``clk`` has run with reset held.
      - high
      - Four-phase rule for ``pwr_req``. A fall of ``pwr_good`` in any state returns the sequencer to isolated and reset. The clamp enables are forced to isolate while the synchronized ``pwr_good`` is low. VDD_ARR stays off until the cluster reset has ended, a requirement of chip integration.
-     - cluster bench run ``power``, ``pwr_good`` dropped in each sequencer state and ``pwr_req`` toggled mid-sequence; four-state isolation simulation (planned)
+     - cluster bench run ``power``, ``pwr_good`` dropped in each sequencer state and ``pwr_req`` toggled mid-sequence; four-state isolation simulation of the final netlists (``make checks``, passed: no unknown at a cluster port or always-on register over 7,434 isolated cycles)
    * - R5
      - A channel powers off with partial words held in its inbound lanes and powers on at another width. One lane stays ahead of the others and every word is wrong until the next cluster reset. While off, the stage also accepts words that nothing can take.
      - high
@@ -44,27 +44,27 @@ First review
      - Gated registers (retiming, output valids, FIFO pointers) see no clock edge during the power-up reset, because the top holds the tile's ready inputs at 0 and the stall enables hold. A random output valid leaves the tile at release.
      - medium
      - Every clock gate enable includes the synchronous reset.
-     - four-state isolation simulation, every tile register known before the channel enable is released (planned); gate-level bench runs from random starts (sign-off run, planned)
+     - four-state isolation simulation of the final netlists, every tile register known before the channel enable is released (``make checks``); gate-level bench runs from three random starts and all ones at both levels (sign-off check gatesim, runs ``tile-signoff`` and ``cluster-signoff``)
    * - R7
      - The change of the isolation enable was timed in no mode, since ``func`` held it released and ``off`` held it asserted. The ready clamp and the valid clamp of one link can open in different cycles, and an edge stage then hands over a word that the tile does not take.
      - high
      - The enables are free in ``func`` and timed at speed, with one register copy per tile, and the sequencer stops the edge stages for two cycles around each change.
-     - cluster bench run ``isolation``, traffic waiting at every edge stage across the isolation release; ``func`` timing of the enable paths (placed timing, planned)
+     - cluster bench run ``isolation``, traffic waiting at every edge stage across the isolation release; ``func`` timing of the enable paths at the cluster (run ``cluster-signoff``)
    * - R8
      - At SS the fused-ready path takes 582 ps, 621 ps with OCV, against a 420 ps share for the receiving tile.
      - high
      - The AND of the lanes moves into the receiver's registered ready (R1). The tile budgets are 200 ps out, 150 ps in the top and 620 ps in. The ready cone may use LVT and SLVT cells within the SLVT share.
-     - tile sign-off timing with these port budgets; flat timing across the hierarchy (planned)
+     - tile sign-off timing with these port budgets (run ``tile-signoff``); flat timing across the hierarchy (``make checks``)
    * - R9
      - A hop across the cluster boundary passes the tile's output register, its outbound stage, the next cluster's inbound stage, its FIFO and its output register, four cycles against a limit of three.
      - high
      - The outbound stage is a skid that passes data through when empty, so the tile's output, the bypass and the 400 ps outside fit in one cycle.
-     - cluster bench run ``latency``, latency from a boundary input to a boundary output; cluster timing of the bypass against the output budget (placed timing, planned)
+     - cluster bench run ``latency``, latency from a boundary input to a boundary output; cluster timing of the bypass against the 400 ps output budget (run ``cluster-signoff``)
    * - R10
      - The bump field gives about 21 sites. With VDD_ARR and VSS alternating over the tiles each VDD_ARR bump serves about 7,250 um2, and the top's drop approaches 3.8% against the 1.8% planned for it.
      - high
      - The bump map is fixed (50 um grid, a row on the spine, checkerboards), the budget is split 0.3% in the tile and 2.1% at the cluster, and the M8 and M9 straps are wide.
-     - IR check of both levels with the bumps as sources, on the stressmark activity (sign-off run, planned)
+     - IR check of both levels on the stressmark activity, the cluster's with the bumps as sources (runs ``tile-signoff`` and ``cluster-signoff``)
    * - R11
      - Sizing the side from the synthesized area ends at 62 to 72% utilization after scan and repair. At smaller sides the column-2 channel pins come within a micron of the keep-out.
      - medium
@@ -140,3 +140,8 @@ A second review of the plan found the cases S1 to S5, listed with their resoluti
      - decision
      - The sequencer returns to ``OFF`` and powers up again from ``WAIT_GOOD`` with the image cleared, leaving every tile idle, and ``pwr_ack`` reads 0 while ``pwr_req`` is 1.
      - cluster bench run ``resets``, ``rst_n`` alone in mid-traffic
+   * - D7
+     - At power-on both domains start unknown. If ``rst_n`` ends before ``presetn`` has acted, the ``clk`` side of the bridge sees the APB side's unknown request and can start an access with unknown fields, such as an image write after the image was cleared. The four-state reset simulation of the cluster showed the bridge's state unknown after ``rst_n`` at its minimum length.
+     - decision
+     - At power-on ``rst_n`` stays low until ``presetn`` has been low for its minimum length, a requirement on chip integration stated in the Interface specification (section Resets) and the integration notes.
+     - four-state reset simulation of the cluster (``tests/reset_outputs.tcl``), which resets in that order

@@ -69,8 +69,20 @@ scheme = "qualified"
 from = ["u_apb_bridge.answer_data*", "u_apb_bridge.answer_error*"]
 reason = "read data and error, held by the clk side while the answer is high; the pclk side takes them after the synchronized answer"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile_r*c*.scan_in"]
+modes = ["func", "off"]
+reason = "scan data into the tiles' chains, false-pathed in func and off, where scan_en holds every scan flop on its functional input, so it reaches no register; it moves only in shift, where it is timed against clk at 10 ns"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan chains are stitched by the flow after synthesis, and the tiles' chains inside the tile flow; until then the top ties its own scan outputs low and leaves its scan inputs unread"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pprot"]
+reason = "APB4 ports that the slave does not need: an access starts at PSEL and holds PREADY low until it completes, so the phase in PENABLE is not read; registers are words, so the byte offset is not read; the cluster gives every access the same rights, so PPROT is not read"
