@@ -382,11 +382,11 @@ foreach inst [$block getInsts] {
 }
 verdict "a tap within $tap_distance um of each of $checked cells" $problems
 
-# always-on area: the top's cells against the placement density, tiles and keep-out aside
+# always-on area: the top's cells against the placement density, tiles, keep-out and fill aside
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} continue
+  if {[$master isBlock] || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set free [expr {[microns [$core dx]] * [microns [$core dy]] - 8 * $tile_side * $tile_side - $keepout_side * $keepout_side}]

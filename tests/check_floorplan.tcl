@@ -227,21 +227,31 @@ verdict "four scan chains declared" $problems
 
 # Each chain traced from its scan input through buffers and scan flops to its
 # scan output: every scan flop in exactly one chain, at most 1,000 in each.
-proc chain_successor {net} {
+proc chain_successor {net {depth 0}} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+    if {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
       return [list flop $inst]
-    }
-    if {[string match BUF* $master] && [[$iterm getMTerm] getName] eq "A"} {
-      return [list buffer $inst]
     }
   }
   foreach bterm [$net getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
       return [list port [$bterm getName]]
+    }
+  }
+  # A flop's output also feeds its function through repair buffers, so every
+  # buffer is followed until one leads to a scan input or a scan output.
+  if {$depth < 16} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        set found [chain_successor [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+        if {$found ne {}} {
+          return $found
+        }
+      }
     }
   }
   return {}
@@ -265,10 +275,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {$kind eq "port"} {
       set end $object
       break
-    }
-    if {$kind eq "buffer"} {
-      set net [[$object findITerm Y] getNet]
-      continue
     }
     if {[dict exists $chained [$object getName]]} {
       lappend problems "chain $chain meets [$object getName] a second time"
