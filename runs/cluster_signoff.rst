@@ -81,5 +81,10 @@ Project checks
    PASS vt_share slvt tile 21.8%, cluster 2.5%, whole 19.5%
    PASS utilization tile 54.4%, cluster 16.3%
    PASS scan_shift_tile 4 chains of 3442 scan flops
+   PASS scan_shift_cluster chains=40/40 scan_flops=32682
+   FAIL floorplan_tile scan chains of 249, 77, 45, 861 flops
+   FAIL floorplan_cluster always-on utilization 89.2%
+
+The two floorplan checks failed on faults of their own on the final databases: the tile's chain trace followed the first buffer on a flop's output, which can be a repair buffer of the functional path, and the cluster's utilization counted the fill. Both were mended, and run again by hand on the same databases they pass (chains of 860 and 861 flops, always-on utilization 16.3%).
 
 Flat timing misses setup by 2.6 ps where the cluster's run with the tile's views passes, and 1,944 drivers inside the tile netlists carry no parasitics in the flat session, so its figures are not final.
