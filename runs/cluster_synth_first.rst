@@ -31,6 +31,6 @@ The top was synthesized with the tile's settings (``flow/lib/synth.tcl``, LVT, R
      -
      - 4,241 um2
 
-The top is well over its plan. Its flip-flops are mostly the configuration image (8 x 48 bytes, 3,072 bits) and the twelve edge stages (two entries and a skid per lane); ABC's delay mapping adds the buffers, which placement removes again. Placement ends at 25,586 cells (see the record of the placed cluster). The estimate of 14,000 is for the lead to settle against the specification; nothing in the top was cut to reach it.
+The top is well over its plan. Its flip-flops are mostly the configuration image (8 x 48 bytes, 3,072 bits) and the twelve edge stages (two entries and a skid per lane); ABC's delay mapping adds the buffers, which placement removes again. Placement ends at 25,586 cells (see the record of the placed cluster). The estimate of 14,000 is the requirements' own; nothing in the top was cut to reach it.
 
 ``signoff run signoff/cluster.toml --early build/cluster/synth.v`` passed lock, sdc, constrained and exceptions while no tile Liberty existed. With the tile views present it reads the tile's arcs; see the record of the placed cluster.
