@@ -150,4 +150,4 @@ $(CLUSTER_BUILD)/final.odb: $(CLUSTER_BUILD)/final.stamp
 cluster-route-image: runs/cluster_route.png
 
 runs/cluster_route.png: $(CLUSTER_BUILD)/final.odb
-	$(PYTHON_EXE) flow/cluster/route_image.py $(CLUSTER_BUILD)/final.gds $@
+	$(PYTHON_EXE) flow/lib/route_image.py $(CLUSTER_BUILD)/final.gds $@ 1100 600

@@ -33,4 +33,4 @@ $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
 
 # layout picture of the routed block
 runs/$(DESIGN)_route.png: $(BUILD_DIR)/final.odb
-	$(PYTHON_EXE) flow/lib/route_image.py $(BUILD_DIR)/final.gds $@
+	$(PYTHON_EXE) flow/lib/route_image.py $(BUILD_DIR)/final.gds $@ 800 800
