@@ -32,8 +32,10 @@ report_worst_slack -min -digits 1
 
 global_route -start_incremental
 
-# Slew at the input ports' buffers and the last setup miss, against the
-# extracted wires, with the flow's margins.
+# Slew at the input ports' buffers and the last setup miss, with the flow's
+# margins. The resizer keeps no parasitics of its own here (EST-0027) and
+# judges new and changed nets without their wires, which let one port
+# buffer's slew through.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 
