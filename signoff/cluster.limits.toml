@@ -57,3 +57,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_boundary_words_per_cycle"
 min = 12.0
+
+# outline at RTL freeze: two rows of four tiles around the spine, channels of 10 um
+[[goal]]
+figure = "die_area_um2"
+max = 89400

@@ -27,3 +27,8 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "bench_words_per_cycle"
 min = 5.0
+
+# outline at RTL freeze: square tile at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7350
