@@ -1,97 +1,96 @@
 Power sequence
 ==============
 
-The cluster's tiles run on VDD_ARR, which the chip's power manager switches through a package rail. The power sequencer in the always-on top isolates, resets, reloads and releases the tiles, and talks to the manager through ``pwr_req`` (1 asks for the array on), ``pwr_good`` (VDD_ARR is good) and ``pwr_ack`` (1 when the array is on). The inputs pass two-stage synchronizers, so the sequencer sees a change two to three ``clk`` cycles after the pin. The cycle counts below are those of the state table in the Interface specification (section Power sequence), at 1.0 GHz.
+The eight tiles run on VDD_ARR, which the chip's power manager switches through a package rail. The power sequencer in the always-on top (``power_seq``) isolates, resets, reloads and releases them. The manager drives ``pwr_req`` (1 asks for the array on) and ``pwr_good`` (VDD_ARR is within its range) and reads ``pwr_ack``, which comes straight from a register. Both inputs pass two-stage synchronizers on ``clk``. Cycles below are ``clk`` cycles of 1 ns, counted from the edge at which the first synchronizer stage takes the new level of the pin. A change that falls inside that edge's setup window may be taken one edge later. The state codes, which ``STATUS`` shows, are given in the Interface specification (section Power sequence).
 
 Power-up
 --------
 
-The manager raises ``pwr_req``, turns VDD_ARR on and raises ``pwr_good`` when the rail is good. The sequencer leaves ``OFF`` and waits in ``WAIT_GOOD`` until it sees ``pwr_good``.
+The manager raises ``pwr_req``, turns VDD_ARR on and raises ``pwr_good`` once the rail is good. Two cycles after it takes ``pwr_req`` the sequencer leaves ``OFF`` for ``WAIT_GOOD``. Cycle 0 below is the edge that takes ``pwr_good`` = 1.
 
 .. list-table::
    :header-rows: 1
 
-   * - state
-     - cycles
-     - from ``RESET``
-     - action
-   * - ``RESET``
-     - 8
-     - 0
-     - tile clocks start, tile reset held
-   * - ``RELEASE``
-     - 4
-     - 8
-     - tile reset released
-   * - ``RING_OPEN``
-     - 2
-     - 12
-     - ring clamps open
-   * - ``LOAD``
-     - about 770
-     - 14
-     - 384 bytes shifted in, shifted again and compared, then committed
-   * - ``OPEN``
-     - 2
-     - about 784
-     - edge stages stopped, channel clamps open in the first cycle
-   * - ``ON``
-     -
-     - about 786
-     - ``pwr_ack`` rises, boundary channels run
+   * - cycle
+     - state
+     - what happens
+   * - 0
+     - ``WAIT_GOOD``
+     - ``pwr_good`` = 1 enters the synchronizer
+   * - 2
+     - ``RESET``
+     - tile clock gates open, tile reset held, edge stages held clear; the tiles see their reset at edges 3 to 10
+   * - 10
+     - ``RELEASE``
+     - tile reset released; the tile registers run from edge 13, after the tile's own two-stage reset pipeline
+   * - 14
+     - ``RING_OPEN``
+     - ring and scan clamps open
+   * - 16
+     - ``LOAD``
+     - the loader starts; the ring shifts at edges 23 to 790, all 384 image bytes twice, and the bytes returning on the second pass are compared into ``VERIFY``
+   * - 791
+     - ``LOAD``
+     - every tile commits its configuration, and every edge stage takes the width of its channel
+   * - 793
+     - ``OPEN``
+     - channel clamps open, edge stages still stopped
+   * - 795
+     - ``ON``
+     - edge stages run, ``pwr_ack`` = 1
 
-A power-up takes about 790 cycles (0.8 us) after ``pwr_good`` is seen.
+A power-up takes 795 cycles (0.8 us) from the edge that takes ``pwr_good``. The commit follows whatever the comparison found.
 
 Power-down
 ----------
 
-The manager lowers ``pwr_req`` and keeps VDD_ARR on.
+The manager lowers ``pwr_req`` and keeps VDD_ARR on. Cycle 0 is the edge that takes ``pwr_req`` = 0.
 
 .. list-table::
    :header-rows: 1
 
-   * - state
-     - cycles
-     - from ``CLOSE``
-     - action
-   * - ``CLOSE``
-     - 2
-     - 0
-     - edge stages stopped, both clamp enables asserted in the second cycle
-   * - ``DOWN``
-     - 8
-     - 2
-     - tile reset held, edge stages cleared, then tile clocks stopped
-   * - ``OFF``
-     -
-     - about 11
-     - ``pwr_ack`` falls, VDD_ARR may be cut
-
-A word that the outside has not taken from an outbound edge stage is dropped. A power-down takes about 14 cycles from the pin.
+   * - cycle
+     - state
+     - what happens
+   * - 0
+     - ``ON``
+     - ``pwr_req`` = 0 enters the synchronizer
+   * - 2
+     - ``CLOSE``
+     - edge stages stop: outside inbound ready at 0 and no word passes between a stage and its tile; a word held in an outbound skid is still offered outside
+   * - 3
+     - ``CLOSE``
+     - both clamp enables asserted, every tile output held at 0
+   * - 4
+     - ``DOWN``
+     - tile reset asserted, seen by the tiles at edges 5 to 12; edge stages cleared, so a word that the outside has not taken is dropped
+   * - 12
+     - ``OFF``
+     - tile clocks stopped after edge 12, ``pwr_ack`` = 0; VDD_ARR may be cut
 
 Reload
 ------
 
-Software asks for a reload by writing 1 to bit 0 of ``CTRL`` while the array is on. The sequencer runs ``CLOSE`` and ``DOWN`` with the tile clocks running, then ``RESET`` to ``ON`` as in a power-up, about 800 cycles in all, with ``pwr_ack`` held at 1. The boundary channels stop for that time. ``STATUS`` shows the state and the load, and an image write during the load is refused with ``PSLVERR``. The manager sees no change and does nothing.
+Software asks for a reload by writing 1 to bit 0 of ``CTRL`` while the sequencer is in ``ON``. It enters ``CLOSE`` at cycle 0, closes the clamps at 1 and enters ``DOWN`` at 2, with the tile clocks running. ``RESET`` follows at 10 and the steps of a power-up from its ``RESET`` row, so ``ON`` returns at cycle 803. ``pwr_ack`` stays at 1 and the manager does nothing. The boundary channels stop for those 803 cycles, and words held in the edge stages at cycle 2 are dropped. An image write while the ring load runs is refused with ``PSLVERR``.
 
-Fault
------
+Loss of ``pwr_good``
+--------------------
 
-If the synchronized ``pwr_good`` falls in any state but ``OFF`` and ``WAIT_GOOD``, the clamp enables and the tile reset are asserted in the next cycle, ``pwr_ack`` falls, and the sequencer goes through ``DOWN`` to ``OFF``. With ``pwr_req`` still 1 it then powers up again from ``WAIT_GOOD`` and reloads the tiles from the image. The clamps close at most four cycles after ``pwr_good`` falls at the pin, and until then the tile outputs pass to the top, so ``pwr_good`` must fall while VDD_ARR can still hold the tile outputs.
+Cycle 0 is the edge that takes ``pwr_good`` = 0 in any state but ``OFF``, ``WAIT_GOOD`` and ``DOWN``. At cycle 2 the sequencer enters ``DOWN``: both clamp enables and the tile reset are asserted, the edge stages stop and are cleared, and ``pwr_ack`` falls. At 10 it enters ``OFF`` and stops the tile clocks. With ``pwr_req`` still 1 it enters ``WAIT_GOOD`` at 11 and powers up again as above once ``pwr_good`` returns, loading the tiles from the image as it stands. A fall in ``DOWN`` lowers ``pwr_ack`` at cycle 2 and cancels a reload, which then ends in ``OFF``. A fall in ``OFF`` or ``WAIT_GOOD`` changes nothing. The clamp enable registers take the synchronized ``pwr_good`` themselves, so they hold every clamp closed while it is low.
 
-The manager
------------
+The clamps close at cycle 2, so tile outputs reach the top for up to three cycles after the pin falls, four if the first edge misses it. ``pwr_good`` must therefore fall at least four cycles before VDD_ARR leaves its range.
 
-The manager must:
+Other events
+------------
 
-* keep VDD_ARR off and ``pwr_good`` low from chip power-on until ``rst_n`` has been held for its minimum length with ``clk`` running and has ended
-* change ``pwr_req`` only while ``pwr_ack`` equals it
-* raise ``pwr_good`` only when VDD_ARR is good, and lower it as soon as the rail leaves its range
-* cut VDD_ARR only when ``pwr_req`` and ``pwr_ack`` are both 0
-* read ``pwr_ack`` = 0 with ``pwr_req`` = 1, after ``pwr_ack`` had been 1, as a lost array, keep ``pwr_req`` at 1 and restore the rail
+A fall of ``pwr_req`` during a power-up breaks the four-phase rule. The sequencer acts on it at once and enters ``CLOSE`` two cycles later, then ``DOWN`` and ``OFF``. A fall of ``pwr_req`` during a reload is allowed, since ``pwr_ack`` is 1, and the reload ends in ``OFF`` with ``pwr_ack`` falling there. A ``clk`` domain reset acts at the third edge after ``rst_n`` falls: the sequencer is in ``OFF``, the clamps are closed, the tile clocks are stopped, the edge stages are cleared and ``pwr_ack`` is 0. The tiles keep their state until the ``RESET`` step of the next power-up.
 
-The manager must not:
+Rules for the manager
+---------------------
 
-* cut VDD_ARR while ``pwr_ack`` is 1, including during a reload and between lowering ``pwr_req`` and the fall of ``pwr_ack``
-* lower ``pwr_req`` during a power-up (the sequencer then closes at once, but the rule is broken)
-* raise ``pwr_good`` before the rail is good, or hold it high after the rail has failed
+* Keep VDD_ARR off and ``pwr_good`` low from chip power-on until ``rst_n`` has been held for its minimum length with ``clk`` running and has risen.
+* Change ``pwr_req`` only while ``pwr_ack`` equals it.
+* Drive ``pwr_good`` to 1 only while VDD_ARR is within its range, and lower it at least four ``clk`` cycles before the rail leaves that range.
+* Cut VDD_ARR only while ``pwr_req`` and ``pwr_ack`` are both 0.
+* Read ``pwr_ack`` = 0 with ``pwr_req`` = 1, after ``pwr_ack`` had been 1, as a lost array: keep ``pwr_req`` at 1 and restore the rail and ``pwr_good``.
+* Keep ``test_mode`` at 0 outside scan test, since it opens every clamp and runs the tile clocks whatever the sequencer's state.
