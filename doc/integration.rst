@@ -1,45 +1,179 @@
 Integration notes
 =================
 
-The cluster is a hard block of about 368 x 200 um with two supply domains: the always-on top on VDD and the eight tiles on VDD_ARR, which the chip's power manager switches through a package rail. It connects to the chip through twelve boundary channels to its neighbours, an APB4 slave, the power handshake, two clocks with their resets and the scan pins. Port functions are given in the Interface specification (section Cluster, Ports). These notes give what chip integration must provide and what it receives.
+The cluster is a hard block of 406.836 x 219.510 um with two supply domains: the always-on top on VDD and the eight tiles on VDD_ARR, which the chip's power manager switches through a package rail. It connects to the chip through twelve boundary channels to its neighbours, an APB4 slave, the power handshake, two clocks with their resets, and the scan pins. Port functions are given in the Interface specification (section Cluster, Ports). These notes give what chip integration must provide and what it receives.
+
+Each figure names the run that produced it. The tile's figures are from run ``tile-signoff``, which passed sign-off. The cluster's are from run ``cluster-signoff``, which did not pass (see Open items), and they are replaced when the cluster is built again.
+
+Outline and layers
+------------------
+
+The die is 406.836 x 219.510 um and its core 405.108 x 217.350 um (run ``cluster-signoff``). Signals are routed on M2 to M7, the tiles' own signals on M2 to M6. M8 and M9 carry only the supply meshes, and the supply pins lie on M9 under the bump sites. The tiles stand in two rows of four on either side of a horizontal spine, and the floorplan is derived in the Specification (section Floorplan).
 
 Pins
 ----
 
-Layers and exact positions are given in the LEF. Boundary channel pins lie over the tile channel they serve, so channel 0 of a north or south side is at the west end and channel 0 of an east or west side serves the top row.
+The 1,137 signal pins are 0.024 um wide and 0.2 um deep, each on a routing track: on M4 at the west and east edges and on M5 at the north and south edges. Positions are pin centres in um from the south-west corner, read from the routed database of run ``cluster-signoff``. The cluster has no abstract of its own (see Hand-off views).
 
 .. list-table::
    :header-rows: 1
 
    * - side
+     - span along the edge (um)
      - pins
      - count
+     - bumps beside the span
+   * - west, x = 0
+     - 36.060 to 69.612
+     - ``ch_w`` channel 1, serving ``u_tile_r1c0``
+     - 80
+     - row y = 59.404
    * - west
-     - ``clk``, ``pclk``, ``rst_n``, ``presetn``
-     - 4
-   * - west
-     - ``apb_*`` (APB4 slave)
+     - 70.716 to 95.532
+     - ``apb_*``
      - 88
+     - between rows 59.404 and 109.404
    * - west
-     - ``pwr_req``, ``pwr_good``, ``pwr_ack``
-     - 3
+     - 95.820 to 107.244
+     - ``scan_in[0]`` to ``scan_in[39]``, in that order
+     - 40
+     - below the spine row
    * - west
-     - ``scan_en``, ``test_mode``, ``scan_in[39:0]``, ``scan_out[39:0]``
-     - 82
+     - 107.580 to 111.180
+     - ``clk``, ``pclk``, ``presetn``, ``pwr_ack``, ``pwr_good``, ``pwr_req``, ``rst_n``, ``scan_en``, ``test_mode``, in that order
+     - 9
+     - spine row y = 109.404
    * - west
-     - ``ch_w_*``, channels 0 (top row) and 1 (bottom row)
-     - 160
-   * - north
-     - ``ch_n_*``, channels 0 to 3, west to east
+     - 111.516 to 122.940
+     - ``scan_out[0]`` to ``scan_out[39]``, in that order
+     - 40
+     - above the spine row
+   * - west
+     - 149.196 to 182.748
+     - ``ch_w`` channel 0, serving ``u_tile_r0c0``
+     - 80
+     - row y = 159.404
+   * - north, y = 219.510
+     - 49.836 to 83.388, 145.740 to 179.292, 241.644 to 275.196, 337.116 to 370.668
+     - ``ch_n`` channels 0 to 3, serving ``u_tile_r0c0`` to ``u_tile_r0c3``
      - 320
-   * - south
-     - ``ch_s_*``, channels 0 to 3, west to east
+     - columns x = 53.418, 153.418, 253.418, 353.418, one in each span
+   * - south, y = 0
+     - as on the north side
+     - ``ch_s`` channels 0 to 3, serving ``u_tile_r1c0`` to ``u_tile_r1c3``
      - 320
+     - as on the north side
+   * - east, x = 406.836
+     - 36.060 to 69.612
+     - ``ch_e`` channel 1, serving ``u_tile_r1c3``
+     - 80
+     - row y = 59.404
    * - east
-     - ``ch_e_*``, channels 0 (top row) and 1 (bottom row)
-     - 160
+     - 149.196 to 182.748
+     - ``ch_e`` channel 0, serving ``u_tile_r0c3``
+     - 80
+     - row y = 159.404
 
-Each boundary channel has 80 pins: 32 data, 4 valid and 4 ready in each direction. The cluster has 1,137 signal pins.
+A boundary channel has 80 pins: 32 data, 4 valid and 4 ready in each direction. Each pin lies opposite the tile pin that it serves, bit for bit. The bottom tile row is mirrored, so on the west and east sides the pins of channel 1 run in the opposite order to those of channel 0. The power, clock, reset and test pins lie around the spine's centre line, at the height of the spine's bump row.
+
+Supplies and bumps
+------------------
+
+Every site of a 50 um grid whose 16 um pad lies inside the die carries a bump, with one row on the spine's centre line and the columns centred on the outline. This gives seven columns at x = 53.418 + 50k um (k = 0 to 6) and five rows at y = 9.404 + 50j um (j = 0 to 4). A bump connects to the M9 straps of its net under its pad, and sign-off takes the M8 to M9 via arrays under each pad as its source points (63 for VDD, 127 for VDD_ARR, 233 for VSS). The cluster must be placed so that its bump sites fall on the chip's bump grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - y (um)
+     - over
+     - x = 53.418
+     - 103.418
+     - 153.418
+     - 203.418
+     - 253.418
+     - 303.418
+     - 353.418
+   * - 209.404
+     - top tile row, north edge
+     - VSS
+     - VDD_ARR
+     - VSS
+     - VDD_ARR
+     - VSS
+     - VDD_ARR
+     - VSS
+   * - 159.404
+     - top tile row
+     - VDD_ARR
+     - VSS
+     - VDD_ARR
+     - VSS
+     - VDD_ARR
+     - VSS
+     - VDD_ARR
+   * - 109.404
+     - spine
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 59.404
+     - bottom tile row
+     - VSS
+     - VDD_ARR
+     - VSS
+     - VDD_ARR
+     - VSS
+     - VDD_ARR
+     - VSS
+   * - 9.404
+     - bottom tile row, south edge
+     - VDD_ARR
+     - VSS
+     - VDD_ARR
+     - VSS
+     - VDD_ARR
+     - VSS
+     - VDD_ARR
+
+Both rails are 0.70 V. Power is that of the stressmark workload (every PE multiplying random data, every channel fused and toggling) in ``func`` at TT. The top's cells take the activity of the cluster's own run. Each tile counts with the 10.94 mW of the tile's own run (run ``tile-signoff``). Static drop is given against 0.70 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - domain
+     - bumps
+     - power (mW)
+     - current (mA)
+     - static drop at the cluster
+     - static drop inside the tile
+   * - VDD
+     - always-on top
+     - 4
+     - 15.3
+     - 21.9
+     - 2.09% (14.6 mV)
+     -
+   * - VDD_ARR
+     - tiles, switched by a package rail
+     - 14
+     - 87.5, eight tiles of 10.94
+     - 125.0
+     - 0.55% (3.84 mV)
+     - 0.17%
+   * - VSS
+     - common ground, joined in metal
+     - 17
+     - 102.8 returned
+     - 146.9
+     - 0.92% (6.46 mV)
+     - 0.19%
+
+The cluster's figures are from run ``cluster-signoff`` and the tile's from run ``tile-signoff``. The limit is 3% on each rail at 1.25 times the stressmark power, which is 2.4% at the stressmark, shared as 2.1% at the cluster and 0.3% inside the tile (Specification, section Power grid and IR budget). VDD passes with 0.01% to spare. Its worst cell is a clock buffer of the south strip.
 
 Clocks
 ------
@@ -49,27 +183,87 @@ Clocks
 
    * - clock
      - frequency
+     - mean arrival at the registers, SS / TT / FF (ps)
      - relation
    * - ``clk``
      - 1.0 GHz, 100 MHz during scan shift
-     - the reference of every boundary channel and of the power pins' synchronizers
+     - 663.2 / 505.7 / 414.4
+     - reference of every boundary channel, of the power pins and of ``rst_n``
    * - ``pclk``
      - 100 MHz
-     - asynchronous to ``clk``, with no frequency or phase relation needed
+     - 71.6 / 52.4 / 41.7
+     - asynchronous to ``clk``, with no frequency or phase relation; APB and scan chain 39
 
-The boundary channel budgets are counted from the mean arrival of ``clk`` at the cluster. The chip's clock tree must deliver ``clk`` to neighbouring clusters with their skew counted inside the budgets of the outside logic.
+Arrivals are from run ``cluster-signoff``. At SS the ``clk`` registers lie within 111.2 ps of one another, and the registers on port paths within 51.0 ps of the mean (51.5 ps at FF). The boundary budgets below count from the mean arrival, so the chip's clock tree must bring ``clk`` to the cluster pin that much ahead of the point that it balances with the outside logic, with the remaining skew counted inside the outside budgets. Both clocks must run whenever their domain is in use or in reset, also while VDD_ARR is off.
+
+Boundary timing
+---------------
+
+Budgets are outside the cluster, counted from the mean arrival of the port's clock, with a BUFx4_ASAP7_75t_R driver at every input and a 10 fF load at every output. A wire longer than that load belongs to the outside budget. Uncertainty is 30 ps for setup and 8 ps for hold in every mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - ``func`` and ``off``
+     - ``shift``
+   * - ``ch_*``
+     - 400 ps input and output delay on ``clk``
+     - 5 ns on ``clk`` at 10 ns
+   * - ``apb_*``
+     - 5 ns input and output delay on ``pclk``
+     - 5 ns on ``pclk``
+   * - ``scan_in``, ``scan_out``
+     - no function while ``scan_en`` is 0 and false-pathed in the constraints; sign-off holds them to the shift budget
+     - 5 ns, chains 0 to 38 on ``clk`` and chain 39 on ``pclk``
+   * - ``rst_n``, ``presetn``, ``pwr_req``, ``pwr_good``
+     - asynchronous, at most 1 ns from the pin to the first synchronizer stage, no hold check
+     - the same
+   * - ``pwr_ack``
+     - from a register, at most 1 ns to the pin, no hold check; the manager synchronizes it
+     - the same
+   * - ``scan_en``, ``test_mode``
+     - held at 0
+     - held at 1
+
+No mode times a change of ``scan_en`` or ``test_mode``, so each must settle before the next clock edge that uses it. A word handed to the cluster at one edge is in the facing tile's output register two edges later, and an outbound word leaves in the cycle of the tile's output register, so a hop from one cluster to the next takes three cycles. Neighbouring clusters connect channel to channel with the same width code at both ends. The APB slave starts an access at ``PSEL``, holds ``PREADY`` low until the access has crossed to ``clk`` and back, and reads neither ``PENABLE`` nor ``PPROT`` nor the two low address bits.
 
 Resets
 ------
 
-``rst_n`` (``clk`` domain) and ``presetn`` (``pclk`` domain) are asynchronous and low active. They may be asserted at any time, alone or together, and must each be held low for the minimum length given in the Interface specification (section Resets) with its clock running. At power-on ``rst_n`` must stay low until ``presetn`` has been low for its minimum length. A ``clk`` domain reset while the array is on takes the array out of service. The sequencer then powers it up again with the image cleared, which leaves every tile idle.
+Both resets are asynchronous and low active. Each passes a two-stage synchronizer and then drives synchronous resets, so its clock must run while it is low.
 
-VDD_ARR must stay off, and ``pwr_good`` low, from chip power-on until ``rst_n`` has been held for its minimum length with ``clk`` running and has ended. Until then the isolation registers are not known, and the clamps that they drive cannot be relied on.
+.. list-table::
+   :header-rows: 1
 
-Power manager
--------------
+   * - reset
+     - clock
+     - minimum low
+     - effect
+   * - ``rst_n``
+     - ``clk``
+     - 4 ``clk`` cycles
+     - image, sequencer, loader, edge stages and the ``clk`` side of the APB bridge cleared; tiles isolated with their clocks stopped; ``pwr_ack`` = 0
+   * - ``presetn``
+     - ``pclk``
+     - 4 ``pclk`` cycles
+     - APB slave and the ``pclk`` side of the bridge cleared; the array and the image keep running
 
-The power manager drives ``pwr_req`` and ``pwr_good`` and reads ``pwr_ack``. The handshake is four-phase: the manager changes ``pwr_req`` only while ``pwr_ack`` equals it. ``pwr_good`` must be 1 only while VDD_ARR is within its operating range.
+A reset acts at the third edge of its clock after the pin falls. From then on, for ``rst_n``, the inbound ready, every boundary valid and ``pwr_ack`` are 0. The order at chip power-on is fixed:
+
+#. Both clocks run, and ``rst_n`` and ``presetn`` are low. VDD_ARR is off and ``pwr_good`` is 0.
+#. ``presetn`` stays low for at least 4 ``pclk`` cycles. ``rst_n`` stays low until then, since the ``clk`` side of the bridge takes a request that it sees high when its reset ends, and the request of an APB side that has not been reset is unknown.
+#. ``rst_n`` stays low for at least 4 ``clk`` cycles and then rises.
+#. Only then may VDD_ARR be turned on and the power-up of the Power sequence note begin. Until the cluster reset has ended, the sequencer's registers are unknown and the clamps that they drive cannot be relied on.
+
+A reset of one domain alone leaves the other running. A ``clk`` domain reset while the array is on takes the array out of service: ``pwr_ack`` falls with ``pwr_req`` at 1, and the sequencer powers up again with the image cleared, which leaves every tile idle. Software then writes the image again and asks for a reload.
+
+Power manager and isolation
+---------------------------
+
+Every tile output passes a clamp, an AND gate in the always-on domain that holds it at 0 while isolated. The channel enable covers the channel outputs, and the ring enable covers the ring and scan outputs. Each enable is one register per tile in the sequencer, cleared while the synchronized ``pwr_good`` is low. While isolated the top drives every tile input valid and ready to 0. ``test_mode`` opens every clamp and runs every tile clock.
+
+The power manager drives ``pwr_req`` and ``pwr_good`` and reads ``pwr_ack``. The handshake is four-phase: the manager changes ``pwr_req`` only while ``pwr_ack`` equals it. ``pwr_good`` must be 1 only while VDD_ARR is within its range.
 
 .. list-table::
    :header-rows: 1
@@ -95,83 +289,129 @@ The power manager drives ``pwr_req`` and ``pwr_good`` and reads ``pwr_ack``. The
      - power-down running
      - keep VDD_ARR on and wait for ``pwr_ack`` to fall
 
-``pwr_ack`` = 0 with ``pwr_req`` = 1 after ``pwr_ack`` had been 1 tells the manager that the array was lost, either because ``pwr_good`` fell or because of a ``clk`` domain reset. The sequencer powers up again as soon as ``pwr_good`` is 1. After a fall of ``pwr_good`` the tiles are reloaded from the image as it stands. After a ``clk`` domain reset the image is cleared, so software writes it again and asks for a reload. VDD_ARR may be cut only when both ``pwr_req`` and ``pwr_ack`` are 0. The timelines, the reload and the fault case are given in the Power sequence note.
-
-Supplies and bumps
-------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - supply
-     - domain
-     - bumps over
-   * - VDD
-     - always-on top
-     - the spine row
-   * - VDD_ARR
-     - tiles, switched by a package rail
-     - the tile rows, in a checkerboard with VSS
-   * - VSS
-     - common ground, joined in metal
-     - all three rows
-
-Both rails have the same voltage. The bumps lie on a 50 um grid, with one row on the spine's centre line (y = 100 um from the south edge) and rows 50 um above and below it. The cluster must be placed so that a bump row of the chip lies on that line. The IR analysis assumes bump columns at x = 34 + 50k um (k = 0 to 6) from the west edge. The full map and the IR budget are given in the Specification (section Power grid and IR budget). Supplies are connected at M9 under each bump.
-
-Boundary timing
----------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - mode
-     - budget outside the cluster
-   * - ``ch_*``
-     - ``func``, ``off``
-     - 400 ps input delay and 400 ps output delay
-   * - ``apb_*``
-     - ``func``, ``off``
-     - 5 ns input and output delay on ``pclk``
-   * - ``pwr_req``, ``pwr_good``, ``rst_n``, ``presetn``
-     - every mode
-     - asynchronous, synchronized inside
-   * - every port
-     - ``shift``
-     - 5 ns
-
-The budgets are counted from the mean clock arrival and assume a BUFx4 driver and a 10 fF load at each pin. A wire longer than that load belongs to the outside budget. A word handed to the cluster at one edge is in the facing tile's output register two edges later, and an outbound word leaves in the cycle of the tile's output register, so a hop from one cluster to the next takes three cycles. Neighbouring clusters connect channel to channel with the same width code at both ends.
+``pwr_ack`` rises 795 ``clk`` cycles after the edge that takes ``pwr_good`` = 1, and falls 12 cycles after the edge that takes ``pwr_req`` = 0. After a fall of ``pwr_good`` the clamps close and ``pwr_ack`` falls 2 cycles after the edge that takes it. ``pwr_ack`` = 0 with ``pwr_req`` = 1, after ``pwr_ack`` had been 1, tells the manager that the array was lost, through a fall of ``pwr_good`` or a ``clk`` domain reset. VDD_ARR may be cut only while ``pwr_req`` and ``pwr_ack`` are both 0. The steps, the reload and the loss of ``pwr_good`` are given in the Power sequence note.
 
 Scan
 ----
 
-``scan_en`` enables shift and ``test_mode`` sets test mode. In ``test_mode`` the clamps are transparent and the tile clocks run, so VDD_ARR must be on and ``pwr_good`` high during scan test. There are 40 chains, each with its own ``scan_in`` and ``scan_out`` pin, mapped in the Interface specification (section Scan chains). Chains 0 to 31 are the tiles', 32 to 38 the top's ``clk`` chains and 39 its ``pclk`` chain. No chain crosses between domains or clocks, and no chain is longer than about 1,000 flip-flops. Chains shift at 100 MHz on ``clk`` and ``pclk``.
-
-Hand-off views
---------------
-
-Every view is built by the Makefile from a clean checkout. None exists yet, and each is planned for the hand-off milestone.
+``scan_en`` selects shift and ``test_mode`` selects test mode. In ``test_mode`` the clamps are transparent and the tile clocks run, so VDD_ARR must be on and ``pwr_good`` high during scan test. Every chain has its own ``scan_in`` and ``scan_out`` pin, shifts at 100 MHz, and holds registers of one clock and one domain only. Every register is scanned but the first stage of each synchronizer. A scan flop has only an inverted output, so a chain of odd length delivers its pattern inverted.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - contents
-   * - GDS
-     - the cluster, with the tiles merged
-   * - LEF
-     - abstract of the cluster, and of the tile
-   * - Liberty
-     - timing model of the cluster and of the tile, one file per corner (SS 0.63 V 100 C, FF), each written in a session of its own
-   * - netlist
-     - Verilog of the cluster and the tile after scan insertion and routing
-   * - SPEF
-     - parasitics of each level, per corner
-   * - SDC
-     - constraints by mode (``func``, ``off``, ``shift``)
-   * - UPF
-     - the two domains, their supplies and supply states
-   * - power-sequence note
-     - the Power sequence note, one page
+   * - chain
+     - clock
+     - flip-flops
+     - registers
+     - run
+   * - 4t + i (0 to 31)
+     - ``clk``
+     - 860 for i = 0 and 2, 861 for i = 1 and 3
+     - chain i of tile t (t = 4R + C for ``u_tile_rRcC``)
+     - ``tile-signoff``
+   * - 32 to 38
+     - ``clk``
+     - 722 (32 and 35) or 723 (33, 34, 36, 37 and 38)
+     - the top's ``clk`` registers
+     - ``cluster-signoff``
+   * - 39
+     - ``pclk``
+     - 87
+     - the APB slave
+     - ``cluster-signoff``
 
-The design is not signed off until a full sign-off run passes at both levels. The state of each view and its figures are recorded in ``runs/``.
+The 40 chains hold 32,682 scan flip-flops. The project's shift check passed through all 40 at the cluster's pins on the netlist of run ``cluster-signoff``. The tile chains reach the tiles from the cluster's pins and return through the ring clamps.
+
+Keep-out
+--------
+
+A keep-out of 20 x 20 um in the spine, at x = 261.224 to 281.224 um and y = 99.404 to 119.404 um, holds the chip's thermal diode and process monitor at the predicted hot spot. Its centre lies on the spine's centre line, one third of the width from the east edge. It takes no cells and no signals: the cluster's rows, rails and taps stop at its edges, a placement blockage covers it, and a routing obstruction on M1 to M7 keeps out every wire of those layers, supply straps included. Only the M8 and M9 supply meshes cross it. The cluster has no port for the diode or the monitor, and its netlist holds neither. The routed database of run ``cluster-signoff`` has no cell and no wire of M1 to M7 inside it.
+
+Corners, derates and models
+---------------------------
+
+Setup and hold are timed in ``func``, ``off`` and ``shift`` at three corners of the kit's libraries. OCV is a derate of 5%, early and late, on cells and nets at every corner, and clock uncertainty is 30 ps for setup and 8 ps for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - library conditions
+     - used for
+   * - SS
+     - 0.63 V, 100 C
+     - setup and hold in sign-off and in the flow's repair
+   * - TT
+     - 0.70 V, 25 C
+     - setup and hold in sign-off, power, clock slew
+   * - FF
+     - 0.77 V, 0 C
+     - setup and hold in sign-off and in the flow's repair
+
+The cluster times the tiles through the tile's timing models, one Liberty file per corner, each written in a session of its own from the tile's final database with its extracted parasitics and built clock tree, under the tile's ``func`` constraints. These views rest on a typical-only or estimated model:
+
+* Parasitics. The kit has one set of RC rules, so one extraction serves SS, TT and FF, and wire capacitance is the same at every corner (38.6 pF in the cluster and 28.7 pF in the tile). Every timing view, the tile's models included, has the same wires at its slow and fast corner, so no corner covers a change of the wires.
+* Power and IR. Power is at TT only, and its activity comes from a simulation without cell delays, so glitch power is left out. The cluster counts each tile with the fixed 10.94 mW of the tile's own workload run, not with the tile's activity in the cluster's run, so the VDD_ARR figures at the cluster are estimates.
+* Clock slew is judged at TT only.
+* Flat timing across both levels has 1,944 drivers in the tile netlists without parasitics, so its figures are estimates.
+
+The design has no memory macro and no other model of its own; all storage is flip-flops.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the tile's views and the cluster to its merged GDS, and collects the views below into ``build/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - view
+     - contents
+   * - tile
+     - LEF
+     - abstract of the tile, its occupied layers covered
+   * - tile
+     - Liberty
+     - timing model at SS, TT and FF
+   * - tile
+     - netlist, SDC
+     - Verilog after scan and routing, taps and fill removed; the ``func`` constraints that the models were written with
+   * - tile
+     - SPEF, GDS
+     - extracted parasitics and layout of the signed-off tile
+   * - cluster
+     - GDS
+     - the cluster with the tile's layout merged
+   * - cluster
+     - netlist, SPEF, SDC
+     - Verilog of the routed top with the tiles as instances, its parasitics, and the ``func`` constraints as the flow wrote them; the constraints of every mode are in the repository
+   * - cluster
+     - UPF
+     - the two domains, their supplies, supply states and isolation
+
+The cluster has no LEF and no Liberty view of its own. Pin positions are those of the table above, and the cluster's boundary timing is given by its budgets.
+
+Open items
+----------
+
+The tile is signed off (run ``tile-signoff``). The cluster is not. In run ``cluster-signoff`` slack is met in every mode and corner, IR, DRC, LVS and the gate-level bench pass, and these checks remain open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - limit
+   * - port registers from the mean clock arrival
+     - 51.0 ps at SS, at the channel enable register of tile 3
+     - 50 ps
+   * - clock slew at TT
+     - 198.8 ps on 20 of 5,152 clock pins, leaf nets in the spine
+     - 60 ps
+   * - slew
+     - 347 ps at SS at the port buffer of ``scan_in[25]``
+     - 320 ps
+   * - flat timing across both levels
+     - setup -2.6 ps in ``func`` at SS
+     - 0
