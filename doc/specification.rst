@@ -3,7 +3,7 @@ Specification
 
 The cluster is the switchable array domain of one of the sixteen clusters of a 4D imaging-radar processor. Eight tiles on a 4 x 2 mesh route and multiply data in 32-bit channels whose width is set per channel. An always-on top around them holds the APB4 slave, the configuration image and its ring loader, the elastic stages of the twelve boundary channels, the isolation clamps and the power sequencer. The tiles run on the switched rail VDD_ARR, which the chip's power manager turns off through a package rail in short-range modes, and the top runs on VDD. The design is built in ASAP7 for a 1.0 GHz clock, at about 214,000 placed cells with no macros. All storage is flip-flops.
 
-What is seen at the ports and registers is specified in the Interface specification, and this document does not repeat it. The sizes given here follow from the cell estimate and will be corrected from the first synthesis and from the first routed tile. Measured figures are filled in from the runs recorded in ``runs/``.
+What is seen at the ports and registers is specified in the Interface specification, and this document does not repeat it. The plan sized the design from the cell estimate. The sizes below are as built, corrected from the first synthesis and from the first routed tile, and every measured figure names the run, recorded in ``runs/``, that produced it.
 
 Levels
 ------
@@ -32,7 +32,11 @@ The tile is hardened and signed off whole before the cluster, which reads the ti
      - M1 to M7
      - VDD, VSS, and VDD_ARR passed to the tiles
 
-M8 and M9 carry power only. The tile's parameter ``RETIME_DEPTH`` sets its size. It is planned at 4 and may be set from 2 to 6 after the first synthesis, to the value that comes nearest 25,000 placed cells. It is the default of the tile's RTL, so the cluster instantiates the tile without an override. The compiler's balancing range follows the depth, and the throughput does not depend on it.
+M8 and M9 carry power only.
+
+The tile is near its estimate: 25,581 placed cells with scan, and 28,648 after the clock tree and repair, taps and fill aside (run ``tile-signoff``). The top is about twice its estimate. Synthesis gave 31,045 cells, 23,402 of them neither buffers nor ties, with 5,152 flip-flops (run ``cluster-synth-first``). Placement before scan left 25,586 cells (run ``cluster-place-1ghz``), and the routed top has 30,695 cells of 4,474 um2 (run ``cluster-signoff``). The configuration image makes most of the difference. It holds a copy of the 48 configuration bytes of every tile, 3,072 flip-flops with a write enable per byte, read through a one-hot select of its 96 words, and it placed as 12,467 cells, nearly the whole estimate of the top (run ``cluster-place-1ghz``). The twelve edge stages hold 1,392 flip-flops more, so the two units hold 4,464 of the top's 5,152. The image is what every reload reads, and no unit of the top was cut to reach the estimate. With its eight tiles the cluster has 259,879 routed cells, taps and fill aside (8 x 28,648 + 30,695, runs ``tile-signoff`` and ``cluster-signoff``), against the 214,000 planned, and 217,034 synthesized cells without buffers and ties (run ``cluster-signoff``).
+
+The tile's parameter ``RETIME_DEPTH`` sets its size. It is planned at 4 and may be set from 2 to 6 after the first synthesis, to the value that comes nearest 25,000 placed cells. It is the default of the tile's RTL, so the cluster instantiates the tile without an override. The compiler's balancing range follows the depth, and the throughput does not depend on it.
 
 Tile
 ----
@@ -180,43 +184,57 @@ Tiles are square and placed at 54% utilization, which leaves the wire-bound cros
 
    s = \sqrt{1.25 \, A_{synth} / 0.54}
 
-rounded up to a multiple of 0.064 um, the track pitch of M6 and M7 across their direction. The side is set from the first synthesis and corrected once from the first routed tile. The estimate gives 66 to 76 um, which corresponds to a synthesized area of 1,880 to 2,500 um2 (for example 0.54 x 76 x 76 / 1.25 = 2,495 um2). The dimensions below follow from 76 um.
+rounded up to a multiple of 0.064 um, the track pitch of M6 and M7 across their direction. The side is set from the first synthesis and corrected once from the first routed tile. The plan's estimate gave 66 to 76 um, for a synthesized area of 1,880 to 2,500 um2.
 
-The first synthesis gave 3,337.1 um2 and a side of 87.872 um. Scan, the tree and repair then added only a sixth, so the first routed tile filled 51% of its core with 3,866 um2 of cells and taps. The side was corrected once from that area, to the multiple of 0.064 um nearest to the core that 3,866 um2 fills at 54%, plus the two core margins of 0.54 um: 85.696 um. The signed-off tile fills 54.4% of its 84.51 um core (run tile-signoff). The cluster outline follows from the tile's abstract, so its dimensions grow with the side as the formulas below give.
+The first synthesis gave 3,337.1 um2 and a side of 87.872 um (run ``tile-synth-first``). Scan, the tree and repair then added only a sixth, so the first routed tile filled 51% of its core with 3,866 um2 of cells and taps (run ``tile-route-first``). The side was corrected once from that area, to the multiple of 0.064 um nearest to the core that 3,866 um2 fills at 54%, plus the two core margins of 0.54 um: 85.696 um. The signed-off tile fills 54.4% of its 84.51 um core (run ``tile-signoff``). The cluster outline follows from the tile's abstract, and every dimension below follows from the side of 85.696 um.
 
 Cluster outline
 ~~~~~~~~~~~~~~~
 
 The tiles stand in two rows of four facing a horizontal spine. Top-row tiles are placed R0 and bottom-row tiles MX, so every tile's south edge faces the spine, and the bottom row's ``n`` channels face the south boundary.
 
+The plan sets the regions around the tiles: a west strip 24 um wide, an east strip 10 um wide, north and south strips 10 um tall, channels 10 um wide between the tile columns and a spine 28 um tall. For a side ``s`` the width is then 64 + 4s and the height 48 + 2s. The floorplan rounds the width up to the 0.054 um site and the height up to the 0.270 um row, so the side of 85.696 um gives a die of 406.836 x 219.510 um (from 406.784 and 219.392 um), an aspect ratio of 1.85, near the 2:1 asked for. The core is inset 0.864 um at the west and east edges and 1.080 um at the south and north edges, on the row grid, and measures 405.108 x 217.350 um. Each tile then moves from its planned corner by up to eight sites and eight rows, to the position at which its pins lie on the top's M5 and M4 tracks, and each mirrored tile moves 2 nm off its row so that its M4 pins lie exactly on tracks. The regions as built are these (run ``cluster-signoff``).
+
 .. list-table::
    :header-rows: 1
 
    * - region
-     - size
+     - as built (um)
      - holds
    * - west strip
-     - 24 um wide
+     - x = 0 to 23.760
      - APB, power control, clocks, resets and test pins, the two west boundary channels, the sequencer, image and loader
-   * - east strip
-     - 10 um wide
-     - the two east boundary channels and their stages
-   * - north and south strips
-     - 10 um tall
-     - four boundary channels each and their stages
+   * - tile columns 0 to 3
+     - x from 23.760, 119.664, 215.568 and 311.040, each 85.696 wide
+     - ``u_tile_r0cC`` above the spine and ``u_tile_r1cC`` below it
    * - channels between tile columns
-     - 10 um wide
+     - 10.208, 10.208 and 9.776 wide, west to east
      - clamps of the east-west tile links
+   * - east strip
+     - x = 396.736 to 406.836
+     - the two east boundary channels and their stages
+   * - south strip
+     - y = 0 to 9.992
+     - four boundary channels and their stages
+   * - bottom tile row
+     - y = 9.992 to 95.688
+     - the tiles of row 1, MX
    * - spine
-     - 28 um tall, full width
+     - y = 95.688 to 123.120, 27.432 tall, full width
      - clamps of the vertical tile links, clock trunk, tile clock gates, ring and reset routing
+   * - top tile row
+     - y = 123.120 to 208.816
+     - the tiles of row 0, R0
+   * - north strip
+     - y = 208.816 to 219.510
+     - four boundary channels and their stages
    * - keep-out
-     - 20 x 20 um in the spine
+     - x = 261.224 to 281.224, y = 99.404 to 119.404
      - the thermal diode and process monitor; no cells and no signal wires on M1 to M7
 
-The width is 24 + 4 x 76 + 3 x 10 + 10 = 368 um and the height is 10 + 76 + 28 + 76 + 10 = 200 um, an aspect ratio of 1.84, near the 2:1 asked for. For a general side ``s`` the width is 64 + 4s and the height 48 + 2s. Tile column ``C`` starts at x = 24 + 86C, so the columns span 24 to 100, 110 to 186, 196 to 272 and 282 to 358 um. The rows span y = 10 to 86 (bottom) and 114 to 190 (top), and the spine y = 86 to 114.
+The keep-out is 20 x 20 um, centred on the spine's centre line with its centre one third of the width from the east edge, at x = 406.836 x 2/3 = 271.224 um and y = 109.404 um. It lies within the x span of column 2, 215.568 to 301.264 um. Horizontal routes in the spine pass it in two bands of 3.716 um above and below it. The rows stop at its edges, so it holds no rail, tap or cell, and a routing obstruction covers it on M1 to M7.
 
-The keep-out is centred on the spine, with its centre one third of the width from the east edge, at x = 368 x 2/3 = 245.3 um and y = 100 um. It spans x = 235.3 to 255.3 um and y = 90 to 110 um, which lies within the x span of column 2. Horizontal routes in the spine pass it in the two bands of (28 - 20) / 2 = 4 um above and below it. The 10 um channels are narrower than the 14 um below which the stock command places no taps, so their taps are placed by script.
+The plan expected the stock tap command to leave rows under 14 um without taps, so the floorplan adds a tap wherever a row runs longer than the tap distance without one. The stock command put taps at both ends of every row, the 10 um channel rows included, and the floorplan added none (runs ``cluster-place-1ghz`` and ``cluster-signoff``).
 
 Pins
 ~~~~
@@ -244,7 +262,7 @@ For a side ``s`` the keep-out spans x = (98 + 8s)/3 to (158 + 8s)/3 and column 2
      - 10.0
      - 8.4
 
-Both margins grow with the side, so every side from 66 to 80 um leaves at least 5 um. The pins fit in their spans at the smallest side. A channel has 80 pins (32 data, 4 valid and 4 ready in each direction), which at one pin every four M5 tracks (0.192 um) take 15.4 um of the 26.4 um western span. The 30 control pins take 5.8 um of the 7.9 um eastern span.
+Both margins grow with the side, so every side from 66 to 80 um leaves at least 5 um, and the built side of 85.696 um more. The pins fit in their spans at the smallest side. A channel has 80 pins (32 data, 4 valid and 4 ready in each direction), which at one pin every four M5 tracks (0.192 um) take 15.4 um of the 26.4 um western span. The 30 control pins take 5.8 um of the 7.9 um eastern span. In the built tile the channel pins' centres span x = 0.396 to 33.900 um along the south edge and the control pins' 75.564 to 85.548 um (run ``tile-signoff``). In column 2 the channel pins therefore end 11.756 um west of the keep-out and the control pins begin 9.908 um east of it (run ``cluster-signoff``).
 
 Boundary channel pins of the cluster lie in the strip of their side, over the tile channel that they serve (see the Interface specification, section Boundary channels). APB, power control, clocks, resets and test pins are on the west side.
 
@@ -256,21 +274,30 @@ Each channel's FIFO and output register sit against its own edge, and the crossb
 Power grid and IR budget
 ------------------------
 
-Bumps lie on a 50 um grid with one row on the spine's centre line. Over the tile rows VDD_ARR and VSS alternate in a checkerboard, and along the spine VDD and VSS alternate. The map below assumes columns centred on the outline at x = 34 + 50k um (k = 0 to 6). The column offset is set by the chip's bump grid.
+Bumps lie on a 50 um grid with one row on the spine's centre line and the columns centred on the outline. The cluster carries a bump at every site whose pad, 16 um square, lies inside its outline. The rows 100 um from the spine's centre line are present when the tile side ``s`` is at least 84 um, and a fourth column on each side when ``s`` is at least 88 um, so the built side of 85.696 um gives five rows of seven bumps. Over the tile rows VDD_ARR and VSS alternate in a checkerboard, which the outer rows continue, and along the spine VDD and VSS alternate. The map below is the built one (run ``cluster-signoff``), with the columns at x = 53.418 + 50k um (k = 0 to 6) and the rows at y = 9.404 + 50j um (j = 0 to 4). The column offset must match the chip's bump grid.
 
 .. list-table::
    :header-rows: 1
 
    * - y (um)
      - over
-     - x = 34
-     - 84
-     - 134
-     - 184
-     - 234
-     - 284
-     - 334
-   * - 150
+     - x = 53.418
+     - 103.418
+     - 153.418
+     - 203.418
+     - 253.418
+     - 303.418
+     - 353.418
+   * - 209.404
+     - top tile row, north edge
+     - VSS
+     - VDD_ARR
+     - VSS
+     - VDD_ARR
+     - VSS
+     - VDD_ARR
+     - VSS
+   * - 159.404
      - top tile row
      - VDD_ARR
      - VSS
@@ -279,7 +306,7 @@ Bumps lie on a 50 um grid with one row on the spine's centre line. Over the tile
      - VDD_ARR
      - VSS
      - VDD_ARR
-   * - 100
+   * - 109.404
      - spine
      - VDD
      - VSS
@@ -288,7 +315,7 @@ Bumps lie on a 50 um grid with one row on the spine's centre line. Over the tile
      - VDD
      - VSS
      - VDD
-   * - 50
+   * - 59.404
      - bottom tile row
      - VSS
      - VDD_ARR
@@ -297,26 +324,17 @@ Bumps lie on a 50 um grid with one row on the spine's centre line. Over the tile
      - VSS
      - VDD_ARR
      - VSS
+   * - 9.404
+     - bottom tile row, south edge
+     - VDD_ARR
+     - VSS
+     - VDD_ARR
+     - VSS
+     - VDD_ARR
+     - VSS
+     - VDD_ARR
 
-This gives 21 bumps: 7 VDD_ARR, 4 VDD and 10 VSS. Each VDD_ARR bump serves about 8 x 76 x 76 / 7 = 6,600 um2 of tile. VDD_ARR bumps are about 50 x 1.41 = 71 um apart, so the M8 and M9 straps are wide. The bumps are given to sign-off as source points on the M9 straps under their pads.
-
-The cluster carries a bump at every site of this grid whose pad, 16 um square, lies inside its outline. The rows 100 um from the spine's centre line are therefore present when the tile side ``s`` is at least 84 um, and a fourth column on each side when ``s`` is at least 88 um. For the sides from 84 to 88 um the map has five rows of seven bumps. The two outer rows continue the checkerboard of the tile rows.
-
-.. list-table::
-   :header-rows: 1
-
-   * - rail
-     - bumps, three rows (s below 84 um)
-     - bumps, five rows (s from 84 to 88 um)
-   * - VDD
-     - 4
-     - 4
-   * - VDD_ARR
-     - 7
-     - 14
-   * - VSS
-     - 10
-     - 17
+This gives 35 bumps: 14 VDD_ARR, 4 VDD and 17 VSS. Each VDD_ARR bump serves about 8 x 85.696 x 85.696 / 14 = 4,200 um2 of tile. VDD_ARR bumps are about 50 x 1.41 = 71 um apart, so the M8 and M9 straps are wide. The bumps are given to sign-off as source points on the M9 straps under their pads.
 
 The M9 straps under a pad are cut to the length of their bump row and belong to the bump's net, so every strap under a pad is a strap of its own net. The bump's source points for sign-off are the centres of the M8 to M9 via arrays of its net under the pad. They are written from the cluster's floorplan database, and a check compares the committed points with those written from the current floorplan.
 
