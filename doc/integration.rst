@@ -317,7 +317,7 @@ Scan
    * - 39
      - ``pclk``
      - 87
-     - the top's ``pclk`` registers, in the APB slave
+     - the top's ``pclk`` registers
      - ``cluster-signoff``
 
 The 40 chains hold 32,682 scan flip-flops. The project's shift check passed through all 40 at the cluster's pins on the netlist of run ``cluster-signoff``. The tile chains reach the tiles from the cluster's pins and return through the ring clamps.
