@@ -94,3 +94,102 @@ proc release_regions {} {
   puts "release_regions: $released placement regions released"
 }
 
+
+proc report_timing_summary {stage} {
+  report_clock_arrival $stage
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
+# setup, then hold at both corners, with the flow's margins for extraction
+# and for flat timing
+proc repair_with_margins {} {
+  global setup_margin hold_margin
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
+}
+
+# global route, a quarter of each layer's tracks held back
+proc global_route_first {} {
+  global min_routing_layer max_routing_layer build
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+  pin_access
+  global_route -congestion_iterations 30 -congestion_report_file $build/5_1_congestion.rpt -verbose
+  estimate_parasitics -global_routing
+  report_timing_summary 5_1_grt_first
+}
+
+# the nets that repair changed are routed again
+proc reroute_repaired {} {
+  global build
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair.rpt
+  check_placement -verbose
+}
+
+# Fill, the final database, DEF, netlist and GDS, then extracted timing.
+# Blocks placed in the design bring their abstracts and layouts.
+proc finish_layout {block_lefs block_gds} {
+  global build design vt_list platform_dir sdc_file
+
+  # Every row is filled with plain filler, each gap with the Vt of its
+  # neighbours. Decap added after routing could break spacing to the wires.
+  set fillers {}
+  foreach vt $vt_list {
+    lappend fillers FILLER_ASAP7_75t_[vt_tag $vt] FILLERxp5_ASAP7_75t_[vt_tag $vt]
+  }
+  filler_placement $fillers
+  check_placement -verbose
+  global_connect
+
+  # database, DEF and netlist ahead of extraction, which drops the router's patches
+  save_stage final
+  write_def $build/final.def
+  write_verilog $build/6_final.v
+
+  # GDS streamed by KLayout with the platform's layer map. The run-time
+  # technology file names the LEFs by absolute path, so the vias and blocks
+  # are found wherever the DEF lies.
+  set source [open $platform_dir/KLayout/asap7.lyt]
+  set technology [read $source]
+  close $source
+  set lef_paths [join [lmap lef [concat [lef_files $vt_list] $block_lefs] {string cat <lef-files> [file normalize $lef] </lef-files>}] ""]
+  regsub {<lef-files>.*</lef-files>} $technology $lef_paths technology
+  set target [open $build/klayout.lyt w]
+  puts -nonewline $target $technology
+  close $target
+  exec klayout -zz -rd design_name=$design -rd in_def=$build/final.def \
+    -rd in_files=[join [concat [gds_files $vt_list] $block_gds] " "] -rd seal_file= -rd layer_map= \
+    -rd out_file=$build/final_partial.gds -rd tech_file=$build/klayout.lyt \
+    -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+  file rename -force $build/final_partial.gds $build/final.gds
+
+  # extracted parasitics, one rule set for every corner
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build/final.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/final.spef
+  }
+
+  # The SDC is read after the parasitics, as sign-off reads it, so that the
+  # port delays count from the extracted mean arrival. The test inputs keep
+  # their case analysis.
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  write_sdc -no_timestamp $build/final.sdc
+
+  report_clock_arrival 6_final
+  report_stage 6_final
+  foreach corner {slow fast} {
+    set setup [sta::worst_slack -corner $corner -max]
+    set total [sta::total_negative_slack -corner $corner -max]
+    set hold [sta::worst_slack -corner $corner -min]
+    puts [format "6_final: %s WNS %.1f ps, TNS %.1f ps, hold %.1f ps (func, extracted)" $corner $setup $total $hold]
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_wire_length -summary -detailed_route
+  report_cells 6_final
+}

@@ -25,14 +25,9 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 free_test_inputs
 estimate_parasitics -placement
-report_clock_arrival 4_cts_tree
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+report_timing_summary 4_cts_tree
 
-# setup, then hold at both corners
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_with_margins
 detailed_placement
 check_placement -verbose
 global_connect
