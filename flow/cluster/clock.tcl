@@ -23,3 +23,9 @@ set clock_delay_limit 200
 # repair after the tree, with margins for extraction and for flat timing
 set setup_margin 10
 set hold_margin 12
+
+# Each tile's own registers in the top, one per tile in each of these arrays.
+# They and the tile clock gates are clocked through trunks of buffers no more
+# than this far apart (um).
+set tile_control_registers {u_power_seq.clock_on u_power_seq.tile_reset_n u_power_seq.ring_open u_power_seq.channel_open u_cfg_loader.ring_shift u_cfg_loader.ring_commit}
+set trunk_segment 50

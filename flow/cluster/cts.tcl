@@ -102,9 +102,24 @@ proc region {inst} {
   return spine
 }
 
+# Each tile's control registers (clock enable, reset, ring and isolation
+# enables) are a branch of their own, as are the tile clock gates, since both
+# lie too thinly along the spine for the tree builder, which served them by
+# leaf nets of up to 150 um and clock slews of 200 ps.
+proc tile_control {inst} {
+  global tile_control_registers
+  set name [string map {\\ ""} [$inst getName]]
+  foreach base $tile_control_registers {
+    if {[string first "$base\[" $name] == 0 && [scan [string range $name [string length $base] end] {[%d]} index] == 1} {
+      return $index
+    }
+  }
+  return -1
+}
+
 set port_box [[$block findBTerm $clock_port] getBBox]
 set root_master [$db findMaster $clock_root_buffer]
-set branches {tiles west north south east spine}
+set branches {tiles west north south east spine controls}
 foreach branch $branches {
   set root($branch) [odb::dbInst_create $block $root_master clock_${branch}_root]
   place_near $root($branch) [$port_box xMax] [$port_box yMin]
@@ -117,7 +132,13 @@ set roots [lmap branch $branches {set root($branch)}]
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {$inst in $roots} continue
-  set branch [expr {$inst in $tile_gates ? "tiles" : [region $inst]}]
+  if {$inst in $tile_gates} {
+    set branch tiles
+  } elseif {[tile_control $inst] >= 0} {
+    set branch controls
+  } else {
+    set branch [region $inst]
+  }
   set branch_of([$inst getName]) $branch
   incr sinks($branch)
   $iterm disconnect
@@ -132,13 +153,92 @@ foreach branch $branches {
 }
 set branches [lmap branch $branches {expr {$sinks($branch) ? $branch : [continue]}}]
 
-# The tree is built without sink clustering, as in the tile. The nets behind
-# the tile clock gates each drive one tile pin and need no tree.
+# Trunks of the tile clock gates and the tile control registers: a balanced
+# binary tree over the four tile columns, one tap a column between its two
+# tiles' clock pins, and no wire longer than the trunk segment. A tile's
+# control registers are moved to its clock gate, where its tap lies.
+set dbu [$block getDbUnitsPerMicron]
+set trunk_master [$db findMaster $clock_root_buffer]
+set trunk_count 0
+
+proc trunk_buffer {branch x y input} {
+  global block trunk_master trunk_count
+  set buffer [odb::dbInst_create $block $trunk_master clock_${branch}_trunk_$trunk_count]
+  place_near $buffer [expr {round($x)}] [expr {round($y)}]
+  [$buffer findITerm A] connect $input
+  set net [odb::dbNet_create $block clock_${branch}_trunk_net_$trunk_count]
+  [$buffer findITerm Y] connect $net
+  incr trunk_count
+  return $net
+}
+
+proc trunk_wire {branch input x0 y0 x y} {
+  global trunk_segment dbu
+  set length [expr {(abs($x - $x0) + abs($y - $y0)) / $dbu}]
+  set pieces [expr {max(1, int(ceil($length / $trunk_segment)))}]
+  for {set k 1} {$k <= $pieces} {incr k} {
+    set input [trunk_buffer $branch [expr {$x0 + ($x - $x0) * $k / $pieces}] [expr {$y0 + ($y - $y0) * $k / $pieces}] $input]
+  }
+  return $input
+}
+
+proc trunk_tree {branch input x0 y0 taps} {
+  set x [expr {[tcl::mathop::+ {*}[lmap tap $taps {lindex $tap 0}]] / double([llength $taps])}]
+  set y [expr {[tcl::mathop::+ {*}[lmap tap $taps {lindex $tap 1}]] / double([llength $taps])}]
+  set net [trunk_wire $branch $input $x0 $y0 $x $y]
+  if {[llength $taps] == 1} {
+    foreach iterm [lindex $taps 0 2] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    return
+  }
+  set half [expr {[llength $taps] / 2}]
+  trunk_tree $branch $net $x $y [lrange $taps 0 [expr {$half - 1}]]
+  trunk_tree $branch $net $x $y [lrange $taps $half end]
+}
+
+foreach gate $tile_gates pin $tile_clock_pins {
+  regexp {g_tile\[([0-9]+)\]} [string map {\\ ""} [$gate getName]] -> index
+  regexp {u_tile_r[0-9]+c([0-9]+)} $pin -> column
+  set gate_of_tile($index) $gate
+  set column_of_tile($index) $column
+  lappend column_gates($column) $gate
+}
+foreach iterm [$branch_net(controls) getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isOutputSignal]} continue
+  lassign [$gate_of_tile([tile_control $inst]) getLocation] x y
+  place_near $inst $x $y
+  lappend column_controls($column_of_tile([tile_control $inst])) [$inst findITerm CLK]
+}
+foreach branch {tiles controls} {
+  set taps {}
+  for {set column 0} {$column < 4} {incr column} {
+    set xs {}
+    set ys {}
+    foreach gate $column_gates($column) {
+      lassign [$gate getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set tap_sinks [expr {$branch eq "tiles" ? [lmap gate $column_gates($column) {$gate findITerm CLK}] : $column_controls($column)}]
+    lappend taps [list [expr {[tcl::mathop::+ {*}$xs] / 2.0}] [expr {[tcl::mathop::+ {*}$ys] / 2.0}] $tap_sinks]
+  }
+  set taps [lsort -real -index 0 $taps]
+  lassign [$root($branch) getLocation] x0 y0
+  trunk_tree $branch $branch_net($branch) $x0 $y0 $taps
+}
+puts "cts: $trunk_count trunk buffers for the tile clock gates and control registers"
+
+# The other branches are built without sink clustering, as in the tile. The
+# nets behind the tile clock gates each drive one tile pin and need no tree.
 set_wire_rc -clock -layer $clock_wire_layer
 repair_clock_inverters
 set pclk_net [[[$block findBTerm pclk] getNet] getName]
+set tree_branches [lmap branch $branches {expr {$branch in {tiles controls} ? [continue] : "clock_$branch"}}]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -clk_nets [concat [lmap branch $branches {string cat clock_ $branch}] $pclk_net] \
+  -clk_nets [concat $tree_branches $pclk_net] \
   -repair_clock_nets -apply_ndr none
 release_regions
 detailed_placement
@@ -194,10 +294,10 @@ proc add_delay {branch count} {
   for {set k 0} {$k < $count} {incr k} {
     set input [$root($branch) findITerm A]
     set feed [$input getNet]
-    set buffer [odb::dbInst_create $block $delay_master clock_delay_$delay_buffers]
+    set buffer [odb::dbInst_create $block $delay_master clock_delay_buffer_$delay_buffers]
     set location [$root($branch) getLocation]
     place_near $buffer [lindex $location 0] [lindex $location 1]
-    set net [odb::dbNet_create $block clock_delay_$delay_buffers]
+    set net [odb::dbNet_create $block clock_delay_net_$delay_buffers]
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     $input disconnect
@@ -227,7 +327,7 @@ set drives [lmap size {2 3 4 5 6f 8 10 12} {primary_cell BUFx$size $vt_list}]
 set target [tcl::mathfunc::max {*}[lmap branch $balanced {dict get [branch_arrivals] $branch}]]
 foreach branch $balanced {
   set first [[[$root($branch) findITerm A] getNet] getFirstOutput]
-  if {$first eq "NULL" || ![string match clock_delay_* [[$first getInst] getName]]} continue
+  if {$first eq "NULL" || ![string match clock_delay_buffer_* [[$first getInst] getName]]} continue
   set buffer [get_cells [[$first getInst] getName]]
   set best {}
   foreach drive $drives {
@@ -256,14 +356,10 @@ read_sdc $sdc_file
 free_test_inputs
 estimate_parasitics -placement
 report_branches 4_cts_tree
-report_clock_arrival 4_cts_tree
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+report_timing_summary 4_cts_tree
 
-# setup, then hold at both corners
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_with_margins
+repair_scan_input_hold
 detailed_placement
 check_placement -verbose
 global_connect

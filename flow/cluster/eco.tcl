@@ -6,17 +6,6 @@ set ::clock_tree_built 1
 load_cluster_stage 5_route.odb
 set block [ord::get_db_block]
 
-# The tree step gives each delay buffer and its output net one name, which a
-# Verilog netlist cannot hold, so the nets take a suffix.
-set renamed 0
-foreach net [$block getNets] {
-  if {[regexp {^clock_delay_[0-9]+$} [$net getName]]} {
-    $net rename [$net getName]_net
-    incr renamed
-  }
-}
-puts "5_eco: $renamed delay buffer nets renamed"
-
 # parasitics of the routed wires, then the SDC again so that the port delays
 # count from the extracted mean arrival
 define_process_corner -ext_model_index 0 X
@@ -27,26 +16,32 @@ foreach corner {slow fast} {
 }
 read_sdc $sdc_file
 free_test_inputs
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+report_timing_summary 5_eco_routed
 
+# what is left to repair on the routed wires
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+puts [format "5_eco: routed WNS %.1f ps, hold %.1f ps, %d slew, capacitance and fanout misses" $setup $hold $electrical]
+if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+  puts "5_eco: nothing to repair, the routed database is kept"
+  save_stage 5_eco
+  exit
+}
+
+# first round on the extracted wires of the nets that exist
 global_route -start_incremental
-
-# Slew at the input ports' buffers and the last setup miss, with the flow's
-# margins. The resizer keeps no parasitics of its own here (EST-0027) and
-# judges new and changed nets without their wires, which let one port
-# buffer's slew through.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_scan_input_hold
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_eco_congestion.rpt
 
-# Scan inputs: the functional SDC false-paths them, and in shift their data
-# meets the first flop with no input delay after the mean arrival, where the
-# top's west branch clocks later. Their hold is repaired here with the false
-# path lifted; their setup has the whole 10 ns of shift, so the
-# functional-period setup that repair sees on them is allowed.
-unset_path_exceptions -from [get_ports {scan_in[*]}]
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
-
+# The resizer keeps no parasitics of the nets it made or changed (EST-0027),
+# so a second round judges every net on its global route.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 check_placement -verbose
 
@@ -60,7 +55,7 @@ foreach net [$block getNets] {
   incr cleared
 }
 puts "5_eco: wires of $cleared nets cleared"
-global_route -end_incremental -congestion_report_file $build/5_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/5_eco_congestion_repair.rpt
 global_connect
 
 detailed_route -output_drc $build/5_eco_drc.rpt -verbose 1

@@ -14,3 +14,16 @@ proc load_cluster_stage {odb} {
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
   set_dont_use $dont_use
 }
+
+# Scan inputs: the functional SDC false-paths them, and in shift their data
+# meets the first flop with no input delay after the mean arrival, where the
+# top's west branch clocks later. Their hold is repaired with the false path
+# lifted, and the SDC is then read again. Their setup has the whole 10 ns of
+# shift, so the functional-period setup that repair sees on them is allowed.
+proc repair_scan_input_hold {} {
+  global sdc_file hold_margin
+  unset_path_exceptions -from [get_ports {scan_in[*]}]
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
+  read_sdc $sdc_file
+  free_test_inputs
+}

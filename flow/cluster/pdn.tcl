@@ -115,8 +115,10 @@ for {set index 0} {$index < $count} {incr index} {
 # each piece takes the net of its bump; the cut lies on the spine's edge
 # next to the spine row and halfway between two tile-row bumps. Elsewhere M9
 # runs the full height: VDD_ARR and VSS in turn over the tile columns, VDD and
-# VSS in turn over the channels and the west and east strips, which feeds VDD
-# from the spine to the outer strips.
+# VSS in turn over the channels and the west and east strips. Every third
+# VDD_ARR strap over the tiles carries VDD instead, since VDD has bumps only on
+# the spine and the north and south strips draw it from there; with the
+# channels alone the south strip's clock buffers dropped 2.09% against 2.1%.
 proc row_limits {rows index} {
   global spine_bottom spine_top mesh_y1 mesh_y2 mesh_gap
   lassign [lindex $rows $index] j y
@@ -186,8 +188,10 @@ for {set index 0} {$index < $count} {incr index} {
   }
   if {$index % 2} {
     set net $ground_net
+  } elseif {$over_tile && $index % 6 != 0} {
+    set net $array_power_net
   } else {
-    set net [expr {$over_tile ? $array_power_net : $power_net}]
+    set net $power_net
   }
   strap $net M9 $x $mesh_y1 $right $mesh_y2
 }
