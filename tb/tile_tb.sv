@@ -198,6 +198,10 @@ module tile_tb;
     int partial_percent = 0;
     bit first_cycle_offer = 1'b0;
 
+    // the neighbours' width codes, which a reset of the tile alone leaves as they were
+    logic [1:0] link_width [4];
+    bit neighbours_kept = 1'b0;
+
     // receivers on the four outputs
     int ready_percent [4];
     int ready_mode [4];
@@ -220,6 +224,7 @@ module tile_tb;
 
     // counters
     int words_in [4];
+    int words_in_sub [4][4];
     int words_out [4];
     int total_words_out = 0;
     int quiet_cycles = 0;
@@ -238,6 +243,7 @@ module tile_tb;
       for (int p = 0; p < 4; p++) begin
         words_in[p] = 0;
         words_out[p] = 0;
+        link_width[p] = 2'd0;
         burst_left[p] = 0;
         burst_low[p] = 1'b0;
         ready_low_held[p] = 0;
@@ -257,6 +263,7 @@ module tile_tb;
           send_word[p][b] = '0;
           prev_out_taken[p][b] = 1'b0;
           ready_low_drive[p][b] = 1'b0;
+          words_in_sub[p][b] = 0;
         end
       end
       set_traffic(0, 100);
@@ -330,7 +337,7 @@ module tile_tb;
       // inputs, whole sub-channels
       for (int p = 0; p < 4; p++) begin
         logic [1:0] code;
-        code = model.cfg.width[p];
+        code = link_width[p];
         drive_in_data[p] = $urandom;
         drive_in_valid[p] = 4'b0000;
         for (int k = 0; k < sub_count(code); k++) begin
@@ -427,8 +434,8 @@ module tile_tb;
           if (valid && reset_acted)
             fail($sformatf("port %0d output sub-channel %0d valid in reset", p, base));
 
-          // a presented word holds until it is taken
-          if (!relax_now && !relax_prev && prev_out_valid[p][base] && !prev_out_taken[p][base]) begin
+          // a presented word holds until it is taken, or until the reset acts
+          if (!relax_now && !relax_prev && !reset_acted && prev_out_valid[p][base] && !prev_out_taken[p][base]) begin
             if (!valid)
               fail($sformatf("port %0d output sub-channel %0d dropped valid before the transfer", p, base));
             else if ((seen_out_data[p] & {{8{mask[3]}}, {8{mask[2]}}, {8{mask[1]}}, {8{mask[0]}}})
@@ -494,11 +501,15 @@ module tile_tb;
       model.reset();
       ring.reset();
       timing.clear();
-      for (int p = 0; p < 4; p++)
+      for (int p = 0; p < 4; p++) begin
+        if (!neighbours_kept)
+          link_width[p] = 2'd0;
         for (int b = 0; b < 4; b++) begin
-          send_hold[p][b] = 1'b0;
+          if (!neighbours_kept)
+            send_hold[p][b] = 1'b0;
           input_edges[p][b].clear();
         end
+      end
     endfunction
 
     // transfers at the coming edge, then the models step over it
@@ -520,19 +531,25 @@ module tile_tb;
         code = model.cfg.width[p];
         for (int k = 0; k < sub_count(code); k++) begin
           int base;
-          logic [3:0] mask;
           base = sub_lowest(code, k);
-          mask = sub_mask(code, base);
           // outputs of a netlist start random, and mean nothing until the reset has acted
           if (checks_on && seen_out_valid[p][base] && ready_low_drive[p][base]) begin
             out_transfer(p, base);
             prev_out_taken[p][base] = 1'b1;
             any = 1'b1;
           end
+        end
+        code = link_width[p];
+        for (int k = 0; k < sub_count(code); k++) begin
+          int base;
+          logic [3:0] mask;
+          base = sub_lowest(code, k);
+          mask = sub_mask(code, base);
           if ((drive_in_valid[p] & mask) == mask && seen_in_ready[p][base]) begin
             pushes[p][base] = 1'b1;
             any = 1'b1;
             words_in[p]++;
+            words_in_sub[p][base]++;
             if (send_hold[p][base] && !first_cycle_offer) begin
               send_hold[p][base] = 1'b0;
               if (!acting) begin
@@ -560,6 +577,8 @@ module tile_tb;
         ring.clock(drive_cfg_shift, drive_cfg_commit, drive_cfg_data);
         if (drive_cfg_commit) begin
           model.commit(ring.active);
+          for (int p = 0; p < 4; p++)
+            link_width[p] = model.cfg.width[p];
           timing.clear();
           timing_exact = !model.cfg.uses_pe();
           settle = 3;
@@ -1189,6 +1208,33 @@ module tile_tb;
       if (bench.model.pe.results - results < 100)
         bench.fail($sformatf("pe_stall: only %0d results", bench.model.pe.results - results));
     end
+
+    // blocks of 24 samples into a south output that never takes a word: its output register
+    // and the two words of each half's buffer hold three results, and each half takes one
+    // sample per cycle while its buffer has room, so each half takes at least 72 samples
+    for (int split = 0; split < 2; split++) begin
+      int taken [4];
+      image.clear();
+      for (int p = 0; p < 4; p++)
+        image.set_width(p, (split != 0) ? 2'd1 : 2'd2);
+      for (int b = 0; b < 4; b++) begin
+        image.route(16 + b, 0 + b);
+        image.route(8 + b, 16 + b);
+      end
+      image.set_pe(split[0], 1'b0, 6, 24);
+      image.set_coef(16'($urandom), 16'($urandom));
+      configure(image);
+      bench.set_traffic(0, 0);
+      bench.offer_percent[0] = 100;
+      for (int b = 0; b < 4; b++)
+        taken[b] = bench.words_in_sub[0][b];
+      run_cycles(240);
+      for (int k = 0; k < ((split != 0) ? 2 : 1); k++)
+        if (bench.words_in_sub[0][2*k] - taken[2*k] < 3 * 24)
+          bench.fail($sformatf("pe_stall: half %0d took %0d samples behind a stopped output, at least %0d expected",
+                               k, bench.words_in_sub[0][2*k] - taken[2*k], 3 * 24));
+      drain($sformatf("pe_stall buffer split %0d", split));
+    end
     bench.require_words("pe_stall", 250, start_words);
   endtask
 
@@ -1364,13 +1410,17 @@ module tile_tb;
 
   task automatic test_reset();
     int start_words;
+    int held;
+    int taken;
     start_words = bench.total_words_out;
 
-    // mid-traffic, then an access in the first cycle out of reset
+    // mid-traffic with the neighbours reset too, then an offer and a ring shift in the first
+    // cycle out of reset; the reserved byte goes first and is not 0, so a lost first shift shows
     image.clear();
     for (int p = 0; p < 4; p++)
       image.set_width(p, 2'($urandom_range(0, 3)));
     bench.random_channel_routes(image, 90);
+    image.bytes[CFG_BYTES - 1] = 8'($urandom_range(1, 255));
     configure(image);
     bench.set_traffic(90, 70);
     run_cycles(150);
@@ -1390,7 +1440,40 @@ module tile_tb;
     run_cycles(300);
     drain("after a mid-traffic reset");
 
-    // minimum length from a random state, ring half shifted
+    // the tile's reset alone, at its minimum length: the neighbours keep their widths and
+    // hold the words they offer until the tile, reloaded with the same image, takes them
+    for (int round = 0; round < 3; round++) begin
+      image.clear();
+      for (int p = 0; p < 4; p++)
+        image.set_width(p, 2'($urandom_range(0, 3)));
+      bench.random_channel_routes(image, 90);
+      image.bytes[CFG_BYTES - 1] = 8'($urandom_range(1, 255));
+      configure(image);
+      bench.set_traffic(90, 60);
+      run_cycles($urandom_range(80, 150));
+      bench.neighbours_kept = 1'b1;
+      bench.rst_drive = 1'b0;
+      run_cycles(4);
+      bench.rst_drive = 1'b1;
+      run_cycles(2);
+      bench.queue_ring_load(image, 1'b0);
+      bench.ring_ops.push(32'h0000_0200);
+      wait_ring();
+      held = 0;
+      for (int p = 0; p < 4; p++)
+        for (int b = 0; b < 4; b++)
+          held += int'(bench.send_hold[p][b]);
+      if (held == 0)
+        bench.fail($sformatf("reset alone, round %0d: no neighbour held a word across the reset", round));
+      taken = bench.words_in[0] + bench.words_in[1] + bench.words_in[2] + bench.words_in[3];
+      run_cycles(200);
+      if (bench.words_in[0] + bench.words_in[1] + bench.words_in[2] + bench.words_in[3] - taken < 100)
+        bench.fail($sformatf("reset alone, round %0d: the tile took few words after its reload", round));
+      drain($sformatf("after a reset of the tile alone, round %0d", round));
+      bench.neighbours_kept = 1'b0;
+    end
+
+    // minimum length from a random state, ring half shifted; the reload starts in the first cycle
     for (int round = 0; round < 6; round++) begin
       image.clear();
       for (int p = 0; p < 4; p++)
@@ -1415,6 +1498,7 @@ module tile_tb;
       for (int p = 0; p < 4; p++)
         image.set_width(p, 2'($urandom_range(0, 3)));
       bench.random_channel_routes(image, 90);
+      image.bytes[CFG_BYTES - 1] = 8'($urandom_range(1, 255));
       bench.queue_ring_load(image, 1'b0);
       bench.ring_ops.push(32'h0000_0200);
       wait_ring();
@@ -1521,11 +1605,13 @@ module tile_tb;
     join_none
     $display("tile_tb: test %s seed %0d period %0.3f ns", name, seed, period_ns);
 
-    // the pin is low from time 0; nothing is judged before the reset has acted
+    // the pin is low from time 0 for the minimum of four cycles, and the tile
+    // starts in whatever state the simulator gives it; every output is judged
+    // from the third edge on, the first at which the reset has acted
     bench.rst_drive = 1'b0;
-    run_cycles(4);
-    bench.checks_on = 1'b1;
     run_cycles(2);
+    bench.checks_on = 1'b1;
+    run_cycles(1);
     bench.rst_drive = 1'b1;
     run_cycles(2);
 
