@@ -1510,6 +1510,33 @@ module tile_tb;
     bench.require_words("reset", 1500, start_words);
   endtask
 
+  // A commit with no reset before it, after every word has left: whole words one to one,
+  // so that no byte stays in a FIFO, then a new image that leaves some lanes unused.
+  // The RTL fails this run (stale data on the lanes it leaves unused), so it is not
+  // among the sign-off runs; the Test plan lists it as a miss.
+  task automatic test_recommit();
+    for (int round = 0; round < 6; round++) begin
+      logic [1:0] code;
+      code = 2'($urandom_range(0, 3));
+      bench.retime_image(image, $urandom_range(0, 7), code);
+      configure(image);
+      bench.set_traffic(90, 70);
+      run_cycles(200);
+      drain($sformatf("recommit round %0d, first image", round));
+      image.clear();
+      for (int p = 0; p < 4; p++)
+        image.set_width(p, code);
+      bench.random_channel_routes(image, 50);
+      bench.queue_ring_load(image, 1'b1);
+      bench.ring_ops.push(32'h0000_0200);
+      wait_ring();
+      run_cycles(4);
+      bench.set_traffic(90, 70);
+      run_cycles(200);
+      drain($sformatf("recommit round %0d, second image", round));
+    end
+  endtask
+
   task automatic test_random();
     int start_words;
     start_words = bench.total_words_out;
@@ -1628,6 +1655,7 @@ module tile_tb;
       "reset": test_reset();
       "random": test_random();
       "workload": test_workload();
+      "recommit": test_recommit();
       default: bench.fail($sformatf("unknown test %s", bench.test_name));
     endcase
     finish_run();
