@@ -49,3 +49,19 @@ reason = "scan chains are stitched by the flow after synthesis; the RTL ties sca
 what = "unread_input"
 names = ["test_mode"]
 reason = "the tile carries the cluster's test_mode so that both levels have one set of test ports; only the top acts on it (clamps and tile clock gates), and the tile's own clock gates take scan_en"
+
+# design review hazards planted in a copy of the RTL; each must fail the bench run that covers it
+[[fault]]
+name = "r1_lane_push"
+patch = "tests/cases/faults/tile_r1_lane_push.patch"
+fails = "bench:run/test=fanout,seed=6"
+
+[[fault]]
+name = "s2_shared_stall"
+patch = "tests/cases/faults/tile_s2_shared_stall.patch"
+fails = "bench:run/test=split,seed=8"
+
+[[fault]]
+name = "s3_unrouted_ready"
+patch = "tests/cases/faults/tile_s3_unrouted_ready.patch"
+fails = "bench:run/test=routing,seed=9"
