@@ -12,4 +12,5 @@ The switchable array domain of a reconfigurable radar-array cluster: eight width
    integration
    design_review
    model_check
+   test_plan
    signoff
