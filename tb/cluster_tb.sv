@@ -919,9 +919,16 @@ class cluster_bench;
   bit apb_started = 1'b0;
   int apb_max_cycles = 0;
 
-  // now = 1 starts the setup phase at once; the caller stands away from a pclk edge
+  // while set, the idle bus carries a full write to decoy_addr with PSEL low
+  bit decoy = 1'b0;
+  logic [11:0] decoy_addr = '0;
+  logic [31:0] decoy_data = '0;
+
+  // now = 1 starts the setup phase at once; the caller stands away from a pclk edge.
+  // hold = 1 keeps PSEL high after the transfer for a next one that starts at once.
   task apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input logic [3:0] strb,
-                            output logic [31:0] rdata, output bit err, output bit aborted, input bit now = 1'b0);
+                            output logic [31:0] rdata, output bit err, output bit aborted, input bit now = 1'b0,
+                            input bit hold = 1'b0);
     int waits;
     bit done;
     aborted = 1'b0;
@@ -962,13 +969,15 @@ class cluster_bench;
     apb_done_edge = edge_count;
     if (!aborted && vif.rst_n && edge_count - rst_rise_edge > 200 && waits + 2 > apb_max_cycles) apb_max_cycles = waits + 2;
     @(negedge vif.pclk);
-    vif.apb_psel = 1'b0;
     vif.apb_penable = 1'b0;
-    vif.apb_pwrite = 1'b0;
-    vif.apb_paddr = 12'(rnd());
-    vif.apb_pwdata = rnd();
-    vif.apb_pstrb = 4'(rnd());
-    apb_started = 1'b0;
+    if (!hold || aborted) begin
+      vif.apb_psel = 1'b0;
+      vif.apb_pwrite = decoy;
+      vif.apb_paddr = decoy ? decoy_addr : 12'(rnd());
+      vif.apb_pwdata = decoy ? decoy_data : rnd();
+      vif.apb_pstrb = decoy ? 4'b1111 : 4'(rnd());
+      apb_started = 1'b0;
+    end
   endtask
 
   task apb_read(input logic [11:0] addr, output logic [31:0] data, input bit expect_err = 1'b0, input bit now = 1'b0);
@@ -1042,6 +1051,90 @@ class cluster_bench;
       w = rnd_range(0, IMAGE_WORDS - 1);
       apb_read(image_addr(t, w), data);
       if (data != shadow_word(t, w)) fail($sformatf("IMAGE tile %0d word %0d reads %h, expected %h", t, w, data, shadow_word(t, w)));
+    end
+  endtask
+
+  // the outcome of one access as the register map gives it, with the array off
+  function void apb_expect(input bit write, input logic [11:0] addr, input logic [31:0] status_value,
+                           input logic [31:0] verify_value, output logic [31:0] data, output bit err);
+    logic [9:0] word_addr;
+    word_addr = addr[11:2];
+    data = '0;
+    err = 1'b0;
+    if (word_addr == ADDR_ID[11:2]) begin
+      data = write ? 32'h0 : ID_VALUE;
+      err = write;
+    end else if (word_addr == ADDR_CTRL[11:2]) begin
+      err = 1'b0;
+    end else if (word_addr == ADDR_STATUS[11:2]) begin
+      data = write ? 32'h0 : status_value;
+      err = write;
+    end else if (word_addr == ADDR_VERIFY[11:2]) begin
+      data = write ? 32'h0 : verify_value;
+      err = write;
+    end else if (word_addr[9:7] == 3'b010 && int'(word_addr[3:0]) < IMAGE_WORDS) begin
+      data = write ? 32'h0 : shadow_word(int'(word_addr[6:4]), int'(word_addr[3:0]));
+    end else begin
+      err = 1'b1;
+    end
+  endfunction
+
+  // Transfers back to back with PSEL held high between them, reads and writes mixed over
+  // the whole map, and about half of the writes read back in the very next transfer. The
+  // slave starts an access on PSEL alone, so a held PSEL must not start one more.
+  task apb_chain(int transfers, logic [31:0] status_value, logic [31:0] verify_value);
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] merged;
+    logic [11:0] addr;
+    logic [3:0] strb;
+    bit write;
+    bit err;
+    bit aborted;
+    bit expect_err;
+    bit readback;
+    int t;
+    int w;
+    readback = 1'b0;
+    addr = ADDR_ID;
+    for (int k = 0; k < transfers; k++) begin
+      if (readback) begin
+        write = 1'b0;
+        readback = 1'b0;
+      end else begin
+        t = rnd_range(0, TILES - 1);
+        w = rnd_range(0, 15);
+        case (rnd_range(0, 9))
+          0: addr = ADDR_ID;
+          1: addr = ADDR_CTRL;
+          2: addr = ADDR_STATUS;
+          3: addr = ADDR_VERIFY;
+          4: addr = 12'h010 + 12'(4 * rnd_range(0, 251));
+          5: addr = 12'h600 + 12'(4 * rnd_range(0, 383));
+          default: addr = image_addr(t, w);
+        endcase
+        addr = addr | 12'(rnd() % 4);
+        write = rnd_pct(50);
+        readback = write && rnd_pct(60);
+      end
+      value = rnd();
+      strb = 4'(rnd());
+      apb_expect(write, addr, status_value, verify_value, expected, expect_err);
+      apb_access(write, addr, value, strb, rdata, err, aborted, k > 0, k < transfers - 1);
+      if (aborted) fail($sformatf("APB transfer %0d of a chain was cut by presetn", k));
+      if (err != expect_err) begin
+        fail($sformatf("APB %s of %h, transfer %0d of a chain, gave PSLVERR %0d, expected %0d",
+                       write ? "write" : "read", addr, k, err, expect_err));
+      end
+      if (!write && rdata != expected) begin
+        fail($sformatf("APB read of %h, transfer %0d of a chain, gave %h, expected %h", addr, k, rdata, expected));
+      end
+      if (write && !expect_err && addr[11:9] == 3'b010) begin
+        merged = shadow_word(int'(addr[8:6]), int'(addr[5:2]));
+        for (int b = 0; b < 4; b++) if (strb[b]) merged[8*b +: 8] = value[8*b +: 8];
+        shadow_set(int'(addr[8:6]), int'(addr[5:2]), merged);
+      end
     end
   endtask
 
@@ -1398,6 +1491,8 @@ class cluster_bench;
   // smoke: APB map, strobes and error responses with the array off
 
   task test_smoke();
+    bit err;
+    bit aborted;
     logic [31:0] data;
     logic [11:0] addr;
     logic [31:0] value;
@@ -1473,6 +1568,20 @@ class cluster_bench;
       if (rnd_pct(50)) begin
         apb_read(image_addr(t, w), data);
         if (data != shadow_word(t, w)) fail($sformatf("IMAGE tile %0d word %0d reads %h after strobes %b, expected %h", t, w, data, strb, shadow_word(t, w)));
+      end
+    end
+    check_image();
+
+    // back to back with PSEL held, pwr_req and pwr_good low
+    apb_chain(64, 32'h0, 32'h0);
+    check_image();
+
+    // a write with no strobe set changes no byte of any image word
+    for (t = 0; t < TILES; t++) begin
+      for (w = 0; w < IMAGE_WORDS; w++) begin
+        apb_access(1'b1, image_addr(t, w), ~shadow_word(t, w), 4'b0000, data, err, aborted,
+                   t + w > 0, t < TILES - 1 || w < IMAGE_WORDS - 1);
+        if (err || aborted) fail($sformatf("IMAGE tile %0d word %0d: a write with no strobe gave PSLVERR %0d", t, w, err));
       end
     end
     check_image();
