@@ -195,10 +195,12 @@ Run time
      - 293 s
      - 4 min 55 s
    * - after
-     - 100 s
-     - 102 s
-     - 265 s
-     - 4 min 28 s
+     - 123 s
+     - 126 s
+     - 260 s
+     - 4 min 22 s
+
+The checks run side by side, so the whole run is shorter than their sum. Bench and coverage time is mostly the Verilator build and moves with the machine's load (100 s and 102 s in an earlier run of the same bench).
 
 Cluster bench
 -------------
