@@ -133,7 +133,7 @@ Each hazard of the Design review that the tile bench covers is planted by sign-o
 Mutants
 ~~~~~~~
 
-Sign-off's mutant draw with the default seed, before and after the ``pe_stall`` buffer test and the reset cases above:
+The table gives sign-off's mutant draw with the default seed, before and after the ``pe_stall`` buffer test and the reset cases above.
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +179,7 @@ Misses
 Run time
 ~~~~~~~~
 
-``signoff run signoff/tile.toml --only lock,design,bench,coverage,mutants -j 2``, the tile's part of CI's ``make ci-function``:
+The times are those of ``signoff run signoff/tile.toml --only lock,design,bench,coverage,mutants -j 2``, the tile's part of CI's ``make ci-function``.
 
 .. list-table::
    :header-rows: 1
