@@ -1335,12 +1335,21 @@ class cluster_bench;
 
   task pulse_rst_n(int cycles);
     @(negedge vif.clk);
+    hold_rst_n();
+    repeat (cycles) @(negedge vif.clk);
+    release_rst_n();
+  endtask
+
+  // rst_n low at once; the caller stands at a falling edge of clk
+  function void hold_rst_n();
     vif.rst_n = 1'b0;
     rst_fall_edge = edge_count;
     ack_may_fall = 1'b1;
     disrupt = 1'b1;
     req_fall_check = 1'b0;
-    repeat (cycles) @(negedge vif.clk);
+  endfunction
+
+  task release_rst_n();
     wait_edge(rst_fall_edge + SYNC_EFFECT);
     // the image, sequencer and edge stages are cleared by now
     shadow_clear();
@@ -2280,6 +2289,197 @@ class cluster_bench;
     if (data != ID_VALUE) fail($sformatf("ID reads %h in the first access after a reset", data));
   endtask
 
+  // a word on every boundary input sub-channel in the first clk cycle after a reset ends
+  longint first_count [CHANNELS][4];
+
+  task offer_first_words();
+    int code;
+    logic [3:0] mask;
+    for (int c = 0; c < CHANNELS; c++) begin
+      code = chan_width(in_epoch % 2, c);
+      for (int s = 0; s < 4; s++) first_count[c][s] = in_sub_count[c][s];
+      for (int s = 0; s < subs_of(code); s++) begin
+        mask = sub_lanes(code, s);
+        if (!pend[c][s]) begin
+          pend[c][s] = 1'b1;
+          pend_word[c][s] = rnd();
+        end
+        in_valid[c] = in_valid[c] | mask;
+        in_data[c] = (in_data[c] & ~lane_bits(mask)) | (pend_word[c][s] & lane_bits(mask));
+      end
+      drive_channel(c);
+    end
+  endtask
+
+  // each of those words is taken once the array is on, none before
+  task check_first_words(string what, bit array_was_on);
+    int code;
+    int waited;
+    bit missing;
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int s = 0; s < 4; s++) begin
+        if (!array_was_on && in_sub_count[c][s] != first_count[c][s]) begin
+          fail($sformatf("%s: %s sub-channel %0d took a word before the array was on", what, chan_name(c), s));
+        end
+      end
+    end
+    waited = 0;
+    do begin
+      @(negedge vif.clk);
+      waited++;
+      missing = 1'b0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        code = chan_width(in_epoch % 2, c);
+        for (int s = 0; s < subs_of(code); s++) if (in_sub_count[c][s] == first_count[c][s]) missing = 1'b1;
+      end
+    end while (missing && waited < 8);
+    for (int c = 0; c < CHANNELS; c++) begin
+      code = chan_width(in_epoch % 2, c);
+      for (int s = 0; s < subs_of(code); s++) begin
+        if (in_sub_count[c][s] == first_count[c][s]) begin
+          fail($sformatf("%s: the word offered on %s sub-channel %0d in the first cycle after the reset was not taken", what, chan_name(c), s));
+        end
+      end
+    end
+  endtask
+
+  // One reset at its minimum length, rst_n, presetn or both, at a random cycle of a power-up,
+  // a reload, a power-down or an APB access with the array on. The domain that was reset
+  // starts again from its reset state, the other carries on, and an access in the first
+  // cycle after the reset completes.
+  task reset_at_random_point();
+    int activity;
+    int kind;
+    int t;
+    int w;
+    int polls;
+    bit hit_clk;
+    bit hit_pclk;
+    bit write;
+    bit err;
+    bit aborted;
+    logic [31:0] data;
+    logic [31:0] rdata;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    status_t status;
+    string what;
+
+    activity = rnd_range(0, 3);
+    kind = rnd_range(0, 2);
+    hit_clk = kind != 1;
+    hit_pclk = kind != 0;
+    case (kind)
+      0: what = "rst_n";
+      1: what = "presetn";
+      default: what = "rst_n and presetn";
+    endcase
+    case (activity)
+      0: what = {what, " in a power-up"};
+      1: what = {what, " in a reload"};
+      2: what = {what, " in a power-down"};
+      default: what = {what, " in an APB access"};
+    endcase
+    if (activity == 0 && vif.pwr_req) power_down();
+    if (activity != 0 && !vif.pwr_req) power_up(1'b0);
+
+    t = rnd_range(0, TILES - 1);
+    w = rnd_range(0, IMAGE_WORDS - 1);
+    old_value = shadow_word(t, w);
+    new_value = rnd();
+    write = rnd_pct(50);
+    aborted = 1'b0;
+    case (activity)
+      0: begin
+        set_req(1'b1);
+        wait_clk(rnd_range(0, MIN_POWER_UP + 20));
+      end
+      1: begin
+        disrupt = 1'b1;
+        apb_write(ADDR_CTRL, 32'h1);
+        wait_clk(rnd_range(0, MIN_POWER_UP + 20));
+      end
+      2: begin
+        set_req(1'b0);
+        wait_clk(rnd_range(0, 16));
+      end
+      default: ;
+    endcase
+    fork
+      if (activity == 3) apb_access(write, image_addr(t, w), new_value, 4'b1111, rdata, err, aborted);
+      begin
+        if (activity == 3) begin
+          while (!apb_started) @(negedge vif.clk);
+          wait_clk(rnd_range(0, 60));
+        end
+        fork
+          if (hit_clk) pulse_rst_n(4);
+          if (hit_pclk) pulse_presetn(4);
+        join
+      end
+    join
+    access_after_reset(1'b1);
+
+    // the access itself: abandoned only by presetn, and a write lands whole or not at all
+    if (activity == 3) begin
+      if (aborted && !hit_pclk) fail($sformatf("%s: the access was abandoned without presetn", what));
+      if (!aborted && !write && rdata != old_value && !(hit_clk && rdata == 32'h0)) begin
+        fail($sformatf("%s: the read gave %h, expected %h", what, rdata, old_value));
+      end
+      apb_read(image_addr(t, w), data);
+      if (write) begin
+        if (hit_clk ? (data != 32'h0 && data != new_value) : aborted ? (data != old_value && data != new_value) : data != new_value) begin
+          fail($sformatf("%s: the image word reads %h after a write of %h over %h", what, data, new_value, old_value));
+        end
+      end else if (data != (hit_clk ? 32'h0 : old_value)) begin
+        fail($sformatf("%s: the image word reads %h after a read, expected %h", what, data, hit_clk ? 32'h0 : old_value));
+      end
+      shadow_set(t, w, data);
+    end
+
+    if (hit_clk) begin
+      // a power-up from the cleared state, or OFF after a power-down
+      apb_read(ADDR_VERIFY, data);
+      if (data != 32'h0) fail($sformatf("%s: VERIFY reads %h after rst_n", what, data));
+      check_image_sample(4);
+      if (vif.pwr_req) begin
+        wait_ack(1'b1, 4 * MIN_POWER_UP, what);
+        check_on_status();
+        disrupt = 1'b0;
+      end else begin
+        expect_state(ST_OFF);
+      end
+    end else begin
+      // the array goes on as if nothing had happened
+      case (activity)
+        0: begin
+          wait_ack(1'b1, 4 * MIN_POWER_UP, what);
+          check_on_status();
+          disrupt = 1'b0;
+        end
+        1: begin
+          if (!vif.pwr_ack) fail($sformatf("%s: pwr_ack fell", what));
+          polls = 0;
+          do begin
+            read_status(status);
+            polls++;
+          end while ((int'(status.state) != ST_ON || status.busy) && polls < 200);
+          check_on_status();
+          disrupt = 1'b0;
+        end
+        2: begin
+          wait_ack(1'b0, 400, what);
+          confirm_off();
+          expect_state(ST_OFF);
+        end
+        default: begin
+          if (!vif.pwr_ack) fail($sformatf("%s: pwr_ack fell", what));
+        end
+      endcase
+    end
+    note($sformatf("%s: the array recovered", what));
+  endtask
+
   task restore_array();
     status_t status;
     // pwr_req stayed 1, so the sequencer comes up on its own with the cleared image
@@ -2303,6 +2503,8 @@ class cluster_bench;
     int w;
     longint done_edge;
     bit saw_ready;
+    longint first_in;
+    longint first_edge;
 
     // twelve fused paths with no PE keep the image short to rewrite after each rst_n
     cfg_paths(2, 1'b0, 1'b1, 0);
@@ -2312,12 +2514,17 @@ class cluster_bench;
     feed_all(-1);
     wait_clk(rnd_range(100, 400));
 
-    // rst_n alone, minimum length, in mid-traffic, then an access in the first pclk cycle after
+    // rst_n alone, minimum length, in mid-traffic; in the first cycle after, an APB access and
+    // a word on every boundary input, held until the array is on again
     pulse_rst_n(4);
+    offer_first_words();
     access_after_reset(1'b1);
     check_image_sample(8);
+    wait_ack(1'b1, 4 * MIN_POWER_UP, "power-up after rst_n");
+    check_first_words("rst_n alone", 1'b0);
     restore_array();
     feed_all(-1);
+    set_rates(100, 100, 0, 0);
     wait_clk(200);
 
     // presetn alone in mid-access, minimum length: the array keeps running
@@ -2331,6 +2538,19 @@ class cluster_bench;
         while (!apb_started) @(negedge vif.clk);
         repeat (2) @(negedge vif.pclk);
         pulse_presetn(4);
+      end
+      begin
+        // every boundary input takes a word in every clk cycle from the fall of presetn
+        // to the first cycle after it rises
+        while (vif.presetn) @(negedge vif.clk);
+        first_in = in_total;
+        first_edge = edge_count;
+        while (!vif.presetn) @(negedge vif.clk);
+        @(negedge vif.clk);
+        if (in_total - first_in != longint'(CHANNELS) * (edge_count - first_edge)) begin
+          fail($sformatf("presetn alone: the boundary inputs took %0d words in %0d cycles, expected %0d a cycle",
+                         in_total - first_in, edge_count - first_edge, CHANNELS));
+        end
       end
     join
     apb_read(image_addr(t, w), data, 1'b0, 1'b1);
@@ -2430,20 +2650,18 @@ class cluster_bench;
       if (done_edge < rst_fall_edge && data != 32'h0) fail($sformatf("write done before rst_n at edge %0d survived the reset", k));
       shadow_set(t, w, data);
       // the read side of the same crossing
-      if (k % 3 == 0) begin
-        image_write(t, w, old_value);
-        fork
-          apb_access(1'b0, image_addr(t, w), '0, 4'b0000, rdata, err, aborted);
-          begin
-            while (!apb_started) @(negedge vif.clk);
-            repeat (k) @(negedge vif.clk);
-            pulse_rst_n(4);
-          end
-        join
-        if (err || aborted) fail($sformatf("read cut by rst_n at edge %0d ended with PSLVERR %0d", k, err));
-        if (rdata != old_value && rdata != 32'h0) fail($sformatf("read cut by rst_n at edge %0d gave %h", k, rdata));
-        if (apb_done_edge < rst_fall_edge && rdata != old_value) fail($sformatf("read done before rst_n at edge %0d gave %h", k, rdata));
-      end
+      image_write(t, w, old_value);
+      fork
+        apb_access(1'b0, image_addr(t, w), '0, 4'b0000, rdata, err, aborted);
+        begin
+          while (!apb_started) @(negedge vif.clk);
+          repeat (k) @(negedge vif.clk);
+          pulse_rst_n(4);
+        end
+      join
+      if (err || aborted) fail($sformatf("read cut by rst_n at edge %0d ended with PSLVERR %0d", k, err));
+      if (rdata != old_value && rdata != 32'h0) fail($sformatf("read cut by rst_n at edge %0d gave %h", k, rdata));
+      if (apb_done_edge < rst_fall_edge && rdata != old_value) fail($sformatf("read done before rst_n at edge %0d gave %h", k, rdata));
     end
     check_image_sample(8);
 
@@ -2477,6 +2695,44 @@ class cluster_bench;
       access_after_reset(1'b1);
     end
     check_image_sample(8);
+
+    // A write waits in rst_n, presetn cuts it, and rst_n ends in each clk cycle around the
+    // fall of its request: before, the write is carried out; after, it is abandoned. With
+    // PSEL low the bus carries a write to another word, which must never take effect.
+    for (int k = 0; k <= 14; k++) begin
+      new_value = rnd() | 32'h1;
+      decoy_addr = image_addr(t, (w + 1 + k % (IMAGE_WORDS - 1)) % IMAGE_WORDS);
+      decoy_data = rnd() | 32'h1;
+      @(negedge vif.clk);
+      hold_rst_n();
+      wait_clk(4);
+      decoy = 1'b1;
+      fork
+        apb_access(1'b1, image_addr(t, w), new_value, 4'b1111, rdata, err, aborted);
+        begin
+          while (!apb_started) @(negedge vif.clk);
+          @(negedge vif.pclk);
+          pulse_presetn(4);
+        end
+        begin
+          while (vif.presetn) @(negedge vif.clk);
+          repeat (16 + k) @(negedge vif.clk);
+          release_rst_n();
+        end
+      join
+      decoy = 1'b0;
+      if (!aborted) fail($sformatf("a write held in rst_n completed across presetn (rst_n end %0d)", k));
+      apb_read(image_addr(t, w), data, 1'b0, 1'b1);
+      if (data != 32'h0 && data != new_value) fail($sformatf("write cut by presetn in rst_n (end %0d) left %h", k, data));
+      shadow_set(t, w, data);
+      apb_read(decoy_addr, data);
+      if (data != 32'h0) fail($sformatf("a write driven with PSEL low took effect at %h (rst_n end %0d)", decoy_addr, k));
+      shadow_set(t, int'(decoy_addr[5:2]), data);
+    end
+
+    // one reset at its minimum length at a random point of each sequence
+    for (int k = 0; k < 5; k++) reset_at_random_point();
+    if (vif.pwr_req) power_down();
 
     // and the array still comes up and carries traffic
     cfg_paths(4, 1'b1, 1'b0, RETIME_DEPTH);
