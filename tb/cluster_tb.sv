@@ -861,6 +861,13 @@ class cluster_bench;
     return 1'b0;
   endfunction
 
+  // with the tiles isolated and the outbound stages empty, the boundary shows the clamped tile outputs
+  function void check_out_data_clamped(string what);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (out_data_of(c) != 32'h0) fail($sformatf("%s out_data %h while %s", chan_name(c), out_data_of(c), what));
+    end
+  endfunction
+
   function void check_power();
     bit rst_held;
     rst_held = !vif.rst_n && (edge_count >= rst_fall_edge + SYNC_EFFECT);
@@ -868,6 +875,7 @@ class cluster_bench;
       if (vif.pwr_ack) fail("pwr_ack is 1 while rst_n is low");
       if (any_in_ready()) fail("a boundary inbound ready is 1 while rst_n is low");
       if (any_out_valid()) fail("a boundary output is valid while rst_n is low");
+      check_out_data_clamped("rst_n is low");
     end
     if (vif.pwr_ack && !ack_prev) begin
       ack_rise_edge = edge_count;
@@ -896,6 +904,7 @@ class cluster_bench;
     ack_low_edges = vif.pwr_ack ? 0 : ack_low_edges + 1;
     if (ack_low_edges >= 2 && any_in_ready()) fail("a boundary inbound ready is 1 while the array is not on");
     if (ack_low_edges >= GOOD_LOSS_CLEAR + 2 && any_out_valid()) fail("a boundary output is valid while the array is not on");
+    if (ack_low_edges >= GOOD_LOSS_CLEAR + 2) check_out_data_clamped("the array is not on");
     ack_prev = vif.pwr_ack;
   endfunction
 
