@@ -86,3 +86,21 @@ reason = "the top's scan chains are stitched by the flow after synthesis, and th
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pprot"]
 reason = "APB4 ports that the slave does not need: an access starts at PSEL and holds PREADY low until it completes, so the phase in PENABLE is not read; registers are words, so the byte offset is not read; the cluster gives every access the same rights, so PPROT is not read"
+
+# design review R3: the ring clamped by the channel enable, so the load is cut at every tile
+[[fault]]
+name = "r3_ring_clamp_enable"
+patch = "tests/cases/faults/cluster_ring_clamp_enable.patch"
+fails = "bench:run/test=powerup,seed=2"
+
+# design review S1: an outbound word kept over a power-off
+[[fault]]
+name = "s1_outbound_kept"
+patch = "tests/cases/faults/cluster_outbound_kept.patch"
+fails = "bench:run/test=drop,seed=6"
+
+# the clamp of one tile output removed: tile r0c0's north channel
+[[fault]]
+name = "clamp_removed"
+patch = "tests/cases/faults/cluster_clamp_removed.patch"
+fails = "bench:run/test=resets,seed=11"
