@@ -114,18 +114,17 @@ ci-tile:
 	$(MAKE) DESIGN=tile check-floorplan-bad
 	! $(MAKE) DESIGN=tile check-scan-bad
 
-# hand-off to chip integration, collected from the built levels: the tile's
-# abstract, timing models, netlist, model SDC, parasitics and GDS, and the
-# cluster's merged GDS, netlist, parasitics, SDC and UPF
-HANDOFF := build/handoff
+# Hand-off to chip integration: both levels brought up to date, then the
+# views written, collected, read back and listed in a manifest
+# (flow/cluster/views.mk). HANDOFF_UPDATE_LEVELS=0 takes the levels as built.
+HANDOFF_UPDATE_LEVELS ?= 1
 
 handoff:
-	$(MAKE) TILE_STAGE=final tile-views cluster-finish
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/tile $(HANDOFF)/cluster
-	cp build/tile/views/tile.lef build/tile/views/tile_slow.lib build/tile/views/tile_typical.lib build/tile/views/tile_fast.lib \
-	  build/tile/views/tile.v build/tile/views/tile_slow.sdc build/tile/final.spef build/tile/final.gds $(HANDOFF)/tile/
-	cp build/cluster/final.gds build/cluster/6_final.v build/cluster/final.spef build/cluster/final.sdc upf/cluster.upf $(HANDOFF)/cluster/
+ifeq ($(HANDOFF_UPDATE_LEVELS),1)
+	$(MAKE) DESIGN=tile finish
+	$(MAKE) TILE_STAGE=final cluster-finish
+endif
+	$(MAKE) TILE_STAGE=final handoff-collect
 
 clean:
 	rm -rf $(BUILD)
@@ -134,3 +133,4 @@ include flow/cluster/cluster.mk
 include flow/ci.mk
 include flow/signoff.mk
 include flow/cluster/power.mk
+include flow/cluster/views.mk

@@ -1,0 +1,231 @@
+source flow/lib/platform.tcl
+source flow/$::env(DESIGN)/setup.tcl
+set views $::env(VIEWS_DIR)
+set view $::env(VIEW)
+
+# The manifest of the collected hand-off, written by tclsh. Every collected
+# file must have an entry below, and every entry a file.
+if {$view eq "manifest"} {
+  set handoff $::env(HANDOFF)
+  set entries {
+    tile/tile.lef {abstract of the tile} {routed tile}
+    tile/tile_ss.lib {timing model of the tile} {extracted tile}
+    tile/tile_tt.lib {timing model of the tile} {extracted tile}
+    tile/tile_ff.lib {timing model of the tile} {extracted tile}
+    tile/tile.v {netlist of the tile, taps and fill left out} {routed tile}
+    tile/tile.spef {parasitics of the tile} {nominal RC}
+    tile/tile_func.sdc {constraints of the tile in func} {extracted tile}
+    tile/tile_off.sdc {constraints of the tile in off} {extracted tile}
+    tile/tile_shift.sdc {constraints of the tile in shift} {extracted tile}
+    tile/tile.gds {layout of the tile} {routed tile}
+    cluster/cluster.gds {layout of the cluster, the tiles merged} {routed cluster}
+    cluster/cluster.v {netlist of the cluster's top, taps and fill left out} {routed cluster}
+    cluster/tile.v {netlist of the tile, for each tile instance} {routed tile}
+    cluster/cluster.spef {parasitics of the cluster's top} {nominal RC}
+    cluster/tile.spef {parasitics of the tile, for each tile instance by its path} {nominal RC}
+    cluster/cluster_func.sdc {constraints of the cluster in func} {extracted cluster, tiles by their models}
+    cluster/cluster_off.sdc {constraints of the cluster in off} {extracted cluster, tiles by their models}
+    cluster/cluster_shift.sdc {constraints of the cluster in shift} {extracted cluster, tiles by their models}
+    cluster/cluster.upf {supply domains, their states and the isolation strategies} {written by hand, read by no tool of the flow}
+    cluster/cluster.lef {abstract of the cluster} {routed cluster}
+    cluster/cluster_ss.lib {timing model of the cluster} {extracted cluster, tiles by their models}
+    cluster/cluster_tt.lib {timing model of the cluster} {extracted cluster, tiles by their models}
+    cluster/cluster_ff.lib {timing model of the cluster} {extracted cluster, tiles by their models}
+    cluster/power_sequence.rst {the Power sequence note} {document}
+  }
+
+  set channel [open $handoff/SHA256SUMS]
+  set sums {}
+  foreach line [split [string trim [read $channel]] \n] {
+    dict set sums [lindex $line 1] [lindex $line 0]
+  }
+  close $channel
+  set described [lmap {file contents basis} $entries {set file}]
+  foreach file [dict keys $sums] {
+    if {$file ni $described} {
+      error "$file is collected but has no entry in the manifest"
+    }
+  }
+  foreach file $described {
+    if {![dict exists $sums $file]} {
+      error "$file has an entry in the manifest but was not collected"
+    }
+  }
+
+  # corner of each timing model, as its library states it
+  proc conditions {file} {
+    set channel [open $file]
+    set head [read $channel 4000]
+    close $channel
+    if {![regexp {nom_voltage\s*:\s*([\d.]+)} $head -> voltage] || ![regexp {nom_temperature\s*:\s*([-\d.]+)} $head -> temperature]} {
+      error "$file states no voltage or temperature"
+    }
+    return [format "%s V %g C" $voltage $temperature]
+  }
+
+  set commit [exec git rev-parse HEAD]
+  if {[catch {exec git diff --quiet HEAD}]} {
+    append commit -dirty
+  }
+  set databases {}
+  foreach level {tile cluster} {
+    lappend databases "build/$level/final.odb (sha256 [string range [lindex [exec sha256sum build/$level/final.odb] 0] 0 15])"
+  }
+  set rows {}
+  foreach line [split [exec cat signoff/pending] \n] {
+    if {[regexp {^(\w+)(:?)\S*\s} $line -> key colon]} {
+      dict incr rows [expr {$colon eq ":" ? $key : "project's own"}]
+    }
+  }
+
+  set title "Hand-off of the Puffin-CGRA cluster"
+  puts $title
+  puts [string repeat = [string length $title]]
+  puts ""
+  puts "Run of make handoff at [clock format [clock seconds] -format {%Y-%m-%d %H:%M UTC} -gmt 1], from commit $commit"
+  puts "and the databases [join $databases { and }]."
+  puts "Open rows of signoff/pending at that commit: [join [lmap {key count} $rows {string cat "$key $count"}] {, }]."
+  puts ""
+  puts "Files"
+  puts "-----"
+  puts ""
+  puts "Every SS, TT and FF view rests on parasitics of nominal RC, since the kit has one extraction rule set."
+  puts "The cluster's models and constraints time each tile by its model. Each timing model is written in a"
+  puts "session of its own corner from the constraints of func, without the port drivers (the cluster's also"
+  puts "without the port loads). It carries no OCV derate and no power, lists the supplies as plain inputs, and"
+  puts "has no arcs at the scan ports. It gives each output one clock-to-output arc, from its latest path, so"
+  puts "hold at an output is taken from flat timing of the netlists and parasitics: the early figures below"
+  puts "show by how much the arc is late for it."
+  puts ""
+  puts ".. list-table::"
+  puts "   :header-rows: 1"
+  puts ""
+  puts "   * - file\n     - contents\n     - basis\n     - sha256"
+  foreach {file contents basis} $entries {
+    if {[string match *.lib $file]} {
+      append contents " at [string toupper [string range [file rootname $file] end-1 end]] ([conditions $handoff/$file])"
+    }
+    puts "   * - ``$file``\n     - $contents\n     - $basis\n     - ``[string range [dict get $sums $file] 0 15]``"
+  }
+  puts ""
+  puts "Read-back"
+  puts "---------"
+  puts ""
+  puts "Each view is read back by the tool that uses it: the abstracts, models and netlists linked in OpenROAD"
+  puts "(handoff_views), and each model's arcs against the extracted timing of its level in OpenSTA (handoff_arcs)."
+  foreach check {handoff_views handoff_arcs} {
+    puts ""
+    puts "::"
+    puts ""
+    set channel [open $views/$check.result]
+    foreach line [split [string trimright [read $channel]] \n] {
+      if {![string match "*: model *" $line]} {
+        puts "  $line"
+      }
+    }
+    close $channel
+  }
+  puts ""
+  puts "Sessions"
+  puts "--------"
+  puts ""
+  puts "::"
+  puts ""
+  foreach log [lsort [glob -nocomplain $views/*.log]] {
+    set channel [open $log]
+    set found [regexp -inline -line {^views: .*$} [read $channel]]
+    close $channel
+    if {[llength $found]} {
+      puts "  [lindex $found 0]"
+    }
+  }
+  exit
+}
+
+set build $::env(BUILD_DIR)
+set start [clock seconds]
+set_thread_count $::env(THREADS)
+file mkdir $views
+
+set macro_lefs {}
+if {$design eq "cluster"} {
+  set macro_lefs [list $tile_lef]
+  set tile_liberty(typical) $tile_views/tile_typical.lib
+}
+foreach lef [concat [lef_files $vt_list] $macro_lefs] {
+  read_lef $lef
+}
+
+proc elapsed {} {
+  global design view start
+  puts "views: $design $view [expr {[clock seconds] - $start}] s"
+}
+
+# abstract and netlist, without taps and fill
+if {$view eq "lef"} {
+  read_db $build/final.odb
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  set physical {}
+  foreach vt $vt_list {
+    lappend physical {*}[lmap name {TAPCELL FILLER FILLERxp5} {string cat ${name}_ASAP7_75t_ [vt_tag $vt]}]
+  }
+  write_verilog -remove_cells $physical $views/$design.v
+  elapsed
+  exit
+}
+
+# Constraints of one mode as sign-off reads them: after the parasitics, with
+# the built tree and both corners, so that every port delay is counted from
+# the register nearest the mean arrival at each corner. The written file
+# stands alone, with that register named as the reference pin.
+if {$view in {func off shift}} {
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib [liberty_files $corner $vt_list] {
+      read_liberty -corner $corner $lib
+    }
+    if {$design eq "cluster"} {
+      read_liberty -corner $corner $tile_liberty($corner)
+    }
+  }
+  read_db $build/final.odb
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/final.spef
+  }
+  set ::clock_tree_built 1
+  read_sdc flow/$design/$view.sdc
+  write_sdc -no_timestamp $views/${design}_$view.sdc
+  elapsed
+  exit
+}
+
+# one corner in each session, or every view would take the slow clock-to-output
+foreach lib [liberty_files $view $vt_list] {
+  read_liberty $lib
+}
+read_liberty $tile_liberty($view)
+read_db $build/final.odb
+
+# The functional constraints without set_driving_cell and set_load, which
+# the model would count into every arc: the load of 10 fF came out twice in
+# each clock-to-output table (25 ps at SS). ASAP7 has one extraction rule
+# set, so the same parasitics serve every corner.
+set source [open flow/cluster/cluster.sdc]
+set filtered $views/cluster_$view.sdc.in
+set target [open $filtered w]
+puts $target "set cluster_mode func"
+foreach line [split [read $source] \n] {
+  if {![regexp {^(set_driving_cell|set_load)} [string trim $line]]} {
+    puts $target $line
+  }
+}
+close $source
+close $target
+read_spef $build/final.spef
+set ::clock_tree_built 1
+read_sdc $filtered
+file delete $filtered
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+write_timing_model -library_name cluster_$view $views/cluster_$view.lib
+elapsed
