@@ -113,13 +113,18 @@ $(HANDOFF_BUILD)/%.result: $(HANDOFF_BUILD)/%.stamp
 	elif [ $$status -ne 0 ] && grep '^FAIL $* ' $@.partial | grep -vq ' - stopped: '; then mv $@.partial $@; \
 	else rm -f $@.partial; echo "$* stopped (exit $$status), see $(HANDOFF_BUILD)/$*.log"; exit 1; fi
 
-$(HANDOFF)/manifest.rst: $(HANDOFF)/SHA256SUMS $(foreach check,$(HANDOFF_CHECKS),$(HANDOFF_BUILD)/$(check).result)
+HANDOFF_RESULTS := $(foreach check,$(HANDOFF_CHECKS),$(HANDOFF_BUILD)/$(check).result)
+
+$(HANDOFF_BUILD)/manifest.stamp: $(HANDOFF)/SHA256SUMS $(HANDOFF_RESULTS) FORCE
+	$(call stamp,$(HANDOFF)/SHA256SUMS $(HANDOFF_RESULTS) flow/cluster/views.tcl signoff/pending)
+
+$(HANDOFF)/manifest.rst: $(HANDOFF_BUILD)/manifest.stamp
 	VIEW=manifest DESIGN=cluster HANDOFF=$(HANDOFF) VIEWS_DIR=$(HANDOFF_BUILD) tclsh flow/cluster/views.tcl > $@.partial && mv $@.partial $@
 	@echo "hand-off in $(HANDOFF): $$(grep -c . $(HANDOFF)/SHA256SUMS) files, manifest $@"
 
 # the hand-off fails while any read-back does
 handoff-collect: $(HANDOFF)/manifest.rst
-	@! grep -h '^FAIL' $(foreach check,$(HANDOFF_CHECKS),$(HANDOFF_BUILD)/$(check).result)
+	@! grep -h '^FAIL' $(HANDOFF_RESULTS)
 
 # Each broken case must fail its check; the target fails if any passes.
 HANDOFF_BAD_CASES := handoff_views:handoff_pin_missing handoff_arcs:handoff_wrong_corner
