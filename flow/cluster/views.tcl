@@ -63,6 +63,23 @@ if {$view eq "manifest"} {
     return [format "%s V %g C" $voltage $temperature]
   }
 
+  # a reStructuredText simple table, columns as wide as their longest entry
+  proc simple_table {rows} {
+    set widths [lmap cell [lindex $rows 0] {string length $cell}]
+    foreach row $rows {
+      set widths [lmap cell $row width $widths {expr {max($width, [string length $cell])}}]
+    }
+    set rule [join [lmap width $widths {string repeat = $width}] "  "]
+    puts $rule
+    foreach row $rows {
+      puts [string trimright [join [lmap cell $row width $widths {format %-*s $width $cell}] "  "]]
+      if {$row eq [lindex $rows 0]} {
+        puts $rule
+      }
+    }
+    puts $rule
+  }
+
   set commit [exec git rev-parse HEAD]
   if {[catch {exec git diff --quiet HEAD}]} {
     append commit -dirty
@@ -97,34 +114,54 @@ if {$view eq "manifest"} {
   puts "hold at an output is taken from flat timing of the netlists and parasitics: the early figures below"
   puts "show by how much the arc is late for it."
   puts ""
-  puts ".. list-table::"
-  puts "   :header-rows: 1"
-  puts ""
-  puts "   * - file\n     - contents\n     - basis\n     - sha256"
+  set rows {{file contents basis sha256}}
   foreach {file contents basis} $entries {
     if {[string match *.lib $file]} {
       append contents " at [string toupper [string range [file rootname $file] end-1 end]] ([conditions $handoff/$file])"
     }
-    puts "   * - ``$file``\n     - $contents\n     - $basis\n     - ``[string range [dict get $sums $file] 0 15]``"
+    lappend rows [list $file $contents $basis [string range [dict get $sums $file] 0 15]]
   }
+  simple_table $rows
   puts ""
   puts "Read-back"
   puts "---------"
   puts ""
   puts "Each view is read back by the tool that uses it: the abstracts, models and netlists linked in OpenROAD"
   puts "(handoff_views), and each model's arcs against the extracted timing of its level in OpenSTA (handoff_arcs)."
+  set verdicts {}
+  puts "The arcs are compared on named ports, and the largest difference of each kind is given in ps:"
+  puts "setup and hold at inputs, the late and the early clock-to-output at outputs."
+  set worst {}
   foreach check {handoff_views handoff_arcs} {
-    puts ""
-    puts "::"
-    puts ""
     set channel [open $views/$check.result]
     foreach line [split [string trimright [read $channel]] \n] {
-      if {![string match "*: model *" $line]} {
-        puts "  $line"
+      if {[regexp {^(PASS|FAIL) } $line]} {
+        lappend verdicts $line
+      } elseif {[regexp {^\s+(tile|cluster)\s+(\w+)\s+\S+\s+(setup|hold|late|early)\s+\S+\s+\S+\s+(\S+)$} $line -> level corner kind delta]} {
+        set key [list $level $corner $kind]
+        set value [expr {abs($delta)}]
+        if {![dict exists $worst $key] || $value > [dict get $worst $key]} {
+          dict set worst $key $value
+        }
       }
     }
     close $channel
   }
+  puts ""
+  puts "::"
+  puts ""
+  foreach line $verdicts {
+    puts "  $line"
+  }
+  puts ""
+  set rows {{level corner setup hold late early}}
+  foreach level {cluster tile} {
+    foreach corner {ss tt ff} {
+      if {![dict exists $worst [list $level $corner setup]]} continue
+      lappend rows [concat $level [string toupper $corner] [lmap kind {setup hold late early} {format %.2f [dict get $worst [list $level $corner $kind]]}]]
+    }
+  }
+  simple_table $rows
   puts ""
   puts "Sessions"
   puts "--------"
