@@ -26,13 +26,13 @@ foreach lib [liberty_files $view $vt_list] {
 }
 read_db $build/$stage.odb
 
-# the functional constraints without set_driving_cell, which the model would
-# count into every arc
+# The functional constraints without set_driving_cell and set_load, which
+# the model would count into every arc; the user of the model gives its own.
 set source [open flow/$design/func.sdc]
 set model_sdc $build/views/${design}_$view.sdc
 set target [open $model_sdc w]
 foreach line [split [read $source] \n] {
-  if {![string match set_driving_cell* [string trim $line]]} {
+  if {![regexp {^(set_driving_cell|set_load)\M} [string trim $line]]} {
     puts $target $line
   }
 }
