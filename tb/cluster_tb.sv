@@ -1374,21 +1374,32 @@ class cluster_bench;
     vif.presetn = 1'b1;
   endtask
 
+  // Both resets at their minimum from the simulator's start state, in the order that chip
+  // integration must keep at power-on: presetn low for four pclk cycles, rst_n until then.
+  // The ports are judged from the edge at which rst_n has acted.
   task reset_both();
     checking = 1'b0;
     vif.rst_n = 1'b0;
     vif.presetn = 1'b0;
-    repeat (6) @(negedge vif.pclk);
-    @(negedge vif.clk);
-    vif.rst_n = 1'b1;
-    rst_rise_edge = edge_count;
-    @(negedge vif.pclk);
-    vif.presetn = 1'b1;
+    rst_fall_edge = 0;
+    fork
+      begin
+        wait_edge(SYNC_EFFECT);
+        ack_prev = vif.pwr_ack;
+        checking = 1'b1;
+      end
+      begin
+        repeat (4) @(posedge vif.pclk);
+        @(negedge vif.pclk);
+        vif.presetn = 1'b1;
+        @(negedge vif.clk);
+        vif.rst_n = 1'b1;
+        rst_rise_edge = edge_count;
+      end
+    join
     repeat (2) @(negedge vif.pclk);
     shadow_clear();
     new_epoch();
-    ack_prev = vif.pwr_ack;
-    checking = 1'b1;
   endtask
 
   // traffic control
