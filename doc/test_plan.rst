@@ -204,3 +204,220 @@ The checks run side by side, so the whole run is shorter than their sum. Bench a
 
 Cluster bench
 -------------
+
+The cluster bench, ``tb/cluster_tb.sv``, drives the cluster through its ports alone. It is the APB master on ``pclk``, the power manager on ``pwr_req`` and ``pwr_good``, the source of both resets and the far end of the twelve boundary channels, each with a source and a sink per sub-channel. The model is eight tile models of the reference package joined as the array is, east to west in each row and south to south in each column. The bench carries each word that a tile model gives over its link to the next tile model or into a queue per boundary output sub-channel, and compares the boundary outputs in order with those queues. The streams do not depend on timing, so the model runs untimed. An APB model holds the image as written, with its strobes, and the register map.
+
+In every cycle the bench checks the following.
+
+* Every word that leaves a boundary output sub-channel equals the model's next word for it, and no word leaves that the model does not expect.
+* Valid is alike on the lanes of an output sub-channel and ready on the lanes of an input sub-channel, and a sub-channel whose lanes are all unused never presents valid.
+* A presented word holds its valid and data until it is taken, except across a power-off, a reload or a reset, where it may be dropped.
+* While ``rst_n`` is held, from the fourth edge after its fall, ``pwr_ack`` and every inbound ready are 0, no boundary output is valid and every boundary output carries data 0.
+* While the array is not on, every inbound ready is 0 from the second cycle after ``pwr_ack`` falls, and from the sixteenth no boundary output is valid and every one carries data 0, the clamped tile word that an empty outbound stage passes through.
+* ``pwr_ack`` rises only with ``pwr_req`` and ``pwr_good`` high and no sooner than a whole power-up with its ring load. It falls only after ``pwr_req`` or ``pwr_good`` fell or a reset, within five cycles of a fall of ``pwr_good``, and after a requested power-down not before the tiles can have been isolated and reset, with every boundary channel closed.
+
+Every APB access is checked for ``PSLVERR`` and its read data. The bench prints the first 40 errors, and a watchdog ends a run after 150 us. Every run passes on the RTL.
+
+Runs
+~~~~
+
+Each run is one entry of the plusargs in ``designs/cluster.json``, named by its test and seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - checked beyond the per-cycle checks
+   * - ``smoke``
+     - the APB map with the array off: ``ID`` at each byte offset, writes to read-only registers, ``STATUS`` with ``pwr_good`` alone, a reload asked while off, every image word, unmapped addresses and words 12 to 15 of each image window, 80 strobed writes, then the back-to-back transfers below
+     - every read against the map and the image model, ``PSLVERR`` on every refused access with read data 0, the sequencer still in ``OFF`` after the reload request
+   * - ``powerup``
+     - two random images with the PE, each through a power cycle, ``pwr_req`` first and then ``pwr_good``, the same image again (design review R3)
+     - ``STATUS`` read back to back through the sequence in the state table's order, ``VERIFY`` 0, the image read back, the traffic of each image
+   * - ``traffic``
+     - each width code in every link, then random widths with sparse and shared selects, changed by reloads and power cycles, and a fused word split into two sub-channels with one of them stalled (R1)
+     - the stalled half moves no word in 400 cycles and both halves give 60 words after the release
+   * - ``power``
+     - ``pwr_good`` lost in ``ON`` with traffic, at each cycle of the first 20 of a power-up, in ``LOAD``, in each of the last eight cycles before ``ON``, at ten steps through ``CLOSE`` and ``DOWN``, and in ``OFF``; ``pwr_req`` withdrawn in each of the first 20 cycles of a power-up, in ``LOAD`` and just before ``ON``, and raised again during a power-down (R4, D5)
+     - the state reached in each case, ``pwr_ack`` at every step, and the final stream whole
+   * - ``width``
+     - byte lanes of one channel filled while stalled, power-off with the partial words held, the channel fused in the new image, and the same with random fills and widths over the array (R5)
+     - the number of words each stalled stage takes, 40 fused words after the change
+   * - ``drop``
+     - every boundary output held with a word while the outside ready is low, then a power-off, and then a reload in the same state (S1)
+     - every outbound word gone after the power-off, and new streams that start with their own first words
+   * - ``image``
+     - the width of one channel and then every image word rewritten while that channel carries data (S4)
+     - the 400 bytes arrive under the old width, and the new image takes effect at the reload
+   * - ``isolation``
+     - words waiting at every edge stage across a power-up, a reload, a power cycle and a lost rail (R7)
+     - no word lost or repeated at the release of the clamps
+   * - ``latency``
+     - each boundary channel looped back through its own tile, lone words and streams, depths 0 to 4 and 7, then paths through two and four tiles (R9)
+     - three cycles from boundary to boundary plus the depth, two more for each hop between tiles, and a one-cycle stall that leaves exactly one gap of one cycle
+   * - ``reload``
+     - image writes and reads during a reload's ring load, a second reload asked during the first, ``CTRL`` written with bit 0 clear, a new image loaded by ``CTRL``, ``pwr_req`` lowered during a reload (D2, D3, D4)
+     - ``PSLVERR`` and an unchanged image for writes during the load, ``STATUS`` in ``ON`` after one reload only, ``pwr_ack`` held at 1 through a reload
+   * - ``resets``
+     - the reset cases below (D6)
+     - see the table of reset cases
+   * - ``workload``
+     - the stressmark: every channel fused and busy, every PE multiplying random data
+     - the figure ``boundary_words_per_cycle``, 12.0
+
+APB transfers
+~~~~~~~~~~~~~
+
+The slave starts an access on ``PSEL`` and does not read ``PENABLE``, so a master that holds ``PSEL`` from one transfer to the next must start exactly one access per transfer. In ``smoke`` the bench runs 64 transfers back to back with ``PSEL`` high from the first setup phase to the last access phase, reads and writes mixed over ``ID``, ``CTRL``, ``STATUS``, ``VERIFY``, the image windows and unmapped addresses, with random strobes and byte offsets. About three writes in ten are followed at once by a read of the same address. Each outcome is checked against the register map and the image model: read data, ``PSLVERR``, and every image byte as its strobes allow. It then writes every one of the 96 image words back to back with no strobe set and the inverse of its value, and reads the image: no byte may change.
+
+Reset cases
+~~~~~~~~~~~
+
+The cases follow the Interface specification, sections Resets and Power sequence. ``rst_n`` is at its minimum when low for four ``clk`` cycles and ``presetn`` when low for four ``pclk`` cycles. Unless the row says otherwise the case is in ``resets``, in which twelve fused paths without the PE carry traffic at random rates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run
+     - what is checked
+   * - ``rst_n`` alone in mid-traffic
+     - ``resets``, first part
+     - ``rst_n`` at its minimum with traffic in flight. While it is held, ``pwr_ack`` and every inbound ready are 0, no output is valid and every output carries data 0. The image reads 0 afterwards, and with ``pwr_req`` still 1 the sequencer powers up again from ``WAIT_GOOD`` with the cleared image and ``VERIFY`` at 0.
+   * - ``presetn`` alone in mid-traffic
+     - ``resets``, second part
+     - ``presetn`` at its minimum while an image write is in flight and all twelve paths run at full rate. Every boundary input takes a word in every ``clk`` cycle from the fall of ``presetn`` to the first cycle after it rises, ``pwr_ack`` stays 1, the image word holds its old or its new value, and the traffic drains whole.
+   * - an access in the first cycle after ``rst_n`` ends
+     - ``resets``, first part
+     - An APB read of ``ID`` starts in the first ``pclk`` cycle and completes with its value. A word is offered on every boundary input sub-channel in the first ``clk`` cycle. None is taken while the array is off, and each is taken within eight cycles of ``pwr_ack`` rising.
+   * - an access in the first cycle after ``presetn`` ends
+     - ``resets``, second part and every step of the ``presetn`` sweep
+     - An APB read starts in the first ``pclk`` cycle and completes with the image value or ``ID``. Every boundary input takes a word in the first ``clk`` cycle, as in the row above.
+   * - channel words across the end of the tile reset
+     - ``isolation``
+     - Words wait at every inbound stage from before the power-up, through the tile reset and its end, with inbound ready 0 until ``ON``. They are then taken and arrive whole and in order.
+   * - an access that meets ``rst_n``
+     - ``resets``, third part
+     - ``rst_n`` held for 120 cycles while an image read waits. ``PREADY`` stays low while ``rst_n`` is low, and the read returns the reset state, 0.
+   * - both resets together in mid-traffic and mid-access
+     - ``resets``, fourth and fifth parts
+     - Both at their minimum at a random cycle of traffic with an image write in flight, and again at a random cycle of a power-up. The next access completes, the image word reads 0 or the new value, and the array powers up and carries traffic.
+   * - a reset in each cycle of an APB transfer
+     - ``resets``, array off
+     - ``rst_n`` at its minimum from each ``clk`` edge of an image write and of an image read, from its start to four edges after it ends, about 50 edges. No access ends with ``PSLVERR``. A write reads 0 or its value afterwards, and 0 if it completed before the reset. A read gives the old value or 0, and the old value if it completed before. Then ``presetn`` at its minimum from each ``pclk`` cycle of a write and of a read: a write that completed reads its value, one that was cut reads the old or the new value, a read that completed gives the image value, and an access in the first cycle after completes.
+   * - both resets on one transfer
+     - ``resets``, array off
+     - A write waits in ``rst_n``, ``presetn`` cuts it, and ``rst_n`` ends in each of 15 ``clk`` cycles around the fall of its request. The write is abandoned at the APB side, its word reads 0 or its value, and a write driven on the bus with ``PSEL`` low to another word never takes effect.
+   * - each reset at its minimum from a random state
+     - ``resets``, last part, five rounds
+     - ``rst_n``, ``presetn`` or both at a random cycle of a power-up, a reload, a power-down, or an image access with the array on. An access in the first cycle after completes. After ``rst_n`` the sequencer is back in ``OFF``, or powers up again from the cleared image with ``VERIFY`` 0, and the image reads 0. After ``presetn`` alone the interrupted sequence ends as it would have, in ``ON`` with ``VERIFY`` 0 or in ``OFF``. An access is abandoned only by ``presetn``, and a write lands whole or not at all.
+   * - both resets at their minimum from the start state
+     - every run, at its start
+     - ``presetn`` low for four ``pclk`` cycles and ``rst_n`` until then, the order that chip integration keeps at power-on, with the ports judged from the fourth ``clk`` edge. The bench check starts from zeros, the mutant runs from all ones and gatesim from three random starts and from all ones.
+
+The project's four-state reset simulation of the cluster netlist (Sign-off checks, section Checks) adds the view of an unknown start.
+
+Two checks were added to serve these cases and were seen to fail on bad copies of the RTL. The boundary data check fails the ``resets`` run when one tile output's clamp is removed, since after ``rst_n`` the tiles keep their words with their clocks stopped. The write on the idle bus fails it when the slave loads its request fields outside an access (mutant 99).
+
+Design review hazards
+~~~~~~~~~~~~~~~~~~~~~
+
+Each hazard that the cluster bench covers is planted by sign-off's faults check as a patch on a copy of the RTL (``tests/cases/faults/``), and the run named in its ``[[fault]]`` entry of ``signoff/cluster.toml`` must go from pass to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hazard
+     - fault
+     - run that must fail
+     - first failure seen
+     - other runs that fail
+   * - R3
+     - the ring outputs of each tile clamped by its channel enable instead of its ring enable, ``cluster_ring_clamp_enable.patch``
+     - ``powerup``
+     - ``STATUS`` after the power-up shows the last verify failed
+     - every run with a power-up, all but ``smoke``
+   * - S1
+     - the outbound stages cleared by ``rst_n`` alone and not while the tile reset is held, ``cluster_outbound_kept.patch``
+     - ``drop``
+     - ``pwr_ack`` falls while a boundary output is still valid
+     - ``power``, ``width``, ``isolation``
+   * - isolation
+     - the channel clamp of tile r0c0's ``n`` port left open, ``cluster_clamp_removed.patch``
+     - ``resets``
+     - ``ch_n`` 0 carries data while ``rst_n`` is low
+     - none
+
+``signoff run signoff/cluster.toml --only faults`` passes, 3 of 3. In RTL simulation a tile output is never unknown, so a removed clamp shows at the ports only where a tile output holds a word while its clamp is closed. That is the case after ``rst_n`` in mid-traffic, since the tile clocks stop before the tile reset can act, and the data of a boundary-facing output then reaches the port through the empty outbound stage. A removed clamp on a valid or ready, or on a link between two tiles, leaves no trace at the ports in RTL simulation, because the edge stages move no word while the array is not on and both tiles of a link are isolated and reset together. The four-state isolation simulation of the final netlists (Sign-off checks, section Four-state simulations), which forces each tile output unknown while its clamp is closed, is the check for a clamp on a path to a cluster port or an always-on register. A clamp between two tiles is checked by neither.
+
+Mutants
+~~~~~~~
+
+Sign-off's mutant draw with the default seed, before and after the tests above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - caught before
+     - caught after
+     - survivors after
+   * - all modules, 30
+     - 26 (survivors 9, 19, 20, 22)
+     - 26
+     - 9, 19, 20, 22
+   * - control logic, 20
+     - 16 (survivors 91, 97, 99, 106)
+     - 18
+     - 97, 106
+
+Mutant 91 holds the strobe of byte 2 at 1 in the write of one image word, and mutant 99 loads the slave's request fields in every ``pclk`` cycle instead of at the start of an access. The write with no strobes in ``smoke`` catches the first. The second shows only when the ``clk`` side takes a request after the APB side has abandoned it, and the case of both resets on one transfer, with a write on the idle bus, catches it.
+
+The remaining survivors were checked against the RTL line by line.
+
+Mutant 9 (``rtl/pe_accumulate.sv`` line 53, tile r0c2) inverts bit 15 of the reset value of ``combined_im_low``. The register is clocked only with its half's pipeline, and on every such edge out of reset it takes the new sum, as ``valid_stage`` does in the same gate. The accumulators read it only on an edge at which ``valid_stage[1]`` is 1, which the pipeline edge that loaded the sample's product also set, and a reset clears ``valid_stage`` again. So the reset value never reaches an accumulator, and nothing else reads the register.
+
+Mutant 19 (``rtl/tile.sv`` line 122, tile r1c1) holds ``restart`` at 0, so a commit no longer clears the PE's block counts. In the cluster a tile's ``cfg_commit`` comes only from the loader at the end of ``LOAD``, and every ``LOAD`` follows ``RESET``, where the tile reset clears the counts. From the tile reset to the commit the tile takes no word: its channel clamps are closed until ``OPEN``, the edge stages do not run, and the cleared configuration routes nothing to the PE. The counts are therefore 0 at the commit, and no sample reaches the PE in the cycle of ``restart``. The tile bench, where commits follow traffic, covers the register.
+
+Mutant 20 (``rtl/apb_slave.sv`` line 78) clears the request fields in the first cycle of ``presetn`` instead of one cycle later, in the same edge as the request falls. It differs only when the ``clk`` side leaves its reset in the two cycles in which its synchronized request is still high after the fall. The RTL then carries out the abandoned write, and the mutant reads ``ID`` in its place, with no effect. The case of both resets on one transfer shows this at two of its 15 ``rst_n`` ends: the RTL's word reads the written value, the mutant's reads 0. The Interface specification allows either for an access cut by ``presetn`` ("a write may have taken effect"), so no test drawn from it can tell them apart. The hold of the fields is a crossing rule, that they stay put while the other side may sample them, and sign-off's crossings check holds the netlist to the qualified scheme listed for these fields.
+
+Mutant 22 (``rtl/cfg_ring.sv`` line 21, tile r0c2) holds the shadow copy's clock enable at 1, so the shadow shifts in every cycle that the tile clock runs, taking the ring byte of tile r0c1. The shadow matters only at the commit, which copies it, and to the next tile, which takes its byte only when it shifts itself. The loader's shift enable is one unbroken run of 768 cycles in each load, in which the RTL shifts in every cycle too, and the commit follows in the next cycle, taking the shadow as it was before that edge. Before the run the tile has been reset and tile r0c1 has not shifted, so the extra shifts move zeros into zeros. After it the shadow changes, but nothing reads it until the next load, which starts with a tile reset.
+
+Mutant 97 (``rtl/cfg_image.sv`` line 94) holds ``read_valid`` at 1, so the image's read pipeline loads ``read_half`` and ``read_data`` in every cycle instead of only behind a read. The loader takes ``read_data`` three steps after each of its reads and the bridge at ``bridge_done``, three cycles after its grant. In both cycles ``read_data`` comes from the same select register, loaded at the read, through the same ``read_half`` load, in the RTL and the mutant alike. Only the values between those cycles differ, and nothing reads them.
+
+Mutant 106 (``rtl/pe_cmac.sv`` line 92, tile r0c2) removes the reset from the enable of half 0's accumulator clock gate, so a tile reset leaves that half's accumulator as it was. The first sample after a reset has a block count of 0, so ``first`` is set and the accumulator takes the product with a base of 0, ignoring its old value. A result is pushed only from ``result_stage``, which is set on the same edge as that accumulation. The old value therefore never reaches a result.
+
+Misses
+~~~~~~
+
+None. No test added here fails on the RTL at 89fc2ab.
+
+Run time
+~~~~~~~~
+
+``signoff run signoff/cluster.toml --only lock,design,bench,coverage,mutants -j 2``, the cluster's part of CI's ``make ci-function``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster bench
+     - runs, simulated
+     - bench
+     - coverage
+     - mutants
+     - whole run
+   * - before these tests
+     - 28.6 s
+     - 265 s
+     - 314 s
+     - 1,975 s
+     - 32 min 57 s
+   * - after
+     - 25.2 s
+     - 231 s
+     - 270 s
+     - 1,804 s
+     - 30 min 6 s
+
+The twelve runs simulate 288 us of cluster time before and 321 us after. Wall times move with the machine's load, which was lighter in the second run, so the measured times fell although the runs grew by 11%.
