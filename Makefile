@@ -103,14 +103,17 @@ check-scan-bad: $(BUILD)/$(SCAN_STAGE).odb
 early: $(BUILD)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $< --out $(BUILD)/signoff_early -j $(THREADS)
 
-ci-tile:
-	$(MAKE) DESIGN=tile global_place
+# The tile's CI checks on the placed tile, each in a make of its own so that
+# no two run at once; the constraint checks read the global placement.
+ci-tile: $(BUILD)/3_place.odb
 	for mode in func off shift; do \
 	  MODE=$$mode DESIGN=tile BUILD_DIR=build/tile $(OPENROAD) flow/lib/ci_checks.tcl > build/tile/ci_checks_$$mode.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|  )' build/tile/ci_checks_$$mode.log; \
 	  [ $$status -eq 0 ] || { tail -3 build/tile/ci_checks_$$mode.log; exit 1; }; \
 	done
-	$(MAKE) DESIGN=tile place check-floorplan check-scan early
+	$(MAKE) DESIGN=tile check-floorplan
+	$(MAKE) DESIGN=tile check-scan
+	$(MAKE) DESIGN=tile early
 	$(MAKE) DESIGN=tile check-floorplan-bad
 	! $(MAKE) DESIGN=tile check-scan-bad
 
