@@ -17,15 +17,15 @@ set port_register_window 25
 # early branch is delayed behind its root by a chain of these buffers, of
 # about this delay (ps) at the slow corner, at most this many in all.
 set clock_delay_buffer [primary_cell BUFx4 $vt_list]
-set clock_delay_step 22.0
+set clock_delay_step 26.0
 set clock_delay_limit 200
 
 # repair after the tree, with margins for extraction and for flat timing
 set setup_margin 10
 set hold_margin 12
 
-# Each tile's own registers in the top, one per tile in each of these arrays.
-# They and the tile clock gates are clocked through trunks of buffers no more
-# than this far apart (um).
+# Each tile's own registers in the top, one per tile in each of these arrays,
+# are clocked from the taps of the tile clock gates' trunk, whose buffers
+# stand no more than this far apart (um).
 set tile_control_registers {u_power_seq.clock_on u_power_seq.tile_reset_n u_power_seq.ring_open u_power_seq.channel_open u_cfg_loader.ring_shift u_cfg_loader.ring_commit}
-set trunk_segment 50
+set trunk_segment 100

@@ -103,9 +103,9 @@ proc region {inst} {
 }
 
 # Each tile's control registers (clock enable, reset, ring and isolation
-# enables) are a branch of their own, as are the tile clock gates, since both
-# lie too thinly along the spine for the tree builder, which served them by
-# leaf nets of up to 150 um and clock slews of 200 ps.
+# enables) and the tile clock gates lie too thinly along the spine for the
+# tree builder, which served them by leaf nets of up to 150 um and clock
+# slews of 200 ps. They are clocked from a trunk of their own below.
 proc tile_control {inst} {
   global tile_control_registers
   set name [string map {\\ ""} [$inst getName]]
@@ -153,39 +153,42 @@ foreach branch $branches {
 }
 set branches [lmap branch $branches {expr {$sinks($branch) ? $branch : [continue]}}]
 
-# Trunks of the tile clock gates and the tile control registers: a balanced
-# binary tree over the four tile columns, one tap a column between its two
-# tiles' clock pins, and no wire longer than the trunk segment. A tile's
-# control registers are moved to its clock gate, where its tap lies.
+# The tile clock gates are clocked by a balanced binary trunk over the four
+# tile columns, with one tap a column between its two tiles' clock gates and
+# no wire longer than the trunk segment. Each column's control registers hang
+# on that tap behind a root of their own, so that they share the tiles' clock
+# path up to the tap and paths between them and the tiles see on-chip
+# variation only after it; their delay chains bring them to the mean. A
+# tile's control registers are moved to its clock gate.
 set dbu [$block getDbUnitsPerMicron]
 set trunk_master [$db findMaster $clock_root_buffer]
 set trunk_count 0
 
-proc trunk_buffer {branch x y input} {
+proc trunk_buffer {x y input} {
   global block trunk_master trunk_count
-  set buffer [odb::dbInst_create $block $trunk_master clock_${branch}_trunk_$trunk_count]
+  set buffer [odb::dbInst_create $block $trunk_master clock_tiles_trunk_$trunk_count]
   place_near $buffer [expr {round($x)}] [expr {round($y)}]
   [$buffer findITerm A] connect $input
-  set net [odb::dbNet_create $block clock_${branch}_trunk_net_$trunk_count]
+  set net [odb::dbNet_create $block clock_tiles_trunk_net_$trunk_count]
   [$buffer findITerm Y] connect $net
   incr trunk_count
   return $net
 }
 
-proc trunk_wire {branch input x0 y0 x y} {
+proc trunk_wire {input x0 y0 x y} {
   global trunk_segment dbu
   set length [expr {(abs($x - $x0) + abs($y - $y0)) / $dbu}]
   set pieces [expr {max(1, int(ceil($length / $trunk_segment)))}]
   for {set k 1} {$k <= $pieces} {incr k} {
-    set input [trunk_buffer $branch [expr {$x0 + ($x - $x0) * $k / $pieces}] [expr {$y0 + ($y - $y0) * $k / $pieces}] $input]
+    set input [trunk_buffer [expr {$x0 + ($x - $x0) * $k / $pieces}] [expr {$y0 + ($y - $y0) * $k / $pieces}] $input]
   }
   return $input
 }
 
-proc trunk_tree {branch input x0 y0 taps} {
+proc trunk_tree {input x0 y0 taps} {
   set x [expr {[tcl::mathop::+ {*}[lmap tap $taps {lindex $tap 0}]] / double([llength $taps])}]
   set y [expr {[tcl::mathop::+ {*}[lmap tap $taps {lindex $tap 1}]] / double([llength $taps])}]
-  set net [trunk_wire $branch $input $x0 $y0 $x $y]
+  set net [trunk_wire $input $x0 $y0 $x $y]
   if {[llength $taps] == 1} {
     foreach iterm [lindex $taps 0 2] {
       $iterm disconnect
@@ -194,8 +197,8 @@ proc trunk_tree {branch input x0 y0 taps} {
     return
   }
   set half [expr {[llength $taps] / 2}]
-  trunk_tree $branch $net $x $y [lrange $taps 0 [expr {$half - 1}]]
-  trunk_tree $branch $net $x $y [lrange $taps $half end]
+  trunk_tree $net $x $y [lrange $taps 0 [expr {$half - 1}]]
+  trunk_tree $net $x $y [lrange $taps $half end]
 }
 
 foreach gate $tile_gates pin $tile_clock_pins {
@@ -210,33 +213,51 @@ foreach iterm [$branch_net(controls) getITerms] {
   if {[$iterm isOutputSignal]} continue
   lassign [$gate_of_tile([tile_control $inst]) getLocation] x y
   place_near $inst $x $y
-  lappend column_controls($column_of_tile([tile_control $inst])) [$inst findITerm CLK]
+  lappend column_controls($column_of_tile([tile_control $inst])) $iterm
 }
-foreach branch {tiles controls} {
-  set taps {}
-  for {set column 0} {$column < 4} {incr column} {
-    set xs {}
-    set ys {}
-    foreach gate $column_gates($column) {
-      lassign [$gate getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set tap_sinks [expr {$branch eq "tiles" ? [lmap gate $column_gates($column) {$gate findITerm CLK}] : $column_controls($column)}]
-    lappend taps [list [expr {[tcl::mathop::+ {*}$xs] / 2.0}] [expr {[tcl::mathop::+ {*}$ys] / 2.0}] $tap_sinks]
+odb::dbInst_destroy $root(controls)
+odb::dbNet_destroy $branch_net(controls)
+set branches [lmap branch $branches {expr {$branch eq "controls" ? [continue] : $branch}}]
+
+set taps {}
+for {set column 0} {$column < 4} {incr column} {
+  set xs {}
+  set ys {}
+  foreach gate $column_gates($column) {
+    lassign [$gate getLocation] x y
+    lappend xs $x
+    lappend ys $y
   }
-  set taps [lsort -real -index 0 $taps]
-  lassign [$root($branch) getLocation] x0 y0
-  trunk_tree $branch $branch_net($branch) $x0 $y0 $taps
+  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+
+  set branch controls_$column
+  set root($branch) [odb::dbInst_create $block $root_master clock_${branch}_root]
+  place_near $root($branch) [expr {round($x)}] [expr {round($y)}]
+  set branch_net($branch) [odb::dbNet_create $block clock_$branch]
+  [$root($branch) findITerm Y] connect $branch_net($branch)
+  foreach iterm $column_controls($column) {
+    $iterm disconnect
+    $iterm connect $branch_net($branch)
+    set branch_of([[$iterm getInst] getName]) $branch
+  }
+  puts "cts: branch $branch, [llength $column_controls($column)] sinks on the tap of column $column"
+  lappend branches $branch
+
+  set tap_sinks [lmap gate $column_gates($column) {$gate findITerm CLK}]
+  lappend tap_sinks [$root($branch) findITerm A]
+  lappend taps [list $x $y $tap_sinks]
 }
-puts "cts: $trunk_count trunk buffers for the tile clock gates and control registers"
+lassign [$root(tiles) getLocation] x0 y0
+trunk_tree $branch_net(tiles) $x0 $y0 $taps
+puts "cts: $trunk_count trunk buffers for the tile clock gates"
 
 # The other branches are built without sink clustering, as in the tile. The
 # nets behind the tile clock gates each drive one tile pin and need no tree.
 set_wire_rc -clock -layer $clock_wire_layer
 repair_clock_inverters
 set pclk_net [[[$block findBTerm pclk] getNet] getName]
-set tree_branches [lmap branch $branches {expr {$branch in {tiles controls} ? [continue] : "clock_$branch"}}]
+set tree_branches [lmap branch $branches {expr {$branch eq "tiles" || [string match controls_* $branch] ? [continue] : "clock_$branch"}}]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -clk_nets [concat $tree_branches $pclk_net] \
   -repair_clock_nets -apply_ndr none
@@ -305,26 +326,36 @@ proc add_delay {branch count} {
     incr delay_buffers
   }
 }
-report_branches cts_built
-for {set round 0} {$round < 4} {incr round} {
-  set arrivals [branch_arrivals]
-  set target [tcl::mathfunc::max {*}[lmap branch $balanced {dict get $arrivals $branch}]]
-  set changed 0
-  foreach branch $balanced {
-    set count [expr {int(round(($target - [dict get $arrivals $branch]) / $clock_delay_step))}]
-    if {$count > 0 && $delay_buffers + $count <= $clock_delay_limit} {
-      add_delay $branch $count
-      set changed 1
+# The control registers hang behind the tiles' trunk, so any delay added to
+# the tiles moves them too. They are balanced once the other branches have
+# settled, and never set the target.
+proc balance_coarse {branches leading} {
+  global delay_buffers clock_delay_step clock_delay_limit
+  for {set round 0} {$round < 4} {incr round} {
+    set arrivals [branch_arrivals]
+    set target [tcl::mathfunc::max {*}[lmap branch $leading {dict get $arrivals $branch}]]
+    set changed 0
+    foreach branch $branches {
+      set count [expr {int(round(($target - [dict get $arrivals $branch]) / $clock_delay_step))}]
+      if {$count > 0 && $delay_buffers + $count <= $clock_delay_limit} {
+        add_delay $branch $count
+        set changed 1
+      }
     }
+    if {!$changed} break
+    estimate_parasitics -placement
   }
-  if {!$changed} break
-  estimate_parasitics -placement
 }
+set leading [lmap branch $balanced {expr {[string match controls_* $branch] ? [continue] : $branch}}]
+set following [lmap branch $balanced {expr {[string match controls_* $branch] ? $branch : [continue]}}]
+report_branches cts_built
+balance_coarse $leading $leading
+balance_coarse $following $leading
 report_branches cts_coarse
 
 # fine step: the drive of the first delay buffer of each branch
 set drives [lmap size {2 3 4 5 6f 8 10 12} {primary_cell BUFx$size $vt_list}]
-set target [tcl::mathfunc::max {*}[lmap branch $balanced {dict get [branch_arrivals] $branch}]]
+set target [tcl::mathfunc::max {*}[lmap branch $leading {dict get [branch_arrivals] $branch}]]
 foreach branch $balanced {
   set first [[[$root($branch) findITerm A] getNet] getFirstOutput]
   if {$first eq "NULL" || ![string match clock_delay_buffer_* [[$first getInst] getName]]} continue

@@ -1,0 +1,95 @@
+Cluster clock tree: trunks for the tile clock gates and control registers
+========================================================================
+
+Run cluster-tree-trunks. Flow commits 3a6ad24 (first trunk) and the tree
+step as committed with this record; RTL 89fc2ab.
+
+Cause
+-----
+
+The sign-off run cluster-signoff failed two clock items:
+
+.. code-block:: text
+
+   slew/func/TT          198.84 ps (at most 60), u_cfg_loader.ring_shift[7]$_DFF_P_/CLK; 20 of 5152 pins over
+   port_skew/func/SS/clk 0.051007 ns (at most 0.05), u_power_seq.channel_open[3]$_DFF_P_/CLK at 0.7142, mean 0.6632
+
+Every pin over the slew limit was a tile clock gate or one of the six
+registers that the top keeps for each tile (clock enable, tile reset, ring
+shift and commit, ring and channel enables). The tree builder ran the spine
+as one branch. Its H-tree subdivides by sink count, so the sparse east half
+of the spine, which holds only these registers, became a few leaves 100 to
+150 um wide. The tree's own long-wire repair then put ``wire*`` buffers on
+those leaf nets (``net3801``: 5 loads, 149.7 um from its buffer). The eight
+clock gates formed a branch of their own, which the builder served with two
+leaf nets of four gates each, 133 um across. The same leaves set the late
+channel enable copy of tile 3.
+
+Trials
+------
+
+All trials start from the same placed cluster and stop after the tree is
+balanced. Figures are at the slow corner with placement parasitics, from
+the tree step's own report, and the leaf spans from the placed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - insertion (ps)
+     - register skew (ps)
+     - port registers from the mean (ps)
+     - leaf nets over 60 um (longest)
+   * - builder, one spine branch (cluster-signoff)
+     - 683.0
+     - 95.3
+     - 66.4
+     - 13 (149 um)
+   * - builder with sink clustering, 20 sinks, 40 um
+     - 660.2
+     - 139.1
+     - 57.4
+     - 26 (149 um)
+   * - trunks, control registers on their own trunk
+     - 804.6
+     - 25.5
+     - 16.1
+     - 2 (78 um)
+   * - trunks, control registers on the tiles' taps
+     - 701.3
+     - 27.8
+     - 17.2
+     - 1 (66 um)
+
+Sink clustering made it worse. The clusters are formed by count, so the
+strips joined the stages of two boundary channels 100 um apart under one
+buffer, and the east spine kept its long leaves.
+
+The tree step now builds the tile clock gates' branch itself: a balanced
+binary trunk over the four tile columns, one tap a column between its two
+clock gates, and a buffer at least every trunk segment. Each tile's control
+registers are moved to its clock gate. The first version gave them a trunk
+of their own and cut the long leaves and the skew, but the 50 um segments
+added 116 ps to the tiles' branch and so to every branch balanced to it. At
+global route the boundary inputs, whose hold takes the on-chip variation of
+the whole insertion, carried three hold buffers each and missed setup:
+
+.. code-block:: text
+
+   5_1_grt: WNS -55.7 ps, TNS -1536.6 ps, hold 11.8 ps (func, worst of both corners)
+
+Flat timing of the earlier build also found the channel enable path into
+tile r0c0 failing by 2.6 ps, with 55 ps of on-chip variation between the
+enable register's clock and the tile's, which shared only the clock port.
+The control registers of each column now hang on that column's tap of the
+tiles' trunk, behind a root and a delay chain of their own, so that their
+clock and the tile's share the trunk. The trunk segment is 100 um. The
+delay chains are balanced after the other branches, since a delay added to
+the tiles moves them too, and the delay step is 26 ps, the measured delay
+of a chain buffer, in place of 22 ps, with which the chains overshot.
+
+.. code-block:: text
+
+   4_cts: clock at slow, insertion 701.3 ps, register skew 27.8 ps, port registers within 17.2 ps of the mean, 0 outside 25 ps
+   4_cts: clock at fast, insertion 418.6 ps, register skew 42.3 ps, port registers within 24.0 ps of the mean, 0 outside 25 ps
+   5_1_grt: WNS -1.5 ps, TNS -1.5 ps, hold 11.0 ps (func, worst of both corners)
