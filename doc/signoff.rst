@@ -43,8 +43,8 @@ Checks
    * - flat timing
      - ``tests/flat_timing.tcl``
      - setup and hold in ``func``, ``off`` and ``shift`` at the slow and fast corners, one session each, with the cluster's SDC of the mode and each tile's netlist and parasitics by its instance path
-     - no negative setup or hold slack in any mode and corner, every driver annotated
-     - ``flat_timing_output_delay.tcl``, 900 ps of output delay on the boundary valids
+     - no negative setup or hold slack in any mode and corner, and every driver with a load fully annotated (drivers without a load, such as the trees' dummy loads, are counted apart)
+     - ``flat_timing_output_delay.tcl``, 900 ps of output delay on the boundary valids, and ``flat_timing_spef_missing.tcl``, the parasitics of tile r1c2 left out
    * - clock trees
      - ``tests/clock_tree.tcl``
      - mean insertion delay and register skew of the tile alone and of the top, each tile's mean insertion in the flat cluster, and the worst delay from a tile output through its clamp to the next tile's input plus the two tiles' difference in insertion (lanes 0 and 3 of valid and ready and bits 0 and 31 of data on every link), at SS and FF
