@@ -360,37 +360,48 @@ The design has no memory macro and no other model of its own; all storage is fli
 Hand-off views
 --------------
 
-``make handoff`` builds the tile's views and the cluster to its merged GDS, and collects the views below into ``build/handoff``.
+``make handoff`` writes the views below from the routed, extracted databases and collects them into ``build/handoff``, with a manifest that names the commit, the databases and the read-back results. Each timing model is written in an OpenROAD session with one corner loaded, from the extracted parasitics and the ``func`` constraints without the port drivers and loads, which the user of the model gives.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - view
+     - file
      - contents
    * - tile
-     - LEF
+     - ``tile.lef``
      - abstract of the tile, its occupied layers covered
    * - tile
-     - Liberty
-     - timing model at SS, TT and FF
+     - ``tile_ss.lib``, ``tile_tt.lib``, ``tile_ff.lib``
+     - timing models at SS, TT and FF
    * - tile
-     - netlist, SDC
-     - Verilog after scan and routing, taps and fill removed; the ``func`` constraints that the models were written with
+     - ``tile.v``, ``tile.spef``, ``tile.gds``
+     - netlist after scan and routing with taps and fill removed, extracted parasitics and layout
    * - tile
-     - SPEF, GDS
-     - extracted parasitics and layout of the signed-off tile
+     - ``tile_func.sdc``, ``tile_off.sdc``, ``tile_shift.sdc``
+     - the constraints of each mode as the timer read them
    * - cluster
-     - GDS
-     - the cluster with the tile's layout merged
+     - ``cluster.lef``
+     - abstract of the cluster
    * - cluster
-     - netlist, SPEF, SDC
-     - Verilog of the routed top with the tiles as instances, its parasitics, and the ``func`` constraints as the flow wrote them; the constraints of every mode are in the repository
+     - ``cluster_ss.lib``, ``cluster_tt.lib``, ``cluster_ff.lib``
+     - timing models of the cluster at SS, TT and FF
    * - cluster
-     - UPF
-     - the two domains, their supplies, supply states and isolation
+     - ``cluster.v``, ``tile.v``
+     - netlist of the routed top with the tiles as instances, and the tile's netlist
+   * - cluster
+     - ``cluster.spef``, ``tile.spef``
+     - parasitics of the top and of the tile, to be read under each tile's instance path
+   * - cluster
+     - ``cluster_func.sdc``, ``cluster_off.sdc``, ``cluster_shift.sdc``
+     - the constraints of each mode
+   * - cluster
+     - ``cluster.gds``, ``cluster.upf``
+     - the layout with the tile merged, and the two domains with their supplies and isolation
 
-The cluster has no LEF and no Liberty view of its own. Pin positions are those of the table above, and the cluster's boundary timing is given by its budgets.
+Every view is read back once: the abstracts and models are read into OpenROAD with the netlists, which must link with no missing pin, and the model arcs of named ports are compared at each corner with the extracted timing of the block they model.
+
+The models have limits that a user must know. They carry no on-chip variation, since ``write_timing_model`` leaves out the derates, so a setup arc into the tile reads about 5% of the tile's internal path too optimistic at SS (38 ps on the channel enable path into tile r0c0). Each output has one clock-to-output arc, taken from its latest path, so hold at the outputs must come from flat timing of the netlists and parasitics, not from the models. The models have no arcs at the scan ports, since they are written in ``func``, and no power. SS, TT and FF share one extraction, because the kit has one rule set. Flat timing of the netlists with the parasitics of every tile by its instance path is the measure of record across the boundary.
 
 Open items
 ----------
