@@ -17,12 +17,15 @@ foreach corner {slow fast} {
 read_sdc $sdc_file
 free_test_inputs
 report_timing_summary 5_eco_routed
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -fields {slew cap fanout} -digits 1
 
-# what is left to repair on the routed wires
+# What is left to repair on the routed wires. The top sets no fanout limit,
+# and counting fanout misses without one stops OpenSTA.
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-puts [format "5_eco: routed WNS %.1f ps, hold %.1f ps, %d slew, capacitance and fanout misses" $setup $hold $electrical]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "5_eco: routed WNS %.1f ps, hold %.1f ps, %d slew and capacitance misses" $setup $hold $electrical]
 if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   puts "5_eco: nothing to repair, the routed database is kept"
   save_stage 5_eco
@@ -33,6 +36,7 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 5 -verbose
 repair_scan_input_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_eco_congestion.rpt
