@@ -1568,6 +1568,19 @@ class cluster_bench;
     for (t = 0; t < TILES; t++) for (w = 0; w < IMAGE_WORDS; w++) image_write(t, w, rnd());
     check_image();
 
+    // again from the last word down, back to back: a write that also lands in another word
+    // is overwritten in one of the two orders but not in both
+    for (t = TILES - 1; t >= 0; t--) begin
+      for (w = IMAGE_WORDS - 1; w >= 0; w--) begin
+        value = rnd();
+        apb_access(1'b1, image_addr(t, w), value, 4'b1111, data, err, aborted,
+                   t < TILES - 1 || w < IMAGE_WORDS - 1, t > 0 || w > 0);
+        if (err || aborted) fail($sformatf("IMAGE tile %0d word %0d: a write gave PSLVERR %0d", t, w, err));
+        shadow_set(t, w, value);
+      end
+    end
+    check_image();
+
     // unmapped addresses and the unused words of each image window
     for (int k = 0; k < 24; k++) begin
       case (k % 4)
