@@ -42,8 +42,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_eco_congestion.rpt
 
 # The resizer keeps no parasitics of the nets it made or changed (EST-0027),
-# so a second round judges every net on its global route.
-estimate_parasitics -global_routing
+# so a second round judges every net on its placement estimate. The global
+# routes after the incremental round do not serve: some nets' routes reach
+# only part of their pins there (RSZ-0074).
+estimate_parasitics -placement
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
