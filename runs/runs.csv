@@ -24,3 +24,6 @@ cluster-grt,2026-12-24,cluster,5_1_grt,7.1,0.0,11.8,0,,4657.2,33183
 cluster-route,2026-12-24,cluster,6_final,-0.4,-0.6,0.6,0,0,4457.2,30479
 cluster-eco-clock-nets,2026-12-24,cluster,6_final,-40.1,-1071.3,-68.5,0,0,,30765
 cluster-signoff,2026-12-24,cluster,6_final,25.3,0.0,9.9,0,0,4474.1,30695
+tile-signoff-2,2026-12-24,tile,6_final,6.0,0.0,7.7,0,0,3856.7,28648
+cluster-tree-trunks,2026-12-24,cluster,4_cts,-0.8,-1.4,12.0,,,4511.9,31290
+cluster-tree-trunks,2026-12-24,cluster,5_1_grt,-1.5,-1.5,11.0,0,,4664.4,33207

@@ -57,3 +57,15 @@ Before and after
 Setup is met in every mode with 6.0 ps to spare at SS in ``func``, on the ready path of design review finding R8: from ``n_out_ready[3]``, which arrives 350 ps after the mean clock arrival, to the registered ready of the PE's output buffer. Hold is 7.7 ps at FF, between two retiming registers of ports 4 and 2. The DRC deck ran on 36 of the die's 81 windows, as sign-off draws them, and left 21,214 markers in the 15 rules that stock blocks break too, which sign-off does not judge. ASAP7 has no LVS deck, so lvs traced the GDS's metal and vias to the cells' pins and extracted no device.
 
 Mutant survivors, listed by sign-off and not yet given better tests: an inverted term of ``lowest`` in ``chan_out`` of the PE port, a constant bit of the FIFO's nearly-full compare as used by the PE buffer, and a stuck configuration bit in ``chan_out`` of port 2.
+
+Second run after the shared back-end scripts
+--------------------------------------------
+
+Run tile-signoff-2. The finishing, global route and repair steps and the timing summary became procs shared with the cluster (commit 013e11c), which changed the inputs of the tile's tree stage, so the tile was built again from its placed database with 8 threads. The DEF and the netlist came out byte for byte the same as before, and the SPEF differed only in its date line. The tile's views were then written again without the output load (commit b21807a), which moved every clock-to-output arc 27 ps earlier at SS. ``signoff run signoff/tile.toml --record`` on the rebuilt tile, with the bench's new reset cases and the three design-review faults:
+
+.. code-block:: text
+
+   SIGNOFF PASS tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, record
+   figures: ... power_mw=11.033 period_ns=1 setup_slack_ns=0.006001 hold_slack_ns=0.007704 ...
+
+Setup, hold, area and cells are those of run tile-signoff. Power moved from 10.94 to 11.03 mW because the workload's activity follows the bench's new opening reset.
