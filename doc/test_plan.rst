@@ -230,7 +230,7 @@ Each run is one entry of the plusargs in ``designs/cluster.json``, named by its 
      - stimulus
      - checked beyond the per-cycle checks
    * - ``smoke``
-     - the APB map with the array off: ``ID`` at each byte offset, writes to read-only registers, ``STATUS`` with ``pwr_good`` alone, a reload asked while off, every image word, unmapped addresses and words 12 to 15 of each image window, 80 strobed writes, then the back-to-back transfers below
+     - the APB map with the array off: ``ID`` at each byte offset, writes to read-only registers, ``STATUS`` with ``pwr_good`` alone, a reload asked while off, every image word written from the first up and then from the last down, back to back, unmapped addresses and words 12 to 15 of each image window, 80 strobed writes, then the back-to-back transfers below
      - every read against the map and the image model, ``PSLVERR`` on every refused access with read data 0, the sequencer still in ``OFF`` after the reload request
    * - ``powerup``
      - two random images with the PE, each through a power cycle, ``pwr_req`` first and then ``pwr_good``, the same image again (design review R3)
@@ -239,7 +239,7 @@ Each run is one entry of the plusargs in ``designs/cluster.json``, named by its 
      - each width code in every link, then random widths with sparse and shared selects, changed by reloads and power cycles, and a fused word split into two sub-channels with one of them stalled (R1)
      - the stalled half moves no word in 400 cycles and both halves give 60 words after the release
    * - ``power``
-     - ``pwr_good`` lost in ``ON`` with traffic, at each cycle of the first 20 of a power-up, in ``LOAD``, in each of the last eight cycles before ``ON``, at ten steps through ``CLOSE`` and ``DOWN``, and in ``OFF``; ``pwr_req`` withdrawn in each of the first 20 cycles of a power-up, in ``LOAD`` and just before ``ON``, and raised again during a power-down (R4, D5)
+     - ``pwr_good`` lost in ``ON`` with traffic, at each cycle of the first 20 of a power-up, in ``LOAD``, in each of the last eight cycles before ``ON``, at ten steps through ``CLOSE`` and ``DOWN``, and in ``OFF``. ``pwr_req`` withdrawn in each of the first 20 cycles of a power-up, in ``LOAD`` and just before ``ON``, and raised again during a power-down (R4, D5)
      - the state reached in each case, ``pwr_ack`` at every step, and the final stream whole
    * - ``width``
      - byte lanes of one channel filled while stalled, power-off with the partial words held, the channel fused in the new image, and the same with random fills and widths over the array (R5)
@@ -374,6 +374,8 @@ Sign-off's mutant draw with the default seed, before and after the tests above:
 
 Mutant 91 holds the strobe of byte 2 at 1 in the write of one image word, and mutant 99 loads the slave's request fields in every ``pclk`` cycle instead of at the start of an access. The write with no strobes in ``smoke`` catches the first. The second shows only when the ``clk`` side takes a request after the APB side has abandoned it, and the case of both resets on one transfer, with a write on the idle bus, catches it.
 
+Mutant 2 makes the write decode of one image word, tile 2 word 7, also take writes to tile 0 word 7. Before, only a random strobed write in ``smoke`` caught it, and when the opening reset changed, which moves every later random draw, it survived. ``smoke`` now writes every image word a second time from the last word down and reads the image back. A write that also lands in another word is overwritten in one of the two orders but not in the other, so the case is caught whatever the seed.
+
 The remaining survivors were checked against the RTL line by line.
 
 Mutant 9 (``rtl/pe_accumulate.sv`` line 53, tile r0c2) inverts bit 15 of the reset value of ``combined_im_low``. The register is clocked only with its half's pipeline, and on every such edge out of reset it takes the new sum, as ``valid_stage`` does in the same gate. The accumulators read it only on an edge at which ``valid_stage[1]`` is 1, which the pipeline edge that loaded the sample's product also set, and a reset clears ``valid_stage`` again. So the reset value never reaches an accumulator, and nothing else reads the register.
@@ -414,10 +416,10 @@ Run time
      - 1,975 s
      - 32 min 57 s
    * - after
-     - 25.2 s
-     - 231 s
-     - 270 s
-     - 1,804 s
-     - 30 min 6 s
+     - 28.2 s
+     - 249 s
+     - 285 s
+     - 1,878 s
+     - 31 min 21 s
 
-The twelve runs simulate 288 us of cluster time before and 321 us after. Wall times move with the machine's load, which was lighter in the second run, so the measured times fell although the runs grew by 11%.
+The twelve runs simulate 288 us of cluster time before and 333 us after, 16% more, most of it in ``smoke`` (35 to 68 us) and ``resets`` (47 to 60 us). Wall times move with the machine's load, which was lighter in the second run, so the measured times did not grow with the runs. The checks run side by side, so the whole run is shorter than their sum.
