@@ -93,3 +93,23 @@ of a chain buffer, in place of 22 ps, with which the chains overshot.
    4_cts: clock at slow, insertion 701.3 ps, register skew 27.8 ps, port registers within 17.2 ps of the mean, 0 outside 25 ps
    4_cts: clock at fast, insertion 418.6 ps, register skew 42.3 ps, port registers within 24.0 ps of the mean, 0 outside 25 ps
    5_1_grt: WNS -1.5 ps, TNS -1.5 ps, hold 11.0 ps (func, worst of both corners)
+
+Routing and the ECO stage
+-------------------------
+
+The cluster was built again from its floorplan with this tree, the VDD straps of the grid record and the tile views without the output load. Detailed routing ended with no violation. The ECO stage extracts the routed cluster and repairs only what it finds:
+
+.. code-block:: text
+
+   5_eco_routed: clock at slow, insertion 671.5 ps, register skew 67.0 ps, port registers within 40.6 ps of the mean, 39 outside 25 ps
+   5_eco: routed WNS -4.3 ps, hold -24.4 ps, 8 slew and capacitance misses
+
+The hold miss was a shift path from an image register in the spine to the first register of a west-strip chain, which the earlier ECO did not repair, since it repaired hold only on the scan inputs. Its first attempt also stopped in OpenSTA while counting fanout misses, which the top has no limit for, and its second repair round, on global-route parasitics, stopped on nets whose incremental routes reached only part of their pins (RSZ-0074). The committed stage counts slew and capacitance only, repairs hold on every path, and judges the changed nets in its second round on placement parasitics. It inserted 247 hold buffers and 5 slew buffers, and the detailed route after it ended with no violation.
+
+.. code-block:: text
+
+   6_final: slow WNS 5.2 ps, TNS 0.0 ps, hold 22.2 ps (func, extracted)
+   6_final: fast WNS 245.5 ps, TNS 0.0 ps, hold 10.8 ps (func, extracted)
+   6_final: 33459 cells, 63433.3 um2, SLVT share 0.028
+
+Register skew reads 67 ps at SS on the extracted routing against 27.8 ps at the tree step's placement estimate, since the tree was balanced with M5's resistance while its wires route on M4 to M7.
