@@ -113,3 +113,45 @@ The hold miss was a shift path from an image register in the spine to the first 
    6_final: 33459 cells, 63433.3 um2, SLVT share 0.028
 
 Register skew reads 67 ps at SS on the extracted routing against 27.8 ps at the tree step's placement estimate, since the tree was balanced with M5's resistance while its wires route on M4 to M7.
+
+Sign-off
+--------
+
+``signoff run signoff/cluster.toml --record`` on the rebuilt cluster:
+
+.. code-block:: text
+
+   slew/func/TT          pass 34.383 ps (at most 60), u_cfg_image.boundary_width[9]$_SDFFE_PN0P_/CLK; 0 of 5152 pins over
+   port_skew/func/SS/clk pass 0.041386 ns (at most 0.05), u_power_seq.channel_open[5]$_DFF_P_/CLK at 0.6304, mean 0.6718
+   slew/func/SS          1 pins over; worst input564/Y 0.3206 ns (at most 0.32)
+   drop/VDD 1.3386 %, drop/VSS 0.90029 %, drop/VDD_ARR 0.56829 % (at most 2.1)
+   SIGNOFF FAIL cluster (not signed off): 28 passed; failed: clocks; open: electrical
+
+The clocks check failed only because its two pending rows no longer matched anything, and they are removed. The port buffer of ``scan_in[8]`` is 0.6 ps over the slew limit and stays pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - cluster-signoff
+     - cluster-tree-trunks
+   * - clock slew at TT, worst clock pin
+     - 198.8 ps (20 pins over 60)
+     - 34.4 ps
+   * - port registers from the mean at SS
+     - 51.0 ps
+     - 41.4 ps
+   * - setup at SS, hold at FF
+     - +25.3 ps, +9.9 ps
+     - +5.1 ps, +10.8 ps
+   * - IR drop VDD, VDD_ARR, VSS
+     - 2.09%, 0.55%, 0.92%
+     - 1.34%, 0.57%, 0.90%
+   * - worst slew at a port buffer (SS)
+     - 347 ps
+     - 320.6 ps
+   * - power at the stressmark (TT)
+     - 102.8 mW
+     - 104.2 mW
+
+Setup lost 20 ps against cluster-signoff. The boundary inputs now carry hold buffers against the on-chip variation of the whole insertion, since every port register lies within 41 ps of the mean and no longer gains from an early or late clock, and the worst setup path runs from ``ch_e_in_valid[2]`` through three of them. That is a margin given away, against the aim of this work, and it is open.

@@ -27,3 +27,4 @@ cluster-signoff,2026-12-24,cluster,6_final,25.3,0.0,9.9,0,0,4474.1,30695
 tile-signoff-2,2026-12-24,tile,6_final,6.0,0.0,7.7,0,0,3856.7,28648
 cluster-tree-trunks,2026-12-24,cluster,4_cts,-0.8,-1.4,12.0,,,4511.9,31290
 cluster-tree-trunks,2026-12-24,cluster,5_1_grt,-1.5,-1.5,11.0,0,,4664.4,33207
+cluster-tree-trunks,2026-12-24,cluster,6_final,5.1,0.0,10.8,0,0,4682.9,33459
