@@ -185,11 +185,11 @@ old script gave the figures above again, and the new one
 
 The source points are the same with both scripts. The rebuilt copies measure
 the grid only; the cluster built again from its floorplan must pass the
-check itself. The change was not kept: the cluster had been routed on the
-earlier grid, and a rebuild from its floorplan, through the tree, routing and
-the ECO stage, would not end in time for this milestone's sign-off run, so the
-committed grid is the one that the routed cluster carries. VDD's margin of
-0.01% is listed as a weakness, with this change as its fix.
+check itself. It did, when the cluster was built again from its floorplan
+with this grid (run cluster-tree-trunks): VDD 1.34%, VDD_ARR 0.57% and VSS
+0.90% against 2.1%. With the tile's own 0.19%, a tile cell sees at most
+0.57 + 0.19 = 0.76% on VDD_ARR and 0.90 + 0.19 = 1.09% on VSS, against the
+2.4% derived in the specification.
 
 Via arrays at the keep-out
 --------------------------
