@@ -155,3 +155,15 @@ The clocks check failed only because its two pending rows no longer matched anyt
      - 104.2 mW
 
 Setup lost 20 ps against cluster-signoff. The boundary inputs now carry hold buffers against the on-chip variation of the whole insertion, since every port register lies within 41 ps of the mean and no longer gains from an early or late clock, and the worst setup path runs from ``ch_e_in_valid[2]`` through three of them. That is a margin given away, against the aim of this work, and it is open.
+
+Project checks
+--------------
+
+``make checks`` on the rebuilt cluster passed the isolation and both reset simulations, the clock trees (top insertion 671.8 ps and register skew 67.4 ps at SS, tile links 61.6 ps against 150), the SLVT share (19.4% of the whole) and utilization. Flat timing failed:
+
+.. code-block:: text
+
+   func   slow  setup    -2.9 u_power_seq.channel_open[4]$_DFF_P_/QN u_tile_r0c0/g_fifo[1].u_fifo.occupied[0]$_SDFF_PP0_/D top>u_tile_r0c0
+   func   slow  hold    -16.9 ch_w_in_data[22] g_stage[10].u_edge_stage.head_data[22]$_SDFFE_PP0P_/D top
+
+The setup path is the one flat timing failed on before the rebuild (-2.6 ps), so hanging the control registers on the tiles' taps did not mend it. The hold paths are top-only inputs that sign-off passes; the flat session refers the port budgets to a mean arrival that includes the tiles' registers, which moves them. The cluster's scan-shift and floorplan checks were not run to their end.
