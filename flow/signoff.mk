@@ -34,30 +34,38 @@ endef
 # a sign-off run passes only on the verdict SIGNOFF PASS
 define signoff_run
 	@mkdir -p $(CHECK_LOGS)
-	@echo "signoff_$(1): signoff run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1)"
-	@signoff run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) -j $(CHECK_THREADS) > $(CHECK_LOGS)/signoff_$(1).log 2>&1; \
+	@echo "signoff_$(1): signoff run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) -j $(2)"
+	@signoff run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) -j $(2) > $(CHECK_LOGS)/signoff_$(1).log 2>&1; \
 	verdict=$$(grep -E '^SIGNOFF ' $(CHECK_LOGS)/signoff_$(1).log | tail -1); \
 	if [ "$$verdict" = "SIGNOFF PASS" ]; then echo "PASS signoff_$(1) $$verdict" >> $(SUMMARY); \
 	else echo "FAIL signoff_$(1) $${verdict:-no verdict}, see $(SIGNOFF_OUT)/$(1)/report.json" >> $(SUMMARY); fi; \
 	tail -1 $(SUMMARY)
 endef
 
-CHECK_THREADS := 3
+# The tile's sign-off runs beside the cluster's build, whose flow takes 8
+# threads; the cluster's sign-off runs alone.
+TILE_SIGNOFF_THREADS := 6
+CLUSTER_SIGNOFF_THREADS := 12
 
-.PHONY: signoff checks checks-run
+.PHONY: signoff signoff-tile-branch signoff-cluster-branch checks checks-run
 
 signoff:
 	rm -rf build/tile build/cluster $(SIGNOFF_OUT) $(CHECKS_OUT)
 	@mkdir -p $(SIGNOFF_OUT)
 	$(call step,tile_finish,$(MAKE) DESIGN=tile finish,$(SUMMARY))
 	$(call step,tile_views,$(MAKE) TILE_STAGE=final tile-views,$(SUMMARY))
-	$(call step,cluster_finish,$(MAKE) cluster-finish,$(SUMMARY))
-	$(call signoff_run,tile)
-	$(call signoff_run,cluster)
+	@$(MAKE) --no-print-directory -j2 signoff-tile-branch signoff-cluster-branch
 	@$(MAKE) --no-print-directory checks-run
 	@cat $(CHECKS_SUMMARY) >> $(SUMMARY)
 	@echo; cat $(SUMMARY)
 	@! grep -q '^FAIL' $(SUMMARY)
+
+signoff-tile-branch:
+	$(call signoff_run,tile,$(TILE_SIGNOFF_THREADS))
+
+signoff-cluster-branch:
+	$(call step,cluster_finish,$(MAKE) cluster-finish,$(SUMMARY))
+	$(call signoff_run,cluster,$(CLUSTER_SIGNOFF_THREADS))
 
 # the project's checks alone, on what is built
 checks:

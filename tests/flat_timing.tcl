@@ -104,11 +104,10 @@ proc annotation {} {
 
 # One session a mode and corner: the cluster's netlist with each tile's below
 # it, the top's parasitics, each tile's under its instance path, and the
-# mode's SDC files read as sign-off reads them.
+# cluster's constraints as its sign-off run applied them.
 proc session {mode corner} {
-  global tile_out cluster_out vt_list corner_tag configuration
+  global tile_out cluster_out vt_list corner_tag
   set tag $corner_tag($corner)
-  set sdc_files [dict get [signoff_modes $configuration] $mode]
 
   # Sign-off's copies of the sequential libraries let a clock gate pass the
   # clock with ENA or SE held at 1; the kit's own leave its registers untimed.
@@ -157,20 +156,24 @@ proc session {mode corner} {
   }
   lassign [annotation] missing floating partly
 
-  # constraints
+  # Constraints as sign-off applied them to the cluster in this mode and corner,
+  # read from its run. The flow's SDC would measure the port budgets' mean
+  # arrival here over the tiles' registers as well, which sign-off leaves out
+  # of the top's mean, and would refer the boundary ports 28 ps earlier.
+  set effective $cluster_out/timing/$mode/$tag/effective.sdc
+  require_files $effective
   set ::clock_tree_built 1
-  foreach {variable value} [list SIGNOFF_CORNER $tag SIGNOFF_ROLE $corner SIGNOFF_MODE $mode] {
-    set ::$variable $value
-    set ::env($variable) $value
-  }
-  foreach file $sdc_files {
-    require_files $file
-    uplevel #0 [list source $file]
-  }
+  set_cmd_units -time ns -capacitance fF
+  read_sdc $effective
+  set_cmd_units -time ps -capacitance fF
   foreach clock [all_clocks] {
     if {![$clock is_virtual]} {
       set_propagated_clock $clock
     }
+  }
+  set period [get_property [get_clocks clk] period]
+  if {$period < 100} {
+    error "clk has a period of $period ps after $effective: its time unit was misread"
   }
   set_operating_conditions -analysis_type on_chip_variation
   set ::sta_recovery_removal_checks_enabled 1

@@ -24,7 +24,11 @@ puts "SLVT cells moved to RVT: $swapped"
 estimate_parasitics -placement
 
 # electrical repair, then legal placement
-repair_design -slew_margin 10 -cap_margin 10
+# The scan inputs run from the west pins to tiles up to 420 um away, and
+# routed, such a net came out slower than its estimate at every later repair
+# (320.6 ps at SS against 320). Wires are split at 160 um, just above the
+# length that the resizer finds fastest for this wire RC.
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 160
 detailed_placement
 estimate_parasitics -placement
 
