@@ -31,6 +31,16 @@ define step
 	tail -1 $(3)
 endef
 
+# $(call build,NAME,COMMAND): a build step passes on exit status 0
+define build
+	@mkdir -p $(dir $(SUMMARY)) $(CHECK_LOGS)
+	@echo "$(1): $(2)"
+	@status=0; $(2) > $(CHECK_LOGS)/$(1).log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "PASS $(1) built" >> $(SUMMARY); \
+	else echo "FAIL $(1) exit $$status, see $(CHECK_LOGS)/$(1).log" >> $(SUMMARY); fi; \
+	tail -1 $(SUMMARY)
+endef
+
 # a sign-off run passes only on the verdict SIGNOFF PASS
 define signoff_run
 	@mkdir -p $(CHECK_LOGS)
@@ -52,8 +62,8 @@ CLUSTER_SIGNOFF_THREADS := 12
 signoff:
 	rm -rf build/tile build/cluster $(SIGNOFF_OUT) $(CHECKS_OUT)
 	@mkdir -p $(SIGNOFF_OUT)
-	$(call step,tile_finish,$(MAKE) DESIGN=tile finish,$(SUMMARY))
-	$(call step,tile_views,$(MAKE) TILE_STAGE=final tile-views,$(SUMMARY))
+	$(call build,tile_finish,$(MAKE) DESIGN=tile finish)
+	$(call build,tile_views,$(MAKE) TILE_STAGE=final tile-views)
 	@$(MAKE) --no-print-directory -j2 signoff-tile-branch signoff-cluster-branch
 	@$(MAKE) --no-print-directory checks-run
 	@cat $(CHECKS_SUMMARY) >> $(SUMMARY)
@@ -64,7 +74,7 @@ signoff-tile-branch:
 	$(call signoff_run,tile,$(TILE_SIGNOFF_THREADS))
 
 signoff-cluster-branch:
-	$(call step,cluster_finish,$(MAKE) cluster-finish,$(SUMMARY))
+	$(call build,cluster_finish,$(MAKE) cluster-finish)
 	$(call signoff_run,cluster,$(CLUSTER_SIGNOFF_THREADS))
 
 # the project's checks alone, on what is built
