@@ -53,4 +53,74 @@ if {$stage eq "final"} {
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-write_timing_model -library_name ${design}_$view $build/views/${design}_$view.lib
+write_timing_model -library_name ${design}_$view $build/views/${design}_$view.lib.model
+
+# The model writer leaves out the derates, so its setup and hold arcs carry no
+# on-chip variation (s_out_ready[2] had 269.7 ps of setup at SS, the tile's
+# own timing 301.5). Each input's arcs are moved by the change that the 5%
+# derates make to its worst internal path: data from the pin to the register
+# against the capturing clock's arrival.
+proc internal_margin {pin side} {
+  set paths [find_timing_paths -from $pin -path_delay $side -group_path_count 1]
+  if {![llength $paths]} {
+    return ""
+  }
+  set path [lindex $paths 0]
+  set start [get_property [lindex [get_property $path points] 0] arrival]
+  set slack [get_property $path slack]
+  # the required time less the data's delay inside the tile
+  expr {$side eq "max" ? $start + $slack : $start - $slack}
+}
+
+# Paths from a port launch outside the tile, so no clock path is common to
+# both ends and none is credited back.
+set ::sta_crpr_enabled 0
+set inputs [get_ports -filter "direction == input" *]
+set inputs [lmap port $inputs {expr {[get_full_name $port] eq "clk" ? [continue] : $port}}]
+foreach port $inputs {
+  set margin(max,ocv,[get_full_name $port]) [internal_margin $port max]
+  set margin(min,ocv,[get_full_name $port]) [internal_margin $port min]
+}
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+foreach port $inputs {
+  set name [get_full_name $port]
+  set margin(max,plain,$name) [internal_margin $port max]
+  set margin(min,plain,$name) [internal_margin $port min]
+  if {$margin(max,ocv,$name) ne "" && $margin(max,plain,$name) ne ""} {
+    set shift(setup_rising,$name) [expr {$margin(max,plain,$name) - $margin(max,ocv,$name)}]
+  }
+  if {$margin(min,ocv,$name) ne "" && $margin(min,plain,$name) ne ""} {
+    set shift(hold_rising,$name) [expr {$margin(min,ocv,$name) - $margin(min,plain,$name)}]
+  }
+}
+
+set source [open $build/views/${design}_$view.lib.model]
+set target [open $build/views/${design}_$view.lib w]
+set pin ""
+set type ""
+set moved 0
+foreach line [split [string trimright [read $source] \n] \n] {
+  if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+    set type ""
+  } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
+  } elseif {[info exists shift($type,$pin)] && [regexp {^\s*values\(} $line]} {
+    set moved_line ""
+    set last 0
+    foreach range [regexp -all -indices -inline {\-?[0-9]+\.?[0-9]*(?:e[-+]?[0-9]+)?} $line] {
+      lassign $range first end
+      append moved_line [string range $line $last [expr {$first - 1}]]
+      append moved_line [format %.5f [expr {[string range $line $first $end] + $shift($type,$pin)}]]
+      set last [expr {$end + 1}]
+    }
+    set line "$moved_line[string range $line $last end]"
+    incr moved
+  }
+  puts $target $line
+}
+close $source
+close $target
+if {$moved == 0} {
+  error "views: no check arc of $build/views/${design}_$view.lib.model was moved"
+}
+puts "views: [array size shift] check arcs moved by the derates, $moved value lines rewritten"
