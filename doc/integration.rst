@@ -401,7 +401,7 @@ Hand-off views
 
 Every view is read back once: the abstracts and models are read into OpenROAD with the netlists, which must link with no missing pin, and the model arcs of named ports are compared at each corner with the extracted timing of the block they model.
 
-The models have limits that a user must know. They carry no on-chip variation, since ``write_timing_model`` leaves out the derates, so a setup arc into the tile reads about 5% of the tile's internal path too optimistic at SS (38 ps on the channel enable path into tile r0c0). Each output has one clock-to-output arc, taken from its latest path, so hold at the outputs must come from flat timing of the netlists and parasitics, not from the models. The models have no arcs at the scan ports, since they are written in ``func``, and no power. SS, TT and FF share one extraction, because the kit has one rule set. Flat timing of the netlists with the parasitics of every tile by its instance path is the measure of record across the boundary.
+The models have limits that a user must know. ``write_timing_model`` leaves out the derates, so the tile's setup and hold arcs are corrected after it is written. Each input's arcs are moved by the change that the 5% derates make to the required time less the data's delay on that input's worst internal path, which is between 9 and 40 ps of setup at SS. Clock-to-output arcs take the user's own derates, as any cell arc does. The cluster's models are written without that correction, so their setup and hold arcs carry no on-chip variation. Each output has one clock-to-output arc, taken from its latest path, so hold at the outputs must come from flat timing of the netlists and parasitics, not from the models. The models have no arcs at the scan ports, since they are written in ``func``, and no power. SS, TT and FF share one extraction, because the kit has one rule set. Flat timing of the netlists with the parasitics of every tile by its instance path is the measure of record across the boundary.
 
 Open items
 ----------

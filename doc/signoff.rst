@@ -42,7 +42,7 @@ Checks
      - ``reset_cut_cluster.tcl``, the register behind ``pwr_ack`` holding its state
    * - flat timing
      - ``tests/flat_timing.tcl``
-     - setup and hold in ``func``, ``off`` and ``shift`` at the slow and fast corners, one session each, with the cluster's SDC of the mode and each tile's netlist and parasitics by its instance path
+     - setup and hold in ``func``, ``off`` and ``shift`` at the slow and fast corners, one session each, with each tile's netlist and parasitics by its instance path and the constraints that the cluster's sign-off run applied in that mode and corner, so that the boundary ports count from the mean arrival of the top's registers, as sign-off measures it
      - no negative setup or hold slack in any mode and corner, and every driver with a load fully annotated (drivers without a load, such as the trees' dummy loads, are counted apart)
      - ``flat_timing_output_delay.tcl``, 900 ps of output delay on the boundary valids, and ``flat_timing_spef_missing.tcl``, the parasitics of tile r1c2 left out
    * - clock trees
