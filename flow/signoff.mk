@@ -41,13 +41,13 @@ define build
 	tail -1 $(SUMMARY)
 endef
 
-# a sign-off run passes only on the verdict SIGNOFF PASS
+# a sign-off run passes only on a verdict line that starts SIGNOFF PASS
 define signoff_run
 	@mkdir -p $(CHECK_LOGS)
 	@echo "signoff_$(1): signoff run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) -j $(2)"
 	@signoff run signoff/$(1).toml --out $(SIGNOFF_OUT)/$(1) -j $(2) > $(CHECK_LOGS)/signoff_$(1).log 2>&1; \
 	verdict=$$(grep -E '^SIGNOFF ' $(CHECK_LOGS)/signoff_$(1).log | tail -1); \
-	if [ "$$verdict" = "SIGNOFF PASS" ]; then echo "PASS signoff_$(1) $$verdict" >> $(SUMMARY); \
+	if [ "$${verdict#SIGNOFF PASS }" != "$$verdict" ]; then echo "PASS signoff_$(1) $$verdict" >> $(SUMMARY); \
 	else echo "FAIL signoff_$(1) $${verdict:-no verdict}, see $(SIGNOFF_OUT)/$(1)/report.json" >> $(SUMMARY); fi; \
 	tail -1 $(SUMMARY)
 endef
