@@ -406,7 +406,7 @@ The models have limits that a user must know. ``write_timing_model`` leaves out 
 Open items
 ----------
 
-The tile is signed off (run ``tile-signoff``). The cluster is not. In run ``cluster-signoff`` slack is met in every mode and corner, IR, DRC, LVS and the gate-level bench pass, and these checks remain open:
+The views of release 1.0 come from run ``release-1.0``. The tile is signed off. The cluster is not, and these checks remain open:
 
 .. list-table::
    :header-rows: 1
@@ -414,15 +414,14 @@ The tile is signed off (run ``tile-signoff``). The cluster is not. In run ``clus
    * - check
      - figure
      - limit
-   * - port registers from the mean clock arrival
-     - 51.0 ps at SS, at the channel enable register of tile 3
-     - 50 ps
-   * - clock slew at TT
-     - 198.8 ps on 20 of 5,152 clock pins, leaf nets in the spine
-     - 60 ps
-   * - slew
-     - 347 ps at SS at the port buffer of ``scan_in[25]``
-     - 320 ps
-   * - flat timing across both levels
-     - setup -2.6 ps in ``func`` at SS
+   * - setup in ``func`` at SS
+     - -23.7 ps, the channel enable of tile r0c0 into its ``s_out_ready[2]``
      - 0
+   * - setup in ``off`` at SS
+     - -1.9 ps, the ring loader's ``running`` register into the image
+     - 0
+   * - flat timing across both levels
+     - setup -18.9 ps in ``func`` and -1.9 ps in ``off`` at SS, the same paths
+     - 0
+
+Both paths lie inside the cluster and touch none of its ports, so the cluster's models do not show them. They must be closed inside the cluster.

@@ -66,7 +66,10 @@ proc kept_constraints {level keep target} {
 # Each named port gets 0 ps of input or output delay on its clock, so that
 # the figure is the model's arc: the setup and hold times at an input, and
 # the clock-to-output time at an output, both counted from the clock pin.
-proc report_figures {paths} {
+# With derated_inputs, the inputs are figured with the session's derates and
+# the outputs without any. Loads are set before the first timing update,
+# since a later one is timed wrongly until the parasitics are read again.
+proc report_figures {paths {derated_inputs 0}} {
   global output_load
   foreach {port direction clock} $paths {
     if {$direction eq "input"} {
@@ -76,7 +79,24 @@ proc report_figures {paths} {
       set_load $output_load [get_ports $port]
     }
   }
+  if {$derated_inputs} {
+    set ordered {}
+    foreach direction {input output} {
+      foreach {port port_direction clock} $paths {
+        if {$port_direction eq $direction} {
+          lappend ordered $port $port_direction $clock
+        }
+      }
+    }
+    set paths $ordered
+  }
+  set derated $derated_inputs
   foreach {port direction clock} $paths {
+    if {$derated && $direction eq "output"} {
+      set_timing_derate -early 1.0
+      set_timing_derate -late 1.0
+      set derated 0
+    }
     set period [get_property [get_clocks $clock] period]
     foreach side {max min} {
       if {$direction eq "input"} {
@@ -117,8 +137,11 @@ proc session_model {level corner} {
 # Session extracted: a level's netlist and extracted parasitics at one
 # corner, the cluster's tiles by their model, with the functional
 # constraints that the model was written from. write_timing_model leaves the
-# derates out of its arcs, so they are left out here too; a top applies its
-# own. Port delays, drivers and loads give way to those of the figures.
+# derates out of its arcs, and a top applies its own to the clock-to-output
+# arcs, so the outputs are figured without them. The tile's views put the
+# derates back into their setup and hold arcs, so the tile's inputs are
+# figured with them. Port delays, drivers and loads give way to those of the
+# figures.
 proc session_extracted {level corner} {
   global netlist liberty spef vt_list work paths
   require_files $netlist($level) $spef($level)
@@ -132,8 +155,14 @@ proc session_extracted {level corner} {
   read_verilog $netlist($level)
   link_design $level
   read_spef $spef($level)
-  read_sdc [kept_constraints $level {^(?!set_input_delay|set_output_delay|set_clock_uncertainty|set_timing_derate|set_load|set_driving_cell)} $work/${level}_extracted_$corner.sdc]
-  report_figures $paths($level)
+  read_sdc [kept_constraints $level {^(?!set_input_delay|set_output_delay|set_clock_uncertainty|set_load|set_driving_cell)} $work/${level}_extracted_$corner.sdc]
+  if {$level eq "tile"} {
+    report_figures $paths($level) 1
+  } else {
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+    report_figures $paths($level)
+  }
 }
 
 if {[info exists ::env(SESSION)]} {
