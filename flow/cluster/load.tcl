@@ -19,11 +19,14 @@ proc load_cluster_stage {odb} {
 # meets the first flop with no input delay after the mean arrival, where the
 # top's west branch clocks later. Their hold is repaired with the false path
 # lifted, and the SDC is then read again. Their setup has the whole 10 ns of
-# shift, so the functional-period setup that repair sees on them is allowed.
+# shift, so only their functional-period setup is left out of this repair.
+# Every other path keeps its setup: allowing setup misses here put two hold
+# buffers on a channel enable's driver and missed setup into tile r0c0.
 proc repair_scan_input_hold {} {
   global sdc_file hold_margin
   unset_path_exceptions -from [get_ports {scan_in[*]}]
-  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+  repair_timing -hold -hold_margin $hold_margin -verbose
   read_sdc $sdc_file
   free_test_inputs
 }
