@@ -12,9 +12,10 @@ allowed, and that allowance held for every path in the design. The round
 now gives the scan inputs alone a setup false path and repairs without the
 allowance, so every other path keeps its setup.
 
-Both runs placed and routed the same database up to the ECO stage, and the
-ECO inserted the same numbers of buffers (57 and 151 hold buffers, 5 for
-slew), so the rounds chose other places for them:
+Both runs reached the ECO stage with the same routed timing (WNS -18.1 ps,
+hold -6.3 ps, 12 slew and capacitance misses), and the ECO inserted the
+same numbers of buffers (57 and 151 hold buffers, 5 for slew), so the
+rounds placed them differently:
 
 .. code-block:: text
 
