@@ -41,7 +41,22 @@ rounds placed them differently:
      - 0
      - 0
 
-The flow's figures equalled sign-off's in release-1.0 to the tenth of a
-picosecond. This run's sign-off, flat timing and the ``off`` mode's loader
-path had not been read when this record was written, and the build is not
-yet from a clean checkout. The setup margin is 1.0 ps.
+Sign-off of this build (``signoff run signoff/cluster.toml -j 12``, 29 min)
+passed slack in every mode and corner, setup +0.955 ps at SS and hold
++7.6 ps at FF, with electrical, clocks, IR, DRC, LVS and the faults:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 430 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail tile: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       15 of 16 items passed, 0 s
+           fail power_mw: 16.043, recorded as 104.23 (within 2.08)
+   SIGNOFF FAIL cluster (not signed off): 28 passed; failed: levels, record
+
+The two failures belong to how this run was set up: its tree held the
+release's tile by link and no sign-off run of the tile, so the levels check
+found no run that judged the tile's GDS, and the power figure lacks the
+tiles' 88 mW. The ``off`` mode's loader path passes with the rest of slack.
+Flat timing was not run on this build, and it is not from a clean
+checkout. The setup margin is 1.0 ps.
