@@ -66,9 +66,10 @@ proc kept_constraints {level keep target} {
 # Each named port gets 0 ps of input or output delay on its clock, so that
 # the figure is the model's arc: the setup and hold times at an input, and
 # the clock-to-output time at an output, both counted from the clock pin.
-# With derated_inputs, the inputs are figured with the session's derates and
-# the outputs without any. Loads are set before the first timing update,
-# since a later one is timed wrongly until the parasitics are read again.
+# With derated_inputs, the inputs are figured with the session's derates;
+# otherwise, and at the outputs always, without any. Loads are set before the
+# first timing update, since a later one is timed wrongly until the
+# parasitics are read again.
 proc report_figures {paths {derated_inputs 0}} {
   global output_load
   foreach {port direction clock} $paths {
@@ -79,42 +80,32 @@ proc report_figures {paths {derated_inputs 0}} {
       set_load $output_load [get_ports $port]
     }
   }
-  if {$derated_inputs} {
-    set ordered {}
-    foreach direction {input output} {
-      foreach {port port_direction clock} $paths {
-        if {$port_direction eq $direction} {
-          lappend ordered $port $port_direction $clock
-        }
-      }
-    }
-    set paths $ordered
-  }
-  set derated $derated_inputs
-  foreach {port direction clock} $paths {
-    if {$derated && $direction eq "output"} {
+  foreach figured {input output} {
+    if {$figured eq "output" || !$derated_inputs} {
       set_timing_derate -early 1.0
       set_timing_derate -late 1.0
-      set derated 0
     }
-    set period [get_property [get_clocks $clock] period]
-    foreach side {max min} {
-      if {$direction eq "input"} {
-        set found [find_timing_paths -from [get_ports $port] -path_delay $side -group_path_count 1]
-      } else {
-        set found [find_timing_paths -to [get_ports $port] -path_delay $side -group_path_count 1]
+    foreach {port direction clock} $paths {
+      if {$direction ne $figured} continue
+      set period [get_property [get_clocks $clock] period]
+      foreach side {max min} {
+        if {$direction eq "input"} {
+          set found [find_timing_paths -from [get_ports $port] -path_delay $side -group_path_count 1]
+        } else {
+          set found [find_timing_paths -to [get_ports $port] -path_delay $side -group_path_count 1]
+        }
+        if {![llength $found]} {
+          error "no $side path [expr {$direction eq "input" ? "from" : "to"}] $port"
+        }
+        set slack [get_property [lindex $found 0] slack]
+        switch $direction,$side {
+          input,max { set figure [expr {$period - $slack}] }
+          input,min { set figure [expr {-$slack}] }
+          output,max { set figure [expr {$period - $slack}] }
+          output,min { set figure $slack }
+        }
+        puts [format "FIGURE %s %s %.2f" $port $side $figure]
       }
-      if {![llength $found]} {
-        error "no $side path [expr {$direction eq "input" ? "from" : "to"}] $port"
-      }
-      set slack [get_property [lindex $found 0] slack]
-      switch $direction,$side {
-        input,max { set figure [expr {$period - $slack}] }
-        input,min { set figure [expr {-$slack}] }
-        output,max { set figure [expr {$period - $slack}] }
-        output,min { set figure $slack }
-      }
-      puts [format "FIGURE %s %s %.2f" $port $side $figure]
     }
   }
 }
@@ -156,13 +147,7 @@ proc session_extracted {level corner} {
   link_design $level
   read_spef $spef($level)
   read_sdc [kept_constraints $level {^(?!set_input_delay|set_output_delay|set_clock_uncertainty|set_load|set_driving_cell)} $work/${level}_extracted_$corner.sdc]
-  if {$level eq "tile"} {
-    report_figures $paths($level) 1
-  } else {
-    set_timing_derate -early 1.0
-    set_timing_derate -late 1.0
-    report_figures $paths($level)
-  }
+  report_figures $paths($level) [expr {$level eq "tile"}]
 }
 
 if {[info exists ::env(SESSION)]} {
