@@ -32,11 +32,14 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   exit
 }
 
-# first round on the extracted wires of the nets that exist
+# First round on the extracted wires of the nets that exist. Every wire is
+# routed again below, which moves slack by several picoseconds, so setup is
+# repaired to 30 ps, before and after the hold buffers, and hold to 12 ps.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 12 -verbose
+repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
 repair_scan_input_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_eco_congestion.rpt
