@@ -91,7 +91,22 @@ release's tile sign-off) passes.
 Setup recovers 19 ps of the 24 given away since cluster-signoff, and hold
 stays 1.9 ps short of it. The hold path is a scan input between two image
 registers, met at 12 ps before the reroute; the margin it loses comes
-from the rerouted clock wires, and keeping the clock nets' wires through
-the ECO is the next change to try. Setup below +25.3 ps comes from the
+from the rerouted clock wires. Setup below +25.3 ps comes from the
 channel enable of tile r0c0, which crosses the spine to the tile's ready
 input.
+
+A copy of the stage that kept the wires of the 981 clock nets and cleared
+only the other 33,404 was tried on the same database. The router's first
+pass ended with 39,116 violations, against 9,141 with every wire cleared,
+and the route stopped at its end:
+
+.. code-block:: text
+
+   5_eco: wires of 33404 nets cleared, 981 clock nets kept
+       Completing 100% with 39116 violations.
+   INSTTERM: (INST/CELL/TERM/NET) clock_delay_buffer_119 BUFx4_ASAP7_75t_L A clock_delay_net_118
+   [ERROR DRT-0206] checkConnectivity error.
+
+The router left pins of clock delay buffers and leaf registers unconnected
+next to the kept wires, so the stage keeps clearing every wire, and the
+copy was not committed.
