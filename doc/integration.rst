@@ -406,22 +406,6 @@ The models have limits that a user must know. ``write_timing_model`` leaves out 
 Open items
 ----------
 
-The views of release 1.0 come from run ``release-1.0``. The tile is signed off. The cluster is not, and these checks remain open:
+Both levels are signed off from run ``closing``, one clean rebuild of commit 72aa392, in which every project check also passes. The views of release 1.0 come from the earlier run ``release-1.0``, whose cluster missed setup inside the top (``channel_open[4]`` into tile r0c0 by 23.7 ps, the ring loader into the image by 1.9 ps). Those paths touch no port of the cluster, so its models do not show them, and views collected from a build of commit 72aa392 or later carry none of these misses.
 
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - figure
-     - limit
-   * - setup in ``func`` at SS
-     - -23.7 ps, the channel enable of tile r0c0 into its ``s_out_ready[2]``
-     - 0
-   * - setup in ``off`` at SS
-     - -1.9 ps, the ring loader's ``running`` register into the image
-     - 0
-   * - flat timing across both levels
-     - setup -18.9 ps in ``func`` and -1.9 ps in ``off`` at SS, the same paths
-     - 0
-
-Both paths lie inside the cluster and touch none of its ports, so the cluster's models do not show them. They must be closed inside the cluster.
+The tile bench's run ``recommit``, a commit without a reset after a drained stream, fails on the frozen RTL. The cluster commits only just out of reset, so no use of the tile inside the cluster reaches that case.

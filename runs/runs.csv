@@ -34,3 +34,7 @@ release-1.0,2026-12-24,cluster,5_1_grt,-4.5,-7.6,9.6,0,,4718.3,33760
 release-1.0,2026-12-24,cluster,6_final,-23.7,-55.4,8.1,0,0,4734.1,33973
 cluster-scan-hold,2026-12-24,cluster,6_final,1.0,0.0,7.6,0,0,4734.1,33973
 cluster-eco-margin,2026-12-24,cluster,6_final,20.2,0.0,8.0,0,0,4734.4,33976
+closing,2026-12-25,tile,6_final,6.0,0.0,7.7,0,0,3856.7,28648
+closing,2026-12-25,cluster,4_cts,-5.6,-5.6,12.0,,,4554.1,31667
+closing,2026-12-25,cluster,5_1_grt,-4.5,-7.6,9.6,0,,4718.3,33760
+closing,2026-12-25,cluster,6_final,20.2,0.0,8.0,0,0,4734.4,33976
