@@ -271,5 +271,13 @@ Project checks
    PASS floorplan_tile all checks
    PASS floorplan_cluster all checks
 
+``make handoff`` on this build, with the levels as built, collected 24
+files and the manifest in 10 minutes:
+
+.. code-block:: text
+
+   PASS handoff_views tile 350 signal pins, supplies VSS/VDD_ARR; cluster 1137 signal pins, supplies VDD/VDD_ARR/VSS; cluster macro 1140 pins; cluster netlist 33976 instances, 8 tiles, 2800 tile pins; flat 263152 instances, 28648 a tile
+   PASS handoff_arcs worst_delta_ps cluster/ss:1.37 cluster/tt:1.29 cluster/ff:1.28 tile/ss:0.83 tile/tt:0.81 tile/ff:0.82 over 18 ports, tolerance 3.0
+
 The routed pictures of both levels are ``runs/tile_route.png`` and
 ``runs/cluster_route.png``, drawn from this build's GDS.
