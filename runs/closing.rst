@@ -29,6 +29,18 @@ Commands and verdicts
    * - ``signoff run signoff/cluster.toml`` (inside ``make signoff``)
      - 27 min at 12 threads
      - ``SIGNOFF PASS cluster: 30 passed; not applicable: lock, frozen, antenna, rebuilt``
+   * - ``signoff run signoff/cluster.toml --record``
+     - 27 min at 12 threads, beside the project checks
+     - ``SIGNOFF PASS cluster: 29 passed``, the figures written to ``runs/signoff.csv``
+   * - ``signoff run signoff/tile.toml --release``
+     - 21 min at 3 threads, beside the project checks
+     - ``SIGNOFF PASS tile: 28 passed``
+   * - ``signoff run signoff/cluster.toml --release``
+     - 52 min at 6 threads, beside CI
+     - ``SIGNOFF PASS cluster: 30 passed``
+   * - ``make handoff``
+     - 10 min, exit 0
+     - 24 files and the manifest, ``handoff_views`` and ``handoff_arcs`` pass
 
 Neither level compared the lock, since the clean clone has no lock beside
 it; the lock check passes in the working tree. The cluster's record check
