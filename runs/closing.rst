@@ -50,9 +50,9 @@ passed against the figures of cluster-tree-trunks (setup 20.2 ps against
 ``signoff run signoff/cluster.toml --record``.
 
 The stages took 43 min for the tile to GDS, 2 min for its views and
-114 min for the cluster from synthesis to its merged GDS, beside a second
-cluster build (run cluster-eco-margin and a failed copy of its ECO stage,
-both at lower priority), and 35 min for the project checks.
+114 min for the cluster from synthesis to its merged GDS, beside the sign-off of
+run cluster-eco-margin and a failed copy of its ECO stage, both at lower
+priority, and 35 min for the project checks.
 
 Results by class
 ----------------
