@@ -58,8 +58,9 @@ Results by class
 ----------------
 
 The run that the closure started from is cluster-signoff for the cluster
-and tile-signoff for the tile. Sign-off figures are from each run's
-``report.json``, flat timing from the project check.
+and tile-signoff for the tile. Their figures are taken from their records
+in ``runs/``; the closing run's from its ``report.json`` files and its
+flat timing check.
 
 .. list-table::
    :header-rows: 1

@@ -38,3 +38,4 @@ closing,2026-12-25,tile,6_final,6.0,0.0,7.7,0,0,3856.7,28648
 closing,2026-12-25,cluster,4_cts,-5.6,-5.6,12.0,,,4554.1,31667
 closing,2026-12-25,cluster,5_1_grt,-4.5,-7.6,9.6,0,,4718.3,33760
 closing,2026-12-25,cluster,6_final,20.2,0.0,8.0,0,0,4734.4,33976
+cluster-eco-clock-wires,2026-12-25,cluster,5_eco stopped (DRT-0206),,,,,,,
