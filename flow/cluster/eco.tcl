@@ -33,13 +33,18 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
 }
 
 # First round on the extracted wires of the nets that exist. Every wire is
-# routed again below, which moves slack by several picoseconds, so setup is
-# repaired to 30 ps, before and after the hold buffers, and hold to 12 ps.
+# routed again below, clock nets too, which moves slack by several
+# picoseconds (hold came out 4 ps under a 12 ps margin), so setup is repaired
+# to 30 ps and hold to 16 ps. Hold buffers keep the setup margin: one on an
+# enable register's output, ahead of its fan-out, took 22 ps from the worst
+# setup path.
+set setup_margin 30
+set hold_margin 16
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 12 -verbose
-repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_scan_input_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_eco_congestion.rpt
