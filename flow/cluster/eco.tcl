@@ -11,6 +11,12 @@ set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/5_eco_routed.spef
+
+# Placement estimates go in first, and the extracted parasitics replace them
+# on every routed net. A net that the repairs below change is then estimated
+# again; without the estimates it kept its extracted load, and a scan input
+# whose net a slew buffer had split read 42 ps of hold that rerouted was 8.3.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build/5_eco_routed.spef
 }
@@ -34,10 +40,10 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
 
 # First round on the extracted wires of the nets that exist. Every wire is
 # routed again below, clock nets too, which moves slack by several
-# picoseconds (hold came out 4 ps under a 12 ps margin), so setup is repaired
-# to 30 ps and hold to 16 ps. Hold buffers keep the setup margin: one on an
-# enable register's output, ahead of its fan-out, took 22 ps from the worst
-# setup path.
+# picoseconds, so setup is repaired to 30 ps and hold to 16 ps, which also
+# leaves room for the paths from the tiles, whose timing models carry no OCV.
+# Hold buffers keep the setup margin: one on an enable register's output,
+# ahead of its fan-out, took 22 ps from the worst setup path.
 set setup_margin 30
 set hold_margin 16
 global_route -start_incremental
@@ -49,10 +55,10 @@ repair_scan_input_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_eco_congestion.rpt
 
-# The resizer keeps no parasitics of the nets it made or changed (EST-0027),
-# so a second round judges every net on its placement estimate. The global
-# routes after the incremental round do not serve: some nets' routes reach
-# only part of their pins there (RSZ-0074).
+# A second round repairs slew with every net on its placement estimate, since
+# the reroute below moves every wire. The global routes after the incremental
+# round do not serve: some nets' routes reach only part of their pins there
+# (RSZ-0074).
 estimate_parasitics -placement
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
