@@ -11,12 +11,6 @@ set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/5_eco_routed.spef
-
-# Placement estimates go in first, and the extracted parasitics replace them
-# on every routed net. A net that the repairs below change is then estimated
-# again; without the estimates it kept its extracted load, and a scan input
-# whose net a slew buffer had split read 42 ps of hold that rerouted was 8.3.
-estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build/5_eco_routed.spef
 }
@@ -44,6 +38,11 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
 # leaves room for the paths from the tiles, whose timing models carry no OCV.
 # Hold buffers keep the setup margin: one on an enable register's output,
 # ahead of its fan-out, took 22 ps from the worst setup path.
+# A net that this round splits keeps its extracted parasitics, so the loads
+# left on it read more hold than they have: the scan input of image
+# read_select[18] reads 42 ps here and 8.3 ps once rerouted. Placement
+# estimates under the extracted parasitics mend that, but read the long nets
+# that the repairs touch as faster than routed, and cost 18 ps of setup.
 set setup_margin 30
 set hold_margin 16
 global_route -start_incremental
@@ -55,10 +54,10 @@ repair_scan_input_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_eco_congestion.rpt
 
-# A second round repairs slew with every net on its placement estimate, since
-# the reroute below moves every wire. The global routes after the incremental
-# round do not serve: some nets' routes reach only part of their pins there
-# (RSZ-0074).
+# The resizer estimates no parasitics for the nets it made (EST-0027), so a
+# second round judges every net on its placement estimate. The global routes
+# after the incremental round do not serve: some nets' routes reach only part
+# of their pins there (RSZ-0074).
 estimate_parasitics -placement
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
