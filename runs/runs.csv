@@ -39,3 +39,8 @@ closing,2026-12-25,cluster,4_cts,-5.6,-5.6,12.0,,,4554.1,31667
 closing,2026-12-25,cluster,5_1_grt,-4.5,-7.6,9.6,0,,4718.3,33760
 closing,2026-12-25,cluster,6_final,20.2,0.0,8.0,0,0,4734.4,33976
 cluster-eco-clock-wires,2026-12-25,cluster,5_eco stopped (DRT-0206),,,,,,,
+cluster-eco-hold16,2026-12-25,cluster,6_final,27.0,0.0,8.3,,0,,35322
+cluster-eco-estimates,2026-12-25,cluster,6_final,8.9,0.0,14.2,,0,,35310
+cluster-eco-groutes,2026-12-25,cluster,6_final,11.6,0.0,14.7,,0,,35308
+cluster-grid-vss,2026-12-25,cluster,4_cts,-5.6,-5.6,12.0,,,4554.1,31667
+cluster-eco-split-nets,2026-12-25,cluster,5_eco stopped (RSZ-0074),,,,,,,
