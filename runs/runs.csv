@@ -44,3 +44,7 @@ cluster-eco-estimates,2026-12-25,cluster,6_final,8.9,0.0,14.2,,0,,35310
 cluster-eco-groutes,2026-12-25,cluster,6_final,11.6,0.0,14.7,,0,,35308
 cluster-grid-vss,2026-12-25,cluster,4_cts,-5.6,-5.6,12.0,,,4554.1,31667
 cluster-eco-split-nets,2026-12-25,cluster,5_eco stopped (RSZ-0074),,,,,,,
+closing-2,2026-12-25,tile,6_final,6.0,0.0,7.7,0,0,3856.7,28648
+closing-2,2026-12-25,cluster,4_cts,-5.6,-5.6,12.0,,,4554.1,31667
+closing-2,2026-12-25,cluster,5_1_grt,-4.5,-7.6,9.6,0,,4718.3,33760
+closing-2,2026-12-25,cluster,6_final,27.1,0.0,8.3,0,0,4832.5,35322

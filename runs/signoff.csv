@@ -5,11 +5,11 @@ cluster,core_area_um2,88050.2
 cluster,die_area_um2,89304.6
 cluster,excepted_endpoints,682
 cluster,exceptions,16
-cluster,hold_slack_ns,0.007993
+cluster,hold_slack_ns,0.008257
 cluster,max_delays_ns,1
 cluster,period_ns,1
 cluster,power_mw,104.338
-cluster,setup_slack_ns,0.02021
+cluster,setup_slack_ns,0.027076
 cluster,synth_cells,31045
 cluster,timed_endpoints,35799
 cluster,wire_length_um,242173
