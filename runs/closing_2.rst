@@ -9,8 +9,8 @@ build ran, each time to a commit that changes only
 ``flow/cluster/eco.tcl``, which only the cluster's ECO stage reads: to
 e748ccc at 04:45, as the cluster's placement ended, and to d0bb484 at
 05:29, during the cluster's detailed route. The ECO stage started at
-05:48 and ran d0bb484's script. Commit 9fcc9f6, which renews three
-figures of ``runs/signoff.csv`` from this build (below), was pulled at
+05:48 and ran d0bb484's script. Commit 9fcc9f6, which renews figures
+of ``runs/signoff.csv`` from this build (three of them change, below), was pulled at
 06:39, while the cluster's sign-off ran and before its record check. The
 clone held no other change.
 
@@ -43,6 +43,9 @@ Commands and verdicts
    * - ``signoff run signoff/tile.toml --release``
      - 21 min at 3 threads, beside the hand-off and the record run
      - ``SIGNOFF PASS tile: 28 passed``
+   * - ``signoff run signoff/cluster.toml --release``
+     - 63 min at 4 threads, at lower priority beside the record run, the hand-off and CI
+     - ``SIGNOFF PASS cluster: 30 passed``
    * - ``make handoff``
      - 10 min, exit 0
      - 24 files and the manifest, ``handoff_views`` and ``handoff_arcs`` pass (cluster within 1.38 ps, tile 0.83 ps)
