@@ -193,7 +193,7 @@ Each tile holds 48 configuration bytes twice, as a shadow copy in the ring and a
      - reserved
      - shifted and stored, not used
 
-Bits that the table does not name are stored and ignored. A new active copy takes effect in the cycle after ``cfg_commit``. A commit while traffic is in flight is not supported; the cluster commits only while the tile's channels are isolated and just out of reset.
+Bits that the table does not name are stored and ignored. A new active copy takes effect in the cycle after ``cfg_commit``. The edge of the commit also empties the retiming bank and the output registers and drops every input ready, so in the first cycle of the new configuration every ready and valid output is 0 and every data output is 0. Readies are formed under the new configuration from the second cycle on. A commit while traffic is in flight is not supported, since words held in the retiming bank and output registers are lost and bytes held in the FIFOs stay. The cluster commits only while the tile's channels are isolated and just out of reset.
 
 Configuration ring
 ~~~~~~~~~~~~~~~~~~

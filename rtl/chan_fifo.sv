@@ -4,6 +4,7 @@ module chan_fifo #(
   input  logic        clk,
   input  logic        rst,
   input  logic        test_enable,
+  input  logic        commit,
   input  logic [1:0]  width,
   input  logic [3:0]  routed,
   input  logic [31:0] in_data,
@@ -70,8 +71,10 @@ module chan_fifo #(
     end
   end
 
+  // A commit drops every ready for one cycle, since ready_q was formed from
+  // the routes that the commit replaces.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | commit) begin
       ready_q <= '0;
     end else begin
       ready_q <= ready_next;

@@ -179,11 +179,13 @@ module pe_cmac (
 
   assign result = split ? {narrow_im[1], narrow_re[1], narrow_im[0], narrow_re[0]} : {wide_im, wide_re};
 
-  // output buffer
+  // The buffer keeps its ready across a commit. The commit empties the PE
+  // port's output register, so no sample meets a ready of the old routes.
   chan_fifo #(.DEPTH(2)) u_buffer (
     .clk(clk),
     .rst(rst),
     .test_enable(test_enable),
+    .commit(1'b0),
     .width(split ? puffin_pkg::WIDTH_16 : puffin_pkg::WIDTH_32),
     .routed(result_routed),
     .in_data(result),

@@ -47,6 +47,7 @@ module tile
 
   logic [1:0] reset_pipe;
   logic rst;
+  logic flush;
 
   logic [8*CFG_BYTES-1:0] shadow;
   logic [8*CFG_BYTES-1:0] active_copy;
@@ -87,6 +88,10 @@ module tile
   end
 
   assign rst = ~reset_pipe[1];
+
+  // A commit clears the retiming stages and output registers, so that lanes
+  // the new configuration leaves unused carry data 0 at once.
+  assign flush = rst | cfg_commit;
 
   // configuration ring and decode
   cfg_ring u_cfg_ring (
@@ -154,6 +159,7 @@ module tile
       .clk(clk),
       .rst(rst),
       .test_enable(scan_en),
+      .commit(cfg_commit),
       .width(width_code),
       .routed(routed[4*p +: 4]),
       .in_data(channel_in_data[p]),
@@ -200,7 +206,7 @@ module tile
       .RETIME_DEPTH(RETIME_DEPTH)
     ) u_retime_bank (
       .lane_clk(lane_clk[4*p +: 4]),
-      .rst(rst),
+      .rst(flush),
       .inject(inject[4*p +: 4]),
       .entry_data(entry_data),
       .entry_valid(lane_valid[4*p +: 4]),
@@ -210,7 +216,7 @@ module tile
 
     chan_out u_chan_out (
       .clk(clk),
-      .rst(rst),
+      .rst(flush),
       .test_enable(scan_en),
       .width(port_width[p]),
       .active(active[4*p +: 4]),

@@ -1405,6 +1405,9 @@ module tile_tb;
     drain("conflicting selects");
     if (bench.words_out[2] == 0)
       bench.fail("conflicting selects: south lane 3 moved nothing");
+
+    // new images without a reset between them
+    test_recommit();
     bench.require_words("routing", 5000, start_words);
   endtask
 
@@ -1512,8 +1515,6 @@ module tile_tb;
 
   // A commit with no reset before it, after every word has left: whole words one to one,
   // so that no byte stays in a FIFO, then a new image that leaves some lanes unused.
-  // The RTL fails this run (stale data on the lanes it leaves unused), so it is not
-  // among the sign-off runs; the Test plan lists it as a miss.
   task automatic test_recommit();
     for (int round = 0; round < 6; round++) begin
       logic [1:0] code;
