@@ -408,4 +408,4 @@ Open items
 
 Both levels are signed off from run ``closing-2``, one clean rebuild that built commit d0bb484 (its clone, made at e01c2b8, was moved forward before the cluster's ECO stage, the only stage that reads the changes), in which every project check also passes. The views of release 1.0 come from the earlier run ``release-1.0``, whose cluster missed setup inside the top (``channel_open[4]`` into tile r0c0 by 23.7 ps, the ring loader into the image by 1.9 ps). Those paths touch no port of the cluster, so its models do not show them. The views collected from run ``closing-2`` carry none of these misses.
 
-The tile bench's run ``recommit``, a commit without a reset after a drained stream, fails on the frozen RTL. The cluster commits only just out of reset, so no use of the tile inside the cluster reaches that case.
+A commit clears the tile's retiming bank and output registers and drops its input readies for one cycle (Interface specification, section Configuration). The cluster commits only just out of reset, where those registers are already clear, so the clearing changes nothing that the cluster does.

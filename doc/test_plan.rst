@@ -56,7 +56,7 @@ Each run is one entry of the plusargs in ``designs/tile.json``, named by its tes
      - the halves fed from separate sources at different rates and fused at the output, then a job on one half with the other half's results unused (S2)
      - 196 fused results in 200 cycles with both halves fed every cycle, 200 results from the lone half
    * - ``routing``
-     - every input lane to every output lane, PE lanes on every port, a fused input with only its high bytes routed, PE results with unused lanes, conflicting selects (S3, D1)
+     - every input lane to every output lane, PE lanes on every port, a fused input with only its high bytes routed, PE results with unused lanes, conflicting selects (S3, D1), then six commits without a reset (below)
      - 280 of 300 offered words taken by the partly routed input, 250 PE results in 300 cycles, the lowest output lane winning a shared input lane
    * - ``reset``
      - the reset cases below
@@ -133,48 +133,36 @@ Each hazard of the Design review that the tile bench covers is planted by sign-o
 Mutants
 ~~~~~~~
 
-The table gives sign-off's mutant draw with the default seed, before and after the ``pe_stall`` buffer test and the reset cases above.
+The table gives sign-off's mutant draw with the default seed on the RTL of 89fc2ab, before and after the ``pe_stall`` buffer test and the reset cases above, and on the RTL that clears the retiming bank and output registers at a commit (``signoff run signoff/tile.toml --only design,bench,coverage,mutants`` at commit 393965e). Each RTL change draws its own mutants, so the numbers of the two draws do not name the same changes.
 
 .. list-table::
    :header-rows: 1
 
    * - draw
-     - caught before
-     - caught after
-     - survivors after
+     - 89fc2ab, before
+     - 89fc2ab, after
+     - clearing at a commit
    * - all modules, 30
-     - 27 (survivors 1, 21, 25)
-     - 28
-     - 1, 25
+     - 27 caught, survivors 1, 21, 25
+     - 28 caught, survivors 1, 25
+     - 29 caught, survivor 1, set aside 13 and 24
    * - control logic, 20
-     - 19 (survivor 108)
-     - 20
-     - none
+     - 19 caught, survivor 108
+     - 20 caught
+     - 20 caught, set aside 108
 
-Mutant 21 inverts bit 0 of ``NEARLY_FULL_COUNT`` in one lane of the PE output buffer, so that a buffer holding one word and taking none refuses the next. The ``pe_stall`` run now catches it, since a half then takes about 57 samples behind a stopped output instead of the 80 that two buffer words allow. Mutant 108 was a survivor in the first run and was set aside by sign-off's rule, without proof, in the second. It is equivalent by the reading below either way.
+Mutant 21 of the first draw inverts bit 0 of ``NEARLY_FULL_COUNT`` in one lane of the PE output buffer, so that a buffer holding one word and taking none refuses the next. The ``pe_stall`` run catches it, since a half then takes about 57 samples behind a stopped output instead of the 80 that two buffer words allow. Mutant 108 was a survivor in the first run and was set aside by sign-off's rule, without proof, in the later ones. It is equivalent by the reading below either way.
 
 The remaining survivors were checked against the RTL line by line.
 
-Mutant 1 (``rtl/chan_out.sv`` line 33, the PE port) inverts ``lowest[1][1]``, which is ``active[1] & width[0]`` and is 0 on the PE port, whose width never has the 8-bit bit. Lane 1's advance becomes ``(active[1] & lane_open[0]) | lane_open[1]`` in place of ``active[1] & lane_open[0]``. Lanes 0 and 1 of the PE port are always in one sub-channel, of 16 or 32 bits. Their readies are two bits of the PE buffer's registered ready, formed by one expression over equal sub-channel masks and reset together. Their valids are loaded on the same advance from retiming stages fed by equal ``lane_valid`` bits, since ``active[16]`` equals ``active[17]``, and are reset together. So ``lane_open[1]`` equals ``lane_open[0]``, and while the sub-channel is active the advance is unchanged. While it is inactive, lane 1 is clocked with ``lane_valid`` and ``lane_data`` both 0. That changes nothing unless the lane held a word when a commit made it inactive, a commit with traffic in flight, which the Interface specification excludes. Stale data with valid 0 reaches no tile output, since the PE accumulates and pushes only valid samples.
+Mutant 1 (``rtl/chan_out.sv`` line 33, the PE port, in every draw) inverts ``lowest[1][1]``, which is ``active[1] & width[0]`` and is 0 on the PE port, whose width never has the 8-bit bit. Lane 1's advance becomes ``(active[1] & lane_open[0]) | lane_open[1]`` in place of ``active[1] & lane_open[0]``. Lanes 0 and 1 of the PE port are always in one sub-channel, of 16 or 32 bits. Their readies are two bits of the PE buffer's registered ready, formed by one expression over equal sub-channel masks and reset together. Their valids are loaded on the same advance from retiming stages fed by equal ``lane_valid`` bits, since ``active[16]`` equals ``active[17]``, and are reset and cleared at a commit together. So ``lane_open[1]`` equals ``lane_open[0]``, and while the sub-channel is active the advance is unchanged. While it is inactive, lane 1 is clocked with ``lane_valid`` and ``lane_data`` both 0, which it already holds from the reset or commit that made it inactive.
 
-Mutant 25 (``rtl/chan_out.sv`` line 23) holds ``active[11]``, lane 3 of ``s``, at 1 in the lowest-lane terms of that port. While the sub-channel is active nothing changes. While it is inactive, the lane's retiming stages and output register are clocked with zeros. From reset they hold zeros already, so the mutant shows only after a commit without a reset that makes the sub-channel inactive, and there it gives data 0 on the unused lane, as the Interface specification asks, where the RTL keeps the byte its output register last took. No test that passes on the RTL can catch it. The run ``recommit`` below shows the RTL's behaviour and is listed as a miss.
+Mutant 25 of the 89fc2ab draws (``rtl/chan_out.sv`` line 23, drawn again as mutant 24 and set aside) holds ``active[11]``, lane 3 of ``s``, at 1 in the lowest-lane terms of that port. While the sub-channel is active nothing changes. While it is inactive, the lane's retiming stages and output register are clocked with zeros. On 89fc2ab that showed only after a commit without a reset that made the sub-channel inactive, where the RTL kept the byte that its output register last took and the mutant gave data 0. The ``routing`` run's recommit rounds (below) found that fault of the RTL. Since the commit clears those registers, they hold zeros from the commit on and the mutant changes nothing.
 
-Mutant 108 (``rtl/cfg_ring.sv`` line 41) removes the reset from the clock gate of the active copy, so reset leaves the copy as it was. The active copy feeds only the PE's ``split``, ``running``, ``shift``, ``length`` and coefficients. The decoded copy in ``tile_config`` has its own gate with the reset, so after reset nothing is routed or used. The PE port's output register is never clocked and stays empty, the PE buffer routes nothing, takes nothing and shows ready 0, and its entries are cleared. Every PE output is therefore constant until the next commit, which loads the active copy from the shadow at the same edge as the decoded copy. No tile output changes.
+A commit without a reset
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-Misses
-~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - case
-     - seen on the RTL at 89fc2ab
-   * - ``recommit``
-     - A commit with no reset before it, after every word has left. The first image routes whole words one to one, so the drain leaves no byte in a FIFO. The second image, with the same widths, leaves about half the output lanes unused.
-     - Output lanes that the new image leaves unused keep stale bytes. In an inactive sub-channel the byte stays for good, since ``chan_out`` clocks a lane only while its sub-channel is active. In an active one it stays for up to the depth of its retiming stages. In the first cycle after the commit, input sub-channels that the new image no longer routes still show ready, which was registered under the old image.
-
-``recommit`` is not among the sign-off runs, since the RTL fails it and the bench check must pass. It is run with ``+test=recommit +seed=13`` on the binary that the bench check builds (``bench/obj/bench`` in the run's folder). The Interface specification excludes only a commit with traffic in flight, and the cluster commits only just out of reset, where neither effect arises. Either the specification limits commits to that case or the RTL clears unused lanes at a commit. The RTL is frozen, so the run stays failing until one of them changes.
+The ``routing`` run ends with six recommit rounds. Each round routes whole words one to one, drains the stream so that no byte stays in a FIFO, and commits a new image with the same widths that leaves about half the output lanes unused, with no reset before it. On 89fc2ab the run failed (``port 0 unused output lane 0 carries 4e`` and ``port 0 input sub-channel 2 ready with no routed lane`` at edge 9179): output lanes that the new image left unused kept stale bytes, for good in an inactive sub-channel and for up to the depth of its retiming stages in an active one, and input sub-channels that the new image no longer routed showed ready for one cycle. The commit now empties the retiming bank and the output registers and drops every input ready for one cycle (Interface specification, section Configuration), and the run passes. The rounds stand in the ``routing`` run because the bench check allows twelve runs. They can also be run alone with ``+test=recommit``.
 
 Run time
 ~~~~~~~~
@@ -354,7 +342,7 @@ Each hazard that the cluster bench covers is planted by sign-off's faults check 
 Mutants
 ~~~~~~~
 
-Sign-off's mutant draw with the default seed, before and after the tests above:
+Sign-off's mutant draw with the default seed, before and after the tests above. The tile RTL that clears its registers at a commit (commit 393965e) draws the same survivors, with mutant 19 on line 127, and 26 of 30 and 18 of 20 caught.
 
 .. list-table::
    :header-rows: 1
@@ -380,7 +368,7 @@ The remaining survivors were checked against the RTL line by line.
 
 Mutant 9 (``rtl/pe_accumulate.sv`` line 53, tile r0c2) inverts bit 15 of the reset value of ``combined_im_low``. The register is clocked only with its half's pipeline, and on every such edge out of reset it takes the new sum, as ``valid_stage`` does in the same gate. The accumulators read it only on an edge at which ``valid_stage[1]`` is 1, which the pipeline edge that loaded the sample's product also set, and a reset clears ``valid_stage`` again. So the reset value never reaches an accumulator, and nothing else reads the register.
 
-Mutant 19 (``rtl/tile.sv`` line 122, tile r1c1) holds ``restart`` at 0, so a commit no longer clears the PE's block counts. In the cluster a tile's ``cfg_commit`` comes only from the loader at the end of ``LOAD``, and every ``LOAD`` follows ``RESET``, where the tile reset clears the counts. From the tile reset to the commit the tile takes no word: its channel clamps are closed until ``OPEN``, the edge stages do not run, and the cleared configuration routes nothing to the PE. The counts are therefore 0 at the commit, and no sample reaches the PE in the cycle of ``restart``. The tile bench, where commits follow traffic, covers the register.
+Mutant 19 (``rtl/tile.sv`` line 127, tile r1c1) holds ``restart`` at 0, so a commit no longer clears the PE's block counts. In the cluster a tile's ``cfg_commit`` comes only from the loader at the end of ``LOAD``, and every ``LOAD`` follows ``RESET``, where the tile reset clears the counts. From the tile reset to the commit the tile takes no word: its channel clamps are closed until ``OPEN``, the edge stages do not run, and the cleared configuration routes nothing to the PE. The counts are therefore 0 at the commit, and no sample reaches the PE in the cycle of ``restart``. The tile bench, where commits follow traffic, covers the register.
 
 Mutant 20 (``rtl/apb_slave.sv`` line 78) clears the request fields in the first cycle of ``presetn`` instead of one cycle later, in the same edge as the request falls. It differs only when the ``clk`` side leaves its reset in the two cycles in which its synchronized request is still high after the fall. The RTL then carries out the abandoned write, and the mutant reads ``ID`` in its place, with no effect. The case of both resets on one transfer shows this at two of its 15 ``rst_n`` ends: the RTL's word reads the written value, the mutant's reads 0. The Interface specification allows either for an access cut by ``presetn`` ("a write may have taken effect"), so no test drawn from it can tell them apart. The hold of the fields is a crossing rule, that they stay put while the other side may sample them, and sign-off's crossings check holds the netlist to the qualified scheme listed for these fields.
 
