@@ -42,7 +42,10 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
 # left on it read more hold than they have: the scan input of image
 # read_select[18] reads 42 ps here and 8.3 ps once rerouted. Placement
 # estimates under the extracted parasitics mend that, but read the long nets
-# that the repairs touch as faster than routed, and cost 18 ps of setup.
+# that the repairs touch as faster than routed, and cost 18 ps of setup, so
+# hold is judged again on a new extraction after the route below.
+# These margins replace the global ones of the clock step, so the scan
+# inputs' hold repair also works to 16 ps here.
 set setup_margin 30
 set hold_margin 16
 global_route -start_incremental
@@ -52,7 +55,7 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbo
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_scan_input_hold
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/5_eco_congestion.rpt
+global_route -end_incremental
 
 # The resizer estimates no parasitics for the nets it made (EST-0027), so a
 # second round judges every net on its placement estimate. The global routes
@@ -66,18 +69,53 @@ check_placement -verbose
 
 # An incremental detailed route on this database took the old wires as
 # obstacles and started with 345,000 violations, so every signal wire goes
-# and the router starts again from the updated guides.
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr cleared
+# and the router starts again from the updated guides. A hold buffer added
+# with the other wires kept gave 1,064,000 violations after the first pass.
+proc route_again {name} {
+  global block build
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  puts "5_eco: wires of $cleared nets cleared"
+  global_route -end_incremental
+  global_connect
+  detailed_route -output_drc $build/$name.rpt -verbose 1
+  puts "5_eco: [drt::detailed_route_num_drvs] router violations"
 }
-puts "5_eco: wires of $cleared nets cleared"
-global_route -end_incremental -congestion_report_file $build/5_eco_congestion_repair.rpt
-global_connect
 
-detailed_route -output_drc $build/5_eco_drc.rpt -verbose 1
-set violations [drt::detailed_route_num_drvs]
-puts "5_eco: $violations router violations"
+route_again 5_eco_drc
+
+# hold on a new extraction, where the nets that the first round split have
+# their own wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/5_eco_second.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/5_eco_second.spef
+}
+report_checks -path_delay min -fields {slew cap fanout} -digits 1
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+puts [format "5_eco: extracted again, WNS %.1f ps, hold %.1f ps" $setup $hold]
+
+# Every other cell is locked, so only the new hold buffers are placed.
+set last_hold_margin 12
+if {$hold < $last_hold_margin} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $last_hold_margin -setup_margin $setup_margin -verbose
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  route_again 5_eco_hold_drc
+}
 save_stage 5_eco
