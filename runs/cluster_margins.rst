@@ -7,7 +7,8 @@ flow 72aa392): the ECO trials run the cluster's ECO stage and its finish
 again on that run's routed database, and the grid trial builds the
 floorplan, placement and tree again with one change to the grid. None is
 from a clean checkout, and none was signed off. Their figures are the
-flow's own, from the stage logs.
+flow's own, from the stage logs. Trials cluster-eco-kept-wires and
+cluster-eco-hold-extracted start from the ECO result of run closing-2.
 
 Run closing signed off the cluster with three margins smaller than in run
 cluster-signoff: setup +20.2 ps against +25.3 ps at SS, hold +8.0 ps
@@ -137,6 +138,57 @@ from a clean clone, and its sign-off reads setup +27.1 ps and hold +8.3 ps
 The setup and hold figures are the finish stage's, on the extracted
 wires (``6_final: ... (func, worst of both corners)``), which agreed
 with sign-off to 0.1 ps in run closing.
+
+Hold: a second look after the route
+-----------------------------------
+
+The split net reads right once it has its own wires. Trial
+cluster-eco-hold-extracted runs the new end of the ECO on run closing-2's
+ECO result (flow fcfde95, tile of run closing-2): extract the routed
+wires, read hold again, and where any endpoint is under 12 ps, repair hold
+to 12 ps with every other cell locked and route again. The flow's
+extraction read the path as sign-off did:
+
+.. code-block:: text
+
+   5_eco: extracted again, WNS 25.2 ps, hold 8.3 ps
+           0 |       0 |       0 |            0 |    +0.0% |   8.257 |   0.000 | u_cfg_image.read_select[18]$_SDFF_PN0_/SI
+       final |       0 |       1 |            0 |    +0.0% |  14.256 |   0.000 | u_cfg_image.image[336]$_DFFE_PP_/SI
+
+One hold buffer was placed. The first attempt kept every other wire and
+cleared only the new buffer's two nets before the detailed route, which
+started from 656,002 violations at 60% of its first pass and ended that
+pass with 1,063,965 (trial cluster-eco-kept-wires, stopped there). The
+route from the updated guides with every signal wire cleared, as in the
+first round, ended with no violation in 44 minutes at 7 threads, and the
+flow's extraction of the result reads:
+
+.. code-block:: text
+
+   measure: WNS 25.7 ps, hold 14.7 ps
+   Startpoint: u_cfg_image.write_select[81]$_SDFF_PN0_
+   Endpoint: u_cfg_image.image[1978]$_DFFE_PP_
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - hold buffers
+     - setup at SS
+     - hold at FF
+   * - run closing-2, ECO result
+     - 1,556
+     - +25.2 ps
+     - +8.3 ps
+   * - cluster-eco-hold-extracted
+     - 1,557
+     - +25.7 ps
+     - +14.7 ps
+
+These are the flow's figures (``extract_parasitics`` with the kit's rules
+and both corners loaded), not sign-off's. On run closing-2's ECO result
+the flow read the same hold as sign-off, +8.3 ps, and 1.9 ps less setup.
+The second look is now the end of the ECO stage.
 
 VDD_ARR: the straps that carry VDD over the tiles
 -------------------------------------------------

@@ -48,3 +48,5 @@ closing-2,2026-12-25,tile,6_final,6.0,0.0,7.7,0,0,3856.7,28648
 closing-2,2026-12-25,cluster,4_cts,-5.6,-5.6,12.0,,,4554.1,31667
 closing-2,2026-12-25,cluster,5_1_grt,-4.5,-7.6,9.6,0,,4718.3,33760
 closing-2,2026-12-25,cluster,6_final,27.1,0.0,8.3,0,0,4832.5,35322
+cluster-eco-kept-wires,2026-12-25,cluster,5_eco stopped (1063965 router violations),,,,,,,
+cluster-eco-hold-extracted,2026-12-25,cluster,5_eco,25.7,,14.7,,0,,
