@@ -49,6 +49,44 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
 set setup_margin 30
 set hold_margin 16
 global_route -start_incremental
+
+# The control registers of each column come out 55 to 65 ps ahead of the
+# mean on the routed clock, against about 0 on the tree's estimates, since
+# the long tile branches gain more on their wires. A branch more than 40 ps
+# early gets delay buffers ahead of its root, so that the channel enables
+# among its registers stay inside the port registers' window.
+lassign [::clock_arrival::measure $clock_port] clock pins means
+set mean [dict get $means slow]
+set offsets [dict create]
+dict for {pin corners} $pins {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || ![string match clock_controls_* [$net getName]]} continue
+  dict lappend offsets [$net getName] [expr {([dict get $corners slow] - $mean) * 1e12}]
+}
+set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
+set delay_buffers 0
+dict for {name values} $offsets {
+  set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set count [expr {$offset < -40 ? int(ceil((-$offset - 40) / $clock_delay_step)) : 0}]
+  puts [format "5_eco: %s %.1f ps from the mean, %d delay buffers" $name $offset $count]
+  set root [[[$block findNet $name] getFirstOutput] getInst]
+  for {set k 0} {$k < $count} {incr k} {
+    set input [$root findITerm A]
+    set feed [$input getNet]
+    set buffer [odb::dbInst_create $block $delay_master clock_eco_delay_buffer_$delay_buffers]
+    $buffer setLocation {*}[$root getLocation]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clock_eco_delay_net_$delay_buffers]
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $input disconnect
+    $input connect $net
+    incr delay_buffers
+  }
+}
+report_clock_arrival 5_eco_controls
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
