@@ -126,6 +126,10 @@ proc route_again {name} {
 
 route_again 5_eco_drc
 
+# The extraction drops the router's patches, so the routed database is
+# written before it, and written again only after another route.
+save_stage 5_eco
+
 # hold on a new extraction, where the nets that the first round split have
 # their own wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -155,5 +159,5 @@ if {$hold < $last_hold_margin} {
     $inst setPlacementStatus PLACED
   }
   route_again 5_eco_hold_drc
+  save_stage 5_eco
 }
-save_stage 5_eco
