@@ -1,6 +1,6 @@
 name,figure,value
 cluster,bench_boundary_words_per_cycle,12
-cluster,cell_area_um2,4832.54
+cluster,cell_area_um2,4730.42
 cluster,core_area_um2,88050.2
 cluster,die_area_um2,89304.6
 cluster,excepted_endpoints,682
@@ -8,11 +8,11 @@ cluster,exceptions,16
 cluster,hold_slack_ns,0.008257
 cluster,max_delays_ns,1
 cluster,period_ns,1
-cluster,power_mw,104.338
+cluster,power_mw,104.455
 cluster,setup_slack_ns,0.027076
 cluster,synth_cells,31045
 cluster,timed_endpoints,35799
-cluster,wire_length_um,242173
+cluster,wire_length_um,240421
 tile,bench_cycles,3149
 tile,bench_words_per_cycle,5
 tile,cell_area_um2,3856.66
