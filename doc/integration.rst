@@ -406,6 +406,6 @@ The models have limits that a user must know. ``write_timing_model`` leaves out 
 Open items
 ----------
 
-Both levels are signed off from run ``closing-2``, one clean rebuild that built commit d0bb484 (its clone, made at e01c2b8, was moved forward before the cluster's ECO stage, the only stage that reads the changes), in which every project check also passes. The views of release 1.0 come from the earlier run ``release-1.0``, whose cluster missed setup inside the top (``channel_open[4]`` into tile r0c0 by 23.7 ps, the ring loader into the image by 1.9 ps). Those paths touch no port of the cluster, so its models do not show them. The views collected from run ``closing-2`` carry none of these misses.
+Both levels are signed off from run ``closing-3``. Its clean rebuild built the tile and the cluster up to its routed database, and after two mends of the cluster's ECO stage the cluster's ECO stage, finish and sign-off and every project check were made again in the same build from commit f63619e (``runs/closing_3.rst``). ``make handoff`` collected the views from that build, and both read-back checks pass. Release 1.2 and its views come from run ``closing-2``, built from the RTL before the commit clearing below. The views of release 1.0 come from run ``release-1.0``, whose cluster missed setup inside the top. Those paths touch no port of the cluster, so its models do not show them.
 
 A commit clears the tile's retiming bank and output registers and drops its input readies for one cycle (Interface specification, section Configuration). The cluster commits only just out of reset, where those registers are already clear, so the clearing changes nothing that the cluster does.

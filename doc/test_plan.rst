@@ -133,7 +133,7 @@ Each hazard of the Design review that the tile bench covers is planted by sign-o
 Mutants
 ~~~~~~~
 
-The table gives sign-off's mutant draw with the default seed on the RTL of 89fc2ab, before and after the ``pe_stall`` buffer test and the reset cases above, and on the RTL that clears the retiming bank and output registers at a commit (``signoff run signoff/tile.toml --only design,bench,coverage,mutants`` at commit 393965e). Each RTL change draws its own mutants, so the numbers of the two draws do not name the same changes.
+The table gives sign-off's mutant draw with the default seed on the RTL of 89fc2ab, before and after the ``pe_stall`` buffer test and the reset cases above, and on the RTL that clears the retiming bank and output registers at a commit (the tile's sign-off in run closing-3, which gave the same draw as ``signoff run signoff/tile.toml --only design,bench,coverage,mutants`` at commit 393965e but for mutant 108). Each RTL change draws its own mutants, so the numbers of the two draws do not name the same changes.
 
 .. list-table::
    :header-rows: 1
@@ -149,9 +149,9 @@ The table gives sign-off's mutant draw with the default seed on the RTL of 89fc2
    * - control logic, 20
      - 19 caught, survivor 108
      - 20 caught
-     - 20 caught, set aside 108
+     - 19 caught, survivor 108 (set aside by rule in the first run)
 
-Mutant 21 of the first draw inverts bit 0 of ``NEARLY_FULL_COUNT`` in one lane of the PE output buffer, so that a buffer holding one word and taking none refuses the next. The ``pe_stall`` run catches it, since a half then takes about 57 samples behind a stopped output instead of the 80 that two buffer words allow. Mutant 108 was a survivor in the first run and was set aside by sign-off's rule, without proof, in the later ones. It is equivalent by the reading below either way.
+Mutant 21 of the first draw inverts bit 0 of ``NEARLY_FULL_COUNT`` in one lane of the PE output buffer, so that a buffer holding one word and taking none refuses the next. The ``pe_stall`` run catches it, since a half then takes about 57 samples behind a stopped output instead of the 80 that two buffer words allow. Mutant 108 survives or is set aside by sign-off's rule, without proof, from one run to the next. It is equivalent by the reading below either way.
 
 The remaining survivors were checked against the RTL line by line.
 

@@ -50,3 +50,8 @@ closing-2,2026-12-25,cluster,5_1_grt,-4.5,-7.6,9.6,0,,4718.3,33760
 closing-2,2026-12-25,cluster,6_final,27.1,0.0,8.3,0,0,4832.5,35322
 cluster-eco-kept-wires,2026-12-25,cluster,5_eco stopped (1063965 router violations),,,,,,,
 cluster-eco-hold-extracted,2026-12-25,cluster,5_eco,25.7,,14.7,,0,,
+closing-3,2026-12-25,tile,6_final,21.0,0.0,8.6,0,0,3852.7,28575
+closing-3,2026-12-25,cluster,4_cts,-0.8,-1.1,11.3,,,4498.4,30946
+closing-3,2026-12-25,cluster,5_1_grt,-6.7,-44.3,8.0,0,,4613.6,32345
+closing-3,2026-12-25,cluster,6_final (first sign-off),29.7,0.0,14.3,0,0,4731.3,33942
+closing-3,2026-12-25,cluster,6_final,17.5,0.0,14.6,0,0,4730.4,33928
