@@ -91,6 +91,9 @@ Commands and verdicts
    * - ``make checks-run``
      - 13:22 to 13:54
      - every project check passes
+   * - ``signoff run signoff/cluster.toml --release`` on f63619e
+     - 13:22 to 14:09 at 6 threads, beside the project checks and the hand-off
+     - ``SIGNOFF PASS cluster: 30 passed; not applicable: lock, frozen, antenna, rebuilt``
    * - ``make handoff``
      - 13:22 to 13:31
      - 24 files and the manifest, ``handoff_views`` and ``handoff_arcs`` pass (cluster within 1.40 ps, tile 0.46 ps)
