@@ -1,5 +1,5 @@
 Third closing run: the commit clearing and the ECO's second look at hold
-=======================================================================
+========================================================================
 
 Run closing-3 built both levels with ``make signoff`` from a clean clone
 with an empty ``build/`` and an empty home folder. It is the first build

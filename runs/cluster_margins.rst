@@ -1,5 +1,5 @@
 Cluster margins: the ECO's hold repair and the M9 straps over the tiles
-======================================================================
+=======================================================================
 
 Runs cluster-eco-hold16, cluster-eco-estimates, cluster-eco-groutes,
 cluster-eco-split-nets and cluster-grid-vss. Each starts from a database of run closing (RTL 89fc2ab,
