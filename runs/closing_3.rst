@@ -406,7 +406,10 @@ lines are from the first pass, the rest from the second.
 The routed pictures of both levels are ``runs/tile_route.png`` and
 ``runs/cluster_route.png``, drawn from this build's GDS.
 
-Not done in this run: ``runs/signoff.csv`` keeps the other figures of run
-closing-2 (the tile's setup slack there is 6.0 ps against 21.0 ps here),
-since no ``--record`` run was made on this build, and no clean
-``make signoff`` has yet built the mended ECO from its first stage.
+``signoff run signoff/tile.toml --record`` (14:14 to 14:23 at 8 threads,
+``SIGNOFF PASS tile: 27 passed``) wrote the tile's figures of this build
+to ``runs/signoff.csv``. Not done in this run: the cluster's figures there
+other than its cell area, wire length and power are still those of run
+closing-2, since no ``--record`` run of the cluster was made on this
+build, and no clean ``make signoff`` has yet built the mended ECO from its
+first stage.
