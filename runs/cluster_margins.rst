@@ -190,7 +190,7 @@ and both corners loaded), not sign-off's. On run closing-2's ECO result
 the flow read the same hold as sign-off, +8.3 ps, and 1.9 ps less setup.
 The second look is now the end of the ECO stage. The trial's database was
 written after that extraction, which drops the router's patches; run
-closing-3's first sign-off showed the faults that follows, and the stage
+closing-3's first sign-off showed the faults that follow, and the stage
 now writes its database before the extraction (``runs/closing_3.rst``).
 
 VDD_ARR: the straps that carry VDD over the tiles
