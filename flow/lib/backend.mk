@@ -23,11 +23,14 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.stamp
 	$(OPENROAD) flow/lib/route.tcl > $(BUILD_DIR)/5_route.log 2>&1 || { tail -20 $(BUILD_DIR)/5_route.log; exit 1; }
 	@grep '^5_1_grt:\|^5_route:' $(BUILD_DIR)/5_route.log
 
-# fill, the final database, DEF, netlist and GDS, then extracted timing
+# SLVT cells with slack to spare to LVT, then fill, the final database, DEF,
+# netlist and GDS, and extracted timing
 $(BUILD_DIR)/final.stamp: $(BUILD_DIR)/5_route.odb FORCE
-	$(call stamp,$< flow/lib/finish.tcl $(BACKEND_LIBRARY) $(SDC))
+	$(call stamp,$< flow/lib/vt_recover.tcl flow/lib/finish.tcl $(BACKEND_LIBRARY) $(SDC))
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp
+	$(OPENROAD) flow/lib/vt_recover.tcl > $(BUILD_DIR)/5_vt.log 2>&1 || { tail -20 $(BUILD_DIR)/5_vt.log; exit 1; }
+	@grep '^5_vt:' $(BUILD_DIR)/5_vt.log
 	$(OPENROAD) flow/lib/finish.tcl > $(BUILD_DIR)/6_final.log 2>&1 || { tail -20 $(BUILD_DIR)/6_final.log; exit 1; }
 	@grep '^6_final:' $(BUILD_DIR)/6_final.log
 
