@@ -338,7 +338,7 @@ This gives 35 bumps: 14 VDD_ARR, 4 VDD and 17 VSS. Each VDD_ARR bump serves abou
 
 The M9 straps under a pad are cut to the length of their bump row and belong to the bump's net, so every strap under a pad is a strap of its own net. The bump's source points for sign-off are the centres of the M8 to M9 via arrays of its net under the pad. They are written from the cluster's floorplan database, and a check compares the committed points with those written from the current floorplan.
 
-The tile grid has M1 and M2 rails and M5 and M6 straps, and its M6 straps are its supply pins. The top has rails and M5 and M6 straps in the always-on regions, and M7, M8 and M9 meshes over the whole cluster, with M7 landing on the tiles' M6 pins.
+The tile grid has M1 and M2 rails and M5 and M6 straps, and its M6 straps are its supply pins. The top has rails and M5 and M6 straps in the always-on regions, and M7, M8 and M9 meshes over the whole cluster, with M7 landing on the tiles' M6 pins. The top's M5 straps stand in VDD and VSS pairs 5.3 um apart, which puts a pair within 2 um of every end of a row in the always-on regions and at both ends of the west strip's rows, where the clock enters and where the west clock tree's last buffers sit beside tile column 0.
 
 The limit is 3% static drop on each rail at 1.25 times the stressmark power. Static drop is proportional to current, so at the stressmark's own power, where it is measured, the limit is 3 / 1.25 = 2.4%. A tile cell's drop is the sum of the drop from the bumps to the tile pins and the drop inside the tile, so the 2.4% is shared between the levels as 0.3% inside the tile and 2.1% at the cluster, from the bumps to the tile pins and to the top's cells. The cluster takes the larger share because its bump spacing, not its straps, sets its drop. These are the two levels' IR limits.
 
@@ -391,7 +391,7 @@ At the tile these budgets become an input delay of 350 ps and an output delay of
 Threshold voltage
 -----------------
 
-Cells are RVT by default. LVT and SLVT cells may be used where timing needs them, most of all in the ready cone, and SLVT cells are at most 35% of the placed cells of each level.
+Cells are RVT by default. LVT and SLVT cells may be used where timing needs them, most of all in the ready cone, and SLVT cells are at most 35% of the placed cells of each level. Timing repair takes SLVT cells wherever a path is short at the moment of repair, and many keep a wide margin once the tile is routed. After routing, each tile SLVT cell whose outputs have more than 100 ps of setup slack at SS goes to its LVT twin, whose layout differs only in the threshold implant. The threshold rises to 150, 200 or 300 ps if the change would cost setup or hold slack or add a slew or capacitance miss.
 
 Verification
 ------------

@@ -40,16 +40,6 @@ proc tile_insertion {corner pin} {
   expr {($path(min) + $path(max)) / 2.0}
 }
 
-proc place_near {inst x y} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set master [$inst getMaster]
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-
 # tile clock gates: the clock gates whose gated clock reaches a tile
 set clock_net [[$block findBTerm $clock_port] getNet]
 set tile_gates {}
@@ -307,38 +297,20 @@ proc report_branches {stage} {
 # leaves the branch closest. A view of the placed tile also gives its pin the
 # load of an unbuffered clock net, so the tiles are left out of the balance
 # until the tile is routed.
-set delay_master [$db findMaster $clock_delay_buffer]
-set delay_buffers 0
 set balanced [expr {$insertion(slow) > 0 ? $branches : [lrange $branches 1 end]}]
-proc add_delay {branch count} {
-  global block root delay_master delay_buffers
-  for {set k 0} {$k < $count} {incr k} {
-    set input [$root($branch) findITerm A]
-    set feed [$input getNet]
-    set buffer [odb::dbInst_create $block $delay_master clock_delay_buffer_$delay_buffers]
-    set location [$root($branch) getLocation]
-    place_near $buffer [lindex $location 0] [lindex $location 1]
-    set net [odb::dbNet_create $block clock_delay_net_$delay_buffers]
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $input disconnect
-    $input connect $net
-    incr delay_buffers
-  }
-}
 # The control registers hang behind the tiles' trunk, so any delay added to
 # the tiles moves them too. They are balanced once the other branches have
 # settled, and never set the target.
 proc balance_coarse {branches leading} {
-  global delay_buffers clock_delay_step clock_delay_limit
+  global root clock_delay_step clock_delay_limit
   for {set round 0} {$round < 4} {incr round} {
     set arrivals [branch_arrivals]
     set target [tcl::mathfunc::max {*}[lmap branch $leading {dict get $arrivals $branch}]]
     set changed 0
     foreach branch $branches {
       set count [expr {int(round(($target - [dict get $arrivals $branch]) / $clock_delay_step))}]
-      if {$count > 0 && $delay_buffers + $count <= $clock_delay_limit} {
-        add_delay $branch $count
+      if {$count > 0 && [clock_delay_count clock_delay] + $count <= $clock_delay_limit} {
+        add_clock_delay $root($branch) $count clock_delay
         set changed 1
       }
     }
@@ -354,25 +326,18 @@ balance_coarse $following $leading
 report_branches cts_coarse
 
 # fine step: the drive of the first delay buffer of each branch
-set drives [lmap size {2 3 4 5 6f 8 10 12} {primary_cell BUFx$size $vt_list}]
+proc branch_distance {branch target} {
+  estimate_parasitics -placement
+  expr {abs([dict get [branch_arrivals] $branch] - $target)}
+}
 set target [tcl::mathfunc::max {*}[lmap branch $leading {dict get [branch_arrivals] $branch}]]
 foreach branch $balanced {
   set first [[[$root($branch) findITerm A] getNet] getFirstOutput]
   if {$first eq "NULL" || ![string match clock_delay_buffer_* [[$first getInst] getName]]} continue
-  set buffer [get_cells [[$first getInst] getName]]
-  set best {}
-  foreach drive $drives {
-    replace_cell $buffer [lindex [get_lib_cells $drive] 0]
-    estimate_parasitics -placement
-    set offset [expr {abs([dict get [branch_arrivals] $branch] - $target)}]
-    if {$best eq {} || $offset < [lindex $best 0]} {
-      set best [list $offset $drive]
-    }
-  }
-  replace_cell $buffer [lindex [get_lib_cells [lindex $best 1]] 0]
+  choose_drive [$first getInst] $clock_drives [list branch_distance $branch $target]
 }
 estimate_parasitics -placement
-puts "cts: $delay_buffers delay buffers"
+puts "cts: [clock_delay_count clock_delay] delay buffers"
 report_branches cts_balanced
 detailed_placement
 

@@ -8,12 +8,7 @@ set block [ord::get_db_block]
 
 # parasitics of the routed wires, then the SDC again so that the port delays
 # count from the extracted mean arrival
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/5_eco_routed.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_eco_routed.spef
-}
+extract_to $build/5_eco_routed.spef
 read_sdc $sdc_file
 free_test_inputs
 report_timing_summary 5_eco_routed
@@ -53,37 +48,77 @@ global_route -start_incremental
 # The control registers of each column come out 55 to 65 ps ahead of the
 # mean on the routed clock, against about 0 on the tree's estimates, since
 # the long tile branches gain more on their wires. A branch more than 40 ps
-# early gets delay buffers ahead of its root, so that the channel enables
-# among its registers stay inside the port registers' window.
+# early is brought to just inside that. Its root first tries every drive and
+# Vt, then a delay buffer goes ahead of it and tries them too, the root tries
+# again, and the buffer stays only if the branch gains by it, up to three
+# buffers. Of the choices inside the window, the one that leaves the
+# branch's own paths the most setup slack wins: delay beyond the window comes
+# off the channel enables' paths into the tiles, and a weak root's slow edge
+# lengthens the registers' clock-to-output. One LVT buffer alone (26 ps) cost
+# column 0 about 15 ps, and the weakest root that reached the window cost it
+# 5 ps of clock-to-output. The mean is taken once, since the control
+# registers are a few dozen of 33,000.
+set control_target -39.0
+set control_drives [concat {*}[lmap vt {SLVT LVT RVT} {
+  lmap size {2 3 4 5 6f 8 10 12} {string cat BUFx$size _ASAP7_75t_ [vt_tag $vt]}
+}]]
 lassign [::clock_arrival::measure $clock_port] clock pins means
-set mean [dict get $means slow]
-set offsets [dict create]
+set control_mean [dict get $means slow]
+set control_pins [dict create]
 dict for {pin corners} $pins {
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL" || ![string match clock_controls_* [$net getName]]} continue
-  dict lappend offsets [$net getName] [expr {([dict get $corners slow] - $mean) * 1e12}]
-}
-set delay_master [[ord::get_db] findMaster $clock_delay_buffer]
-set delay_buffers 0
-dict for {name values} $offsets {
-  set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  set count [expr {$offset < -40 ? int(ceil((-$offset - 40) / $clock_delay_step)) : 0}]
-  puts [format "5_eco: %s %.1f ps from the mean, %d delay buffers" $name $offset $count]
-  set root [[[$block findNet $name] getFirstOutput] getInst]
-  for {set k 0} {$k < $count} {incr k} {
-    set input [$root findITerm A]
-    set feed [$input getNet]
-    set buffer [odb::dbInst_create $block $delay_master clock_eco_delay_buffer_$delay_buffers]
-    $buffer setLocation {*}[$root getLocation]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clock_eco_delay_net_$delay_buffers]
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $input disconnect
-    $input connect $net
-    incr delay_buffers
+  set net [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
+  if {$net ne "NULL" && [string match clock_controls_* [$net getName]]} {
+    dict lappend control_pins [$net getName] $pin
   }
+}
+
+proc control_offset {name} {
+  global clock control_mean control_pins
+  # the arrivals are brought up to date only by a timing query
+  sta::worst_slack_cmd max
+  set arrivals [lmap pin [dict get $control_pins $name] {
+    dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock slow
+  }]
+  expr {([tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $control_mean) * 1e12}
+}
+
+# inside the window, the worst setup slack from the branch's registers;
+# short of it, the distance to go
+proc control_cost {name} {
+  global control_target control_pins
+  set offset [control_offset $name]
+  if {$offset < $control_target} {
+    return [expr {1000.0 + $control_target - $offset}]
+  }
+  set path [lindex [find_timing_paths -from [dict get $control_pins $name] -path_delay max -group_path_count 1] 0]
+  expr {-[get_property $path slack]}
+}
+
+foreach name [lsort [dict keys $control_pins]] {
+  set offset [control_offset $name]
+  if {$offset >= -40} {
+    puts [format "5_eco: %s %.1f ps from the mean, left as built" $name $offset]
+    continue
+  }
+  set root [[[$block findNet $name] getFirstOutput] getInst]
+  set cost [choose_drive $root $control_drives [list control_cost $name]]
+  set added {}
+  while {[llength $added] < 3} {
+    set kept [[$root getMaster] getName]
+    set buffer [add_clock_delay $root 1 clock_eco_delay]
+    choose_drive $buffer $control_drives [list control_cost $name]
+    set trial [choose_drive $root $control_drives [list control_cost $name]]
+    if {$trial >= $cost} {
+      remove_clock_delay $root $buffer
+      replace_cell [get_cells [$root getName]] [lindex [get_lib_cells $kept] 0]
+      break
+    }
+    lappend added $buffer
+    set cost $trial
+  }
+  puts [format "5_eco: %s %.1f ps from the mean, root %s, %d delay buffers (%s), now %.1f ps with %.1f ps of setup slack" \
+    $name $offset [[$root getMaster] getName] [llength $added] \
+    [join [lmap buffer $added {[$buffer getMaster] getName}] " "] [control_offset $name] [expr {-$cost}]]
 }
 report_clock_arrival 5_eco_controls
 
@@ -132,11 +167,7 @@ save_stage 5_eco
 
 # hold on a new extraction, where the nets that the first round split have
 # their own wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/5_eco_second.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_eco_second.spef
-}
+extract_to $build/5_eco_second.spef
 report_checks -path_delay min -fields {slew cap fanout} -digits 1
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]

@@ -8,9 +8,17 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net -secondary_p
 
 # always-on regions: rails on every row, M5 and M6 straps as in the tile, M7 straps; pdngen stops them at the tiles
 define_pdn_grid -name top -voltage_domains CORE
+
+# The M5 pairs stand 5.3 um apart, which puts one within 2 um of every end
+# of a row in the always-on regions, and at both ends of the west strip's
+# rows. At 5.4 um the last pair fell 5 um short of the rails' end beside tile
+# column 0, where the west clock tree's last buffers read the top's worst VSS
+# drop; moving the pattern east moved that drop to the clock root at the west
+# edge.
+set m5_pitch 5.3
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets [list $power_net $ground_net]
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets [list $power_net $ground_net]
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets [list $power_net $ground_net]
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3 -nets [list $power_net $ground_net]
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets [list $power_net $ground_net]
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] -pitch $m7_pitch -offset 1 -nets [list $power_net $ground_net]
 add_pdn_connect -grid top -layers {M1 M2}

@@ -129,6 +129,20 @@ proc reroute_repaired {} {
   check_placement -verbose
 }
 
+# parasitics of the routed wires, one rule set for every corner, read for both
+proc extract_to {spef} {
+  global platform_dir
+  if {![info exists ::extraction_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::extraction_corner X
+  }
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
 # Fill, the final database, DEF, netlist and GDS, then extracted timing.
 # Blocks placed in the design bring their abstracts and layouts.
 proc finish_layout {block_lefs block_gds} {
@@ -166,13 +180,7 @@ proc finish_layout {block_lefs block_gds} {
     -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
   file rename -force $build/final_partial.gds $build/final.gds
 
-  # extracted parasitics, one rule set for every corner
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build/final.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build/final.spef
-  }
+  extract_to $build/final.spef
 
   # The SDC is read after the parasitics, as sign-off reads it, so that the
   # port delays count from the extracted mean arrival. The test inputs keep

@@ -11,12 +11,7 @@ read_db $build/5_route.odb
 # stay as routed. This session only chooses them: the extraction here drops
 # the router's patches, so the finishing stage makes the swaps on the routed
 # database.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/5_vt.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/5_vt.spef
-}
+extract_to $build/5_vt.spef
 read_sdc $sdc_file
 free_test_inputs
 
