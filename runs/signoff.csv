@@ -8,7 +8,7 @@ cluster,exceptions,16
 cluster,hold_slack_ns,0.008257
 cluster,max_delays_ns,1
 cluster,period_ns,1
-cluster,power_mw,104.455
+cluster,power_mw,102.576
 cluster,setup_slack_ns,0.027076
 cluster,synth_cells,31045
 cluster,timed_endpoints,35799
@@ -22,8 +22,8 @@ tile,excepted_endpoints,0
 tile,exceptions,8
 tile,hold_slack_ns,0.008642
 tile,period_ns,1
-tile,power_mw,11.059
-tile,setup_slack_ns,0.020968
+tile,power_mw,10.8242
+tile,setup_slack_ns,0.021321
 tile,synth_cells,26345
 tile,timed_endpoints,21459
 tile,wire_length_um,160028
