@@ -55,3 +55,8 @@ closing-3,2026-12-25,cluster,4_cts,-0.8,-1.1,11.3,,,4498.4,30946
 closing-3,2026-12-25,cluster,5_1_grt,-6.7,-44.3,8.0,0,,4613.6,32345
 closing-3,2026-12-25,cluster,6_final (first sign-off),29.7,0.0,14.3,0,0,4731.3,33942
 closing-3,2026-12-25,cluster,6_final,17.5,0.0,14.6,0,0,4730.4,33928
+tile-vt-recover,2026-12-25,tile,6_final,21.3,0.0,8.6,0,0,3852.7,28575
+cluster-grid-m5-shift,2026-12-25,cluster,4_cts,-0.8,-1.1,11.3,,,4498.4,30946
+cluster-grid-m5-pitch,2026-12-25,cluster,4_cts,-0.8,-1.1,11.3,,,4498.4,30946
+cluster-eco-control-drive-3,2026-12-25,cluster,6_final,21.8,0.0,13.9,0,0,,33941
+cluster-eco-control-drive,2026-12-25,cluster,5_eco,23.8,,14.7,,0,,
