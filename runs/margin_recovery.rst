@@ -90,9 +90,10 @@ The rails carried those buffers' current 5 um to the strap, and the drop
 rose along them from 6.6 mV at 19.3 um to 7.9 mV at the row's end.
 
 Both trials built the floorplan, placement and tree again with one change
-to the grid, and placement and tree came out as in closing-3. The drops
-below are sign-off's IR analysis of closing-3 (its layer resistances, bump
-sources and instance powers) repeated on each tree-stage database.
+to the grid, and the placement and tree stages printed the same summary
+lines as in closing-3. The drops below are sign-off's IR analysis of
+closing-3 (its layer resistances, bump sources and instance powers)
+repeated on each tree-stage database.
 
 .. list-table::
    :header-rows: 1
@@ -197,6 +198,14 @@ route took about 6 ps from that path, as it took 12 ps in closing-3.
      - root and buffers judged by the branch's setup slack
      - +23.8 ps
      - +14.7 ps
+
+One more trial, cluster-eco-margin-36, ran the flow's ECO (7d94d57) on
+the same database with the first round's setup margin at 36 ps in place of
+30 ps, at 4 threads where the flow runs 8. The setup repair resized 150
+cells in place of 115 (140 of them to a faster Vt) and the hold repair
+placed 1,578 buffers, and the flow read +25.4 ps of setup and +14.3 ps of
+hold after the second extraction. The flow keeps 30 ps for now: the gain
+is 1.6 ps on one trial, and it was not signed off.
 
 What was not run
 ----------------
