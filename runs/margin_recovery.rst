@@ -171,7 +171,10 @@ root alone reaches the window, keeping it only if the branch gains
    5_eco: clock_controls_0 -54.9 ps from the mean, root BUFx10_ASAP7_75t_R, 1 delay buffers (BUFx6f_ASAP7_75t_SL), now -38.1 ps with 18.3 ps of setup slack
    5_eco: clock_controls_1 -59.1 ps from the mean, root BUFx12_ASAP7_75t_SL, 2 delay buffers (BUFx6f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL), now -37.8 ps with 31.7 ps of setup slack
 
-Column 0's enable paths gain 7 ps over the third version at that point.
+A fourth version, judged by the same setup slack but with a buffer tried
+only where the root fell short of the window, made the third version's
+choices and was stopped after them. Column 0's enable paths gain 7 ps over
+the third version at that point.
 After the ECO's repairs, route and second extraction the flow read
 +23.8 ps, still on column 0's enable into ``u_tile_r1c0/s_out_ready[3]``,
 with the next endpoints at +28.2 ps (``g_stage[3].u_edge_stage.in_ready[0]``)
@@ -206,6 +209,12 @@ cells in place of 115 (140 of them to a faster Vt) and the hold repair
 placed 1,578 buffers, and the flow read +25.4 ps of setup and +14.3 ps of
 hold after the second extraction. The flow keeps 30 ps for now: the gain
 is 1.6 ps on one trial, and it was not signed off.
+
+A trial of the next change, on closing-4's routed database, judged each
+choice by the worse of the paths leaving and entering the branch's
+registers, the second found by ``find_timing_paths -to`` the registers'
+instances. It was stopped after 15 minutes with no branch chosen, and gave
+no figure; that search needs a cheaper form before it can run in the ECO.
 
 What was not run
 ----------------

@@ -58,10 +58,14 @@ closing-3,2026-12-25,cluster,6_final,17.5,0.0,14.6,0,0,4730.4,33928
 tile-vt-recover,2026-12-25,tile,6_final,21.3,0.0,8.6,0,0,3852.7,28575
 cluster-grid-m5-shift,2026-12-25,cluster,4_cts,-0.8,-1.1,11.3,,,4498.4,30946
 cluster-grid-m5-pitch,2026-12-25,cluster,4_cts,-0.8,-1.1,11.3,,,4498.4,30946
+cluster-eco-control-drive-1,2026-12-25,cluster,5_eco stopped (LVT drives only),,,,,,,
+cluster-eco-control-drive-2,2026-12-25,cluster,5_eco stopped (arrivals read without a timing update),,,,,,,
 cluster-eco-control-drive-3,2026-12-25,cluster,6_final,21.8,0.0,13.9,0,0,,33941
+cluster-eco-control-drive-4,2026-12-25,cluster,5_eco stopped (choices of the third version),,,,,,,
 cluster-eco-control-drive,2026-12-25,cluster,5_eco,23.8,,14.7,,0,,
 cluster-eco-margin-36,2026-12-25,cluster,5_eco,25.4,,14.3,,0,,
 closing-4,2026-12-25,tile,6_final,21.3,0.0,8.6,0,0,3852.7,28575
 closing-4,2026-12-25,cluster,4_cts,0.6,0.0,11.2,,,4502.0,30983
 closing-4,2026-12-25,cluster,5_1_grt,2.4,0.0,10.5,0,,4608.1,32266
 closing-4,2026-12-25,cluster,6_final,23.9,0.0,13.8,0,0,4715.0,33712
+cluster-eco-two-sided,2026-12-25,cluster,5_eco stopped (no branch chosen after 15 min),,,,,,,
