@@ -28,9 +28,10 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
 }
 
 # First round on the extracted wires of the nets that exist. Every wire is
-# routed again below, clock nets too, which moves slack by several
-# picoseconds, so setup is repaired to 30 ps and hold to 16 ps, which also
-# leaves room for the paths from the tiles, whose timing models carry no OCV.
+# routed again below, clock nets too, which took 6 to 7 ps from the paths
+# repaired to 30 ps, so setup is repaired to 36 ps and hold to 16 ps, which
+# also leaves room for the paths from the tiles, whose timing models carry no
+# OCV.
 # Hold buffers keep the setup margin: one on an enable register's output,
 # ahead of its fan-out, took 22 ps from the worst setup path.
 # A net that this round splits keeps its extracted parasitics, so the loads
@@ -41,7 +42,7 @@ if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
 # hold is judged again on a new extraction after the route below.
 # These margins replace the global ones of the clock step, so the scan
 # inputs' hold repair also works to 16 ps here.
-set setup_margin 30
+set setup_margin 36
 set hold_margin 16
 global_route -start_incremental
 
@@ -52,9 +53,11 @@ global_route -start_incremental
 # Vt, then a delay buffer goes ahead of it and tries them too, the root tries
 # again, and the buffer stays only if the branch gains by it, up to three
 # buffers. Of the choices inside the window, the one that leaves the
-# branch's own paths the most setup slack wins: delay beyond the window comes
-# off the channel enables' paths into the tiles, and a weak root's slow edge
-# lengthens the registers' clock-to-output. One LVT buffer alone (26 ps) cost
+# branch's own paths the most setup slack wins, paths into its registers as
+# well as out of them: delay beyond the window comes off the channel enables'
+# paths into the tiles, a weak root's slow edge lengthens the registers'
+# clock-to-output, and an early branch takes from the paths that the
+# sequencer's tile resets capture. One LVT buffer alone (26 ps) cost
 # column 0 about 15 ps, and the weakest root that reached the window cost it
 # 5 ps of clock-to-output. The mean is taken once, since the control
 # registers are a few dozen of 33,000.
@@ -65,10 +68,19 @@ set control_drives [concat {*}[lmap vt {SLVT LVT RVT} {
 lassign [::clock_arrival::measure $clock_port] clock pins means
 set control_mean [dict get $means slow]
 set control_pins [dict create]
+set control_data [dict create]
 dict for {pin corners} $pins {
   set net [[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet]
   if {$net ne "NULL" && [string match clock_controls_* [$net getName]]} {
     dict lappend control_pins [$net getName] $pin
+    set iterator [[$pin instance] pin_iterator]
+    while {[$iterator has_next]} {
+      set data [$iterator next]
+      if {[string match */D [get_full_name $data]]} {
+        dict lappend control_data [$net getName] $data
+      }
+    }
+    $iterator finish
   }
 }
 
@@ -82,16 +94,20 @@ proc control_offset {name} {
   expr {([tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $control_mean) * 1e12}
 }
 
-# inside the window, the worst setup slack from the branch's registers;
-# short of it, the distance to go
+# inside the window, the worst setup slack into and out of the branch's
+# registers; short of it, the distance to go
 proc control_cost {name} {
-  global control_target control_pins
+  global control_target control_pins control_data
   set offset [control_offset $name]
   if {$offset < $control_target} {
     return [expr {1000.0 + $control_target - $offset}]
   }
   set path [lindex [find_timing_paths -from [dict get $control_pins $name] -path_delay max -group_path_count 1] 0]
-  expr {-[get_property $path slack]}
+  set slack [get_property $path slack]
+  foreach pin [dict get $control_data $name] {
+    set slack [expr {min($slack, [get_property $pin slack_max])}]
+  }
+  expr {-$slack}
 }
 
 foreach name [lsort [dict keys $control_pins]] {
