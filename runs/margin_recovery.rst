@@ -216,6 +216,42 @@ registers, the second found by ``find_timing_paths -to`` the registers'
 instances. It was stopped after 15 minutes with no branch chosen, and gave
 no figure; that search needs a cheaper form before it can run in the ECO.
 
+Trial cluster-eco-two-sided-36 ran the ECO of commit d34deaf on closing-4's
+routed database at the flow's 8 threads. It reads the entering side as the
+setup slack at the D pin of each of the branch's registers, which the
+timing update of each choice already holds, and takes the worse of that
+and the worst path leaving the branch. The first round's setup margin is
+36 ps. Branches 0 to 2 kept closing-4's choices. Branch 3 took a weaker
+root and a third buffer and now sits 17.6 ps ahead of the mean, where
+closing-4 left it 38.7 ps ahead:
+
+.. code-block:: text
+
+   5_eco: clock_controls_3 -56.2 ps from the mean, root BUFx5_ASAP7_75t_SL, 3 delay buffers (BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL), now -17.6 ps with 48.0 ps of setup slack
+   [INFO RSZ-0051] Resized 174 instances: 14 up, 0 up match, 0 down, 160 VT
+   [INFO RSZ-0032] Inserted 1430 hold buffers.
+   5_eco: 0 router violations
+   5_eco: extracted again, WNS 29.7 ps, hold 14.5 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO on closing-4's routed database
+     - setup at SS (flow)
+     - hold at FF (flow)
+     - cells resized by the setup repair
+   * - closing-4 (7d94d57)
+     - +23.9 ps
+     - +13.8 ps
+     - 122
+   * - cluster-eco-two-sided-36 (d34deaf)
+     - +29.7 ps
+     - +14.5 ps
+     - 174
+
+The change went into the flow, and run closing-5 builds it from a clean
+checkout.
+
 What was not run
 ----------------
 
