@@ -406,6 +406,6 @@ The models have limits that a user must know. ``write_timing_model`` leaves out 
 Open items
 ----------
 
-Both levels are signed off from run ``closing-4``, one ``make signoff`` on a clean clone of commit c655646 in which both levels gave ``SIGNOFF PASS`` and every project check passed (``runs/closing_4.rst``). ``make handoff`` collected the views from that build, both read-back checks pass, and both levels pass ``signoff run --release`` there (release 1.4). Release 1.3 and its views come from run ``closing-3``, whose cluster's last stages were made again after its first sign-off, and release 1.2 from run ``closing-2``, built from the RTL before the commit clearing below. In ``closing-4`` flat timing reads +6.4 ps of hold at FF from tile r0c2's ``n_out_data[8]`` into the north edge stage, where the cluster's own sign-off, through the tile's fast model, reads +13.8 ps. The views of release 1.0 come from run ``release-1.0``, whose cluster missed setup inside the top. Those paths touch no port of the cluster, so its models do not show them.
+Both levels are signed off from run ``closing-5``, one ``make signoff`` on a clean clone of commit d34deaf in which both levels gave ``SIGNOFF PASS`` and every project check passed (``runs/closing_5.rst``). ``make handoff`` collected the views from that build, both read-back checks pass, and both levels pass ``signoff run --release`` there (release 1.5). Release 1.4 and its views come from run ``closing-4``, whose cluster differs only in its ECO, release 1.3 from run ``closing-3``, whose cluster's last stages were made again after its first sign-off, and release 1.2 from run ``closing-2``, built from the RTL before the commit clearing below. In ``closing-5`` flat timing reads +7.4 ps of hold at FF from tile r0c1's ``n_out_data[15]`` into the north edge stage, where the cluster's own sign-off, through the tile's fast model, reads +13.5 ps. The views of release 1.0 come from run ``release-1.0``, whose cluster missed setup inside the top. Those paths touch no port of the cluster, so its models do not show them.
 
 A commit clears the tile's retiming bank and output registers and drops its input readies for one cycle (Interface specification, section Configuration). The cluster commits only just out of reset, where those registers are already clear, so the clearing changes nothing that the cluster does.

@@ -70,3 +70,7 @@ closing-4,2026-12-25,cluster,5_1_grt,2.4,0.0,10.5,0,,4608.1,32266
 closing-4,2026-12-25,cluster,6_final,23.9,0.0,13.8,0,0,4715.0,33712
 cluster-eco-two-sided,2026-12-25,cluster,5_eco stopped (no branch chosen after 15 min),,,,,,,
 cluster-eco-two-sided-36,2026-12-25,cluster,5_eco,29.7,,14.5,,0,,
+closing-5,2026-12-25,tile,6_final,21.3,0.0,8.6,0,0,3852.7,28575
+closing-5,2026-12-25,cluster,4_cts,0.6,0.0,11.2,,,4502.0,30983
+closing-5,2026-12-25,cluster,5_1_grt,2.4,0.0,10.5,0,,4608.1,32266
+closing-5,2026-12-25,cluster,6_final,29.7,0.0,13.5,0,0,4715.1,33713
