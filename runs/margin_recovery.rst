@@ -207,8 +207,9 @@ the same database with the first round's setup margin at 36 ps in place of
 30 ps, at 4 threads where the flow runs 8. The setup repair resized 150
 cells in place of 115 (140 of them to a faster Vt) and the hold repair
 placed 1,578 buffers, and the flow read +25.4 ps of setup and +14.3 ps of
-hold after the second extraction. The flow keeps 30 ps for now: the gain
-is 1.6 ps on one trial, and it was not signed off.
+hold after the second extraction. The flow kept 30 ps at first, since the
+gain was 1.6 ps on one trial and was not signed off. Commit d34deaf took
+36 ps together with the two-sided cost below.
 
 A trial of the next change, on closing-4's routed database, judged each
 choice by the worse of the paths leaving and entering the branch's
