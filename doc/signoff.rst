@@ -106,3 +106,10 @@ What the checks do not cover
 ----------------------------
 
 The simulations have no delays. They show that unknowns stay behind the clamps and that reset reaches every register, but not the timing of the enable's release, which is sign-off's in ``func``. The isolation simulation starts the tiles unknown only at the first power-up. At the reload the tiles stay powered, so only their outputs are forced. Traffic passes one tile and two boundary channels. Tile-to-tile paths are timed only by flat timing. The utilization band of 6 points is the floorplan check's allowance for one run's repair, not a figure of the specification. The cluster's scan check needs the top's chains, which the flow stitches only once the cluster's scan insertion is in place.
+
+Known limits
+------------
+
+The cluster's ECO stage routes the whole top again after its repairs. It clears the wires of every net but the supplies, clock nets included, and the detailed router starts afresh from the global routes, which the incremental global route has brought up to date for the cells that the repairs placed or resized. The router has failed whenever it was left to work around kept wires. In run ``cluster-signoff`` an incremental detailed route took the old wires as obstacles and began with 345,000 violations. Trial ``cluster-eco-clock-wires`` kept the wires of the 981 clock nets and cleared the other 33,404. Its first pass ended with 39,116 violations, against 9,141 in run ``cluster-eco-margin``, which cleared every wire, and the route stopped on ``[ERROR DRT-0206] checkConnectivity error`` with pins of clock delay buffers and leaf registers left unconnected beside the kept wires. Trial ``cluster-eco-kept-wires`` cleared only the two nets of one new hold buffer and ended its first pass with 1,063,965 violations, where trial ``cluster-eco-hold-extracted`` cleared every wire and ended with none.
+
+The full route costs run time. The ECO stage took 37 minutes in run ``closing-2`` and 40 in run ``closing-3``, and the hold check after the route routes the whole top again for even one new buffer, which took 44 minutes at 7 threads in trial ``cluster-eco-hold-extracted``. It also costs margin, because the route moves every path, the clock's among them. In trial ``cluster-eco-control-drive`` the repairs left every path at +30 ps or more, and the flow's extraction after the route read +23.8 ps. In run ``closing-3`` the limiting path, met at 30 ps before the route, reads +17.5 ps at sign-off. The worst hold path at FF of run ``cluster-scan-hold``, a scan input of the image's read select, ended at +7.6 ps whatever margin its repair had. The first round therefore repairs setup to 36 ps, and run ``closing-5`` was signed off with it at +29.7 ps. Against run ``closing-4``, that round resized 174 cells in place of 122, 160 of them to a faster Vt, which raised the top's SLVT share from 2.0% to 2.2%. Both costs are a known limit of this flow. No incremental detailed route has worked on the cluster's routed database, so every change after the route pays for a full one.
