@@ -64,7 +64,7 @@ Stitching writes this table for every run to ``scan_chains.rpt`` in the build fo
 Cluster chains
 --------------
 
-The top's 5,152 registers but the six synchronizer first stages are replaced by the same script after the cluster's floorplan, and ``flow/cluster/scan_stitch.tcl`` stitches them after global placement into chains of one clock each: seven ``clk`` chains on ``scan_in[32]`` to ``scan_in[38]`` and one ``pclk`` chain on ``scan_in[39]``, each in a sector around the scan pins on the west side. The tiles' 32 chains pass from the cluster's pins through each tile's own pins, and their outputs through the ring clamp, which ``test_mode`` opens. The table below is the chain report of the cluster build (``scan_chains.rpt`` in its build folder).
+The top's 5,152 registers but the six synchronizer first stages are replaced by the same script after the cluster's floorplan. ``flow/lib/scan_stitch.tcl`` stitches them after global placement. The cluster's setup gives its chains by clock (``scan_chains_by_clock``) rather than as a count, so the script builds chains of one clock each: seven ``clk`` chains on ``scan_in[32]`` to ``scan_in[38]`` and one ``pclk`` chain on ``scan_in[39]``, each in a sector around the scan pins on the west side. The tiles' 32 chains pass from the cluster's pins through each tile's own pins, and their outputs through the ring clamp, which ``test_mode`` opens. The table below is the chain report of the cluster build (``scan_chains.rpt`` in its build folder).
 
 .. list-table::
    :header-rows: 1
