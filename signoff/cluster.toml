@@ -18,12 +18,16 @@ sdc = ["flow/cluster/off.sdc"]
 name = "shift"
 sdc = ["flow/cluster/shift.sdc"]
 
-# the hardened tile, with its abstract and timing models written from the tile's own layout
+# The hardened tile, with its abstract and timing models written from the
+# tile's own layout. Sign-off takes one model a corner: the late one at SS,
+# where setup is signed off, and at TT, and the early one at FF, where hold is
+# least. Flat timing at SS and FF reads the tile's netlist and parasitics in
+# their place and measures the boundary both ways.
 [[macro]]
 name = "tile"
 lef = "build/tile/views/tile.lef"
 gds = "build/tile/final.gds"
-lib = { slow = "build/tile/views/tile_slow.lib", typical = "build/tile/views/tile_typical.lib", fast = "build/tile/views/tile_fast.lib" }
+lib = { slow = "build/tile/views/tile_slow_late.lib", typical = "build/tile/views/tile_typical_late.lib", fast = "build/tile/views/tile_fast_early.lib" }
 
 # scan ports keep the shift budget in the other modes, where false paths leave them untimed
 [[timing.port]]

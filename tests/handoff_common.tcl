@@ -11,7 +11,9 @@ foreach level {tile cluster} {
   set lef($level) $handoff/$level/$level.lef
   set netlist($level) $handoff/$level/$level.v
   foreach corner $corners {
-    set liberty($level,$corner) $handoff/$level/${level}_$corner_file($corner).lib
+    foreach side {late early} {
+      set liberty($level,$corner,$side) $handoff/$level/${level}_$corner_file($corner)_$side.lib
+    }
   }
 }
 set netlist(tile_in_cluster) $handoff/cluster/tile.v

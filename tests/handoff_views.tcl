@@ -10,9 +10,14 @@ proc read_views {levels} {
   }
   define_corners {*}$corners
   foreach corner $corners {
-    foreach file [concat [liberty_files $corner $vt_list] [lmap level $levels {set liberty($level,$corner)}]] {
+    foreach file [liberty_files $corner $vt_list] {
       require_files $file
       read_liberty -corner $corner $file
+    }
+    foreach level $levels {
+      require_files $liberty($level,$corner,late) $liberty($level,$corner,early)
+      read_liberty -corner $corner -max $liberty($level,$corner,late)
+      read_liberty -corner $corner -min $liberty($level,$corner,early)
     }
   }
 }
@@ -106,15 +111,17 @@ proc session_blocks {} {
     }
     compare_ports $level $ports "netlist" $lef_ports "LEF" problems
     foreach corner $corners {
-      set model [liberty_ports [library_name $liberty($level,$corner)] $level]
-      # write_timing_model lists the supplies as plain inputs
-      foreach supply $supplies {
-        if {![dict exists $model $supply]} {
-          lappend problems "$level: supply $supply not in the $corner Liberty"
+      foreach side {late early} {
+        set model [liberty_ports [library_name $liberty($level,$corner,$side)] $level]
+        # write_timing_model lists the supplies as plain inputs
+        foreach supply $supplies {
+          if {![dict exists $model $supply]} {
+            lappend problems "$level: supply $supply not in the $corner $side Liberty"
+          }
+          set model [dict remove $model $supply]
         }
-        set model [dict remove $model $supply]
+        compare_ports $level $ports "netlist" $model "$corner $side Liberty" problems
       }
-      compare_ports $level $ports "netlist" $model "$corner Liberty" problems
     }
     puts "PORTS $level [dict size $ports] signal pins, supplies [join $supplies /]"
   }

@@ -11,7 +11,9 @@ CLUSTER_SYNTH_RTL := $(filter-out $(TILE_TOP_RTL),$(CLUSTER_RTL)) $(CLUSTER_BUIL
 CLUSTER_LIBRARY := flow/lib/platform.tcl flow/lib/common.tcl flow/cluster/setup.tcl
 CLUSTER_SDC := flow/cluster/cluster.sdc flow/cluster/func.sdc flow/cluster/off.sdc flow/cluster/shift.sdc
 TILE_STAGE ?= final
-TILE_VIEWS := $(addprefix build/tile/views/tile,.lef _slow.lib _typical.lib _fast.lib)
+VIEW_CORNERS := slow typical fast
+TILE_MODELS := $(foreach corner,$(VIEW_CORNERS),build/tile/views/tile_$(corner)_late.lib build/tile/views/tile_$(corner)_early.lib)
+TILE_VIEWS := build/tile/views/tile.lef $(TILE_MODELS)
 
 .PHONY: cluster-synth cluster-floorplan cluster-place cluster-image cluster-check-floorplan cluster-check-floorplan-bad tile-views ci-cluster
 
@@ -35,23 +37,34 @@ $(CLUSTER_BUILD)/1_synth.v: $(CLUSTER_BUILD)/1_synth.stamp
 	@grep -A12 '=== cluster ===' $(CLUSTER_BUILD)/synth_stat.txt | grep -m1 ' cells' | awk '{print "cluster synthesis: " $$1 " cells, " $$2 " um2, tiles aside"}'
 	cp $@ $(CLUSTER_BUILD)/synth.v
 
-# Tile views: its abstract, and a timing model at each corner in a session of
-# its own. They come from the routed tile, or from the placed one where
-# TILE_STAGE is 3_place, so that the cluster can be placed before the tile is
-# routed. The tile's own targets build that database first.
+# Tile views: its abstract, and a late and an early timing model at each
+# corner, each corner in sessions of its own: func, then shift, which adds the
+# test ports' arcs. They come from the routed tile, or from the placed one
+# where TILE_STAGE is 3_place, so that the cluster can be placed before the
+# tile is routed. The tile's own targets build that database first.
 TILE_VIEW_ENV := DESIGN=tile BUILD_DIR=build/tile THREADS=$(CLUSTER_THREADS) STAGE=$(TILE_STAGE)
 
 build/tile/views.stamp: FORCE
 	@test -f build/tile/$(TILE_STAGE).odb || { echo "build/tile/$(TILE_STAGE).odb missing: make DESIGN=tile $(if $(filter final,$(TILE_STAGE)),finish,place) first"; exit 1; }
-	$(call stamp,build/tile/$(TILE_STAGE).odb $(if $(filter final,$(TILE_STAGE)),build/tile/final.spef) flow/lib/views.tcl flow/tile/func.sdc flow/tile/setup.tcl flow/lib/platform.tcl,TILE_STAGE=$(TILE_STAGE))
+	$(call stamp,build/tile/$(TILE_STAGE).odb $(if $(filter final,$(TILE_STAGE)),build/tile/final.spef) flow/lib/views.tcl flow/tile/func.sdc flow/tile/shift.sdc flow/tile/setup.tcl flow/lib/platform.tcl,TILE_STAGE=$(TILE_STAGE))
 
 build/tile/views/tile.lef: build/tile/views.stamp
 	@mkdir -p $(dir $@)
 	VIEW=lef $(TILE_VIEW_ENV) $(CLUSTER_OPENROAD) flow/lib/views.tcl > build/tile/views/lef.log 2>&1 || { tail -20 build/tile/views/lef.log; exit 1; }
 
-build/tile/views/tile_%.lib: build/tile/views.stamp
-	@mkdir -p $(dir $@)
-	VIEW=$* $(TILE_VIEW_ENV) $(CLUSTER_OPENROAD) flow/lib/views.tcl > build/tile/views/$*.log 2>&1 || { tail -20 build/tile/views/$*.log; exit 1; }
+# a session's models are its own; the shift session writes the corner's pair
+define model_sessions
+	@mkdir -p $(dir $(1))
+	@for mode in func shift; do \
+	  log=$(dir $(1))$(5)$(2)_$$mode.log; \
+	  echo "VIEW=$(2) MODE=$$mode $(3) $(4) flow/lib/views.tcl"; \
+	  VIEW=$(2) MODE=$$mode $(3) $(4) flow/lib/views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep '^views:' $$log; \
+	done
+endef
+
+build/tile/views/tile_%_late.lib build/tile/views/tile_%_early.lib: build/tile/views.stamp
+	$(call model_sessions,$@,$*,$(TILE_VIEW_ENV),$(CLUSTER_OPENROAD),)
 
 $(CLUSTER_BUILD)/2_floorplan.stamp: $(CLUSTER_BUILD)/1_synth.v $(TILE_VIEWS) FORCE
 	$(call stamp,$(CLUSTER_BUILD)/1_synth.v $(TILE_VIEWS) flow/cluster/floorplan.tcl flow/cluster/pdn.tcl flow/lib/scan_replace.tcl $(CLUSTER_LIBRARY) $(CLUSTER_SDC))

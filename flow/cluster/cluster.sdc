@@ -88,7 +88,13 @@ set_input_delay {*}$pclk_outside -max 5000 $pclk_scan_input
 set_input_delay {*}$pclk_outside -min 0 $pclk_scan_input
 set_output_delay {*}$pclk_outside -max 5000 $pclk_scan_output
 set_output_delay {*}$pclk_outside -min 0 $pclk_scan_output
-if {$cluster_mode ne "shift"} {
+if {$cluster_mode eq "shift"} {
+  # The test controls are held by case analysis in every mode, so these delays
+  # time nothing here; they give the shift model its scan_en and test_mode arcs.
+  set test_controls [get_ports {scan_en test_mode}]
+  set_input_delay {*}$clk_outside -max 5000 $test_controls
+  set_input_delay {*}$clk_outside -min 0 $test_controls
+} else {
   # scan data moves only while scan_en is 1, which this mode holds at 0
   set_false_path -from [get_ports {scan_in[*]}]
   # a scan output shows a chain's last flop, which has no function while scan_en is 0

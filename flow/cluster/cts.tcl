@@ -14,12 +14,12 @@ set db [ord::get_db]
 # minimum path is 0 and its maximum is not a tree, so its insertion counts 0.
 proc tile_insertion {corner pin} {
   global tile_liberty
-  set channel [open $tile_liberty($corner)]
+  set channel [open $tile_liberty($corner,late)]
   set lines [split [read $channel] \n]
   close $channel
   set start [lsearch -regexp $lines "^\\s*pin\\(\"?$pin\"?\\)"]
   if {$start < 0} {
-    error "cts: no pin $pin in $tile_liberty($corner)"
+    error "cts: no pin $pin in $tile_liberty($corner,late)"
   }
   set path(min) ""
   set path(max) ""
@@ -32,7 +32,7 @@ proc tile_insertion {corner pin} {
     }
   }
   if {$path(min) eq "" || $path(max) eq ""} {
-    error "cts: no clock tree path on $pin in $tile_liberty($corner)"
+    error "cts: no clock tree path on $pin in $tile_liberty($corner,late)"
   }
   if {$path(min) == 0} {
     return 0.0

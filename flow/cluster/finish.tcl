@@ -3,7 +3,7 @@ source flow/cluster/clock.tcl
 source flow/lib/backend.tcl
 read_libraries
 foreach corner {slow fast} {
-  read_liberty -corner $corner $tile_liberty($corner)
+  read_tile_models $corner
 }
 read_db $build/5_eco.odb
 

@@ -3,7 +3,7 @@ source flow/lib/common.tcl
 read_libraries
 read_lef $tile_lef
 foreach corner {slow fast} {
-  read_liberty -corner $corner $tile_liberty($corner)
+  read_tile_models $corner
 }
 read_verilog $build/1_synth.v
 link_design $design

@@ -1,9 +1,9 @@
 # a cluster stage: the kit, the tile's timing models, the database and the flow's SDC
 proc load_cluster_stage {odb} {
-  global build sdc_file dont_use tile_liberty
+  global build sdc_file dont_use
   read_libraries
   foreach corner {slow fast} {
-    read_liberty -corner $corner $tile_liberty($corner)
+    read_tile_models $corner
   }
   read_db $build/$odb
   read_sdc $sdc_file

@@ -12,8 +12,19 @@ set synth_blackboxes {tile}
 # tile views from the tile flow
 set tile_views [expr {[info exists ::env(TILE_VIEWS)] ? $::env(TILE_VIEWS) : "build/tile/views"}]
 set tile_lef $tile_views/tile.lef
-set tile_liberty(slow) $tile_views/tile_slow.lib
-set tile_liberty(fast) $tile_views/tile_fast.lib
+foreach corner {slow typical fast} {
+  foreach side {late early} {
+    set tile_liberty($corner,$side) $tile_views/tile_${corner}_$side.lib
+  }
+}
+
+# The tile's late model serves maximum paths and its early model minimum
+# paths, so that hold into the top sees each tile output as early as it is.
+proc read_tile_models {corner} {
+  global tile_liberty
+  read_liberty -corner $corner -max $tile_liberty($corner,late)
+  read_liberty -corner $corner -min $tile_liberty($corner,early)
+}
 
 # floorplan, in um: strips and channels around the tiles, from the cluster floorplan of the specification
 set west_strip 24

@@ -6,10 +6,11 @@ HANDOFF_THREADS := 2
 HANDOFF_OPENROAD := openroad -threads $(HANDOFF_THREADS) -no_init -no_splash -exit
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func off shift
-HANDOFF_VIEW_SCRIPTS := flow/cluster/views.tcl flow/lib/platform.tcl
+HANDOFF_VIEW_SCRIPTS := flow/cluster/views.tcl flow/lib/views.tcl flow/lib/platform.tcl
+HANDOFF_SIDES := late early
 
 CLUSTER_VIEWS := $(HANDOFF_BUILD)/cluster.lef $(HANDOFF_BUILD)/cluster.v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD)/cluster_$(corner).lib)
+  $(foreach corner,$(HANDOFF_CORNERS),$(foreach side,$(HANDOFF_SIDES),$(HANDOFF_BUILD)/cluster_$(corner)_$(side).lib))
 MODE_SDC := $(foreach level,tile cluster,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BUILD)/$(level)_$(mode).sdc))
 TILE_HANDOFF_VIEWS := $(TILE_VIEWS) build/tile/views/tile.v
 
@@ -37,18 +38,20 @@ $(HANDOFF_BUILD)/cluster.lef.stamp: FORCE
 	$(call stamp,$(CLUSTER_BUILD)/final.odb build/tile/views/tile.lef $(HANDOFF_VIEW_SCRIPTS) flow/cluster/setup.tcl)
 
 $(HANDOFF_BUILD)/cluster.lef $(HANDOFF_BUILD)/cluster.v &: $(HANDOFF_BUILD)/cluster.lef.stamp
-	$(call view_session,$(CLUSTER_VIEW_ENV),lef,cluster_lef)
+	@mkdir -p $(HANDOFF_BUILD)
+	VIEW=lef $(CLUSTER_VIEW_ENV) $(HANDOFF_OPENROAD) flow/lib/views.tcl > $(HANDOFF_BUILD)/cluster_lef.log 2>&1 || { tail -20 $(HANDOFF_BUILD)/cluster_lef.log; exit 1; }
 
-# cluster timing models, one corner a session, from the functional constraints
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD)/cluster_$(corner).lib.stamp): $(HANDOFF_BUILD)/cluster_%.lib.stamp: build/tile/views/tile_%.lib FORCE
+# cluster timing models, a late and an early one at each corner, written by
+# the tile's views script in a func and a shift session of the corner's own
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD)/cluster_$(corner).lib.stamp): $(HANDOFF_BUILD)/cluster_%.lib.stamp: build/tile/views/tile_%_late.lib build/tile/views/tile_%_early.lib FORCE
 	$(call require,$(CLUSTER_BUILD)/final.odb $(CLUSTER_BUILD)/final.spef build/tile/views/tile.lef)
-	$(call stamp,$(CLUSTER_BUILD)/final.odb $(CLUSTER_BUILD)/final.spef build/tile/views/tile.lef $< flow/cluster/cluster.sdc /opt/signoff/sdc.tcl $(HANDOFF_VIEW_SCRIPTS) flow/cluster/setup.tcl)
+	$(call stamp,$(CLUSTER_BUILD)/final.odb $(CLUSTER_BUILD)/final.spef build/tile/views/tile.lef build/tile/views/tile_$*_late.lib build/tile/views/tile_$*_early.lib flow/cluster/cluster.sdc /opt/signoff/sdc.tcl $(HANDOFF_VIEW_SCRIPTS) flow/cluster/setup.tcl)
 
-$(HANDOFF_BUILD)/cluster_%.lib: $(HANDOFF_BUILD)/cluster_%.lib.stamp
-	$(call view_session,$(CLUSTER_VIEW_ENV),$*,cluster_$*)
+$(HANDOFF_BUILD)/cluster_%_late.lib $(HANDOFF_BUILD)/cluster_%_early.lib: $(HANDOFF_BUILD)/cluster_%.lib.stamp
+	$(call model_sessions,$@,$*,$(CLUSTER_VIEW_ENV),$(HANDOFF_OPENROAD),cluster_)
 
 # constraints by mode of each level, as sign-off reads them
-$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BUILD)/cluster_$(mode).sdc.stamp): $(HANDOFF_BUILD)/cluster_%.sdc.stamp: build/tile/views/tile_slow.lib build/tile/views/tile_fast.lib FORCE
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BUILD)/cluster_$(mode).sdc.stamp): $(HANDOFF_BUILD)/cluster_%.sdc.stamp: $(TILE_MODELS) FORCE
 	$(call require,$(CLUSTER_BUILD)/final.odb $(CLUSTER_BUILD)/final.spef)
 	$(call stamp,$(CLUSTER_BUILD)/final.odb $(CLUSTER_BUILD)/final.spef $(TILE_VIEWS) flow/cluster/$*.sdc flow/cluster/cluster.sdc /opt/signoff/sdc.tcl $(HANDOFF_VIEW_SCRIPTS) flow/cluster/setup.tcl)
 
@@ -63,11 +66,12 @@ $(HANDOFF_BUILD)/tile_%.sdc: $(HANDOFF_BUILD)/tile_%.sdc.stamp
 	$(call view_session,DESIGN=tile BUILD_DIR=build/tile VIEWS_DIR=$(HANDOFF_BUILD) THREADS=$(HANDOFF_THREADS),$*,tile_$*_sdc)
 
 # hand-off files, each as HANDOFF_NAME:SOURCE
+CORNER_FILE_slow := ss
+CORNER_FILE_typical := tt
+CORNER_FILE_fast := ff
 HANDOFF_FILES := \
   tile/tile.lef:build/tile/views/tile.lef \
-  tile/tile_ss.lib:build/tile/views/tile_slow.lib \
-  tile/tile_tt.lib:build/tile/views/tile_typical.lib \
-  tile/tile_ff.lib:build/tile/views/tile_fast.lib \
+  $(foreach corner,$(HANDOFF_CORNERS),$(foreach side,$(HANDOFF_SIDES),tile/tile_$(CORNER_FILE_$(corner))_$(side).lib:build/tile/views/tile_$(corner)_$(side).lib)) \
   tile/tile.v:build/tile/views/tile.v \
   tile/tile.spef:build/tile/final.spef \
   $(foreach mode,$(HANDOFF_MODES),tile/tile_$(mode).sdc:$(HANDOFF_BUILD)/tile_$(mode).sdc) \
@@ -80,9 +84,7 @@ HANDOFF_FILES := \
   $(foreach mode,$(HANDOFF_MODES),cluster/cluster_$(mode).sdc:$(HANDOFF_BUILD)/cluster_$(mode).sdc) \
   cluster/cluster.upf:upf/cluster.upf \
   cluster/cluster.lef:$(HANDOFF_BUILD)/cluster.lef \
-  cluster/cluster_ss.lib:$(HANDOFF_BUILD)/cluster_slow.lib \
-  cluster/cluster_tt.lib:$(HANDOFF_BUILD)/cluster_typical.lib \
-  cluster/cluster_ff.lib:$(HANDOFF_BUILD)/cluster_fast.lib \
+  $(foreach corner,$(HANDOFF_CORNERS),$(foreach side,$(HANDOFF_SIDES),cluster/cluster_$(CORNER_FILE_$(corner))_$(side).lib:$(HANDOFF_BUILD)/cluster_$(corner)_$(side).lib)) \
   cluster/power_sequence.rst:doc/power_sequence.rst
 HANDOFF_SOURCES := $(foreach pair,$(HANDOFF_FILES),$(lastword $(subst :, ,$(pair))))
 
@@ -127,7 +129,7 @@ handoff-collect: $(HANDOFF)/manifest.rst
 	@! grep -h '^FAIL' $(HANDOFF_RESULTS)
 
 # Each broken case must fail its check; the target fails if any passes.
-HANDOFF_BAD_CASES := handoff_views:handoff_pin_missing handoff_arcs:handoff_wrong_corner
+HANDOFF_BAD_CASES := handoff_views:handoff_pin_missing handoff_arcs:handoff_wrong_corner handoff_arcs:handoff_early_arc_late
 
 handoff-check-bad: $(HANDOFF)/manifest.rst
 	@passed=0; for pair in $(HANDOFF_BAD_CASES); do check=$${pair%%:*}; case=$${pair#*:}; \

@@ -9,9 +9,12 @@ if {$view eq "manifest"} {
   set handoff $::env(HANDOFF)
   set entries {
     tile/tile.lef {abstract of the tile} {routed tile}
-    tile/tile_ss.lib {timing model of the tile} {extracted tile}
-    tile/tile_tt.lib {timing model of the tile} {extracted tile}
-    tile/tile_ff.lib {timing model of the tile} {extracted tile}
+    tile/tile_ss_late.lib {late timing model of the tile} {extracted tile}
+    tile/tile_ss_early.lib {early timing model of the tile} {extracted tile}
+    tile/tile_tt_late.lib {late timing model of the tile} {extracted tile}
+    tile/tile_tt_early.lib {early timing model of the tile} {extracted tile}
+    tile/tile_ff_late.lib {late timing model of the tile} {extracted tile}
+    tile/tile_ff_early.lib {early timing model of the tile} {extracted tile}
     tile/tile.v {netlist of the tile, taps and fill left out} {routed tile}
     tile/tile.spef {parasitics of the tile} {nominal RC}
     tile/tile_func.sdc {constraints of the tile in func} {extracted tile}
@@ -28,9 +31,12 @@ if {$view eq "manifest"} {
     cluster/cluster_shift.sdc {constraints of the cluster in shift} {extracted cluster, tiles by their models}
     cluster/cluster.upf {supply domains, their states and the isolation strategies} {written by hand, read by no tool of the flow}
     cluster/cluster.lef {abstract of the cluster} {routed cluster}
-    cluster/cluster_ss.lib {timing model of the cluster} {extracted cluster, tiles by their models}
-    cluster/cluster_tt.lib {timing model of the cluster} {extracted cluster, tiles by their models}
-    cluster/cluster_ff.lib {timing model of the cluster} {extracted cluster, tiles by their models}
+    cluster/cluster_ss_late.lib {late timing model of the cluster} {extracted cluster, tiles by their models}
+    cluster/cluster_ss_early.lib {early timing model of the cluster} {extracted cluster, tiles by their models}
+    cluster/cluster_tt_late.lib {late timing model of the cluster} {extracted cluster, tiles by their models}
+    cluster/cluster_tt_early.lib {early timing model of the cluster} {extracted cluster, tiles by their models}
+    cluster/cluster_ff_late.lib {late timing model of the cluster} {extracted cluster, tiles by their models}
+    cluster/cluster_ff_early.lib {early timing model of the cluster} {extracted cluster, tiles by their models}
     cluster/power_sequence.rst {the Power sequence note} {document}
   }
 
@@ -107,17 +113,19 @@ if {$view eq "manifest"} {
   puts "-----"
   puts ""
   puts "Every SS, TT and FF view rests on parasitics of nominal RC, since the kit has one extraction rule set."
-  puts "The cluster's models and constraints time each tile by its model. Each timing model is written in a"
-  puts "session of its own corner from the constraints of func, without the port drivers (the cluster's also"
-  puts "without the port loads). It carries no OCV derate and no power, lists the supplies as plain inputs, and"
-  puts "has no arcs at the scan ports. It gives each output one clock-to-output arc, from its latest path, so"
-  puts "hold at an output is taken from flat timing of the netlists and parasitics: the early figures below"
-  puts "show by how much the arc is late for it."
+  puts "The cluster's models and constraints time each tile by its pair of models. Each corner has a late and"
+  puts "an early timing model, written in sessions of that corner's own from the constraints of func, without"
+  puts "the port drivers and loads, and given the test ports' arcs of shift (scan_in, scan_out, scan_en and"
+  puts "test_mode against their clock at 10 ns). The late model gives each output's delay arc from its latest"
+  puts "path and the early model from its earliest, both without derates, since a reader applies its own to"
+  puts "delay arcs. The setup and hold arcs, the same in both, carry the 5% on-chip variation. A reader takes"
+  puts "the late model with read_liberty -max and the early one with -min. The models carry no power and list"
+  puts "the supplies as plain inputs."
   puts ""
   set rows {{file contents basis sha256}}
   foreach {file contents basis} $entries {
-    if {[string match *.lib $file]} {
-      append contents " at [string toupper [string range [file rootname $file] end-1 end]] ([conditions $handoff/$file])"
+    if {[regexp {_(ss|tt|ff)_\w+\.lib$} $file -> corner]} {
+      append contents " at [string toupper $corner] ([conditions $handoff/$file])"
     }
     lappend rows [list $file $contents $basis [string range [dict get $sums $file] 0 15]]
   }
@@ -129,8 +137,9 @@ if {$view eq "manifest"} {
   puts "Each view is read back by the tool that uses it: the abstracts, models and netlists linked in OpenROAD"
   puts "(handoff_views), and each model's arcs against the extracted timing of its level in OpenSTA (handoff_arcs)."
   set verdicts {}
-  puts "The arcs are compared on named ports, and the largest difference of each kind is given in ps:"
-  puts "setup and hold at inputs, the late and the early clock-to-output at outputs."
+  puts "The arcs are compared on named ports, one scan chain of each level among them, and the largest"
+  puts "difference of each kind is given in ps: setup and hold at inputs, the late and the early"
+  puts "clock-to-output at outputs."
   set worst {}
   foreach check {handoff_views handoff_arcs} {
     set channel [open $views/$check.result]
@@ -187,7 +196,6 @@ file mkdir $views
 set macro_lefs {}
 if {$design eq "cluster"} {
   set macro_lefs [list $tile_lef]
-  set tile_liberty(typical) $tile_views/tile_typical.lib
 }
 foreach lef [concat [lef_files $vt_list] $macro_lefs] {
   read_lef $lef
@@ -198,71 +206,27 @@ proc elapsed {} {
   puts "views: $design $view [expr {[clock seconds] - $start}] s"
 }
 
-# abstract and netlist, without taps and fill
-if {$view eq "lef"} {
-  read_db $build/final.odb
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
-  set physical {}
-  foreach vt $vt_list {
-    lappend physical {*}[lmap name {TAPCELL FILLER FILLERxp5} {string cat ${name}_ASAP7_75t_ [vt_tag $vt]}]
-  }
-  write_verilog -remove_cells $physical $views/$design.v
-  elapsed
-  exit
-}
-
 # Constraints of one mode as sign-off reads them: after the parasitics, with
 # the built tree and both corners, so that every port delay is counted from
 # the register nearest the mean arrival at each corner. The written file
 # stands alone, with that register named as the reference pin.
-if {$view in {func off shift}} {
-  define_corners slow fast
-  foreach corner {slow fast} {
-    foreach lib [liberty_files $corner $vt_list] {
-      read_liberty -corner $corner $lib
-    }
-    if {$design eq "cluster"} {
-      read_liberty -corner $corner $tile_liberty($corner)
-    }
-  }
-  read_db $build/final.odb
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build/final.spef
-  }
-  set ::clock_tree_built 1
-  read_sdc flow/$design/$view.sdc
-  write_sdc -no_timestamp $views/${design}_$view.sdc
-  elapsed
-  exit
+if {$view ni {func off shift}} {
+  error "views: $view is no mode"
 }
-
-# one corner in each session, or every view would take the slow clock-to-output
-foreach lib [liberty_files $view $vt_list] {
-  read_liberty $lib
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib [liberty_files $corner $vt_list] {
+    read_liberty -corner $corner $lib
+  }
+  if {$design eq "cluster"} {
+    read_tile_models $corner
+  }
 }
-read_liberty $tile_liberty($view)
 read_db $build/final.odb
-
-# The functional constraints without set_driving_cell and set_load, which
-# the model would count into every arc: the load of 10 fF came out twice in
-# each clock-to-output table (25 ps at SS). ASAP7 has one extraction rule
-# set, so the same parasitics serve every corner.
-set source [open flow/cluster/cluster.sdc]
-set filtered $views/cluster_$view.sdc.in
-set target [open $filtered w]
-puts $target "set cluster_mode func"
-foreach line [split [read $source] \n] {
-  if {![regexp {^(set_driving_cell|set_load)} [string trim $line]]} {
-    puts $target $line
-  }
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/final.spef
 }
-close $source
-close $target
-read_spef $build/final.spef
 set ::clock_tree_built 1
-read_sdc $filtered
-file delete $filtered
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-write_timing_model -library_name cluster_$view $views/cluster_$view.lib
+read_sdc flow/$design/$view.sdc
+write_sdc -no_timestamp $views/${design}_$view.sdc
 elapsed

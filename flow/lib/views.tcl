@@ -1,36 +1,59 @@
 source flow/lib/platform.tcl
 source flow/$::env(DESIGN)/setup.tcl
 set build $::env(BUILD_DIR)
+set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build/views"}]
 set view $::env(VIEW)
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
 set_thread_count $::env(THREADS)
-file mkdir $build/views
-foreach lef [lef_files $vt_list] {
+file mkdir $views
+
+set macro_lefs {}
+if {$design eq "cluster"} {
+  set macro_lefs [list $tile_lef]
+}
+foreach lef [concat [lef_files $vt_list] $macro_lefs] {
   read_lef $lef
 }
 
+# abstract and netlist, without taps and fill
 if {$view eq "lef"} {
   read_db $build/$stage.odb
-  write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
   set physical {}
   foreach vt $vt_list {
     lappend physical {*}[lmap name {TAPCELL FILLER FILLERxp5} {string cat ${name}_ASAP7_75t_ [vt_tag $vt]}]
   }
-  write_verilog -remove_cells $physical $build/views/$design.v
+  write_verilog -remove_cells $physical $views/$design.v
+  puts "views: $design lef and netlist"
   exit
 }
 
-# one corner in each session, or every view would take the slow clock-to-output
+# One corner in each session, or every model would take the slow
+# clock-to-output. The cluster reads each tile by its own pair of models.
+set mode $::env(MODE)
+set start [clock seconds]
 foreach lib [liberty_files $view $vt_list] {
   read_liberty $lib
 }
+if {$design eq "cluster"} {
+  read_liberty -max $tile_liberty($view,late)
+  read_liberty -min $tile_liberty($view,early)
+}
 read_db $build/$stage.odb
 
-# The functional constraints without set_driving_cell and set_load, which
-# the model would count into every arc; the user of the model gives its own.
-set source [open flow/$design/func.sdc]
-set model_sdc $build/views/${design}_$view.sdc
+# The mode's constraints without set_driving_cell and set_load, which the
+# model would count into every arc: the load of 10 fF came out twice in each
+# clock-to-output table (25 ps at SS). The user of the model gives its own.
+if {$design eq "cluster"} {
+  set source [open flow/cluster/cluster.sdc]
+  set prefix "set cluster_mode $mode\n"
+} else {
+  set source [open flow/$design/$mode.sdc]
+  set prefix ""
+}
+set model_sdc $views/${design}_${view}_$mode.sdc
 set target [open $model_sdc w]
+puts -nonewline $target $prefix
 foreach line [split [read $source] \n] {
   if {![regexp {^(set_driving_cell|set_load)\M} [string trim $line]]} {
     puts $target $line
@@ -51,9 +74,18 @@ if {$stage eq "final"} {
   source $platform_dir/setRC.tcl
   estimate_parasitics -placement
 }
+
+# The shift model gives the arcs of the test ports, which func holds still
+# or false-paths. Its test controls are left free, so that scan_en and
+# test_mode get arcs of their own.
+set test_ports [get_ports {scan_in* scan_out* scan_en test_mode}]
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-write_timing_model -library_name ${design}_$view $build/views/${design}_$view.lib.model
+set model $views/${design}_${view}_$mode.lib.model
+write_timing_model -library_name ${design}_${view}_$mode $model
 
 # The model writer leaves out the derates, so its setup and hold arcs carry no
 # on-chip variation (s_out_ready[2] had 269.7 ps of setup at SS, the tile's
@@ -68,59 +100,232 @@ proc internal_margin {pin side} {
   set path [lindex $paths 0]
   set start [get_property [lindex [get_property $path points] 0] arrival]
   set slack [get_property $path slack]
-  # the required time less the data's delay inside the tile
+  # the required time less the data's delay inside the block
   expr {$side eq "max" ? $start + $slack : $start - $slack}
 }
 
-# Paths from a port launch outside the tile, so no clock path is common to
+# the ports whose arcs this mode gives
+set test_names [lmap port $test_ports {get_full_name $port}]
+set ports {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name in {clk pclk}} continue
+  if {($mode eq "shift") == ($name in $test_names)} {
+    lappend ports $port
+  }
+}
+set inputs [lmap port $ports {expr {[get_property $port direction] eq "input" ? $port : [continue]}}]
+set outputs [lmap port $ports {expr {[get_property $port direction] eq "output" ? $port : [continue]}}]
+
+# Paths from a port launch outside the block, so no clock path is common to
 # both ends and none is credited back.
 set ::sta_crpr_enabled 0
-set inputs [get_ports -filter "direction == input" *]
-set inputs [lmap port $inputs {expr {[get_full_name $port] eq "clk" ? [continue] : $port}}]
 foreach port $inputs {
   set margin(max,ocv,[get_full_name $port]) [internal_margin $port max]
   set margin(min,ocv,[get_full_name $port]) [internal_margin $port min]
 }
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
+set shift [dict create]
 foreach port $inputs {
   set name [get_full_name $port]
   set margin(max,plain,$name) [internal_margin $port max]
   set margin(min,plain,$name) [internal_margin $port min]
   if {$margin(max,ocv,$name) ne "" && $margin(max,plain,$name) ne ""} {
-    set shift(setup_rising,$name) [expr {$margin(max,plain,$name) - $margin(max,ocv,$name)}]
+    dict set shift $name setup_rising [expr {$margin(max,plain,$name) - $margin(max,ocv,$name)}]
   }
   if {$margin(min,ocv,$name) ne "" && $margin(min,plain,$name) ne ""} {
-    set shift(hold_rising,$name) [expr {$margin(min,ocv,$name) - $margin(min,plain,$name)}]
+    dict set shift $name hold_rising [expr {$margin(min,ocv,$name) - $margin(min,plain,$name)}]
   }
 }
 
-set source [open $build/views/${design}_$view.lib.model]
-set target [open $build/views/${design}_$view.lib w]
-set pin ""
-set type ""
-set moved 0
-foreach line [split [string trimright [read $source] \n] \n] {
-  if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
-    set type ""
-  } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
-  } elseif {[info exists shift($type,$pin)] && [regexp {^\s*values\(} $line]} {
-    set moved_line ""
-    set last 0
-    foreach range [regexp -all -indices -inline {\-?[0-9]+\.?[0-9]*(?:e[-+]?[0-9]+)?} $line] {
-      lassign $range first end
-      append moved_line [string range $line $last [expr {$first - 1}]]
-      append moved_line [format %.5f [expr {[string range $line $first $end] + $shift($type,$pin)}]]
-      set last [expr {$end + 1}]
+# Early arcs: each delay arc's earliest path less its latest, for a rising
+# and a falling output, moves the late table to the early one. A
+# clock-to-output arc is measured on paths that start at a register, a
+# combinational arc on paths from its input. Both are taken without derates,
+# since a top applies its own 5% to a model's delay arcs as to any cell's. An
+# arc with no minimum path, where a bound of set_max_delay alone constrains
+# the output, keeps its late table.
+proc model_arcs {file} {
+  set channel [open $file]
+  set arcs {}
+  set pin ""
+  set related ""
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set related ""
+    } elseif {[regexp {related_pin : "([^"]+)";} $line -> related]} {
+    } elseif {[regexp {timing_type : (\w+);} $line -> type] && $type in {rising_edge combinational}} {
+      lappend arcs [list $pin $related $type]
     }
-    set line "$moved_line[string range $line $last end]"
-    incr moved
   }
-  puts $target $line
+  close $channel
+  return $arcs
 }
-close $source
-close $target
-if {$moved == 0} {
-  error "views: no check arc of $build/views/${design}_$view.lib.model was moved"
+
+proc arc_arrival {pin related type side edge} {
+  if {$type eq "combinational"} {
+    set paths [find_timing_paths -from [get_ports $related] -${edge}_to [get_ports $pin] -path_delay $side -group_path_count 1]
+  } else {
+    set paths [find_timing_paths -${edge}_to [get_ports $pin] -path_delay $side -group_path_count 20 -endpoint_path_count 20]
+    set paths [lmap path $paths {expr {[string match */* [get_full_name [get_property $path startpoint]]] ? $path : [continue]}}]
+  }
+  if {![llength $paths]} {
+    return ""
+  }
+  # a combinational arc counts from its input, whose port delay is left out
+  set points [get_property [lindex $paths 0] points]
+  set arrival [get_property [lindex $points end] arrival]
+  if {$type eq "combinational"} {
+    set arrival [expr {$arrival - [get_property [lindex $points 0] arrival]}]
+  }
+  return $arrival
 }
-puts "views: [array size shift] check arcs moved by the derates, $moved value lines rewritten"
+
+set output_names [lmap port $outputs {get_full_name $port}]
+set kept {}
+foreach arc [model_arcs $model] {
+  lassign $arc pin related type
+  if {$pin ni $output_names} continue
+  foreach edge {rise fall} table {cell_rise cell_fall} {
+    set late [arc_arrival $pin $related $type max $edge]
+    set early [arc_arrival $pin $related $type min $edge]
+    if {$late eq "" || $early eq ""} {
+      lappend kept "$related->$pin"
+      continue
+    }
+    dict set shift $pin $related,$table [expr {$early - $late}]
+  }
+}
+if {[llength $kept]} {
+  puts "views: late arc kept as early, no minimum path: [lsort -unique $kept]"
+}
+
+# Rewrites a model's text: the library's name and comment, and every value
+# line of a table that the shifts name by pin and by check type or delay
+# table. The early model takes the delay shifts, both models the checks'.
+proc rewrite {text library comment tables} {
+  global shift
+  set pin ""
+  set related ""
+  set type ""
+  set table ""
+  set lines {}
+  set moved 0
+  foreach line [split [string trimright $text \n] \n] {
+    if {[regexp {^library \(} $line]} {
+      set line "library ($library) \{"
+    } elseif {[regexp {^(\s*)comment\s*:} $line -> indent]} {
+      set line "${indent}comment : \"$comment\";"
+    } elseif {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+      set type ""
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set related ""
+      set type ""
+    } elseif {[regexp {related_pin : "([^"]+)";} $line -> related]} {
+    } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
+    } elseif {[regexp {^\s*(\w+)\([\w ]*\) \{} $line -> table]} {
+    } elseif {[regexp {^\s*values\(} $line]} {
+      set key [expr {$type in {setup_rising hold_rising} ? $type : "$related,$table"}]
+      if {[lindex [split $key ,] end] in $tables && [dict exists $shift $pin $key]} {
+        set amount [dict get $shift $pin $key]
+        set moved_line ""
+        set last 0
+        foreach range [regexp -all -indices -inline {\-?[0-9]+\.?[0-9]*(?:e[-+]?[0-9]+)?} $line] {
+          lassign $range first end
+          append moved_line [string range $line $last [expr {$first - 1}]]
+          append moved_line [format %.5f [expr {[string range $line $first $end] + $amount}]]
+          set last [expr {$end + 1}]
+        }
+        set line "$moved_line[string range $line $last end]"
+        incr moved
+      }
+    }
+    lappend lines $line
+  }
+  list [join $lines \n]\n $moved
+}
+
+set channel [open $model]
+set text [read $channel]
+close $channel
+set checks {setup_rising hold_rising}
+set written [clock format [clock seconds] -format {%Y-%m-%d %H:%M UTC} -gmt 1]
+foreach side {late early} {
+  set tables [expr {$side eq "late" ? $checks : [concat $checks cell_rise cell_fall]}]
+  set comment "generated by flow/lib/views.tcl with write_timing_model, $side arcs of $mode at $view, $written"
+  lassign [rewrite $text ${design}_${view}_$side $comment $tables] result moved($side)
+  set channel [open $views/${design}_${view}_${mode}_$side.lib w]
+  puts -nonewline $channel $result
+  close $channel
+}
+set check_count 0
+set delay_count 0
+dict for {pin entries} $shift {
+  foreach key [dict keys $entries] {
+    if {$key in $checks} {
+      incr check_count
+    } else {
+      incr delay_count
+    }
+  }
+}
+if {[llength $inputs] && $moved(late) == 0} {
+  error "views: no check arc of $model was moved"
+}
+if {[llength $outputs] && $moved(early) == $moved(late)} {
+  error "views: no clock-to-output arc of $model was moved"
+}
+puts "views: $design $view $mode, $check_count check arcs moved by the derates, $delay_count early delay tables, [expr {[clock seconds] - $start}] s"
+
+# The shift session ends by giving the func models the test ports' pins of
+# its own, so that each corner has one late and one early model.
+proc pin_blocks {text} {
+  set lines [split $text \n]
+  set blocks [dict create]
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    if {![regexp {^\s*pin\("?([^")]+)"?\)\s*\{} [lindex $lines $index] -> pin]} continue
+    set depth 0
+    for {set end $index} {$end < [llength $lines]} {incr end} {
+      set line [lindex $lines $end]
+      incr depth [expr {[regexp -all \{ $line] - [regexp -all \} $line]}]
+      if {$depth == 0} break
+    }
+    dict set blocks $pin [list $index $end]
+    set index $end
+  }
+  list $lines $blocks
+}
+
+if {$mode eq "shift"} {
+  foreach side {late early} {
+    set channel [open $views/${design}_${view}_func_$side.lib]
+    lassign [pin_blocks [read $channel]] func_lines func_blocks
+    close $channel
+    set channel [open $views/${design}_${view}_shift_$side.lib]
+    lassign [pin_blocks [read $channel]] shift_lines shift_blocks
+    close $channel
+    set replaced 0
+    set order {}
+    foreach pin $test_names {
+      if {![dict exists $func_blocks $pin] || ![dict exists $shift_blocks $pin]} {
+        error "views: pin $pin missing from a $side model at $view"
+      }
+      lappend order [list {*}[dict get $func_blocks $pin] $pin]
+    }
+    # from the end of the file, so that earlier blocks keep their lines
+    foreach entry [lsort -integer -decreasing -index 0 $order] {
+      lassign $entry first last pin
+      lassign [dict get $shift_blocks $pin] shift_first shift_last
+      set func_lines [lreplace $func_lines $first $last {*}[lrange $shift_lines $shift_first $shift_last]]
+      incr replaced
+    }
+    set text [join $func_lines \n]
+    regsub -line {^(\s*comment : ").*(";)$} $text "\\1generated by flow/lib/views.tcl with write_timing_model, $side arcs of func with the test ports' arcs of shift, at $view, $written\\2" text
+    set channel [open $views/${design}_${view}_$side.lib w]
+    puts -nonewline $channel $text
+    close $channel
+  }
+  puts "views: $design $view, $replaced test port pins taken from shift into ${design}_${view}_late.lib and ${design}_${view}_early.lib"
+}
