@@ -179,10 +179,10 @@ if {$view eq "manifest"} {
   puts ""
   foreach log [lsort [glob -nocomplain $views/*.log]] {
     set channel [open $log]
-    set found [regexp -inline -line {^views: .*$} [read $channel]]
+    set found [regexp -all -inline -line {^views: .*$} [read $channel]]
     close $channel
-    if {[llength $found]} {
-      puts "  [lindex $found 0]"
+    foreach line $found {
+      puts "  $line"
     }
   }
   exit
