@@ -26,14 +26,14 @@ Scan is inserted in two steps of the flow, each an OpenROAD script that reads a 
 
 Replacement stops with an error on any other register, so that no flop is left out of scan unnoticed (DFFHQx4 has no twin and is barred in synthesis). Stitching stops on a falling-edge scan flop, on a synchronizer's first stage, on flops of more than one clock and on a database that is stitched already.
 
-The chains take vertical strips of equal flop count, chain 0 in the west. Each chain runs north through the western half of its strip and back south through the eastern half, crossing bands of eight rows in alternate directions, so that it starts and ends at the south edge, where the scan pins lie. A BUFx2 at the pin drives each chain's first scan input, and a BUFx2 beside the last flop drives each ``scan_out`` pin, which leaves the tie-low net of the RTL. The tie cell stays, since it also feeds logic.
+The chains take vertical strips of equal flop count, chain 0 in the west. Each chain runs north through the western half of its strip and back south through the eastern half, crossing bands of eight rows in alternate directions, so that it starts and ends at the south edge, where the scan pins lie. A BUFx2 at the pin drives each chain's first scan input, and a BUFx2 beside the last flop drives each ``scan_out`` pin, which leaves the tie-low net of the RTL. A tie net that then has no load is removed with its tie cell.
 
-Every mode holds ``scan_en`` constant, so the flow's repair leaves its net alone. Stitching therefore buffers it, in groups of 24 pins taken in a location order and level by level up to the pin. The test enables of the 99 clock gates join the 3,442 scan enables in this tree, which has 148 BUFx4 at the first level and 7 at the second.
+Every mode holds ``scan_en`` constant, so the flow's repair leaves its net alone. Stitching therefore buffers it, in groups of 24 pins taken in a location order and level by level up to the pin. The test enables of the 99 clock gates join the 3,442 scan enables in this tree, which has 150 buffers in two levels (run ``closing-5``).
 
 Chains
 ------
 
-A scan flop has only QN, so each flop inverts. A chain of odd length gives its input pattern inverted. The wire lengths are estimates from the flops' centres after global placement.
+A scan flop has only QN, so each flop inverts. A chain of odd length gives its input pattern inverted. The wire lengths are estimates from the flops' centres after global placement of run ``closing-5``.
 
 .. list-table::
    :header-rows: 1
@@ -45,19 +45,19 @@ A scan flop has only QN, so each flop inverts. A chain of odd length gives its i
    * - 0
      - 860
      - as loaded
-     - 1,660
+     - 1,377
    * - 1
      - 861
      - inverted
-     - 1,368
+     - 1,326
    * - 2
      - 860
      - as loaded
-     - 1,398
+     - 1,280
    * - 3
      - 861
      - inverted
-     - 1,324
+     - 1,302
 
 Stitching writes this table for every run to ``scan_chains.rpt`` in the build folder, with each chain's first and last flop.
 
