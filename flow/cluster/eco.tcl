@@ -132,9 +132,14 @@ foreach name [lsort [dict keys $control_pins]] {
     lappend added $buffer
     set cost $trial
   }
-  puts [format "5_eco: %s %.1f ps from the mean, root %s, %d delay buffers (%s), now %.1f ps with %.1f ps of setup slack" \
+  if {$cost >= 1000.0} {
+    set outcome [format "%.1f ps short of the window" [expr {$cost - 1000.0}]]
+  } else {
+    set outcome [format "worst setup slack into or out of its registers %.1f ps" [expr {-$cost}]]
+  }
+  puts [format "5_eco: %s %.1f ps from the mean, root %s, %d delay buffers (%s), now %.1f ps, %s" \
     $name $offset [[$root getMaster] getName] [llength $added] \
-    [join [lmap buffer $added {[$buffer getMaster] getName}] " "] [control_offset $name] [expr {-$cost}]]
+    [join [lmap buffer $added {[$buffer getMaster] getName}] " "] [control_offset $name] $outcome]
 }
 report_clock_arrival 5_eco_controls
 
