@@ -348,7 +348,7 @@ Setup and hold are timed in ``func``, ``off`` and ``shift`` at three corners of 
      - 0.77 V, 0 C
      - setup and hold in sign-off and in the flow's repair
 
-The cluster times the tiles through the tile's timing models, one Liberty file per corner, each written in a session of its own from the tile's final database with its extracted parasitics and built clock tree, under the tile's ``func`` constraints. These views rest on a typical-only or estimated model:
+The cluster times the tiles through the tile's late and early timing models at each corner, written as described under Hand-off views. These views rest on a typical-only or estimated model:
 
 * Parasitics. The kit has one set of RC rules, so one extraction serves SS, TT and FF, and wire capacitance is the same at every corner (38.6 pF in the cluster and 28.7 pF in the tile). Every timing view, the tile's models included, has the same wires at its slow and fast corner, so no corner covers a change of the wires.
 * Power and IR. Power is at TT only, and its activity comes from a simulation without cell delays, so glitch power is left out. The cluster counts each tile with the fixed 10.94 mW of the tile's own workload run, not with the tile's activity in the cluster's run, so the VDD_ARR figures at the cluster are estimates.
@@ -360,7 +360,7 @@ The design has no memory macro and no other model of its own; all storage is fli
 Hand-off views
 --------------
 
-``make handoff`` writes the views below from the routed, extracted databases and collects them into ``build/handoff``, with a manifest that names the commit, the databases and the read-back results. Each timing model is written in an OpenROAD session with one corner loaded, from the extracted parasitics and the ``func`` constraints without the port drivers and loads, which the user of the model gives.
+``make handoff`` writes the views below from the routed, extracted databases and collects them into ``build/handoff``, with a manifest that names the commit, the databases and the read-back results.
 
 .. list-table::
    :header-rows: 1
@@ -372,8 +372,8 @@ Hand-off views
      - ``tile.lef``
      - abstract of the tile, its occupied layers covered
    * - tile
-     - ``tile_ss.lib``, ``tile_tt.lib``, ``tile_ff.lib``
-     - timing models at SS, TT and FF
+     - ``tile_ss_late.lib``, ``tile_ss_early.lib``, and the same at TT and FF
+     - late and early timing models at SS, TT and FF
    * - tile
      - ``tile.v``, ``tile.spef``, ``tile.gds``
      - netlist after scan and routing with taps and fill removed, extracted parasitics and layout
@@ -384,8 +384,8 @@ Hand-off views
      - ``cluster.lef``
      - abstract of the cluster
    * - cluster
-     - ``cluster_ss.lib``, ``cluster_tt.lib``, ``cluster_ff.lib``
-     - timing models of the cluster at SS, TT and FF
+     - ``cluster_ss_late.lib``, ``cluster_ss_early.lib``, and the same at TT and FF
+     - late and early timing models of the cluster at SS, TT and FF
    * - cluster
      - ``cluster.v``, ``tile.v``
      - netlist of the routed top with the tiles as instances, and the tile's netlist
@@ -399,13 +399,45 @@ Hand-off views
      - ``cluster.gds``, ``cluster.upf``
      - the layout with the tile merged, and the two domains with their supplies and isolation
 
-Every view is read back once: the abstracts and models are read into OpenROAD with the netlists, which must link with no missing pin, and the model arcs of named ports are compared at each corner with the extracted timing of the block they model.
+Timing models
+~~~~~~~~~~~~~
 
-The models have limits that a user must know. ``write_timing_model`` leaves out the derates, so the tile's setup and hold arcs are corrected after it is written. Each input's arcs are moved by the change that the 5% derates make to the required time less the data's delay on that input's worst internal path, which is between 9 and 40 ps of setup at SS. Clock-to-output arcs take the user's own derates, as any cell arc does. The cluster's models are written without that correction, so their setup and hold arcs carry no on-chip variation. Each output has one clock-to-output arc, taken from its latest path, so hold at the outputs must come from flat timing of the netlists and parasitics, not from the models. The models have no arcs at the scan ports, since they are written in ``func``, and no power. SS, TT and FF share one extraction, because the kit has one rule set. Flat timing of the netlists with the parasitics of every tile by its instance path is the measure of record across the boundary.
+Both levels' models are written by one script (``flow/lib/views.tcl``) with ``write_timing_model``, at each corner in OpenROAD sessions with that corner alone loaded, from the extracted parasitics and the built clock tree. The cluster's sessions read each tile by its own pair of models. A first session reads the ``func`` constraints without the port drivers and loads, which the user of the model gives. A second reads the ``shift`` constraints with ``scan_en`` and ``test_mode`` left free, and its arcs of the test ports replace those of the first: ``scan_in`` and ``scan_out`` of every chain, ``scan_en`` and ``test_mode``, each against its clock at 10 ns (``pclk`` for chain 39 of the cluster). The tile reads no ``test_mode``, so that pin has no arc. The cluster's ``test_mode`` also has a combinational arc to each tile chain's ``scan_out``, through the ring clamp that it opens.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - late model
+     - early model
+   * - clock-to-output, and combinational from ``test_mode``
+     - from the latest path, without derates
+     - from the earliest path, without derates
+   * - setup and hold at inputs
+     - corrected for on-chip variation
+     - the same as in the late model
+   * - clock tree of the clock pin
+     - minimum and maximum path
+     - the same as in the late model
+
+A user reads the pair at each corner, the late model for maximum paths and the early one for minimum paths::
+
+    read_liberty -corner ff -max tile_ff_late.lib
+    read_liberty -corner ff -min tile_ff_early.lib
+
+Both files hold the same cell, pins and arcs, so that OpenSTA pairs them, and either also serves alone. The delay arcs carry no derate, because a reader's ``set_timing_derate -cell_delay`` applies to a model's arcs as to any cell's, and the cluster's own constraints apply 5% early and late to them. The early arc is the late table moved by the difference between the earliest and the latest path to that output, for a rising and a falling output separately. An output that only a ``set_max_delay`` bound constrains has no minimum path and keeps its late arc in the early model (``pwr_ack`` of the cluster).
+
+``write_timing_model`` leaves the derates out of its setup and hold arcs. Each input's arcs are therefore moved by the change that the 5% derates make to the required time less the data's delay on that input's worst internal path, at both levels and every corner. The manifest and the release record give the shifts.
+
+The cluster's flow reads the tile's late model for maximum and its early model for minimum paths at SS and FF, in every stage from the floorplan to the ECO, so its hold repair sees each tile output as early as it is. ``signoff run`` takes one Liberty file a corner for a hardened block, so the cluster's sign-off reads the tile's late model at SS and TT, where setup is signed off, and its early model at FF, where hold is least. Its hold at SS through a tile output is therefore read with the late arc. Flat timing of the netlists with the parasitics of every tile by its instance path reads both levels whole at SS and FF and is the measure of record across the boundary.
+
+Every view is read back once. The abstracts and both models of every corner are read into OpenROAD with the netlists, which must link with no missing pin (``handoff_views``). The model arcs of named ports are compared at each corner with the extracted timing of the block they model, the late arcs and setup against maximum paths and the early arcs and hold against minimum paths, within 4 ps (``handoff_arcs``). The ports are channel inputs and outputs, APB and ring ports, and ``scan_in`` and ``scan_out`` of one chain per level and clock.
+
+The models still leave out the following. They carry no power and list the supplies as plain inputs. SS, TT and FF share one extraction, because the kit has one rule set. ``off`` has no models of its own: its paths are those of ``func`` with the clamps held, so the ``func`` arcs cover them. A scan output's arc, driven over a long wire from a chain's last flop, reads up to 4 ps earlier than the extracted path. The clock pin's common path is not credited back across the boundary, so hold read through a model is up to a few ps pessimistic against flat timing.
 
 Open items
 ----------
 
-Both levels are signed off from run ``closing-5``, one ``make signoff`` on a clean clone of commit d34deaf in which both levels gave ``SIGNOFF PASS`` and every project check passed (``runs/closing_5.rst``). ``make handoff`` collected the views from that build, both read-back checks pass, and both levels pass ``signoff run --release`` there (release 1.5). Release 1.4 and its views come from run ``closing-4``, whose cluster differs only in its ECO, release 1.3 from run ``closing-3``, whose cluster's last stages were made again after its first sign-off, and release 1.2 from run ``closing-2``, built from the RTL before the commit clearing below. In ``closing-5`` flat timing reads +7.4 ps of hold at FF from tile r0c1's ``n_out_data[15]`` into the north edge stage, where the cluster's own sign-off, through the tile's fast model, reads +13.5 ps. The views of release 1.0 come from run ``release-1.0``, whose cluster missed setup inside the top. Those paths touch no port of the cluster, so its models do not show them.
+Both levels are signed off from run ``release-1.6``, one ``make signoff`` on a clean clone of commit 07a3ba6 in which both levels gave ``SIGNOFF PASS`` and every project check passed (``runs/release_1_6.rst``). ``make handoff`` collected the views from that build, both read-back checks pass, and both levels pass ``signoff run --release`` there (release 1.6). The cluster's setup at SS in that run is +11.1 ps, against +29.7 ps in run ``closing-5`` (release 1.5), on the channel enable of tile r0c0, which the ECO's repair and reroute left slower. Flat hold at FF is +8.6 ps inside tile r0c1, and +16.2 ps on the worst path through a tile output, where ``closing-5`` read +7.4 ps. Release 1.5 and its views, with one timing model a corner, come from run ``closing-5``, release 1.4 from run ``closing-4``, whose cluster differs only in its ECO, release 1.3 from run ``closing-3``, whose cluster's last stages were made again after its first sign-off, and release 1.2 from run ``closing-2``, built from the RTL before the commit clearing below. The views of release 1.0 come from run ``release-1.0``, whose cluster missed setup inside the top. Those paths touch no port of the cluster, so its models do not show them.
 
 A commit clears the tile's retiming bank and output registers and drops its input readies for one cycle (Interface specification, section Configuration). The cluster commits only just out of reset, where those registers are already clear, so the clearing changes nothing that the cluster does.
