@@ -319,8 +319,13 @@ Not run or not checked
 ----------------------
 
 - The ECO's log line was renamed in commit 59a7e53, after the clone of
-  07a3ba6 was made, so this run's log still says "of setup slack". That
-  commit changes one printed line; the ECO was not run again with it.
+  07a3ba6 was made, so this run's log still says "of setup slack". The ECO
+  stage was run again with that commit's script on a copy of this run's
+  build (``make cluster-eco`` at 8 threads, 08:49 to 09:58), and its
+  ``5_eco.odb`` has the same SHA-256 as this run's (84ad2176...). Its log
+  gives the same figures in the new words, for example
+  ``clock_controls_0 ... now -37.8 ps, worst setup slack into or out of its
+  registers 16.6 ps``.
 - The models' power, and any mode other than ``func`` and ``shift``, are
   not modelled.
 - The setup loss above was read from the databases, and no trial of the
