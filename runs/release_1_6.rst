@@ -268,9 +268,39 @@ extraction after the reroute read the path at +13.2 ps. The reroute took
 23 ps from this path where closing-5's took 7. As far as these databases
 show, the early models reach this path only through the 286 cells that
 the hold repairs added over closing-5 (33,999 against 33,713), which
-changed what the later repairs and the router saw. The next step is a setup repair in the ECO's second round on the
-extraction after the reroute, whenever setup there is short of the first
-round's 36 ps, with pin swaps left out on the clamps.
+changed what the later repairs and the router saw.
+
+Trial cluster-eco-second-setup ran the ECO stage again on a copy of this
+run's build at 8 threads (09:05 to 10:15), with one change to the second
+round: when setup on the extraction after the reroute is short of the
+first round's 36 ps, the resizer repairs it there by threshold swaps,
+sizing and pin swaps in place, and the top is routed again with the hold
+buffer. Its first round repeated this run's to the figure. The repair swapped 19 cells to a
+faster threshold, ``place3080`` among them, and swapped pins on 2:
+
+.. code-block:: text
+
+   5_eco: extracted again, WNS 13.2 ps, hold 10.0 ps
+   [INFO RSZ-0051] Resized 19 instances: 0 up, 0 up match, 0 down, 19 VT
+   [INFO RSZ-0043] Swapped pins on 2 instances.
+   5_eco: extracted after the last route, WNS 29.0 ps, hold 13.6 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow's extraction after the last route
+     - release-1.6
+     - trial cluster-eco-second-setup
+   * - setup at SS
+     - +11.1 ps
+     - +29.0 ps, the same path
+   * - hold at FF
+     - +13.6 ps
+     - +13.6 ps
+
+The change is in ``flow/cluster/eco.tcl`` after this release. No sign-off
+has run on the trial's database, and the setup repair's pin swaps were not
+left out on the clamps.
 
 Figures
 -------
@@ -328,5 +358,5 @@ Not run or not checked
   registers 16.6 ps``.
 - The models' power, and any mode other than ``func`` and ``shift``, are
   not modelled.
-- The setup loss above was read from the databases, and no trial of the
-  proposed fix has run.
+- The setup loss above was read from the databases. Its fix was tried on
+  the flow's extraction only (trial cluster-eco-second-setup).

@@ -196,7 +196,18 @@ puts [format "5_eco: extracted again, WNS %.1f ps, hold %.1f ps" $setup $hold]
 
 # Every other cell is locked, so only the new hold buffers are placed.
 set last_hold_margin 12
-if {$hold < $last_hold_margin} {
+
+# Setup on the same extraction, by threshold swaps, sizing and pin swaps in
+# place. In run release-1.6 the reroute took 23 ps from the channel enable of
+# tile r0c0 (+13.2 ps here, 36 ps or more on the first round's parasitics).
+if {$setup < $setup_margin} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -verbose
+  detailed_placement
+  global_route -end_incremental
+  set hold [sta::worst_slack -min]
+}
+if {$hold < $last_hold_margin || $setup < $setup_margin} {
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -213,3 +224,8 @@ if {$hold < $last_hold_margin} {
   route_again 5_eco_hold_drc
   save_stage 5_eco
 }
+
+# timing after the last route, for the log
+extract_to $build/5_eco_third.spef
+puts [format "5_eco: extracted after the last route, WNS %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
