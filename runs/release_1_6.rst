@@ -298,9 +298,12 @@ faster threshold, ``place3080`` among them, and swapped pins on 2:
      - +13.6 ps
      - +13.6 ps
 
-The change is in ``flow/cluster/eco.tcl`` after this release. No sign-off
-has run on the trial's database, and the setup repair's pin swaps were not
-left out on the clamps.
+The change is in ``flow/cluster/eco.tcl`` after this release. The
+committed script leaves out a hold reading that the trial took after the
+setup repair and nothing used, and extracts after the last route only when
+a second route ran; it was not run again in that form. No sign-off has run
+on the trial's database, and the setup repair's pin swaps were not left
+out on the clamps.
 
 Figures
 -------

@@ -194,7 +194,6 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "5_eco: extracted again, WNS %.1f ps, hold %.1f ps" $setup $hold]
 
-# Every other cell is locked, so only the new hold buffers are placed.
 set last_hold_margin 12
 
 # Setup on the same extraction, by threshold swaps, sizing and pin swaps in
@@ -205,8 +204,9 @@ if {$setup < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -verbose
   detailed_placement
   global_route -end_incremental
-  set hold [sta::worst_slack -min]
 }
+
+# Every other cell is locked, so only the new hold buffers are placed.
 if {$hold < $last_hold_margin || $setup < $setup_margin} {
   set locked {}
   foreach inst [$block getInsts] {
@@ -223,9 +223,9 @@ if {$hold < $last_hold_margin || $setup < $setup_margin} {
   }
   route_again 5_eco_hold_drc
   save_stage 5_eco
-}
 
-# timing after the last route, for the log
-extract_to $build/5_eco_third.spef
-puts [format "5_eco: extracted after the last route, WNS %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
-report_checks -path_delay max -fields {slew cap fanout} -digits 1
+  # timing after the last route, for the log
+  extract_to $build/5_eco_third.spef
+  puts [format "5_eco: extracted after the last route, WNS %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+  report_checks -path_delay max -fields {slew cap fanout} -digits 1
+}
