@@ -194,20 +194,25 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "5_eco: extracted again, WNS %.1f ps, hold %.1f ps" $setup $hold]
 
+# A second route follows when hold is short of its last margin or setup of
+# the first round's. Setup is repaired before it on the same extraction, by
+# threshold swaps, sizing and pin swaps in place, to a margin that allows for
+# what the route takes: in run release-1.6 the first reroute took 23 ps from
+# the channel enable of tile r0c0 (36 ps or more on the first round's
+# parasitics, +13.2 ps here), and on trial cluster-eco-second-setup the
+# second took 7.4 ps from a repair to 36 ps.
 set last_hold_margin 12
-
-# Setup on the same extraction, by threshold swaps, sizing and pin swaps in
-# place. In run release-1.6 the reroute took 23 ps from the channel enable of
-# tile r0c0 (+13.2 ps here, 36 ps or more on the first round's parasitics).
-if {$setup < $setup_margin} {
+set last_setup_margin 44
+set second_route [expr {$hold < $last_hold_margin || $setup < $setup_margin}]
+if {$second_route && $setup < $last_setup_margin} {
   global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin $last_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -verbose
   detailed_placement
   global_route -end_incremental
 }
 
 # Every other cell is locked, so only the new hold buffers are placed.
-if {$hold < $last_hold_margin || $setup < $setup_margin} {
+if {$second_route} {
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
