@@ -196,17 +196,12 @@ puts [format "5_eco: extracted again, WNS %.1f ps, hold %.1f ps" $setup $hold]
 
 # A second route follows when hold is short of its last margin or setup of
 # the first round's. Setup is repaired before it on the same extraction, by
-# threshold swaps, sizing and pin swaps in place, to a margin that allows for
-# what the route takes: in run release-1.6 the first reroute took 23 ps from
-# the channel enable of tile r0c0 (36 ps or more on the first round's
-# parasitics, +13.2 ps here), and on trial cluster-eco-second-setup the
-# second took 7.4 ps from a repair to 36 ps.
+# threshold swaps, sizing and pin swaps in place.
 set last_hold_margin 12
-set last_setup_margin 44
 set second_route [expr {$hold < $last_hold_margin || $setup < $setup_margin}]
-if {$second_route && $setup < $last_setup_margin} {
+if {$second_route && $setup < $setup_margin} {
   global_route -start_incremental
-  repair_timing -setup -setup_margin $last_setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -verbose
   detailed_placement
   global_route -end_incremental
 }
@@ -233,4 +228,40 @@ if {$second_route} {
   extract_to $build/5_eco_third.spef
   puts [format "5_eco: extracted after the last route, WNS %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
   report_checks -path_delay max -fields {slew cap fanout} -digits 1
+}
+
+# Setup on the extraction after the last route, by threshold swaps alone. A
+# swap keeps the cell's outline and pins, so the routed wires stand and no
+# route follows, which took 7 to 23 ps from paths repaired before it (runs
+# release-1.6 and cluster-eco-second-setup). The global router is started
+# only because a swap reports its nets to it, and is not ended, since ending
+# it would clear those nets' wires. The extraction has dropped the router's
+# patches from this session's database, so the swaps are made on the routed
+# database read again from its file.
+set final_setup_margin 40
+set setup [sta::worst_slack -max]
+if {$setup < $final_setup_margin} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $final_setup_margin -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -repair_tns 100 -verbose
+  puts [format "5_eco: threshold swaps after the last route, WNS %.1f -> %.1f ps, hold %.1f ps" $setup [sta::worst_slack -max] [sta::worst_slack -min]]
+  report_checks -path_delay max -fields {slew cap fanout} -digits 1
+
+  set routed [odb::dbDatabase_create]
+  odb::read_db $routed $build/5_eco.odb
+  set routed_block [[$routed getChip] getBlock]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ne [dict get $masters [$inst getName]]} {
+      [$routed_block findInst [$inst getName]] swapMaster [$routed findMaster $master]
+      incr swapped
+    }
+  }
+  odb::write_db $routed $build/5_eco.odb.partial
+  file rename -force $build/5_eco.odb.partial $build/5_eco.odb
+  puts "5_eco: $swapped threshold swaps written to the routed database"
 }
