@@ -433,7 +433,7 @@ The cluster's flow reads the tile's late model for maximum and its early model f
 
 Every view is read back once. The abstracts and both models of every corner are read into OpenROAD with the netlists, which must link with no missing pin (``handoff_views``). The model arcs of named ports are compared at each corner with the extracted timing of the block they model, the late arcs and setup against maximum paths and the early arcs and hold against minimum paths, within 4 ps (``handoff_arcs``). The ports are channel inputs and outputs, APB and ring ports, and ``scan_in`` and ``scan_out`` of one chain per level and clock.
 
-The models still leave out the following. They carry no power and list the supplies as plain inputs. SS, TT and FF share one extraction, because the kit has one rule set. ``off`` has no models of its own: its paths are those of ``func`` with the clamps held, so the ``func`` arcs cover them. A scan output's arc, driven over a long wire from a chain's last flop, reads up to 4 ps earlier than the extracted path. The clock pin's common path is not credited back across the boundary, so hold read through a model is up to a few ps pessimistic against flat timing.
+The models still leave out the following. They carry no power and list the supplies as plain inputs. SS, TT and FF share one extraction, because the kit has one rule set. ``off`` has no models of its own: its paths are those of ``func`` with the clamps held, so the ``func`` arcs cover them. An output's arc leaves out the resistance of the wire between its driving cell and the pin. ``write_timing_model`` times each output with no load at the pin and follows the driving cell's own table for the load that a reader adds, so the model is exact with no load and early with one, by the wire's resistance times the added load. The scan outputs are driven over 640 to 1,080 ohm from their chain's last buffer and read 2.5 to 3.75 ps early at the budget's 10 fF and about 10 ps early at 30 fF. The functional outputs, each driven from a buffer beside its pin, read up to 1.4 ps early at 10 fF. The model's slew at the pin is low in the same way, 44.8 ps against 74.1 ps extracted on the tile's ``scan_out[0]`` at FF with 10 fF. These figures were read on the views of run ``release-1.6``, whose tile is that of the current release. A chip-level user should add that wire's delay to the late arcs of the scan outputs, or time them flat. The clock pin's common path is not credited back across the boundary, so hold read through a model is up to a few ps pessimistic against flat timing.
 
 Open items
 ----------
