@@ -112,4 +112,4 @@ Known limits
 
 The cluster's ECO stage routes the whole top again after its repairs. It clears the wires of every net but the supplies, clock nets included, and the detailed router starts afresh from the global routes, which the incremental global route has brought up to date for the cells that the repairs placed or resized. The router has failed whenever it was left to work around kept wires. In run ``cluster-signoff`` an incremental detailed route took the old wires as obstacles and began with 345,000 violations. Trial ``cluster-eco-clock-wires`` kept the wires of the 981 clock nets and cleared the other 33,404. Its first pass ended with 39,116 violations, against 9,141 in run ``cluster-eco-margin``, which cleared every wire, and the route stopped on ``[ERROR DRT-0206] checkConnectivity error`` with pins of clock delay buffers and leaf registers left unconnected beside the kept wires. Trial ``cluster-eco-kept-wires`` cleared only the two nets of one new hold buffer and ended its first pass with 1,063,965 violations, where trial ``cluster-eco-hold-extracted`` cleared every wire and ended with none.
 
-The full route costs run time. The ECO stage took 37 minutes in run ``closing-2`` and 40 in run ``closing-3``, and the hold check after the route routes the whole top again for even one new buffer, which took 44 minutes at 7 threads in trial ``cluster-eco-hold-extracted``. It also costs margin, because the route moves every path, the clock's among them. In trial ``cluster-eco-control-drive`` the repairs left every path at +30 ps or more, and the flow's extraction after the route read +23.8 ps. In run ``closing-3`` the limiting path, met at 30 ps before the route, reads +17.5 ps at sign-off. The worst hold path at FF of run ``cluster-scan-hold``, a scan input of the image's read select, ended at +7.6 ps whatever margin its repair had. The first round therefore repairs setup to 36 ps, and run ``closing-5`` was signed off with it at +29.7 ps. Against run ``closing-4``, that round resized 174 cells in place of 122, 160 of them to a faster Vt, which raised the top's SLVT share from 2.0% to 2.2%. Both costs are a known limit of this flow. No incremental detailed route has worked on the cluster's routed database, so every change after the route pays for a full one.
+The full route costs run time. The ECO stage took 37 minutes in run ``closing-2`` and 40 in run ``closing-3``, and the hold check after the route routes the whole top again for even one new buffer, which took 44 minutes at 7 threads in trial ``cluster-eco-hold-extracted``. It also costs margin, because the route moves every path, the clock's among them. In trial ``cluster-eco-control-drive`` the repairs left every path at +30 ps or more, and the flow's extraction after the route read +23.8 ps. In run ``closing-3`` the limiting path, met at 30 ps before the route, reads +17.5 ps at sign-off. The worst hold path at FF of run ``cluster-scan-hold``, a scan input of the image's read select, ended at +7.6 ps whatever margin its repair had. The first round therefore repairs setup to 36 ps, and run ``closing-5`` was signed off with it at +29.7 ps. Against run ``closing-4``, that round resized 174 cells in place of 122, 160 of them to a faster Vt, which raised the top's SLVT share from 2.0% to 2.2%. Both costs are a known limit of this flow. No incremental detailed route has worked on the cluster's routed database, so every change after the route pays for a full one. Repairs made before a route do not survive it reliably: in trial ``cluster-eco-second-setup`` a repair to 36 ps on the extraction after the first route read +29.0 ps after the second, and in trial ``cluster-eco-second-margin`` a repair to 44 ps read +27.1 ps. The stage therefore ends with a repair by threshold swaps alone on the extraction after its last route. A swap keeps the cell's outline and pins, because the kit's threshold flavours differ only in their implant layers, so the routed wires stand and no route follows. In trial ``cluster-eco-final-swap`` seven swaps took setup from +29.0 ps to +40.2 ps with hold unchanged, and the written database differs from the routed one only in those cells' masters.
