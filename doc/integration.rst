@@ -3,17 +3,17 @@ Integration notes
 
 The cluster is a hard block of 406.836 x 219.510 um with two supply domains: the always-on top on VDD and the eight tiles on VDD_ARR, which the chip's power manager switches through a package rail. It connects to the chip through twelve boundary channels to its neighbours, an APB4 slave, the power handshake, two clocks with their resets, and the scan pins. Port functions are given in the Interface specification (section Cluster, Ports). These notes give what chip integration must provide and what it receives.
 
-Each figure names the run that produced it. The tile's figures are from run ``tile-signoff``, which passed sign-off. The cluster's are from run ``cluster-signoff``, which did not pass (see Open items), and they are replaced when the cluster is built again.
+Each figure names the run that produced it. Both levels' figures are from run ``release-1.6.1``, one ``make signoff`` from a clean clone in which both levels passed sign-off (see Open items), unless a figure names another run.
 
 Outline and layers
 ------------------
 
-The die is 406.836 x 219.510 um and its core 405.108 x 217.350 um (run ``cluster-signoff``). Signals are routed on M2 to M7, the tiles' own signals on M2 to M6. M8 and M9 carry only the supply meshes, and the supply pins lie on M9 under the bump sites. The tiles stand in two rows of four on either side of a horizontal spine, and the floorplan is derived in the Specification (section Floorplan).
+The die is 406.836 x 219.510 um and its core 405.108 x 217.350 um (run ``release-1.6.1``). Signals are routed on M2 to M7, the tiles' own signals on M2 to M6. M8 and M9 carry only the supply meshes, and the supply pins lie on M9 under the bump sites. The tiles stand in two rows of four on either side of a horizontal spine, and the floorplan is derived in the Specification (section Floorplan).
 
 Pins
 ----
 
-The 1,137 signal pins are 0.024 um wide and 0.2 um deep, each on a routing track: on M4 at the west and east edges and on M5 at the north and south edges. Positions are pin centres in um from the south-west corner, read from the routed database of run ``cluster-signoff``. The cluster has no abstract of its own (see Hand-off views).
+The 1,137 signal pins are 0.024 um wide and 0.2 um deep, each on a routing track: on M4 at the west and east edges and on M5 at the north and south edges. Positions are pin centres in um from the south-west corner, read from the routed database of run ``release-1.6.1``. The cluster has no abstract of its own (see Hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -139,7 +139,7 @@ Every site of a 50 um grid whose 16 um pad lies inside the die carries a bump, w
      - VSS
      - VDD_ARR
 
-Both rails are 0.70 V. Power is that of the stressmark workload (every PE multiplying random data, every channel fused and toggling) in ``func`` at TT. The top's cells take the activity of the cluster's own run. Each tile counts with the 10.94 mW of the tile's own run (run ``tile-signoff``). Static drop is given against 0.70 V.
+Both rails are 0.70 V. Power is that of the stressmark workload (every PE multiplying random data, every channel fused and toggling) in ``func`` at TT. The top's cells take the activity of the cluster's own run. Each tile counts with the 10.82 mW of the tile's own run. Static drop is given against 0.70 V.
 
 .. list-table::
    :header-rows: 1
@@ -154,26 +154,26 @@ Both rails are 0.70 V. Power is that of the stressmark workload (every PE multip
    * - VDD
      - always-on top
      - 4
-     - 15.3
-     - 21.9
-     - 2.09% (14.6 mV)
+     - 16.0
+     - 22.9
+     - 1.11% (7.8 mV)
      -
    * - VDD_ARR
      - tiles, switched by a package rail
      - 14
-     - 87.5, eight tiles of 10.94
-     - 125.0
-     - 0.55% (3.84 mV)
-     - 0.17%
+     - 86.6, eight tiles of 10.82
+     - 123.7
+     - 0.54% (3.80 mV)
+     - 0.15%
    * - VSS
      - common ground, joined in metal
      - 17
-     - 102.8 returned
-     - 146.9
-     - 0.92% (6.46 mV)
-     - 0.19%
+     - 102.6 returned
+     - 146.6
+     - 0.81% (5.70 mV)
+     - 0.16%
 
-The cluster's figures are from run ``cluster-signoff`` and the tile's from run ``tile-signoff``. The limit is 3% on each rail at 1.25 times the stressmark power, which is 2.4% at the stressmark, shared as 2.1% at the cluster and 0.3% inside the tile (Specification, section Power grid and IR budget). VDD passes with 0.01% to spare. Its worst cell is a clock buffer of the south strip.
+The limit is 3% on each rail at 1.25 times the stressmark power, which is 2.4% at the stressmark, shared as 2.1% at the cluster and 0.3% inside the tile (Specification, section Power grid and IR budget). VDD has the most drop, 0.99% below its share, at a clock buffer of the west strip.
 
 Clocks
 ------
@@ -187,14 +187,14 @@ Clocks
      - relation
    * - ``clk``
      - 1.0 GHz, 100 MHz during scan shift
-     - 663.2 / 505.7 / 414.4
+     - 696.4 / 518.6 / 415.7
      - reference of every boundary channel, of the power pins and of ``rst_n``
    * - ``pclk``
      - 100 MHz
-     - 71.6 / 52.4 / 41.7
+     - 72.6 / 53.4 / 42.7
      - asynchronous to ``clk``, with no frequency or phase relation; APB and scan chain 39
 
-Arrivals are from run ``cluster-signoff``. At SS the ``clk`` registers lie within 111.2 ps of one another, and the registers on port paths within 51.0 ps of the mean (51.5 ps at FF). The boundary budgets below count from the mean arrival, so the chip's clock tree must bring ``clk`` to the cluster pin that much ahead of the point that it balances with the outside logic, with the remaining skew counted inside the outside budgets. Both clocks must run whenever their domain is in use or in reset, also while VDD_ARR is off.
+At SS the ``clk`` registers lie within 66.7 ps of one another, and the registers on port paths within 38.0 ps of the mean (24.7 ps at FF). The boundary budgets below count from the mean arrival, so the chip's clock tree must bring ``clk`` to the cluster pin that much ahead of the point that it balances with the outside logic, with the remaining skew counted inside the outside budgets. Both clocks must run whenever their domain is in use or in reset, also while VDD_ARR is off.
 
 Boundary timing
 ---------------
@@ -308,24 +308,24 @@ Scan
      - ``clk``
      - 860 for i = 0 and 2, 861 for i = 1 and 3
      - chain i of tile t (t = 4R + C for ``u_tile_rRcC``)
-     - ``tile-signoff``
+     - ``release-1.6.1``
    * - 32 to 38
      - ``clk``
      - 722 (32 and 35) or 723 (33, 34, 36, 37 and 38)
      - the top's ``clk`` registers
-     - ``cluster-signoff``
+     - ``release-1.6.1``
    * - 39
      - ``pclk``
      - 87
      - the top's ``pclk`` registers
-     - ``cluster-signoff``
+     - ``release-1.6.1``
 
-The 40 chains hold 32,682 scan flip-flops. The project's shift check passed through all 40 at the cluster's pins on the netlist of run ``cluster-signoff``. The tile chains reach the tiles from the cluster's pins and return through the ring clamps.
+The 40 chains hold 32,682 scan flip-flops. The project's shift check passed through all 40 at the cluster's pins on the netlist of run ``release-1.6.1``. The tile chains reach the tiles from the cluster's pins and return through the ring clamps.
 
 Keep-out
 --------
 
-A keep-out of 20 x 20 um in the spine, at x = 261.224 to 281.224 um and y = 99.404 to 119.404 um, holds the chip's thermal diode and process monitor at the predicted hot spot. Its centre lies on the spine's centre line, one third of the width from the east edge. It takes no cells and no signals: the cluster's rows, rails and taps stop at its edges, a placement blockage covers it, and a routing obstruction on M1 to M7 keeps out every wire of those layers, supply straps included. Only the M8 and M9 supply meshes cross it. The cluster has no port for the diode or the monitor, and its netlist holds neither. The routed database of run ``cluster-signoff`` has no cell and no wire of M1 to M7 inside it.
+A keep-out of 20 x 20 um in the spine, at x = 261.224 to 281.224 um and y = 99.404 to 119.404 um, holds the chip's thermal diode and process monitor at the predicted hot spot. Its centre lies on the spine's centre line, one third of the width from the east edge. It takes no cells and no signals: the cluster's rows, rails and taps stop at its edges, a placement blockage covers it, and a routing obstruction on M1 to M7 keeps out every wire of those layers, supply straps included. Only the M8 and M9 supply meshes cross it. The cluster has no port for the diode or the monitor, and its netlist holds neither. The routed database of run ``release-1.6.1`` has no cell and no wire of M1 to M7 inside it.
 
 Corners, derates and models
 ---------------------------
@@ -350,10 +350,10 @@ Setup and hold are timed in ``func``, ``off`` and ``shift`` at three corners of 
 
 The cluster times the tiles through the tile's late and early timing models at each corner, written as described under Hand-off views. These views rest on a typical-only or estimated model:
 
-* Parasitics. The kit has one set of RC rules, so one extraction serves SS, TT and FF, and wire capacitance is the same at every corner (38.6 pF in the cluster and 28.7 pF in the tile). Every timing view, the tile's models included, has the same wires at its slow and fast corner, so no corner covers a change of the wires.
-* Power and IR. Power is at TT only, and its activity comes from a simulation without cell delays, so glitch power is left out. The cluster counts each tile with the fixed 10.94 mW of the tile's own workload run, not with the tile's activity in the cluster's run, so the VDD_ARR figures at the cluster are estimates.
+* Parasitics. The kit has one set of RC rules, so one extraction serves SS, TT and FF, and wire capacitance is the same at every corner (39.1 pF in the cluster and 28.9 pF in the tile). Every timing view, the tile's models included, has the same wires at its slow and fast corner, so no corner covers a change of the wires.
+* Power and IR. Power is at TT only, and its activity comes from a simulation without cell delays, so glitch power is left out. The cluster counts each tile with the fixed 10.82 mW of the tile's own workload run, not with the tile's activity in the cluster's run, so the VDD_ARR figures at the cluster are estimates.
 * Clock slew is judged at TT only.
-* Flat timing across both levels has 1,944 drivers in the tile netlists without parasitics, so its figures are estimates.
+* Flat timing across both levels reads every tile's parasitics by its instance path, and its check fails on any loaded driver without them. It lists 1,841 drivers with no load apart.
 
 The design has no memory macro and no other model of its own; all storage is flip-flops.
 
@@ -438,6 +438,6 @@ The models still leave out the following. They carry no power and list the suppl
 Open items
 ----------
 
-Both levels are signed off from run ``release-1.6``, one ``make signoff`` on a clean clone of commit 07a3ba6 in which both levels gave ``SIGNOFF PASS`` and every project check passed (``runs/release_1_6.rst``). ``make handoff`` collected the views from that build, both read-back checks pass, and both levels pass ``signoff run --release`` there (release 1.6). The cluster's setup at SS in that run is +11.1 ps, against +29.7 ps in run ``closing-5`` (release 1.5), on the channel enable of tile r0c0, which the ECO's repair and reroute left slower. Flat hold at FF is +8.6 ps inside tile r0c1, and +16.2 ps on the worst path through a tile output, where ``closing-5`` read +7.4 ps. Release 1.5 and its views, with one timing model a corner, come from run ``closing-5``, release 1.4 from run ``closing-4``, whose cluster differs only in its ECO, release 1.3 from run ``closing-3``, whose cluster's last stages were made again after its first sign-off, and release 1.2 from run ``closing-2``, built from the RTL before the commit clearing below. The views of release 1.0 come from run ``release-1.0``, whose cluster missed setup inside the top. Those paths touch no port of the cluster, so its models do not show them.
+Both levels are signed off from run ``release-1.6.1``, one ``make signoff`` on a clean clone of commit 1488423 in which both levels gave ``SIGNOFF PASS`` and every project check passed (``runs/release_1_6_1.rst``). ``make handoff`` collected the views from that build, both read-back checks pass, and both levels pass ``signoff run --release`` there (release 1.6.1). The cluster's setup at SS is +40.4 ps, in ``func`` and ``off`` alike, on the loader's ``done`` register into the sequencer's reset of tile r1c3. Flat hold at FF is +8.6 ps inside tile r0c1, and +16.8 ps on the worst path through a tile output. Release 1.6 (run ``release-1.6``) had the same views but for the cluster's ECO, and +11.1 ps of setup at the cluster. Release 1.5 and its views, with one timing model a corner, come from run ``closing-5``, release 1.4 from run ``closing-4``, whose cluster differs only in its ECO, release 1.3 from run ``closing-3``, whose cluster's last stages were made again after its first sign-off, and release 1.2 from run ``closing-2``, built from the RTL before the commit clearing below. The views of release 1.0 come from run ``release-1.0``, whose cluster missed setup inside the top. Those paths touch no port of the cluster, so its models do not show them.
 
 A commit clears the tile's retiming bank and output registers and drops its input readies for one cycle (Interface specification, section Configuration). The cluster commits only just out of reset, where those registers are already clear, so the clearing changes nothing that the cluster does.
