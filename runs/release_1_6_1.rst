@@ -206,9 +206,10 @@ The cluster's worst setup path at SS is now
    slack setup/off/SS pass 0.040353 ns (at least 0), u_cfg_loader.done$_SDFF_PP0_/QN to u_power_seq.tile_reset_n[7]$_DFF_P_/D
    PASS flat_timing setup/tns/hold_ps func/slow:21.4/0.0/26.3 func/fast:261.9/0.0/8.6 off/slow:21.4/0.0/26.3 off/fast:288.9/0.0/8.6 shift/slow:215.8/0.0/26.3 shift/fast:536.6/0.0/8.6
 
-Flat setup at SS is limited inside tile r1c1 in both ``func`` and ``off``,
-by the tile's own sign-off path, and the channel enable of tile r0c0 no
-longer limits it. The hold through a tile output was read as in
+Flat setup at SS is limited inside tile r0c1 in both ``func`` and ``off``,
+from ``u_cfg_ring.active[8]`` to a PE product register, the path that
+limits the tile's own sign-off in ``off`` (+21.4 ps there), and the channel
+enable of tile r0c0 no longer limits it. The hold through a tile output was read as in
 release-1.6, in one flat ``func`` session at FF with a report through the
 tiles' output pins added.
 
