@@ -353,7 +353,7 @@ The cluster times the tiles through the tile's late and early timing models at e
 * Parasitics. The kit has one set of RC rules, so one extraction serves SS, TT and FF, and wire capacitance is the same at every corner (39.1 pF in the cluster and 28.9 pF in the tile). Every timing view, the tile's models included, has the same wires at its slow and fast corner, so no corner covers a change of the wires.
 * Power and IR. Power is at TT only, and its activity comes from a simulation without cell delays, so glitch power is left out. The cluster counts each tile with the fixed 10.82 mW of the tile's own workload run, not with the tile's activity in the cluster's run, so the VDD_ARR figures at the cluster are estimates.
 * Clock slew is judged at TT only.
-* Flat timing across both levels reads every tile's parasitics by its instance path, and its check fails on any loaded driver without them. It lists 1,841 drivers with no load apart.
+* Flat timing across both levels reads every tile's parasitics by its instance path, and its check fails on any loaded driver without them. It counts the 1,841 drivers that have no load separately and does not fail on them.
 
 The design has no memory macro and no other model of its own; all storage is flip-flops.
 
@@ -438,6 +438,6 @@ The models still leave out the following. They carry no power and list the suppl
 Open items
 ----------
 
-Both levels are signed off from run ``release-1.6.1``, one ``make signoff`` on a clean clone of commit 1488423 in which both levels gave ``SIGNOFF PASS`` and every project check passed (``runs/release_1_6_1.rst``). ``make handoff`` collected the views from that build, both read-back checks pass, and both levels pass ``signoff run --release`` there (release 1.6.1). The cluster's setup at SS is +40.4 ps, in ``func`` and ``off`` alike, on the loader's ``done`` register into the sequencer's reset of tile r1c3. Flat hold at FF is +8.6 ps inside tile r0c1, and +16.8 ps on the worst path through a tile output. Release 1.6 (run ``release-1.6``) had the same views but for the cluster's ECO, and +11.1 ps of setup at the cluster. Release 1.5 and its views, with one timing model a corner, come from run ``closing-5``, release 1.4 from run ``closing-4``, whose cluster differs only in its ECO, release 1.3 from run ``closing-3``, whose cluster's last stages were made again after its first sign-off, and release 1.2 from run ``closing-2``, built from the RTL before the commit clearing below. The views of release 1.0 come from run ``release-1.0``, whose cluster missed setup inside the top. Those paths touch no port of the cluster, so its models do not show them.
+Both levels are signed off from run ``release-1.6.1``, one ``make signoff`` on a clean clone of commit 1488423 in which both levels gave ``SIGNOFF PASS`` and every project check passed (``runs/release_1_6_1.rst``). ``make handoff`` collected the views from that build, both read-back checks pass, and both levels pass ``signoff run --release`` there (release 1.6.1). The cluster's setup at SS is +40.4 ps, in ``func`` and ``off`` alike, on the loader's ``done`` register into the sequencer's reset of tile r1c3. Flat hold at FF is +8.6 ps inside tile r0c1, and +16.8 ps on the worst path through a tile output. Release 1.6 (run ``release-1.6``) came from the same flow but for the cluster's ECO, and had +11.1 ps of setup at the cluster. Release 1.5 and its views, with one timing model a corner, come from run ``closing-5``, release 1.4 from run ``closing-4``, whose cluster differs only in its ECO, release 1.3 from run ``closing-3``, whose cluster's last stages were made again after its first sign-off, and release 1.2 from run ``closing-2``, built from the RTL before the commit clearing below. The views of release 1.0 come from run ``release-1.0``, whose cluster missed setup inside the top. Those paths touch no port of the cluster, so its models do not show them.
 
 A commit clears the tile's retiming bank and output registers and drops its input readies for one cycle (Interface specification, section Configuration). The cluster commits only just out of reset, where those registers are already clear, so the clearing changes nothing that the cluster does.

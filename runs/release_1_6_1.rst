@@ -81,7 +81,8 @@ by as much as the repair gains:
 
 Both trials started from release-1.6's database after its first route
 (+13.2 ps, hold +10.0 ps) at 8 threads. In both the limiting path after
-the route is the same one, with the same cells:
+the route is the same one, with the same cells; the delays below are
+cluster-eco-second-margin's:
 
 .. code-block:: text
 
@@ -97,9 +98,9 @@ the route is the same one, with the same cells:
 ``hold4955`` is a hold buffer of the first round. The enable register's
 only load was then ``rebuffer3896``, which drives both the enable tree and
 the scan path to ``u_power_seq.count[2]``'s scan input, so the hold repair
-of that scan path put its first buffer ahead of the whole fan-out. The
-scan path keeps five more hold buffers after the split and 21.0 ps of hold
-at FF.
+of that scan path put its first buffer ahead of the whole fan-out. On
+cluster-eco-second-setup's database the scan path has five more hold
+buffers after the split and 21.0 ps of hold at FF.
 
 Fix
 ---
@@ -120,8 +121,9 @@ cluster-eco-second-setup's database: 7 swaps, ``hold4955`` and
 +40.2 ps with hold at +13.6 ps, and a DEF written from the result differs
 from the routed database's only in those 7 cells' masters.
 
-The release run's ECO repeated both trials to the figure, and its last
-step gave the same seven swaps:
+The release run's ECO repeated trials cluster-eco-second-setup and
+cluster-eco-final-swap to the figure, and its last step also swapped seven
+cells; their names were not compared with the trial's:
 
 .. code-block:: text
 
