@@ -47,11 +47,12 @@ Commands and verdicts
      - 15:28 to 15:45
      - 30 files and the manifest, ``handoff_views`` and ``handoff_arcs`` pass (cluster within 3.65 ps, tile 3.75 ps)
 
-A clean run of commit a33135e, whose ECO repaired setup to 44 ps before its
-second route and had no last step, was started at 11:09 and stopped in its
-cluster's global route at 12:14, once trial cluster-eco-second-margin had
-shown that margin reading +27.1 ps after the route. Its tile had passed
-sign-off with the same 29 checks.
+Run release-a33135e-stopped, a clean run of commit a33135e, whose ECO
+repaired setup to 44 ps before its second route and had no last step, was
+started at 11:09 and stopped in its cluster's global route at 12:14, once
+trial cluster-eco-second-margin had shown that margin reading +27.1 ps
+after the route. Its tile had passed sign-off with the same 29 checks, and
+its cluster's tree-step report is byte-identical to release-1.6.1's.
 
 The tile's figures are those of run release-1.6 and closing-5: its report
 differs from release-1.6's only in the simulation's run time.

@@ -85,3 +85,4 @@ release-1.6.1,2026-12-26,tile,6_final,21.3,0.0,8.6,0,0,3852.7,28575
 release-1.6.1,2026-12-26,cluster,4_cts,0.6,0.0,11.2,,,4513.6,31144
 release-1.6.1,2026-12-26,cluster,5_1_grt,2.0,0.0,7.5,0,,4626.7,32521
 release-1.6.1,2026-12-26,cluster,6_final,40.4,0.0,13.6,0,0,4735.5,33999
+release-a33135e-stopped,2026-12-26,cluster,4_cts,0.6,0.0,11.2,,,4513.6,31144
