@@ -52,13 +52,16 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.stamp
 	@grep '^2_floorplan:\|^scan_replace:' $(BUILD)/2_floorplan.log $(BUILD)/2_scan_replace.log
 
 $(BUILD)/3_1_global_place.stamp: $(BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$< flow/lib/global_place.tcl flow/lib/scan_stitch.tcl $(LIBRARY) $(SDC))
+	$(call stamp,$< flow/lib/global_place.tcl flow/lib/spares.tcl flow/lib/scan_stitch.tcl $(LIBRARY) $(SDC))
 
-# chains stitched by location once the flops have their places
+# spare groups placed and fixed, then chains stitched by location once the
+# flops have their places; the spare flops are protected once stitched
 $(BUILD)/3_1_global_place.odb: $(BUILD)/3_1_global_place.stamp
 	$(OPENROAD) flow/lib/global_place.tcl > $(BUILD)/3_1_global_place.log 2>&1 || { tail -20 $(BUILD)/3_1_global_place.log; exit 1; }
+	INPUT_DB=$@ OUTPUT_DB=$@ $(OPENROAD) flow/lib/spares.tcl > $(BUILD)/3_1_spares.log 2>&1 || { tail -20 $(BUILD)/3_1_spares.log; exit 1; }
 	INPUT_DB=$@ OUTPUT_DB=$@ $(OPENROAD) flow/lib/scan_stitch.tcl > $(BUILD)/3_1_scan_stitch.log 2>&1 || { tail -20 $(BUILD)/3_1_scan_stitch.log; exit 1; }
-	@grep '^3_1_global_place:\|^scan_stitch:' $(BUILD)/3_1_global_place.log $(BUILD)/3_1_scan_stitch.log
+	INPUT_DB=$@ OUTPUT_DB=$@ SPARE_STEP=protect $(OPENROAD) flow/lib/spares.tcl > $(BUILD)/3_1_spares_protect.log 2>&1 || { tail -20 $(BUILD)/3_1_spares_protect.log; exit 1; }
+	@grep '^3_1_global_place:\|^spares:\|^scan_stitch:' $(BUILD)/3_1_global_place.log $(BUILD)/3_1_spares.log $(BUILD)/3_1_scan_stitch.log $(BUILD)/3_1_spares_protect.log
 
 $(BUILD)/3_place.stamp: $(BUILD)/3_1_global_place.odb FORCE
 	$(call stamp,$< flow/lib/place.tcl $(LIBRARY) $(SDC))

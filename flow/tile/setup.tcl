@@ -37,6 +37,10 @@ set tap_distance 25
 # reached 347 ps against 320 once extracted.
 set max_fanout 24
 
+# spare cells: groups on a square grid over the core
+set spare_grid 3
+set spare_group_count 9
+
 # scan
 set scan_chains 4
 set flow_free_inputs {scan_en test_mode}
