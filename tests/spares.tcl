@@ -349,7 +349,46 @@ run_check $name {
       }
     }
   }
-  verdict placement "of $spares spares against $reference_file, each fixed" $problems
+
+  # on a row's sites, clear of the tiles and the keep-out
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+  }
+  set obstacles {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend obstacles [$inst getName] [$inst getBBox]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      lappend obstacles "a placement blockage" [$blockage getBBox]
+    }
+  }
+  dict for {group members} $groups {
+    dict for {inst_name inst} $members {
+      set box [$inst getBBox]
+      set on_site 0
+      foreach segment [expr {[dict exists $rows [$box yMin]] ? [dict get $rows [$box yMin]] : {}}] {
+        lassign $segment x_min x_max orient site
+        set flipped [dict get {R0 MY MY R0 MX R180 R180 MX} $orient]
+        if {[$box xMin] >= $x_min && [$box xMax] <= $x_max && ([$box xMin] - $x_min) % $site == 0 && [$inst getOrient] in [list $orient $flipped]} {
+          set on_site 1
+        }
+      }
+      if {!$on_site} {
+        lappend problems "$inst_name at [lmap value [$inst getLocation] {microns $block $value}] [$inst getOrient] is on no row site"
+      }
+      foreach {obstacle area} $obstacles {
+        if {[$box xMin] < [$area xMax] && [$box xMax] > [$area xMin] && [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
+          lappend problems "$inst_name overlaps $obstacle"
+        }
+      }
+    }
+  }
+  verdict placement "of $spares spares against $reference_file, fixed on row sites clear of blocks and blockages" $problems
 
   # masters of the table
   set problems {}
