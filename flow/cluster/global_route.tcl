@@ -1,6 +1,7 @@
 source flow/lib/common.tcl
 source flow/cluster/clock.tcl
 source flow/lib/backend.tcl
+source flow/lib/decap.tcl
 source flow/cluster/load.tcl
 set ::clock_tree_built 1
 load_cluster_stage 4_cts.odb
@@ -11,6 +12,10 @@ global_route_first
 repair_with_margins
 repair_scan_input_hold
 reroute_repaired
+
+# decap once the repairs have their room, beside the clock tree first
+set decap_share 0.5
+place_decap $decap_share {}
 
 global_connect
 estimate_parasitics -global_routing

@@ -1,6 +1,7 @@
 source flow/lib/common.tcl
 source flow/$design/clock.tcl
 source flow/lib/backend.tcl
+source flow/lib/decap.tcl
 set ::clock_tree_built 1
 load_stage 4_cts.odb
 
@@ -9,6 +10,11 @@ global_route_first
 # repair with global-route parasitics, then route the changed nets again
 repair_with_margins
 reroute_repaired
+
+# The global route reads no M1, so decap waits until the repairs have their
+# room: beside the clock tree and in the PE first, then elsewhere.
+set decap_share 0.5
+place_decap $decap_share {u_pe_cmac.*}
 
 # ASAP7 has no antenna rules, so this finds nothing; a kit with rules gets
 # jumpers here and diodes from its own cell list.
