@@ -9,6 +9,17 @@ estimate_parasitics -placement
 # and free branches end within the port window of the mean arrival.
 set_wire_rc -clock -layer $clock_wire_layer
 repair_clock_inverters
+
+# The tree connects the spare flops' clock pins and hold repair buffers their
+# scan inputs, and a dont_touch flop refuses both (ODB-0369, ODB-0370 in the
+# tree, RSZ-3009 in hold repair), so the flops are free from here until the
+# finishing stage. Being fixed, and of SDF* masters, which are dont_use, they
+# are neither moved nor resized meanwhile.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_*_flop_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -balance_levels -repair_clock_nets -apply_ndr none
 release_regions

@@ -4,6 +4,13 @@ source flow/lib/backend.tcl
 read_libraries
 read_db $build/5_route.odb
 
+# the spare flops are dont_touch again, as they were before the tree
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_*_flop_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # the SLVT cells that flow/lib/vt_recover.tcl chose go to their LVT twins
 set block [ord::get_db_block]
 set db [ord::get_db]

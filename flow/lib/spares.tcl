@@ -216,26 +216,26 @@ proc nearest_layout {x y} {
   error "spares: no legal place for a group near [microns $x] [microns $y] um"
 }
 
-# grid points: a square grid over the core, or for a level with blocks, the
-# centre line of each region around the block array at no more than its pitch,
-# and in each channel between block columns one point per block row, level
-# with the mean of the link pins that face the channel
+# Grid points: a square grid over the core, or for a level with blocks, rows
+# of points along the south strip, the spine and the north strip over the
+# whole core width, the west region and east strip between them, and one
+# point per block row in each channel between block columns, level with the
+# link pins that face it, midway between the bands where the pins' span
+# allows. The channels set the pitch of the
+# rows of points, and the bands the pitch of the columns, each the largest
+# whole fraction of that period within the region's pitch, so that the
+# points line up with the channels and the bands.
 set core [$block getCoreArea]
 set points {}
-proc line_points {region x1 y1 x2 y2 pitch} {
+proc lattice {anchor period pitch low high} {
   global dbu
-  upvar points points
-  set along_x [expr {$x2 - $x1 >= $y2 - $y1}]
-  set length [expr {$along_x ? $x2 - $x1 : $y2 - $y1}]
-  set count [expr {int(ceil($length / ($pitch * $dbu)))}]
-  for {set k 0} {$k < $count} {incr k} {
-    set offset [expr {round(($k + 0.5) * $length / $count)}]
-    if {$along_x} {
-      lappend points [list $region [expr {$x1 + $offset}] [expr {($y1 + $y2) / 2}]]
-    } else {
-      lappend points [list $region [expr {($x1 + $x2) / 2}] [expr {$y1 + $offset}]]
-    }
+  set step [expr {$period / ceil($period / double($pitch * $dbu))}]
+  set first [expr {int(ceil(($low - $anchor) / $step))}]
+  set positions {}
+  for {set k $first} {$anchor + $k * $step <= $high} {incr k} {
+    lappend positions [expr {round($anchor + $k * $step)}]
   }
+  return $positions
 }
 set blocks [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
 if {[llength $blocks] == 0} {
@@ -247,34 +247,46 @@ if {[llength $blocks] == 0} {
     }
   }
 } else {
-  set xs {}
-  set bottoms {}
-  set tops {}
+  set columns {}
+  set block_rows {}
   foreach inst $blocks {
     set box [$inst getBBox]
-    lappend xs [list [$box xMin] [$box xMax]]
-    lappend bottoms [$box yMin]
-    lappend tops [$box yMax]
+    lappend columns [list [$box xMin] [$box xMax]]
+    lappend block_rows [list [$box yMin] [$box yMax]]
   }
-  set xs [lsort -integer -index 0 -unique $xs]
-  set array_x1 [lindex $xs 0 0]
-  set array_x2 [lindex $xs end 1]
-  set array_y1 [tcl::mathfunc::min {*}$bottoms]
-  set array_y2 [tcl::mathfunc::max {*}$tops]
-  set spine_y1 [tcl::mathfunc::max {*}[lmap inst $blocks {expr {[[$inst getBBox] yMax] < ([$core yMin] + [$core yMax]) / 2 ? [[$inst getBBox] yMax] : [continue]}}]]
-  set spine_y2 [tcl::mathfunc::min {*}[lmap inst $blocks {expr {[[$inst getBBox] yMin] > ([$core yMin] + [$core yMax]) / 2 ? [[$inst getBBox] yMin] : [continue]}}]]
-  line_points west [$core xMin] [$core yMin] $array_x1 [$core yMax] [dict get $spare_pitch west]
-  line_points south $array_x1 [$core yMin] $array_x2 $array_y1 [dict get $spare_pitch south]
-  line_points spine $array_x1 $spine_y1 $array_x2 $spine_y2 [dict get $spare_pitch spine]
-  line_points north $array_x1 $array_y2 $array_x2 [$core yMax] [dict get $spare_pitch north]
-  line_points east $array_x2 [$core yMin] [$core xMax] [$core yMax] [dict get $spare_pitch east]
-  foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
-    set x [expr {([lindex $left 1] + [lindex $right 0]) / 2}]
-    foreach row_y [lsort -integer -unique $bottoms] {
+  set columns [lsort -integer -index 0 -unique $columns]
+  set block_rows [lsort -integer -index 0 -unique $block_rows]
+  if {[llength $columns] < 2 || [llength $block_rows] != 2} {
+    error "spares: [llength $columns] block columns and [llength $block_rows] block rows, two rows and at least two columns expected"
+  }
+  set channel_xs [lmap left [lrange $columns 0 end-1] right [lrange $columns 1 end] {expr {([lindex $left 1] + [lindex $right 0]) / 2}}]
+  set column_period [expr {([lindex $channel_xs end] - [lindex $channel_xs 0]) / double([llength $channel_xs] - 1)}]
+  if {[llength $channel_xs] == 1} {
+    set column_period [expr {double([lindex $columns 1 0] - [lindex $columns 0 0])}]
+  }
+  set south_y [expr {([$core yMin] + [lindex $block_rows 0 0]) / 2}]
+  set spine_y [expr {([lindex $block_rows 0 1] + [lindex $block_rows 1 0]) / 2}]
+  set north_y [expr {([lindex $block_rows 1 1] + [$core yMax]) / 2}]
+  foreach {region y} [list south $south_y spine $spine_y north $north_y] {
+    foreach x [lattice [lindex $channel_xs 0] $column_period [dict get $spare_pitch $region] [$core xMin] [$core xMax]] {
+      lappend points [list $region $x $y]
+    }
+  }
+  set west_x [expr {([$core xMin] + [lindex $columns 0 0]) / 2}]
+  set east_x [expr {([lindex $columns end 1] + [$core xMax]) / 2}]
+  foreach {region x} [list west $west_x east $east_x] {
+    foreach {low high} [list $south_y $spine_y $spine_y $north_y] {
+      foreach y [lattice $low [expr {double($high - $low)}] [dict get $spare_pitch $region] [expr {$low + 1}] [expr {$high - 1}]] {
+        lappend points [list $region $x $y]
+      }
+    }
+  }
+  foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] x $channel_xs {
+    foreach row $block_rows {
       set ys {}
       foreach inst $blocks {
         set box [$inst getBBox]
-        if {[$box yMin] != $row_y} continue
+        if {[$box yMin] != [lindex $row 0]} continue
         if {[$box xMax] == [lindex $left 1]} {
           set side e_*
         } elseif {[$box xMin] == [lindex $right 0]} {
@@ -292,7 +304,9 @@ if {[llength $blocks] == 0} {
       if {[llength $ys] == 0} {
         error "spares: no link pins face the channel at [microns $x] um"
       }
-      lappend points [list channel $x [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+      set middle [expr {[lindex $row 0] > $spine_y ? ($spine_y + $north_y) / 2 : ($south_y + $spine_y) / 2}]
+      set y [expr {min(max($middle, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
+      lappend points [list channel $x $y]
     }
   }
 }
@@ -353,6 +367,25 @@ proc nearest_clock {x y} {
 set group 0
 set group_boxes {}
 set by_clock [dict create]
+# A point in a keep-out gives way to one at each side of it along its band.
+set keepouts [lmap blockage [$block getBlockages] {expr {[$blockage isSoft] ? [continue] : [$blockage getBBox]}}]
+set clear_points {}
+foreach point $points {
+  lassign $point region x y
+  set moved 0
+  foreach bounds $keepouts {
+    if {$x >= [$bounds xMin] && $x <= [$bounds xMax] && $y >= [$bounds yMin] && $y <= [$bounds yMax]} {
+      lappend clear_points [list $region [expr {[$bounds xMin] - $shape_x / 2 - $row_pitch}] $y] \
+                           [list $region [expr {[$bounds xMax] + $shape_x / 2 + $row_pitch}] $y]
+      set moved 1
+    }
+  }
+  if {!$moved} {
+    lappend clear_points $point
+  }
+}
+set points $clear_points
+
 foreach point $points {
   lassign $point region x y
   set places [nearest_layout $x $y]
@@ -445,14 +478,28 @@ proc reach {x y} {
   }
   return $best
 }
+# Global placement leaves some cells over the blocks, which legalization
+# moves out; those are left out here.
+set block_boxes [lmap inst $blocks {$inst getBBox}]
 set worst_cell 0
 set worst_cell_at {}
+set over_blocks 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] || [string match spare_* [$inst getName]]} continue
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set over 0
+  foreach bounds $block_boxes {
+    if {$x > [$bounds xMin] && $x < [$bounds xMax] && $y > [$bounds yMin] && $y < [$bounds yMax]} {
+      set over 1
+    }
+  }
+  if {$over} {
+    incr over_blocks
+    continue
+  }
   set distance [reach $x $y]
   if {$distance > $worst_cell} {
     set worst_cell $distance
@@ -511,8 +558,8 @@ puts [format "spares: %d groups, %d cells, %.1f um2, %.2f%% of the level's %d ce
   $group $cells $spare_area [expr {100.0 * $cells / ($level_cell_count + $cells)}] [expr {$level_cell_count + $cells}] \
   [expr {100.0 * $spare_area / ($level_area + $spare_area)}] [expr {$level_area + $spare_area}]]
 puts "spares: flops by clock: [join [lmap {port count} $by_clock {string cat "$port " [expr {2 * $count}]}] {, }]"
-puts [format "spares: worst reach %.1f um over the level's cells (at %.1f %.1f um) and %.1f um over the rows (at %.1f %.1f um), limit %d um" \
-  [microns $worst_cell] {*}[lmap value $worst_cell_at {microns $value}] \
+puts [format "spares: worst reach %.1f um over the level's cells (at %.1f %.1f um, %d cells over blocks left out) and %.1f um over the rows (at %.1f %.1f um), limit %d um" \
+  [microns $worst_cell] {*}[lmap value $worst_cell_at {microns $value}] $over_blocks \
   [microns $worst_row] {*}[lmap value $worst_row_at {microns $value}] $spare_reach]
 puts "spares: dont_touch on $protected gates and ties and [expr {2 * $group}] tie nets; the flops take it after stitching"
 if {$worst_row > $spare_reach * $dbu} {

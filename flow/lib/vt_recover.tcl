@@ -25,7 +25,7 @@ foreach inst [get_cells *] {
   set name [get_property $inst ref_name]
   if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
   incr cells
-  if {![regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} twin]} continue
+  if {![regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} twin] || [string match spare_* [get_full_name $inst]]} continue
   set slack 1e9
   foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
     set pin_slack [get_property $pin slack_max]
