@@ -76,13 +76,17 @@ $(CLUSTER_BUILD)/2_floorplan.odb: $(CLUSTER_BUILD)/2_floorplan.stamp
 	@grep '^2_floorplan:\|^scan_replace:' $(CLUSTER_BUILD)/2_floorplan.log $(CLUSTER_BUILD)/2_scan_replace.log
 
 $(CLUSTER_BUILD)/3_1_global_place.stamp: $(CLUSTER_BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$(CLUSTER_BUILD)/2_floorplan.odb $(TILE_VIEWS) flow/cluster/global_place.tcl flow/lib/scan_stitch.tcl flow/cluster/load.tcl $(CLUSTER_LIBRARY) $(CLUSTER_SDC))
+	$(call stamp,$(CLUSTER_BUILD)/2_floorplan.odb $(TILE_VIEWS) flow/cluster/global_place.tcl flow/lib/spares.tcl flow/lib/scan_stitch.tcl flow/cluster/load.tcl $(CLUSTER_LIBRARY) $(CLUSTER_SDC))
 
-# the top's chains stitched by location once the flops have their places
+# the top's spare groups placed and fixed, then its chains stitched by
+# location once the flops have their places; the spare flops are protected
+# once stitched
 $(CLUSTER_BUILD)/3_1_global_place.odb: $(CLUSTER_BUILD)/3_1_global_place.stamp
 	$(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/global_place.tcl > $(CLUSTER_BUILD)/3_1_global_place.log 2>&1 || { tail -20 $(CLUSTER_BUILD)/3_1_global_place.log; exit 1; }
+	INPUT_DB=$@ OUTPUT_DB=$@ $(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/lib/spares.tcl > $(CLUSTER_BUILD)/3_1_spares.log 2>&1 || { tail -20 $(CLUSTER_BUILD)/3_1_spares.log; exit 1; }
 	INPUT_DB=$@ OUTPUT_DB=$@ $(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/lib/scan_stitch.tcl > $(CLUSTER_BUILD)/3_1_scan_stitch.log 2>&1 || { tail -20 $(CLUSTER_BUILD)/3_1_scan_stitch.log; exit 1; }
-	@grep '^3_1_global_place:\|^scan_stitch:' $(CLUSTER_BUILD)/3_1_global_place.log $(CLUSTER_BUILD)/3_1_scan_stitch.log
+	INPUT_DB=$@ OUTPUT_DB=$@ SPARE_STEP=protect $(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/lib/spares.tcl > $(CLUSTER_BUILD)/3_1_spares_protect.log 2>&1 || { tail -20 $(CLUSTER_BUILD)/3_1_spares_protect.log; exit 1; }
+	@grep '^3_1_global_place:\|^spares:\|^scan_stitch:' $(CLUSTER_BUILD)/3_1_global_place.log $(CLUSTER_BUILD)/3_1_spares.log $(CLUSTER_BUILD)/3_1_scan_stitch.log $(CLUSTER_BUILD)/3_1_spares_protect.log
 
 $(CLUSTER_BUILD)/3_place.stamp: $(CLUSTER_BUILD)/3_1_global_place.odb FORCE
 	$(call stamp,$(CLUSTER_BUILD)/3_1_global_place.odb $(TILE_VIEWS) flow/cluster/place.tcl flow/cluster/load.tcl $(CLUSTER_LIBRARY) $(CLUSTER_SDC))

@@ -10,7 +10,7 @@ set vt_slack_margin 150
 set swapped 0
 foreach inst [get_cells *] {
   set name [get_property $inst ref_name]
-  if {![regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_R} twin]} continue
+  if {![regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_R} twin] || [string match spare_* [get_full_name $inst]]} continue
   set slack inf
   foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
     set slack [expr {min($slack, [get_property $pin slack_max])}]

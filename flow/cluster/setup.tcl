@@ -49,6 +49,12 @@ set min_clock_layer M4
 set place_density 0.60
 set tap_distance 25
 
+# spare cells: the largest pitches (um) at which each region's groups keep
+# every cell within reach; the groups in the channels between tile columns,
+# one per tile row, need none
+set spare_pitch {south 55 spine 38 north 55 west 30 east 55}
+set spare_group_count 46
+
 # scan: the top's chains by clock and scan pin; the resizer leaves nets under
 # case analysis alone, so the flow times and repairs with the test controls free
 set scan_chains_by_clock {clk {32 33 34 35 36 37 38} pclk {39}}
