@@ -145,6 +145,7 @@ report_clock_arrival 5_eco_controls
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_scan_hold $hold_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_scan_input_hold
@@ -216,6 +217,7 @@ if {$second_route} {
     }
   }
   global_route -start_incremental
+  repair_scan_hold $last_hold_margin $setup_margin
   repair_timing -hold -hold_margin $last_hold_margin -setup_margin $setup_margin -verbose
   detailed_placement
   foreach inst $locked {

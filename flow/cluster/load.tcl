@@ -23,9 +23,10 @@ proc load_cluster_stage {odb} {
 # Every other path keeps its setup: allowing setup misses here put two hold
 # buffers on a channel enable's driver and missed setup into tile r0c0.
 proc repair_scan_input_hold {} {
-  global sdc_file hold_margin
+  global sdc_file hold_margin setup_margin
   unset_path_exceptions -from [get_ports {scan_in[*]}]
   set_false_path -setup -from [get_ports {scan_in[*]}]
+  repair_scan_hold $hold_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin -verbose
   read_sdc $sdc_file
   free_test_inputs

@@ -1,3 +1,5 @@
+source flow/lib/scan_hold.tcl
+
 # Registers that capture from an input port or launch to an output port. Each
 # path list is read before the next search, which frees it.
 proc port_registers {} {
@@ -102,11 +104,12 @@ proc report_timing_summary {stage} {
 }
 
 # setup, then hold at both corners, with the flow's margins for extraction
-# and for flat timing
+# and for flat timing; the scan inputs' hold first, on their own branches
 proc repair_with_margins {} {
   global setup_margin hold_margin
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  repair_scan_hold $hold_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin -verbose
 }
 
