@@ -78,9 +78,11 @@ proc report_stage {name} {
 }
 
 # cell count and area without taps, fill and decap, with the share of each Vt
+# and the spare cells' part
 proc report_cells {name} {
   global build
   set cells 0
+  set spares 0
   set area 0.0
   array set by_vt {L 0 R 0 SL 0}
   set block [ord::get_db_block]
@@ -89,6 +91,9 @@ proc report_cells {name} {
     set master [$inst getMaster]
     if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
     incr cells
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+    }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
       incr by_vt($vt)
@@ -97,9 +102,10 @@ proc report_cells {name} {
   set channel [open $build/$name.cells w]
   puts $channel "cells $cells"
   puts $channel "cell_area_um2 [format %.1f $area]"
+  puts $channel "spare_cells $spares"
   foreach vt {L R SL} {
     puts $channel "vt_$vt [format %.3f [expr {double($by_vt($vt)) / $cells}]]"
   }
   close $channel
-  puts "$name: $cells cells, [format %.1f $area] um2, SLVT share [format %.3f [expr {double($by_vt(SL)) / $cells}]]"
+  puts "$name: $cells cells ($spares spare), [format %.1f $area] um2, SLVT share [format %.3f [expr {double($by_vt(SL)) / $cells}]]"
 }
