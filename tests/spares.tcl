@@ -8,7 +8,7 @@ set tie_load_limit 24
 
 # A group of the spare cell specification: kind, master before its Vt
 # suffix, and count. Instances are spare_K_KIND_I, and the two ties drive
-# nets named like themselves.
+# the nets spare_K_low_0 and spare_K_low_1.
 set group_table {
   nand2 {NAND2x1 4}
   nor2 {NOR2x1 4}
@@ -408,7 +408,7 @@ run_check $name {
   set gated {}
   set roots [dict create]
   dict for {group members} $groups {
-    set tie_nets [list spare_${group}_tie_0 spare_${group}_tie_1]
+    set tie_nets [list spare_${group}_low_0 spare_${group}_low_1]
     dict for {inst_name inst} $members {
       set kind [spare_kind $inst_name]
       if {$kind eq "tie"} {

@@ -7,7 +7,8 @@ set dbu [$block getDbUnitsPerMicron]
 set step [expr {[info exists ::env(SPARE_STEP)] ? $::env(SPARE_STEP) : "add"}]
 
 # One group: kind, master before its threshold suffix, count. Instances are
-# spare_K_KIND_N; the tie nets take their cells' names.
+# spare_K_KIND_N, and the ties drive nets spare_K_low_0 and spare_K_low_1,
+# since a net named like its cell would clash with it in Verilog.
 set spare_recipe {
   nand2 NAND2x1 4
   nor2 NOR2x1 4
@@ -56,13 +57,13 @@ if {$step eq "protect"} {
         error "spares: [$flop getName] has no net on $pin"
       }
     }
-    if {![string match spare_*_tie_* [[[$flop findITerm D] getNet] getName]]} {
+    if {![string match spare_*_low_* [[[$flop findITerm D] getNet] getName]]} {
       error "spares: [$flop getName] D is not on its group's tie net"
     }
     $flop setDoNotTouch 1
   }
   set others [lmap inst [spare_insts spare_*] {expr {$inst in $flops ? [continue] : $inst}}]
-  set tie_nets [lmap net [$block getNets] {expr {[string match spare_*_tie_* [$net getName]] ? $net : [continue]}}]
+  set tie_nets [lmap net [$block getNets] {expr {[string match spare_*_low_* [$net getName]] ? $net : [continue]}}]
   foreach object [concat $others $tie_nets] {
     if {![$object isDoNotTouch]} {
       error "spares: [$object getName] lost its dont_touch"
@@ -412,7 +413,7 @@ foreach point $points {
 
   set ties {}
   foreach suffix {tie_0 tie_1} {
-    set net [odb::dbNet_create $block spare_${group}_$suffix]
+    set net [odb::dbNet_create $block spare_${group}_low_[string index $suffix end]]
     [[dict get $cells $suffix] findITerm L] connect $net
     lappend ties $net
   }
@@ -458,7 +459,7 @@ foreach inst [spare_insts spare_*] {
   incr protected
 }
 foreach net [$block getNets] {
-  if {[string match spare_*_tie_* [$net getName]]} {
+  if {[string match spare_*_low_* [$net getName]]} {
     $net setDoNotTouch 1
   }
 }

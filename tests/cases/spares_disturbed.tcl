@@ -25,10 +25,10 @@ set used [odb::dbNet_create $block spare_${group}_nor2_0_used]
 [[$block findInst spare_${group}_inv_1] findITerm A] connect $used
 
 [[$block findInst spare_${group}_flop_0] findITerm CLK] disconnect
-[[$block findInst spare_${group}_flop_0] findITerm CLK] connect [$block findNet spare_${group}_tie_0]
+[[$block findInst spare_${group}_flop_0] findITerm CLK] connect [$block findNet spare_${group}_low_0]
 
 foreach object [lrange $touched 0 end-2] {
   $object setDoNotTouch 1
 }
-[$block findNet spare_${group}_tie_1] setDoNotTouch 1
+[$block findNet spare_${group}_low_1] setDoNotTouch 1
 puts "disturbed: group $group, inv_0 moved, inv_1 unfixed and fed from nor2_0, flop_0 clocked from tie_0, whose net lost its dont_touch"

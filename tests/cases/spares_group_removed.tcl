@@ -16,7 +16,7 @@ lassign [lsort -real -decreasing -stride 2 -index 1 $loss] removed distance
 
 foreach edited [list $block $reference_block] {
   set members [dict get [lindex [find_spares $edited] 0] $removed]
-  set tie_nets [lmap tie {0 1} {$edited findNet spare_${removed}_tie_$tie}]
+  set tie_nets [lmap tie {0 1} {$edited findNet spare_${removed}_low_$tie}]
   foreach net [concat $tie_nets [dict values $members]] {
     if {$net ne "NULL"} {
       $net setDoNotTouch 0
