@@ -97,6 +97,11 @@ proc spare_kind {inst_name} {
   lindex [split $inst_name _] 2
 }
 
+proc tie_net_name {inst_name} {
+  regsub {_tie_(\d+)$} $inst_name {_low_\1} net_name
+  return $net_name
+}
+
 # Each cell's distance to its nearest group box and to the next, in um.
 # Cells are the level's own: spares, taps, fill, decap and tiles aside.
 proc reach_distances {block boxes} {
@@ -414,8 +419,8 @@ run_check $name {
       if {$kind eq "tie"} {
         set output [lindex [signal_iterms $inst OUTPUT] 0]
         set net [$output getNet]
-        if {$net eq "NULL" || [$net getName] ne $inst_name} {
-          lappend problems "$inst_name drives [net_name $net], not $inst_name"
+        if {$net eq "NULL" || [$net getName] ne [tie_net_name $inst_name]} {
+          lappend problems "$inst_name drives [net_name $net], not [tie_net_name $inst_name]"
           continue
         }
         if {[llength [$net getBTerms]]} {
@@ -487,7 +492,8 @@ run_check $name {
     puts "  gated: $line"
   }
 
-  # dont_touch on every spare and tie net; the flops lose it only while the tree is built
+  # dont_touch on every spare and tie net; the flops are free of it from the
+  # tree to the finishing stage, between the databases that this check reads
   set problems {}
   dict for {group members} $groups {
     dict for {inst_name inst} $members {
@@ -495,9 +501,9 @@ run_check $name {
         lappend problems "$inst_name is not dont_touch"
       }
       if {[spare_kind $inst_name] eq "tie"} {
-        set net [$block findNet $inst_name]
+        set net [$block findNet [tie_net_name $inst_name]]
         if {$net ne "NULL" && ![$net isDoNotTouch]} {
-          lappend problems "net $inst_name is not dont_touch"
+          lappend problems "net [$net getName] is not dont_touch"
         }
       }
     }

@@ -7,7 +7,7 @@ if {[dict size $groups] == 0} {
 }
 set group [lindex [lsort -integer [dict keys $groups]] 0]
 set touched [concat [lmap suffix {inv_0 inv_1 nor2_0 flop_0} {$block findInst spare_${group}_$suffix}] \
-  [lmap suffix {tie_0 tie_1} {$block findNet spare_${group}_$suffix}]]
+  [lmap suffix {low_0 low_1} {$block findNet spare_${group}_$suffix}]]
 foreach object $touched {
   $object setDoNotTouch 0
 }
@@ -31,4 +31,4 @@ foreach object [lrange $touched 0 end-2] {
   $object setDoNotTouch 1
 }
 [$block findNet spare_${group}_low_1] setDoNotTouch 1
-puts "disturbed: group $group, inv_0 moved, inv_1 unfixed and fed from nor2_0, flop_0 clocked from tie_0, whose net lost its dont_touch"
+puts "disturbed: group $group, inv_0 moved, inv_1 unfixed and fed from nor2_0, flop_0 clocked from the net of tie_0, which lost its dont_touch"
