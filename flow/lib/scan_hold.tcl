@@ -1,14 +1,5 @@
-# Hold at scan inputs is repaired on the scan branch. A scan input takes scan
-# data alone (a scan flop's SI, a tile's scan_in in the cluster, a scan
-# output port), but the net that feeds it mostly feeds functional inputs as
-# well. repair_timing -hold buffers the loads of the first driver on the path
-# whose hold slack is short of the margin, and where a scan input shares a
-# buffer with functional loads that is the whole fan-out: hold4955 of
-# release-1.6.1 delayed the channel enables of column 0 for the scan input
-# of u_power_seq.count[2]. So every scan input is brought to the margin first,
-# behind delay buffers of its own, and repair_timing then finds none short.
-
 namespace eval scan_hold {
+  # the buffer that repair_timing -hold takes
   variable buffer_cell BUFx2_ASAP7_75t_R
   variable hold_pattern {^(hold[0-9]+|scan_hold_[0-9]+)$}
   variable buffers_per_input 8
@@ -337,7 +328,14 @@ proc scan_hold::delay_input {input anchor} {
 }
 
 # Hold at every scan input to the margin, on the scan branch alone, with
-# the scan input's setup kept to its margin.
+# the scan input's setup kept to its margin. A scan input takes scan data
+# alone, but the net that feeds it mostly feeds functional inputs as well.
+# repair_timing -hold buffers the loads of the first driver on the path whose
+# hold slack is short, and where a scan input shares a buffer with
+# functional loads that is the whole fan-out: hold4955 of release-1.6.1
+# delays the channel enables of column 0 for the scan input of
+# u_power_seq.count[2]. So this runs first, and repair_timing then finds no
+# scan input short.
 proc repair_scan_hold {hold_margin setup_margin} {
   scan_hold::separate $hold_margin
   scan_hold::map_rows
