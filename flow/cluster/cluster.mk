@@ -115,7 +115,7 @@ ci-cluster: $(CLUSTER_BUILD)/1_synth.v
 
 # back end: clock tree, global and detailed routing, finishing with the tile's
 # layout merged into the GDS
-CLUSTER_BACKEND := $(CLUSTER_LIBRARY) flow/cluster/load.tcl flow/cluster/clock.tcl flow/lib/backend.tcl $(TILE_VIEWS) $(CLUSTER_SDC)
+CLUSTER_BACKEND := $(CLUSTER_LIBRARY) flow/cluster/load.tcl flow/cluster/clock.tcl flow/lib/backend.tcl flow/lib/scan_hold.tcl flow/lib/decap.tcl $(TILE_VIEWS) $(CLUSTER_SDC)
 
 .PHONY: cluster-cts cluster-grt cluster-route cluster-eco cluster-finish cluster-route-image
 

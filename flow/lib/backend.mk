@@ -1,7 +1,7 @@
 # back end: clock tree, routing, finishing and hand-off views, each stage in
 # the build folder that BUILD_DIR names, from its 3_place.odb
 
-BACKEND_LIBRARY := $(LIBRARY) flow/lib/backend.tcl flow/$(DESIGN)/clock.tcl
+BACKEND_LIBRARY := $(LIBRARY) flow/lib/backend.tcl flow/lib/scan_hold.tcl flow/$(DESIGN)/clock.tcl
 
 .PHONY: cts route finish
 
@@ -17,7 +17,7 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/4_cts.stamp
 	@grep '^4_cts:' $(BUILD_DIR)/4_cts.log
 
 $(BUILD_DIR)/5_route.stamp: $(BUILD_DIR)/4_cts.odb FORCE
-	$(call stamp,$< flow/lib/route.tcl $(BACKEND_LIBRARY) $(SDC))
+	$(call stamp,$< flow/lib/route.tcl flow/lib/decap.tcl $(BACKEND_LIBRARY) $(SDC))
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.stamp
 	$(OPENROAD) flow/lib/route.tcl > $(BUILD_DIR)/5_route.log 2>&1 || { tail -20 $(BUILD_DIR)/5_route.log; exit 1; }
