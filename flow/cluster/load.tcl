@@ -28,6 +28,7 @@ proc repair_scan_input_hold {} {
   set_false_path -setup -from [get_ports {scan_in[*]}]
   repair_scan_hold $hold_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin -verbose
+  repair_scan_hold $hold_margin $setup_margin
   read_sdc $sdc_file
   free_test_inputs
 }

@@ -41,13 +41,6 @@ proc scan_hold::sta_pin {iterm} {
   get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-proc scan_hold::estimate_net {net} {
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    est::estimate_parasitic_net [get_nets -of_objects [sta_pin $iterm]]
-  }
-}
-
 # what a net reaches through buffers: scan, other or both
 proc scan_hold::reach {net} {
   variable reached
@@ -132,15 +125,20 @@ proc scan_hold::scan_roots {net} {
 # a buffer that the other inputs then do without is removed. The branches
 # are moved in the database directly, which the parasitics estimator
 # accepts only once the resizer has run in the session (EST-0104); every
-# caller repairs setup first.
+# caller repairs setup first. On a routed database the incremental global
+# route stopped on the changed nets' wires (GRT-0703, also with the wires
+# cleared), so there the buffers are only named.
 proc scan_hold::separate {hold_margin} {
   set shared [shared_buffers]
   if {![llength $shared]} {
     return
   }
   set names [lmap inst $shared {$inst getName}]
+  if {[design_is_routed]} {
+    puts "scan_hold: [llength $shared] hold buffers serve scan and other inputs ([join [lrange $names 0 9] {, }]); left as they are on a routed database"
+    return
+  }
   set moved 0
-  set touched {}
   foreach inst $shared {
     # topmost: no shared hold buffer among the buffers ahead of it
     set input [input_iterm $inst]
@@ -156,18 +154,14 @@ proc scan_hold::separate {hold_margin} {
     if {!$topmost} continue
     set target [$input getNet]
     foreach root [scan_roots [[output_iterm $inst] getNet]] {
-      lappend touched [$root getNet]
       $root disconnect
       $root connect $target
       incr moved
     }
-    lappend touched $target
-  }
-  foreach net [lsort -unique $touched] {
-    estimate_net $net
   }
 
   # Each buffer is taken out and put back where its loads then fall short.
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set removed 0
   foreach name $names {
     set inst [[ord::get_db_block] findInst $name]
@@ -183,13 +177,11 @@ proc scan_hold::separate {hold_margin} {
       incr removed
       continue
     }
-    set restored [sta::sta_to_db_inst [insert_buffer -buffer_cell $master -load_pins $loads -buffer_name hold]]
+    set restored [sta::sta_to_db_inst [insert_buffer -buffer_cell $master -load_pins $loads -buffer_name hold \
+      -location [lmap value $location {expr {double($value) / $dbu}}]]]
     $restored setOrient $orient
     $restored setLocation {*}$location
     $restored setPlacementStatus PLACED
-    foreach iterm [list [input_iterm $restored] [output_iterm $restored]] {
-      estimate_net [$iterm getNet]
-    }
   }
   puts "scan_hold: [llength $shared] hold buffers served scan and other inputs ([join [lrange $names 0 9] {, }]); $moved scan branches moved ahead of them, $removed of them removed"
 }
@@ -304,27 +296,32 @@ proc scan_hold::inputs {} {
 }
 
 # One delay buffer ahead of a scan input alone, on the free site nearest to
-# its anchor. A buffer that finds no site in reach stays where the resizer
-# put it, for the legalizer. Returns the buffer and whether it was placed.
+# its anchor. A buffer that finds no site in reach is left where the resizer
+# puts it, for the legalizer. Returns the buffer and whether it was placed.
+# The resizer estimates the new nets' parasitics at the location given;
+# estimating them here instead crashed OpenROAD on extracted parasitics.
 proc scan_hold::delay_input {input anchor} {
   variable buffer_cell
-  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $buffer_cell -load_pins $input \
-    -buffer_name scan_hold_ -net_name scan_hold_net_]]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set width [[[ord::get_db] findMaster $buffer_cell] getWidth]
   set x [expr {([$anchor xMin] + [$anchor xMax]) / 2}]
-  set y [$anchor yMin]
-  set site [free_site $x $y [[$buffer getMaster] getWidth]]
-  set placed [expr {$site ne {}}]
-  if {$placed} {
+  set site [free_site $x [$anchor yMin] $width]
+  set options {}
+  if {$site ne {}} {
     lassign $site site_x site_y orient
-    $buffer setOrient $orient
-    $buffer setLocation $site_x $site_y
-    $buffer setPlacementStatus PLACED
-    take [$buffer getBBox]
+    set options [list -location [list [expr {double($site_x) / $dbu}] [expr {double($site_y) / $dbu}]]]
   }
-  foreach iterm [list [input_iterm $buffer] [output_iterm $buffer]] {
-    estimate_net [$iterm getNet]
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $buffer_cell -load_pins $input \
+    -buffer_name scan_hold_ -net_name scan_hold_net_ {*}$options]]
+  if {$site eq {}} {
+    return [list $buffer 0]
   }
-  return [list $buffer $placed]
+  $buffer setOrient $orient
+  $buffer setLocation $site_x $site_y
+  $buffer setPlacementStatus PLACED
+  take [$buffer getBBox]
+  return [list $buffer 1]
 }
 
 # Hold at every scan input to the margin, on the scan branch alone, with
