@@ -139,13 +139,18 @@ foreach port $inputs {
   }
 }
 
-# Early arcs: each delay arc's earliest path less its latest, for a rising
-# and a falling output, moves the late table to the early one. A
-# clock-to-output arc is measured on paths that start at a register, a
-# combinational arc on paths from its input. Both are taken without derates,
-# since a top applies its own 5% to a model's delay arcs as to any cell's. An
-# arc with no minimum path, where a bound of set_max_delay alone constrains
-# the output, keeps its late table.
+# Output tables at the pin. The writer follows the driving cell's own table
+# as load is added and leaves out the wire from that cell to the pin, so the
+# tile's scan_out[0] read 3.5 ps early and its slew 44.8 against 74.1 ps at
+# 10 fF. Each delay arc is timed at the port instead, with each load of the
+# table on every output, and its delay and slew tables are those figures,
+# indexed by the pin's own capacitance plus the load. The late model takes
+# the latest path and the early model the earliest, both without derates,
+# since a top applies its own 5% to a model's delay arcs as to any cell's. A
+# clock-to-output arc is timed on paths that start at a register, a
+# combinational arc on paths from its input. An arc with no minimum path,
+# where a bound of set_max_delay alone constrains the output, has its late
+# tables in the early model too.
 proc model_arcs {file} {
   set channel [open $file]
   set arcs {}
@@ -164,7 +169,8 @@ proc model_arcs {file} {
   return $arcs
 }
 
-proc arc_arrival {pin related type side edge} {
+# {arrival slew} at the port on the arc's path of one side and output edge
+proc arc_timing {pin related type side edge} {
   if {$type eq "combinational"} {
     set paths [find_timing_paths -from [get_ports $related] -${edge}_to [get_ports $pin] -path_delay $side -group_path_count 1]
   } else {
@@ -180,92 +186,159 @@ proc arc_arrival {pin related type side edge} {
   if {$type eq "combinational"} {
     set arrival [expr {$arrival - [get_property [lindex $points 0] arrival]}]
   }
-  return $arrival
+  list $arrival [get_property [get_property [lindex $points end] pin] slew_${side}_$edge]
 }
 
+set output_loads {0 2.88 5.76 11.52 23.04 46.08 92.16}
 set output_names [lmap port $outputs {get_full_name $port}]
+set arcs [lmap arc [model_arcs $model] {expr {[lindex $arc 0] in $output_names ? $arc : [continue]}}]
+set timed [dict create]
+foreach load $output_loads {
+  # A load set after a timing update is timed as if it were not there until
+  # the parasitics are read again.
+  if {$load > 0 && [llength $outputs]} {
+    set_load $load $outputs
+    if {$stage eq "final"} {
+      read_spef $build/final.spef
+    } else {
+      estimate_parasitics -placement
+    }
+  }
+  foreach arc $arcs {
+    lassign $arc pin related type
+    foreach side {max min} {
+      foreach edge {rise fall} {
+        dict lappend timed [list $pin $related $side $edge] [arc_timing $pin $related $type $side $edge]
+      }
+    }
+  }
+}
+
+# tables by pin, arc and model
+set tables [dict create]
 set kept {}
-foreach arc [model_arcs $model] {
+set untimed {}
+set early_less_late {}
+foreach arc $arcs {
   lassign $arc pin related type
-  if {$pin ni $output_names} continue
-  foreach edge {rise fall} table {cell_rise cell_fall} {
-    set late [arc_arrival $pin $related $type max $edge]
-    set early [arc_arrival $pin $related $type min $edge]
-    if {$late eq "" || $early eq ""} {
-      lappend kept "$related->$pin"
+  foreach edge {rise fall} {
+    set late [dict get $timed [list $pin $related max $edge]]
+    set early [dict get $timed [list $pin $related min $edge]]
+    if {"" in $late} {
+      lappend untimed "$related->$pin"
       continue
     }
-    dict set shift $pin $related,$table [expr {$early - $late}]
+    if {"" in $early} {
+      lappend kept "$related->$pin"
+      set early $late
+    } else {
+      lappend early_less_late [expr {[lindex $early 0 0] - [lindex $late 0 0]}]
+    }
+    foreach side {late early} {
+      dict set tables $pin $related $side cell_$edge [lmap point [set $side] {lindex $point 0}]
+      dict set tables $pin $related $side ${edge}_transition [lmap point [set $side] {lindex $point 1}]
+    }
   }
 }
 if {[llength $kept]} {
   puts "views: late arc kept as early, no minimum path: [lsort -unique $kept]"
 }
+if {[llength $untimed]} {
+  puts "views: writer's tables kept, no path at the pin: [lsort -unique $untimed]"
+}
 
-# Rewrites a model's text: the library's name and comment, and every value
-# line of a table that the shifts name by pin and by check type or delay
-# table. The early model takes the delay shifts, both models the checks'.
-proc rewrite {text library comment tables} {
-  global shift
+# Delay of a table at a capacitance, linear between its points and beyond
+# its ends.
+proc table_value {index values capacitance} {
+  set last [expr {[llength $index] - 1}]
+  set upper 1
+  while {$upper < $last && [lindex $index $upper] < $capacitance} {
+    incr upper
+  }
+  set x0 [lindex $index $upper-1]
+  set x1 [lindex $index $upper]
+  set y0 [lindex $values $upper-1]
+  set y1 [lindex $values $upper]
+  expr {$y0 + ($y1 - $y0) * ($capacitance - $x0) / ($x1 - $x0)}
+}
+
+# Rewrites a model's text: the library's name and comment, the value lines
+# of the check arcs that the shifts name, and the index and value lines of
+# each delay and slew table timed at the pin for the model's side. The
+# change of each late delay table at the budget's 10 fF is kept for the log.
+proc rewrite {text library comment side} {
+  global shift tables output_loads
   set pin ""
+  set capacitance 0
   set related ""
   set type ""
   set table ""
+  set index {}
   set lines {}
   set moved 0
+  set retimed 0
+  set changes {}
   foreach line [split [string trimright $text \n] \n] {
     if {[regexp {^library \(} $line]} {
       set line "library ($library) \{"
     } elseif {[regexp {^(\s*)comment\s*:} $line -> indent]} {
       set line "${indent}comment : \"$comment\";"
     } elseif {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+      set related ""
       set type ""
+      set table ""
+    } elseif {[regexp {^\s*capacitance : ([0-9.]+);} $line -> capacitance]} {
     } elseif {[regexp {^\s*timing\(\)} $line]} {
       set related ""
       set type ""
+      set table ""
     } elseif {[regexp {related_pin : "([^"]+)";} $line -> related]} {
     } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
     } elseif {[regexp {^\s*(\w+)\([\w ]*\) \{} $line -> table]} {
-    } elseif {[regexp {^\s*values\(} $line]} {
-      set key [expr {$type in {setup_rising hold_rising} ? $type : "$related,$table"}]
-      if {[lindex [split $key ,] end] in $tables && [dict exists $shift $pin $key]} {
-        set amount [dict get $shift $pin $key]
-        set moved_line ""
-        set last 0
-        foreach range [regexp -all -indices -inline {\-?[0-9]+\.?[0-9]*(?:e[-+]?[0-9]+)?} $line] {
-          lassign $range first end
-          append moved_line [string range $line $last [expr {$first - 1}]]
-          append moved_line [format %.5f [expr {[string range $line $first $end] + $amount}]]
-          set last [expr {$end + 1}]
+    } elseif {[dict exists $tables $pin $related $side $table]} {
+      regexp {^(\s*)} $line -> indent
+      if {[regexp {^\s*index_1\("([^"]*)"\)} $line -> written]} {
+        set index [lmap load $output_loads {format %.5f [expr {$capacitance + $load}]}]
+        set written_index [split [string map {" " ""} $written] ,]
+        set line "${indent}index_1(\"[join $index {,  }]\");"
+      } elseif {[regexp {^\s*values\("([^"]*)"\)} $line -> written]} {
+        set values [lmap value [dict get $tables $pin $related $side $table] {format %.5f $value}]
+        set line "${indent}values(\"[join $values ,]\");"
+        if {[string match cell_* $table]} {
+          set budget [expr {$capacitance + 10}]
+          lappend changes [expr {[table_value $index $values $budget] - [table_value $written_index [split $written ,] $budget]}]
         }
-        set line "$moved_line[string range $line $last end]"
-        incr moved
+        incr retimed
       }
+    } elseif {[regexp {^\s*values\(} $line] && $type in {setup_rising hold_rising} && [dict exists $shift $pin $type]} {
+      set amount [dict get $shift $pin $type]
+      set moved_line ""
+      set last 0
+      foreach range [regexp -all -indices -inline {\-?[0-9]+\.?[0-9]*(?:e[-+]?[0-9]+)?} $line] {
+        lassign $range first end
+        append moved_line [string range $line $last [expr {$first - 1}]]
+        append moved_line [format %.5f [expr {[string range $line $first $end] + $amount}]]
+        set last [expr {$end + 1}]
+      }
+      set line "$moved_line[string range $line $last end]"
+      incr moved
     }
     lappend lines $line
   }
-  list [join $lines \n]\n $moved
+  list [join $lines \n]\n $moved $retimed $changes
 }
 
 set channel [open $model]
 set text [read $channel]
 close $channel
-set checks {setup_rising hold_rising}
 foreach side {late early} {
-  set tables [expr {$side eq "late" ? $checks : [concat $checks cell_rise cell_fall]}]
   set comment "generated by flow/lib/views.tcl with write_timing_model, $side arcs of $mode at $view"
-  lassign [rewrite $text ${design}_${view}_$side $comment $tables] result moved($side)
+  lassign [rewrite $text ${design}_${view}_$side $comment $side] result moved($side) retimed($side) changes($side)
   set channel [open $views/${design}_${view}_${mode}_$side.lib w]
   puts -nonewline $channel $result
   close $channel
 }
-# the range of each kind of shift, for the log
-set amounts [dict create setup_rising {} hold_rising {} delay {}]
-dict for {pin entries} $shift {
-  dict for {key amount} $entries {
-    dict lappend amounts [expr {$key in $checks ? $key : "delay"}] $amount
-  }
-}
+# the range of each kind of change, for the log
 proc spread {values} {
   if {![llength $values]} {
     return "none"
@@ -273,16 +346,22 @@ proc spread {values} {
   set values [lsort -real $values]
   format "%d, %.1f to %.1f ps" [llength $values] [lindex $values 0] [lindex $values end]
 }
+set amounts [dict create setup_rising {} hold_rising {}]
+dict for {pin entries} $shift {
+  dict for {key amount} $entries {
+    dict lappend amounts $key $amount
+  }
+}
 set check_count [expr {[llength [dict get $amounts setup_rising]] + [llength [dict get $amounts hold_rising]]}]
-set delay_count [llength [dict get $amounts delay]]
-puts "views: $design $view $mode shifts, setup [spread [dict get $amounts setup_rising]], hold [spread [dict get $amounts hold_rising]], early delay tables [spread [dict get $amounts delay]]"
+puts "views: $design $view $mode shifts, setup [spread [dict get $amounts setup_rising]], hold [spread [dict get $amounts hold_rising]], early less late delay [spread $early_less_late]"
+puts "views: $design $view $mode late delay at 10 fF less the writer's, [spread $changes(late)]"
 if {[llength $inputs] && $moved(late) == 0} {
   error "views: no check arc of $model was moved"
 }
-if {[llength $outputs] && $moved(early) == $moved(late)} {
-  error "views: no clock-to-output arc of $model was moved"
+if {[llength $outputs] && ($retimed(late) == 0 || $retimed(early) != $retimed(late))} {
+  error "views: $retimed(late) late and $retimed(early) early output tables of $model timed at the pin"
 }
-puts "views: $design $view $mode, $check_count check arcs moved by the derates, $delay_count early delay tables, [expr {[clock seconds] - $start}] s"
+puts "views: $design $view $mode, $check_count check arcs moved by the derates, $retimed(late) delay and slew tables in each model timed at the pin at [llength $output_loads] loads, [expr {[clock seconds] - $start}] s"
 
 # The shift session ends by giving the func models the test ports' pins of
 # its own, so that each corner has one late and one early model.
