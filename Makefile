@@ -116,6 +116,8 @@ ci-tile: $(BUILD)/3_place.odb
 	done
 	$(MAKE) DESIGN=tile check-floorplan
 	$(MAKE) DESIGN=tile check-scan
+	$(MAKE) DESIGN=tile check-spares
+	$(MAKE) DESIGN=tile check-spares-bad
 	$(MAKE) DESIGN=tile early
 	$(MAKE) DESIGN=tile check-floorplan-bad
 	! $(MAKE) DESIGN=tile check-scan-bad
@@ -140,3 +142,4 @@ include flow/ci.mk
 include flow/signoff.mk
 include flow/cluster/power.mk
 include flow/cluster/views.mk
+include flow/spares.mk

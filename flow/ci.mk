@@ -45,6 +45,7 @@ ci-cluster-place: ci-cluster-floorplan
 ci-cluster-checks: ci-cluster-place
 	$(MAKE) --no-print-directory cluster-check-floorplan
 	! $(MAKE) --no-print-directory cluster-check-floorplan-bad
+	$(MAKE) --no-print-directory DESIGN=cluster check-spares
 
 # check lane, after the cluster's synthesis
 ci-cluster-early: $(CLUSTER_BUILD)/1_synth.v
