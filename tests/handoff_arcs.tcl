@@ -36,13 +36,17 @@ set paths(tile) {
   scan_out[0]        output clk  shift
 }
 set levels [env_or LEVELS {cluster tile}]
-# Largest difference between a model arc and the extracted timing, in ps.
-# The scan outputs, each driven over a long wire from a chain's last flop,
-# read up to 3.8 ps earlier in the models than extracted; the functional
-# ports 1.4 ps at most.
-set tolerance 4.0
-# load on each output, as the port budgets assume, in fF
-set output_load 10
+# Largest difference between a model's figure and the extracted one, in ps,
+# delay and slew apart. On release-1.6.1's databases the worst were 0.58 ps
+# of delay and 1.50 ps of slew, both at 30 fF on the tile's s_out_data[5],
+# where the tables interpolate between their points at 23 and 46 fF.
+set tolerance 1.0
+set slew_tolerance 2.0
+# Loads on each output in fF: the port budgets' own, at which inputs are
+# figured too, and three times it, so that a model right at the budget's
+# load alone is seen.
+set budget_load 10
+set output_loads [list $budget_load 30]
 
 # The level's constraints of one mode as handed off, those whole commands
 # whose name matches keep, in a file of the session's own.
@@ -76,19 +80,26 @@ proc kept_constraints {level mode keep target} {
 # Each named port gets 0 ps of input or output delay on its clock, so that
 # the figure is the model's arc: the setup and hold times at an input, and
 # the late and early clock-to-output times at an output, all counted from the
-# clock pin. Inputs are figured with the session's derates, since the
-# models' check arcs carry them; outputs without any, since a reader applies
-# its own to the models' delay arcs. Loads are set before the first timing
-# update, since a later one is timed wrongly until the parasitics are read
-# again.
-proc report_figures {paths} {
-  global output_load
+# clock pin, with the slew at each output. Inputs are figured with the
+# session's derates, since the models' check arcs carry them, and at the
+# budget's load alone; outputs without any, since a reader applies its own
+# to the models' delay arcs. Each session has one load, set before the first
+# timing update, since a later one is timed wrongly until the parasitics are
+# read again.
+proc report_figures {paths load} {
+  global budget_load
+  if {$load != $budget_load} {
+    set paths [concat {*}[lmap {port direction clock mode} $paths {
+      if {$direction ne "output"} continue
+      list $port $direction $clock $mode
+    }]]
+  }
   foreach {port direction clock mode} $paths {
     if {$direction eq "input"} {
       set_input_delay 0 -clock $clock [get_ports $port]
     } else {
       set_output_delay 0 -clock $clock [get_ports $port]
-      set_load $output_load [get_ports $port]
+      set_load $load [get_ports $port]
     }
   }
   foreach figured {input output} {
@@ -116,6 +127,10 @@ proc report_figures {paths} {
           output,min { set figure $slack }
         }
         puts [format "FIGURE %s %s %.2f" $port $side $figure]
+        if {$direction eq "output"} {
+          set pin [get_property [lindex [get_property [lindex $found 0] points] end] pin]
+          puts [format "SLEW %s %s %.2f %.2f" $port $side [get_property $pin slew_${side}_rise] [get_property $pin slew_${side}_fall]]
+        }
       }
     }
   }
@@ -125,17 +140,17 @@ proc report_figures {paths} {
 # would read them once its clocks are built, the late one for maximum paths
 # and the early one for minimum paths. With ideal clocks, OpenSTA moves each
 # check by the model's own clock tree delay.
-proc session_model {level corner} {
+proc session_model {level corner load} {
   global netlist liberty work paths
   require_files $liberty($level,$corner,late) $liberty($level,$corner,early)
   read_liberty -max $liberty($level,$corner,late)
   read_liberty -min $liberty($level,$corner,early)
-  set wrapper $work/${level}_wrapper_$corner.v
+  set wrapper $work/${level}_wrapper_${corner}_$load.v
   write_wrapper $netlist($level) $level handoff_top $wrapper
   read_verilog $wrapper
   link_design handoff_top
-  read_sdc [kept_constraints $level func {^(create_clock|set_propagated_clock)} $work/${level}_model_$corner.sdc]
-  report_figures $paths($level)
+  read_sdc [kept_constraints $level func {^(create_clock|set_propagated_clock)} $work/${level}_model_${corner}_$load.sdc]
+  report_figures $paths($level) $load
 }
 
 # Session extracted: a level's netlist and extracted parasitics at one
@@ -143,7 +158,7 @@ proc session_model {level corner} {
 # of the mode that the ports' arcs were written from: func for the
 # functional ports, shift for the scan chain. Port
 # delays, drivers and loads give way to those of the figures.
-proc session_extracted {level corner mode} {
+proc session_extracted {level corner mode load} {
   global netlist liberty spef vt_list work paths
   require_files $netlist($level) $spef($level)
   foreach file [liberty_files $corner $vt_list] {
@@ -157,7 +172,7 @@ proc session_extracted {level corner mode} {
   read_verilog $netlist($level)
   link_design $level
   read_spef $spef($level)
-  read_sdc [kept_constraints $level $mode {^(?!set_input_delay|set_output_delay|set_clock_uncertainty|set_load|set_driving_cell)} $work/${level}_extracted_${mode}_$corner.sdc]
+  read_sdc [kept_constraints $level $mode {^(?!set_input_delay|set_output_delay|set_clock_uncertainty|set_load|set_driving_cell)} $work/${level}_extracted_${mode}_${corner}_$load.sdc]
   # OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
   # so the test controls are left free here, as the shift models are written
   if {$mode eq "shift"} {
@@ -166,7 +181,7 @@ proc session_extracted {level corner mode} {
   report_figures [concat {*}[lmap {port direction clock path_mode} $paths($level) {
     if {$path_mode ne $mode} continue
     list $port $direction $clock $path_mode
-  }]]
+  }]] $load
 }
 
 if {[info exists ::env(SESSION)]} {
@@ -176,9 +191,9 @@ if {[info exists ::env(SESSION)]} {
       source $::env(CASE)
     }
     if {$::env(SESSION) eq "model"} {
-      session_model $::env(LEVEL) $::env(CORNER)
+      session_model $::env(LEVEL) $::env(CORNER) $::env(LOAD)
     } else {
-      session_extracted $::env(LEVEL) $::env(CORNER) $::env(MODE)
+      session_extracted $::env(LEVEL) $::env(CORNER) $::env(MODE) $::env(LOAD)
     }
   }
   exit 0
@@ -200,58 +215,93 @@ run_check $name {
   foreach level $levels {
     foreach corner $corners {
       foreach {session mode} {model func extracted func extracted shift} {
-        set log $work/${level}_${session}_${mode}_$corner.log
-        set entry [dict create SESSION $session MODE $mode LEVEL $level CORNER $corner WORK $work HANDOFF $handoff tool sta log $log]
-        if {[info exists ::env(CASE)]} {
-          dict set entry CASE $::env(CASE)
+        foreach load $output_loads {
+          set log $work/${level}_${session}_${mode}_${corner}_$load.log
+          set entry [dict create SESSION $session MODE $mode LEVEL $level CORNER $corner LOAD $load WORK $work HANDOFF $handoff tool sta log $log]
+          if {[info exists ::env(CASE)]} {
+            dict set entry CASE $::env(CASE)
+          }
+          lappend sessions $entry
+          lappend names [list $level $session $mode $corner $load $log]
         }
-        lappend sessions $entry
-        lappend names [list $level $session $mode $corner $log]
       }
     }
   }
   set figures {}
   foreach entry $names text [run_sessions_of tests/handoff_arcs.tcl $sessions] {
-    lassign $entry level session mode corner log
+    lassign $entry level session mode corner load log
     set found [regexp -all -inline -line {^FIGURE (\S+) (max|min) (\S+)$} $text]
+    set slews [regexp -all -inline -line {^SLEW (\S+) (max|min) (\S+) (\S+)$} $text]
     set expected 0
+    set expected_slews 0
     foreach {port direction clock path_mode} $paths($level) {
-      if {$session eq "model" || $path_mode eq $mode} {
+      if {$session ne "model" && $path_mode ne $mode} continue
+      if {$direction eq "output"} {
+        incr expected 2
+        incr expected_slews 2
+      } elseif {$load == $budget_load} {
         incr expected 2
       }
     }
-    if {[llength $found] / 4 != $expected} {
+    if {[llength $found] / 4 != $expected || [llength $slews] / 5 != $expected_slews} {
       puts [join [lrange [split $text \n] end-10 end] \n]
-      error "$level session $session in $mode at $corner gave [expr {[llength $found] / 4}] figures, $expected expected, see $log"
+      error "$level session $session in $mode at $corner and $load fF gave [expr {[llength $found] / 4}] figures and [expr {[llength $slews] / 5}] slews, $expected and $expected_slews expected, see $log"
     }
     foreach {line port side value} $found {
-      dict set figures $level $corner $port $side $session $value
+      dict set figures $level $corner $port $side $load $session delay $value
+    }
+    foreach {line port side rise fall} $slews {
+      dict set figures $level $corner $port $side $load $session slew [list $rise $fall]
     }
   }
 
   # The figure each side gives: setup and hold at an input, the late and the
-  # early clock-to-output at an output, the early one from the early model.
+  # early clock-to-output at an output, the early one from the early model,
+  # and the slew at an output on the edge that differs the most.
   array set figure_name {input,max setup input,min hold output,max late output,min early}
   set problems {}
   set worst {}
-  puts [format "  %-8s %-6s %-18s %-6s %10s %10s %8s" level corner port figure model extracted delta]
+  set worst_slew {}
+  puts [format "  %-8s %-6s %-18s %-10s %4s %10s %10s %8s" level corner port figure load model extracted delta]
   foreach level $levels {
     foreach corner $corners {
-      set corner_worst 0.0
+      foreach load $output_loads {
+        set corner_worst($load) 0.0
+        set slew_worst($load) 0.0
+      }
       foreach {port direction clock mode} $paths($level) {
         foreach side {max min} {
-          set model [dict get $figures $level $corner $port $side model]
-          set extracted [dict get $figures $level $corner $port $side extracted]
-          set delta [expr {$model - $extracted}]
-          set label $figure_name($direction,$side)
-          puts [format "  %-8s %-6s %-18s %-6s %10.2f %10.2f %8.2f" $level $corner_file($corner) $port $label $model $extracted $delta]
-          set corner_worst [expr {max($corner_worst, abs($delta))}]
-          if {abs($delta) > $tolerance} {
-            lappend problems [format "%s %s %s %s: model %.2f ps, extracted %.2f ps" $level $corner_file($corner) $port $label $model $extracted]
+          foreach load $output_loads {
+            if {$direction eq "input" && $load != $budget_load} continue
+            set label $figure_name($direction,$side)
+            set model [dict get $figures $level $corner $port $side $load model delay]
+            set extracted [dict get $figures $level $corner $port $side $load extracted delay]
+            set rows [list [list $label $model $extracted $tolerance]]
+            if {$direction eq "output"} {
+              set slews [lmap model_slew [dict get $figures $level $corner $port $side $load model slew] extracted_slew [dict get $figures $level $corner $port $side $load extracted slew] {
+                list [expr {abs($model_slew - $extracted_slew)}] $model_slew $extracted_slew
+              }]
+              lassign [lindex [lsort -real -decreasing -index 0 $slews] 0] difference model_slew extracted_slew
+              lappend rows [list ${label}_slew $model_slew $extracted_slew $slew_tolerance]
+            }
+            foreach row $rows {
+              lassign $row label model extracted limit
+              set delta [expr {$model - $extracted}]
+              puts [format "  %-8s %-6s %-18s %-10s %4g %10.2f %10.2f %8.2f" $level $corner_file($corner) $port $label $load $model $extracted $delta]
+              if {[string match *_slew $label]} {
+                set slew_worst($load) [expr {max($slew_worst($load), abs($delta))}]
+              } else {
+                set corner_worst($load) [expr {max($corner_worst($load), abs($delta))}]
+              }
+              if {abs($delta) > $limit} {
+                lappend problems [format "%s %s %s %s at %g fF: model %.2f ps, extracted %.2f ps" $level $corner_file($corner) $port $label $load $model $extracted]
+              }
+            }
           }
         }
       }
-      lappend worst [format "%s/%s:%.2f" $level $corner_file($corner) $corner_worst]
+      lappend worst [format "%s/%s:%s" $level $corner_file($corner) [join [lmap load $output_loads {format %.2f $corner_worst($load)}] /]]
+      lappend worst_slew [format "%s/%s:%s" $level $corner_file($corner) [join [lmap load $output_loads {format %.2f $slew_worst($load)}] /]]
     }
   }
   foreach problem $problems {
@@ -259,8 +309,8 @@ run_check $name {
   }
   set ports [expr {[tcl::mathop::+ {*}[lmap level $levels {llength $paths($level)}]] / 4}]
   summary $name [expr {[llength $problems] == 0}] \
-    "worst_delta_ps [join $worst { }] over $ports ports, tolerance $tolerance" \
-    "[llength $problems] figures beyond $tolerance ps"
+    "worst_delta_ps [join $worst { }] slew_ps [join $worst_slew { }] at [join $output_loads /] fF over $ports ports, tolerance $tolerance, slew $slew_tolerance" \
+    "[llength $problems] figures beyond their tolerance"
   if {[llength $problems]} {
     exit 1
   }

@@ -129,7 +129,7 @@ handoff-collect: $(HANDOFF)/manifest.rst
 	@! grep -h '^FAIL' $(HANDOFF_RESULTS)
 
 # Each broken case must fail its check; the target fails if any passes.
-HANDOFF_BAD_CASES := handoff_views:handoff_pin_missing handoff_arcs:handoff_wrong_corner handoff_arcs:handoff_early_arc_late
+HANDOFF_BAD_CASES := handoff_views:handoff_pin_missing handoff_arcs:handoff_wrong_corner handoff_arcs:handoff_early_arc_late handoff_arcs:handoff_right_at_budget
 
 handoff-check-bad: $(HANDOFF)/manifest.rst
 	@passed=0; for pair in $(HANDOFF_BAD_CASES); do check=$${pair%%:*}; case=$${pair#*:}; \

@@ -118,9 +118,11 @@ if {$view eq "manifest"} {
   puts "the port drivers and loads, and given the test ports' arcs of shift (scan_in, scan_out, scan_en and"
   puts "test_mode against their clock at 10 ns). The late model gives each output's delay arc from its latest"
   puts "path and the early model from its earliest, both without derates, since a reader applies its own to"
-  puts "delay arcs. The setup and hold arcs, the same in both, carry the 5% on-chip variation. A reader takes"
-  puts "the late model with read_liberty -max and the early one with -min. The models carry no power and list"
-  puts "the supplies as plain inputs."
+  puts "delay arcs. Each output's delay and slew tables are timed at the pin, over the extracted wire from its"
+  puts "driving cell, at each load of the index, which starts at the pin's own capacitance. The setup and hold"
+  puts "arcs, the same in both models, carry the 5% on-chip variation. A reader takes the late model with"
+  puts "read_liberty -max and the early one with -min. The models carry no power and list the supplies as plain"
+  puts "inputs."
   puts ""
   set rows {{file contents basis sha256}}
   foreach {file contents basis} $entries {
@@ -139,14 +141,20 @@ if {$view eq "manifest"} {
   set verdicts {}
   puts "The arcs are compared on named ports, one scan chain of each level among them, and the largest"
   puts "difference of each kind is given in ps: setup and hold at inputs, the late and the early"
-  puts "clock-to-output at outputs."
+  puts "clock-to-output and the slew at outputs, each output under the budget's 10 fF and under 30 fF."
   set worst {}
+  set loads {}
   foreach check {handoff_views handoff_arcs} {
     set channel [open $views/$check.result]
     foreach line [split [string trimright [read $channel]] \n] {
       if {[regexp {^(PASS|FAIL) } $line]} {
         lappend verdicts $line
-      } elseif {[regexp {^\s+(tile|cluster)\s+(\w+)\s+\S+\s+(setup|hold|late|early)\s+\S+\s+\S+\s+(\S+)$} $line -> level corner kind delta]} {
+      } elseif {[regexp {^\s+(tile|cluster)\s+(\w+)\s+\S+\s+(setup|hold|late|early|late_slew|early_slew)\s+(\S+)\s+\S+\s+\S+\s+(\S+)$} $line -> level corner kind load delta]} {
+        if {$kind in {late early late_slew early_slew}} {
+          regsub {^(late|early)_} $kind {} kind
+          set kind "$kind $load fF"
+          lappend loads $load
+        }
         set key [list $level $corner $kind]
         set value [expr {abs($delta)}]
         if {![dict exists $worst $key] || $value > [dict get $worst $key]} {
@@ -163,11 +171,17 @@ if {$view eq "manifest"} {
     puts "  $line"
   }
   puts ""
-  set rows {{level corner setup hold late early}}
+  set kinds {setup hold}
+  foreach kind {late early slew} {
+    foreach load [lsort -real -unique $loads] {
+      lappend kinds "$kind $load fF"
+    }
+  }
+  set rows [list [list level corner {*}$kinds]]
   foreach level {cluster tile} {
     foreach corner {ss tt ff} {
       if {![dict exists $worst [list $level $corner setup]]} continue
-      lappend rows [concat $level [string toupper $corner] [lmap kind {setup hold late early} {format %.2f [dict get $worst [list $level $corner $kind]]}]]
+      lappend rows [concat $level [string toupper $corner] [lmap kind $kinds {format %.2f [dict get $worst [list $level $corner $kind]]}]]
     }
   }
   simple_table $rows
