@@ -107,6 +107,39 @@ proc tile_control {inst} {
   return -1
 }
 
+# The tree connects the spare flops' clock pins and hold repair buffers their
+# scan inputs, and a dont_touch flop refuses both (ODB-0369, ODB-0370,
+# RSZ-3009), so the flops are free from here until the finishing stage.
+# Being fixed, and of SDF* masters, which are dont_use, they are neither
+# moved nor resized meanwhile. Built as sinks of the branch trees, the spare
+# flops along the spine and in the channels, sparse and far apart, drew leaf
+# nets that clocked them up to 111 ps after the mean, so they are left out
+# of the branches and the tree and join the leaf net of the nearest register
+# on their port once the tree is built.
+set spare_neighbours [dict create]
+foreach inst [$block getInsts] {
+  if {![string match spare_*_flop_* [$inst getName]]} continue
+  $inst setDoNotTouch 0
+  set clock [$inst findITerm CLK]
+  set port_net [$clock getNet]
+  lassign [$inst getLocation] x y
+  set nearest {}
+  foreach iterm [$port_net getITerms] {
+    set register [$iterm getInst]
+    if {[string match spare_* [$register getName]] || ![regexp {^(DFF|SDF)} [[$register getMaster] getName]] || [tile_control $register] >= 0} continue
+    lassign [$register getLocation] register_x register_y
+    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
+    if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $register]
+    }
+  }
+  if {$nearest eq {}} {
+    error "cts: no register shares [$port_net getName] with [$inst getName]"
+  }
+  dict set spare_neighbours $inst [lindex $nearest 1]
+  $clock disconnect
+}
+
 set port_box [[$block findBTerm $clock_port] getBBox]
 set root_master [$db findMaster $clock_root_buffer]
 set branches {tiles west north south east spine controls}
@@ -251,6 +284,10 @@ set tree_branches [lmap branch $branches {expr {$branch eq "tiles" || [string ma
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -clk_nets [concat $tree_branches $pclk_net] \
   -repair_clock_nets -apply_ndr none
+dict for {spare register} $spare_neighbours {
+  [$spare findITerm CLK] connect [[$register findITerm CLK] getNet]
+}
+puts "cts: [dict size $spare_neighbours] spare flops on the leaf nets of their nearest registers"
 release_regions
 detailed_placement
 

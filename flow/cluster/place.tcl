@@ -1,6 +1,16 @@
 source flow/lib/common.tcl
 source flow/cluster/load.tcl
 load_cluster_stage 3_1_global_place.odb
+
+# Repair buffers the nets on the spare flops' scan and clock pins, which a
+# dont_touch flop refuses (RSZ-3006, RSZ-3009), so the flops are free while
+# this stage repairs and dont_touch again in its database. Fixed, and of
+# SDF* masters, which are dont_use, they are neither moved nor resized.
+set spare_flops [lmap inst [[ord::get_db_block] getInsts] {expr {[string match spare_*_flop_* [$inst getName]] ? $inst : [continue]}}]
+foreach flop $spare_flops {
+  $flop setDoNotTouch 0
+}
+
 set test_controls [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 
@@ -43,6 +53,10 @@ estimate_parasitics -placement
 
 # supplies of the cells that placement and repair added
 global_connect
+
+foreach flop $spare_flops {
+  $flop setDoNotTouch 1
+}
 
 report_stage 3_place
 report_cells 3_place
