@@ -41,6 +41,11 @@ proc scan_hold::sta_pin {iterm} {
   get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# The resizer refuses to buffer a pin of a dont_touch cell or net (RSZ-3017).
+proc scan_hold::untouchable {iterm} {
+  expr {[[$iterm getInst] isDoNotTouch] || ([$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch])}
+}
+
 # what a net reaches through buffers: scan, other or both
 proc scan_hold::reach {net} {
   variable reached
@@ -139,6 +144,7 @@ proc scan_hold::separate {hold_margin} {
     return
   }
   set moved 0
+  set kept 0
   foreach inst $shared {
     # topmost: no shared hold buffer among the buffers ahead of it
     set input [input_iterm $inst]
@@ -154,6 +160,10 @@ proc scan_hold::separate {hold_margin} {
     if {!$topmost} continue
     set target [$input getNet]
     foreach root [scan_roots [[output_iterm $inst] getNet]] {
+      if {[untouchable $root] || [$target isDoNotTouch]} {
+        incr kept
+        continue
+      }
       $root disconnect
       $root connect $target
       incr moved
@@ -161,10 +171,13 @@ proc scan_hold::separate {hold_margin} {
   }
 
   # Each buffer is taken out and put back where its loads then fall short.
+  # One still shared keeps a scan branch on a dont_touch cell and stays.
+  set still [lmap inst [shared_buffers] {$inst getName}]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set removed 0
   foreach name $names {
     set inst [[ord::get_db_block] findInst $name]
+    if {[$inst isDoNotTouch] || $name in $still} continue
     set master [[$inst getMaster] getName]
     set location [$inst getLocation]
     set orient [$inst getOrient]
@@ -183,7 +196,7 @@ proc scan_hold::separate {hold_margin} {
     $restored setLocation {*}$location
     $restored setPlacementStatus PLACED
   }
-  puts "scan_hold: [llength $shared] hold buffers served scan and other inputs ([join [lrange $names 0 9] {, }]); $moved scan branches moved ahead of them, $removed of them removed"
+  puts "scan_hold: [llength $shared] hold buffers served scan and other inputs ([join [lrange $names 0 9] {, }]); $moved scan branches moved ahead of them, $kept left on dont_touch cells or nets, $removed of the buffers removed"
 }
 
 # Free placement sites by row, from every placed cell and blockage.
@@ -274,23 +287,34 @@ proc scan_hold::free_site {x y width} {
 # stand: SI of the scan flops, a block's scan_in pins and the scan output
 # ports.
 proc scan_hold::inputs {} {
+  variable untouched {}
   set inputs {}
   foreach pin [get_pins -quiet -hierarchical */SI] {
     set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] findMTerm SE] ne "NULL"} {
+    if {[[$inst getMaster] findMTerm SE] eq "NULL"} continue
+    if {[untouchable [$inst findITerm SI]]} {
+      lappend untouched $pin
+    } else {
       lappend inputs [list $pin [$inst getBBox]]
     }
   }
   foreach pin [get_pins -quiet -hierarchical */scan_in*] {
     set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock]} {
-      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    if {[untouchable $iterm]} {
+      lappend untouched $pin
+    } else {
       lappend inputs [list $pin [$iterm getBBox]]
     }
   }
   foreach port [get_ports -quiet scan_out*] {
     set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
-    lappend inputs [list $port [$bterm getBBox]]
+    if {[$bterm getNet] ne "NULL" && [[$bterm getNet] isDoNotTouch]} {
+      lappend untouched $port
+    } else {
+      lappend inputs [list $port [$bterm getBBox]]
+    }
   }
   return $inputs
 }
@@ -384,6 +408,10 @@ proc repair_scan_hold {hold_margin setup_margin} {
     $short_inputs [llength $inputs] $hold_margin $buffers [dict size $added] $worst [llength $left]]
   if {$unplaced} {
     puts "scan_hold: $unplaced buffers found no free site within reach and are left to the legalizer"
+  }
+  if {[llength $scan_hold::untouched]} {
+    set untouched_short [lmap input $scan_hold::untouched {expr {[get_property $input slack_min] < $hold_margin ? [get_full_name $input] : [continue]}}]
+    puts "scan_hold: [llength $scan_hold::untouched] scan inputs on dont_touch cells or nets left alone, [llength $untouched_short] of them short: [join [lrange $untouched_short 0 9] {, }]"
   }
   foreach name $setup_limited {
     puts "scan_hold: $name stops short, a further buffer would break its setup margin"
