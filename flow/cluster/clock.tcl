@@ -26,6 +26,7 @@ set clock_drives [lmap size {2 3 4 5 6f 8 10 12} {primary_cell BUFx$size $vt_lis
 # repair after the tree, with margins for extraction and for flat timing
 set setup_margin 10
 set hold_margin 12
+set scan_hold_margin $hold_margin
 
 # Each tile's own registers in the top, one per tile in each of these arrays,
 # are clocked from the taps of the tile clock gates' trunk, whose buffers

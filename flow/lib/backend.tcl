@@ -108,12 +108,12 @@ proc report_timing_summary {stage} {
 # branches, and again after repair_timing, which can put a functional path's
 # buffer ahead of a repair buffer that also feeds a scan input.
 proc repair_with_margins {} {
-  global setup_margin hold_margin
+  global setup_margin hold_margin scan_hold_margin
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-  repair_scan_hold $hold_margin $setup_margin
+  repair_scan_hold $scan_hold_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin -verbose
-  repair_scan_hold $hold_margin $setup_margin
+  repair_scan_hold $scan_hold_margin $setup_margin
 }
 
 # global route, a quarter of each layer's tracks held back

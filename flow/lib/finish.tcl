@@ -11,7 +11,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# the SLVT cells that flow/lib/vt_recover.tcl chose go to their LVT twins
+# the threshold swaps that flow/lib/vt_recover.tcl chose
 set block [ord::get_db_block]
 set db [ord::get_db]
 set channel [open $build/5_vt.swaps]
@@ -27,6 +27,6 @@ foreach line [split [string trim [read $channel]] \n] {
   incr swapped
 }
 close $channel
-puts "6_final: $swapped SLVT cells moved to LVT"
+puts "6_final: $swapped threshold swaps made"
 
 finish_layout {} {}

@@ -19,3 +19,9 @@ set port_register_window 25
 # repair after the tree, with margins for extraction and for flat timing
 set setup_margin 10
 set hold_margin 12
+
+# A scan input's hold read up to 6 ps less once extracted than on the global
+# route's estimate, on paths from one flop straight into the next (run
+# release-1.7-dev), where the clock tree's wires set it. Scan inputs have the
+# whole shift period for setup, so their buffers cost no functional path.
+set scan_hold_margin 16
