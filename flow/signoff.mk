@@ -98,3 +98,5 @@ checks-run:
 	$(call step,floorplan_cluster,env DESIGN=cluster BUILD_DIR=build/cluster STAGE=final $(CHECK_OPENROAD) tests/check_cluster_floorplan.tcl,$(CHECKS_SUMMARY))
 	$(call step,spares_tile,env $(CHECK_ENV) LEVEL=tile STAGE=final FINAL_DB=build/tile/final.odb PLACED_DB=build/tile/3_place.odb $(CHECK_OPENROAD) tests/spares.tcl,$(CHECKS_SUMMARY))
 	$(call step,spares_cluster,env $(CHECK_ENV) LEVEL=cluster STAGE=final FINAL_DB=build/cluster/final.odb PLACED_DB=build/cluster/3_place.odb $(CHECK_OPENROAD) tests/spares.tcl,$(CHECKS_SUMMARY))
+	$(call step,scan_hold_branch_tile,env $(CHECK_ENV) LEVEL=tile $(CHECK_OPENROAD) tests/scan_hold_branch.tcl,$(CHECKS_SUMMARY))
+	$(call step,scan_hold_branch_cluster,env $(CHECK_ENV) LEVEL=cluster $(CHECK_OPENROAD) tests/scan_hold_branch.tcl,$(CHECKS_SUMMARY))
