@@ -145,3 +145,38 @@ A second review of the plan found the cases S1 to S5, listed with their resoluti
      - decision
      - At power-on ``rst_n`` stays low until ``presetn`` has been low for its minimum length, a requirement on chip integration stated in the Interface specification (section Resets) and the integration notes.
      - four-state reset simulation of the cluster (``tests/reset_outputs.tcl``), which resets in that order
+
+Review of spare cells and decap
+-------------------------------
+
+The plan's section on ECO readiness and decoupling was reviewed against the requirements, the plan and the design as built. Decap showed no failing case. Each spare-cell finding was fixed in the plan before the flow was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A spare flip-flop with its clock pin tied is an unclocked register, so the constraint check fails in every mode at both levels.
+     - high
+     - Spare flip-flops are clocked from the level's ``clk`` tree, and only their data input is tied.
+     - sign-off's ``constrained`` check on a placed tile with spares (run ``tile-spares-place``, early run) and on the routed levels (sign-off of both levels)
+   * - E2
+     - A flip-flop that is never clocked stays unknown in the four-state simulation, which breaks its rules for always-on registers and for tile registers before the channel enable opens.
+     - high
+     - With the clock of E1 and a tied data input, each spare loads a known value in reset. The isolation simulation covers the spares with no exclusion.
+     - four-state isolation simulation of the final netlists (``make checks``)
+   * - E3
+     - Spares added after stitching are on no chain, so the floorplan and shift checks count more scan flip-flops than the chains hold. Added before stitching with a tied scan input, they stop the stitcher.
+     - high
+     - Spares are added after global placement and before stitching, with scan input, scan enable and clock left to the stitcher and the tree.
+     - shift simulation through every chain of both levels and the floorplan checks' chain counts (``make checks``, and CI on the placed levels)
+   * - E4
+     - The east-west clamps sit in the channels between tile columns. The middle of a channel is about 43 um from both the spine and the north strip, so without a group there a fix to such a clamp has no spare within 30 um.
+     - medium
+     - One group per tile row in each channel between tile columns and in the east strip, level with the link pins.
+     - the spare check on each level's placed and final databases (``tests/spares.tcl``); with any one channel group taken out of the placed top of run ``cluster-spares-place``, it read a worst reach of 52.1 to 53.3 um and failed
