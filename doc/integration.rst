@@ -435,6 +435,143 @@ Every view is read back once. The abstracts and both models of every corner are 
 
 The models still leave out the following. They carry no power and list the supplies as plain inputs. SS, TT and FF share one extraction, because the kit has one rule set. ``off`` has no models of its own: its paths are those of ``func`` with the clamps held, so the ``func`` arcs cover them. An output's arc leaves out the resistance of the wire between its driving cell and the pin. ``write_timing_model`` times each output with no load at the pin and follows the driving cell's own table for the load that a reader adds, so the model is exact with no load and early with one, by the wire's resistance times the added load. The scan outputs are driven over 640 to 1,080 ohm from their chain's last buffer and read 2.5 to 3.75 ps early at the budget's 10 fF and about 10 ps early at 30 fF. The functional outputs, each driven from a buffer beside its pin, read up to 1.4 ps early at 10 fF. The model's slew at the pin is low in the same way, 44.8 ps against 74.1 ps extracted on the tile's ``scan_out[0]`` at FF with 10 fF. These figures were read on the views of run ``release-1.6``, whose tile is that of the current release. A chip-level user should add that wire's delay to the late arcs of the scan outputs, or time them flat. The clock pin's common path is not credited back across the boundary, so hold read through a model is up to a few ps pessimistic against flat timing.
 
+Spare cells
+-----------
+
+From release 1.7 both levels carry spare cells, so that a later functional fix can be made in metal alone. The flow adds them after global placement and before scan stitching, in groups of 24 cells of the level's first threshold flavour, LVT at both levels, each at the smallest drive that the flow allows. A group is placed and fixed as a block of four rows about 2.5 um wide and holds 2.61 um2 of cells. The tile's spares are on VDD_ARR and the top's on VDD, both with VSS. No later stage moves, resizes, removes or uses them. Release 1.6.1 has no spare cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - master
+     - count
+     - instances
+     - pins on the group's tie nets
+   * - NAND2
+     - ``NAND2x1_ASAP7_75t_L``
+     - 4
+     - ``spare_K_nand2_0`` to ``spare_K_nand2_3``
+     - A, B
+   * - NOR2
+     - ``NOR2x1_ASAP7_75t_L``
+     - 4
+     - ``spare_K_nor2_0`` to ``spare_K_nor2_3``
+     - A, B
+   * - inverter
+     - ``INVx1_ASAP7_75t_L``
+     - 4
+     - ``spare_K_inv_0`` to ``spare_K_inv_3``
+     - A
+   * - buffer
+     - ``BUFx2_ASAP7_75t_L``
+     - 2
+     - ``spare_K_buf_0``, ``spare_K_buf_1``
+     - A
+   * - AOI21
+     - ``AOI21x1_ASAP7_75t_L``
+     - 2
+     - ``spare_K_aoi21_0``, ``spare_K_aoi21_1``
+     - A1, A2, B
+   * - OAI21
+     - ``OAI21x1_ASAP7_75t_L``
+     - 2
+     - ``spare_K_oai21_0``, ``spare_K_oai21_1``
+     - A1, A2, B
+   * - XOR2
+     - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - ``spare_K_xor2_0``
+     - A, B
+   * - AO22
+     - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - ``spare_K_ao22_0``
+     - A1, A2, B1, B2
+   * - scan flip-flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - ``spare_K_flop_0``, ``spare_K_flop_1``
+     - D
+   * - tie low
+     - ``TIELOx1_ASAP7_75t_L``
+     - 2
+     - ``spare_K_tie_0``, ``spare_K_tie_1``
+     - none, L drives ``spare_K_low_0`` or ``spare_K_low_1``
+
+K is the group's index. The 40 gate inputs and the two data inputs share the group's two tie nets, 21 pins on each, and no gate output is connected. A tie net is not named like its tie cell, since the two names would clash in the written Verilog. The spare flip-flops are registers like any other. CLK is on the level's ``clk`` tree and the stitcher puts SI, SE and QN on a scan chain, so in functional mode each loads the tie's 0 at its first clock edge, and the scan and isolation checks cover it.
+
+Placement
+~~~~~~~~~
+
+Every standard cell of a level lies within 30 um of a complete group, measured from the cell's centre to the nearest point of the group's box, Manhattan. The tile has nine groups on a 3 x 3 grid over its core, numbered by rows from the south-west, so group 3r + c is in grid row r, counted from the south, and column c, counted from the west. The cluster's flow places 46 groups. They are numbered along the south strip first, then along the spine, along the north strip, in the west region and in the east strip, and last one per tile row in each channel between tile columns, level with the link pins. Tile row 0 is the top row (``u_tile_r0c0`` to ``u_tile_r0c3``). A grid point that falls in the keep-out gives way to a group at each side of it, and no group lies in the keep-out or under a tile.
+
+The tables below give each group's box in um from the south-west corner of the die and the net that clocks its two flip-flops, traced back to its port. After the clock tree it is a leaf net of the ``clk`` tree. The tile's tree takes the spare flip-flops as sinks, and the cluster's puts each on the leaf net of its nearest register. Where a group's two flip-flops are on different leaf nets, both are named. ``make spare-tables`` writes the tables from each level's final database with ``doc/spare_groups.tcl``.
+
+The tile's table is from the final database of run ``release-1.7-dev``. There the 216 spare cells, 23.5 um2, are 0.73% of the tile's 29,663 cells and 0.60% of its 3,940.4 um2 of cell area (taps, filler and decap aside), and the project's spare check finds every cell within 26.5 um of a complete group.
+
+.. include:: spare_groups_tile.rst
+
+The cluster's table follows.
+
+.. include:: spare_groups_cluster.rst
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A fix in metal alone changes connections only. Every cell keeps its place and its master, the spares included. The spare cells and their tie nets are dont_touch in the released database, and OpenROAD refuses to disconnect a pin of a dont_touch cell or from a dont_touch net (ODB-0370, ODB-0372), so a fix clears the flag on the cells and tie nets that it changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - pin
+     - as released
+     - in a fix that uses the cell
+   * - gate
+     - inputs
+     - on a tie net of the group
+     - disconnected from the tie net and connected to the fix's nets
+   * - gate
+     - output
+     - open
+     - connected to the net that the gate drives
+   * - flip-flop
+     - D
+     - on a tie net of the group
+     - disconnected from the tie net and connected to the fix's net
+   * - flip-flop
+     - CLK
+     - on a leaf net of the ``clk`` tree
+     - unchanged
+   * - flip-flop
+     - SI, SE
+     - on the scan chain
+     - unchanged
+   * - flip-flop
+     - QN
+     - drives the chain's next scan input or its scan output
+     - unchanged, and drives the fix's loads too
+   * - tie
+     - L
+     - drives the tie net
+     - unchanged
+
+The ties give only 0, and an input left on a tie net reads 0. A NOR2 with B left there is an inverter, an AO22 with B1 and B2 left there is an AND2, and a spare inverter left on the tie net gives a constant 1.
+
+A fix is judged by sign-off's ``frozen`` check against the released database with ``base_layers`` kept. Every cell, filler and decap included, must then stand in its place with its master, so that the change lies in metal and vias alone. The spares' names, ``spare_*``, tell them apart in that check's report. A fix then runs again:
+
+* the routes of the nets that it changed, by an incremental global route and detailed routing
+* extraction of the level
+* the level's timing views (see Hand-off views)
+* sign-off of the level
+* for a tile fix, which changes all eight tiles, sign-off of the cluster with the new tile views and flat timing across both levels
+
+Decap and filler
+~~~~~~~~~~~~~~~~
+
+Decap cells of the level's first threshold flavour, ``DECAPx10`` down to ``DECAPx1``, go into the free row space before detailed routing, after the repairs at global route. They go first beside the cells that drive clock nets, then in the tile among the cells of the PE quadrant (``u_pe_cmac``), then evenly elsewhere, up to half of the free area. Filler takes the rest after routing. Decap is on the level's rails, VDD_ARR and VSS in the tile and VDD and VSS in the top, and the flow logs its area per rail. Decap cells stay placed rather than fixed, so that a legalization may shift them for new buffers. A metal-only fix therefore runs no legalization and moves neither decap nor filler.
+
 Open items
 ----------
 
