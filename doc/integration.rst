@@ -559,7 +559,7 @@ A fix in metal alone changes connections only. Every cell keeps its place and it
 
 The ties give only 0, and an input left on a tie net reads 0. A NOR2 with B left there is an inverter, an AO22 with B1 and B2 left there is an AND2, and a spare inverter left on the tie net gives a constant 1.
 
-A fix is judged by sign-off's ``frozen`` check against the released database with ``base_layers`` kept. Every cell, filler and decap included, must then stand in its place with its master, so that the change lies in metal and vias alone. The spares' names, ``spare_*``, tell them apart in that check's report. A fix then runs again:
+A fix is judged by sign-off's ``frozen`` check against the released database with ``base_layers`` kept. Every cell, filler and decap included, must then stand in its place with its master, so that the change lies in metal and vias alone. Every spare is named ``spare_*`` as the table of kinds gives, so a fix finds a group's cells by name. A fix then runs again:
 
 * the routes of the nets that it changed, by an incremental global route and detailed routing
 * extraction of the level
