@@ -143,3 +143,4 @@ include flow/signoff.mk
 include flow/cluster/power.mk
 include flow/cluster/views.mk
 include flow/spares.mk
+include flow/docs.mk
