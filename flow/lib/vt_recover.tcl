@@ -42,9 +42,11 @@ foreach inst [get_cells *] {
   lappend candidates [list $inst $name $twin $slack]
 }
 
-# The lowest threshold that keeps setup, hold and the electrical limits wins.
-# A path through several moved cells loses a few picoseconds at each, so
-# higher thresholds are tried when one costs slack.
+# The lowest threshold that keeps hold and the electrical limits and leaves
+# setup met wins. A path through several moved cells loses a few picoseconds
+# at each; the threshold swaps for setup below win them back with far fewer
+# SLVT cells than a higher threshold keeps (run release-1.7-dev3: 2,956 cells
+# moved at 150 ps, against 4,652 at 100 ps).
 set kept {}
 foreach threshold {100 150 200 300} {
   set moved [lmap candidate $candidates {expr {[lindex $candidate 3] > $threshold ? $candidate : [continue]}}]
@@ -57,7 +59,7 @@ foreach threshold {100 150 200 300} {
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   puts [format "5_vt: above %d ps, %d SLVT cells to LVT: setup %.1f ps (was %.1f), hold %.1f ps (was %.1f), %d slew and capacitance misses (was %d)" \
     $threshold [llength $moved] $setup $setup_before $hold $hold_before $electrical $electrical_before]
-  if {$setup >= $setup_before - 1.0 && $hold >= $hold_before - 0.5 && $electrical <= $electrical_before} {
+  if {$setup >= min($setup_before - 1.0, 0.0) && $hold >= $hold_before - 0.5 && $electrical <= $electrical_before} {
     set kept $moved
     break
   }
