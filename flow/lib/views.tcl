@@ -15,13 +15,13 @@ foreach lef [concat [lef_files $vt_list] $macro_lefs] {
   read_lef $lef
 }
 
-# abstract and netlist, without taps and fill
+# abstract and netlist, without taps, fill and decap
 if {$view eq "lef"} {
   read_db $build/$stage.odb
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   set physical {}
   foreach vt $vt_list {
-    lappend physical {*}[lmap name {TAPCELL FILLER FILLERxp5} {string cat ${name}_ASAP7_75t_ [vt_tag $vt]}]
+    lappend physical {*}[lmap name {TAPCELL FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {string cat ${name}_ASAP7_75t_ [vt_tag $vt]}]
   }
   write_verilog -remove_cells $physical $views/$design.v
   puts "views: $design lef and netlist"
