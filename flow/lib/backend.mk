@@ -23,9 +23,17 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/5_route.stamp
 	$(OPENROAD) flow/lib/route.tcl > $(BUILD_DIR)/5_route.log 2>&1 || { tail -20 $(BUILD_DIR)/5_route.log; exit 1; }
 	@grep '^5_1_grt:\|^5_route:' $(BUILD_DIR)/5_route.log
 
-# SLVT cells with slack to spare to LVT, then fill, the final database, DEF,
-# netlist and GDS, and extracted timing
-$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/5_route.odb FORCE
+# listed nets routed again on the routed database
+$(BUILD_DIR)/5_fix.stamp: $(BUILD_DIR)/5_route.odb FORCE
+	$(call stamp,$< flow/lib/route_fix.tcl $(BACKEND_LIBRARY) $(SDC))
+
+$(BUILD_DIR)/5_fix.odb: $(BUILD_DIR)/5_fix.stamp
+	$(OPENROAD) flow/lib/route_fix.tcl > $(BUILD_DIR)/5_fix.log 2>&1 || { tail -20 $(BUILD_DIR)/5_fix.log; exit 1; }
+	@grep '^5_fix:' $(BUILD_DIR)/5_fix.log
+
+# threshold swaps, then fill, the final database, DEF, netlist and GDS, and
+# extracted timing
+$(BUILD_DIR)/final.stamp: $(BUILD_DIR)/5_fix.odb FORCE
 	$(call stamp,$< flow/lib/vt_recover.tcl flow/lib/finish.tcl $(BACKEND_LIBRARY) $(SDC))
 
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.stamp

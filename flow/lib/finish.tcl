@@ -2,7 +2,7 @@ source flow/lib/common.tcl
 source flow/$design/clock.tcl
 source flow/lib/backend.tcl
 read_libraries
-read_db $build/5_route.odb
+read_db $build/5_fix.odb
 
 # the spare flops are dont_touch again, as they were before the tree
 foreach inst [[ord::get_db_block] getInsts] {

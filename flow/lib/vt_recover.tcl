@@ -3,7 +3,7 @@ source flow/$design/clock.tcl
 source flow/lib/backend.tcl
 set ::clock_tree_built 1
 read_libraries
-read_db $build/5_route.odb
+read_db $build/5_fix.odb
 
 # Timing repair leaves SLVT cells on paths that no longer need them, and in a
 # routed tile most of them have over 100 ps of setup slack. Those go to their
