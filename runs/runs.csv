@@ -86,3 +86,20 @@ release-1.6.1,2026-12-26,cluster,4_cts,0.6,0.0,11.2,,,4513.6,31144
 release-1.6.1,2026-12-26,cluster,5_1_grt,2.0,0.0,7.5,0,,4626.7,32521
 release-1.6.1,2026-12-26,cluster,6_final,40.4,0.0,13.6,0,0,4735.5,33999
 release-a33135e-stopped,2026-12-26,cluster,4_cts,0.6,0.0,11.2,,,4513.6,31144
+tile-spares-place,2026-12-26,tile,3_place,5.1,0.0,12.3,,,3541.3,25830
+tile-decap-none,2026-12-26,tile,5_route,21.3,0.0,8.6,0,0,,
+tile-decap-half,2026-12-26,tile,5_route,18.3,0.0,8.8,0,0,,
+cluster-decap-none,2026-12-26,cluster,5_route,,,,0,0,,
+cluster-decap-half,2026-12-26,cluster,5_route,,,,0,0,,
+tile-scan-hold-branch,2026-12-26,tile,5_1_grt,9.2,0.0,12.0,0,,3886.0,
+cluster-scan-hold-branch,2026-12-26,cluster,5_1_grt,2.0,0.0,7.9,0,,,32518
+release-1.7-dev,2026-12-26,tile,6_final,11.6,0.0,6.3,0,0,3878.7,28820
+release-1.7-dev2,2026-12-26,tile,6_final,23.4,0.0,6.9,0,0,3878.6,28818
+release-1.7-dev3,2026-12-26,tile,6_final,25.1,0.0,10.3,0,0,3940.4,29663
+release-1.7-dev4,2026-12-26,tile,6_final,25.1,0.0,10.3,0,1,3940.4,29663
+tile-route-fix,2026-12-26,tile,6_final,25.1,0.0,10.3,0,0,3940.4,29663
+release-1.7-dev4,2026-12-26,cluster,3_place,35.1,0.0,-30.4,,,,27165
+release-1.7-dev4,2026-12-26,cluster,4_cts,-0.1,-0.1,11.9,,,,32166
+release-1.7-dev4,2026-12-26,cluster,5_1_grt,-12.8,-245.3,11.8,0,,,33949
+cluster-spares-place,2026-12-26,cluster,3_place,17.7,,,,,,
+cluster-spares-place,2026-12-26,cluster,4_cts,-2.2,,11.8,,,,
