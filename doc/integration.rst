@@ -411,8 +411,8 @@ Both levels' models are written by one script (``flow/lib/views.tcl``) with ``wr
      - late model
      - early model
    * - clock-to-output, and combinational from ``test_mode``
-     - from the latest path, without derates
-     - from the earliest path, without derates
+     - from the latest path, timed at the pin, without derates
+     - from the earliest path, timed at the pin, without derates
    * - setup and hold at inputs
      - corrected for on-chip variation
      - the same as in the late model
@@ -425,15 +425,15 @@ A user reads the pair at each corner, the late model for maximum paths and the e
     read_liberty -corner ff -max tile_ff_late.lib
     read_liberty -corner ff -min tile_ff_early.lib
 
-Both files hold the same cell, pins and arcs, so that OpenSTA pairs them, and either also serves alone. The delay arcs carry no derate, because a reader's ``set_timing_derate -cell_delay`` applies to a model's arcs as to any cell's, and the cluster's own constraints apply 5% early and late to them. The early arc is the late table moved by the difference between the earliest and the latest path to that output, for a rising and a falling output separately. An output that only a ``set_max_delay`` bound constrains has no minimum path and keeps its late arc in the early model (``pwr_ack`` of the cluster).
+Both files hold the same cell, pins and arcs, so that OpenSTA pairs them, and either also serves alone. The delay arcs carry no derate, because a reader's ``set_timing_derate -cell_delay`` applies to a model's arcs as to any cell's, and the cluster's own constraints apply 5% early and late to them. Each output's delay and slew tables are timed at the pin, over the extracted wire from its driving cell, at seven loads from 0 to 92.16 fF added to the pin's own capacitance. The late model takes the latest path and the pin's maximum slew at each load, the early model the earliest path and the minimum slew, for a rising and a falling output separately. An output that only a ``set_max_delay`` bound constrains has no minimum path and keeps its late arc in the early model (``pwr_ack`` of the cluster).
 
 ``write_timing_model`` leaves the derates out of its setup and hold arcs. Each input's arcs are therefore moved by the change that the 5% derates make to the required time less the data's delay on that input's worst internal path, at both levels and every corner. The manifest and the release record give the shifts.
 
 The cluster's flow reads the tile's late model for maximum and its early model for minimum paths at SS and FF, in every stage from the floorplan to the ECO, so its hold repair sees each tile output as early as it is. ``signoff run`` takes one Liberty file a corner for a hardened block, so the cluster's sign-off reads the tile's late model at SS and TT, where setup is signed off, and its early model at FF, where hold is least. Its hold at SS through a tile output is therefore read with the late arc. Flat timing of the netlists with the parasitics of every tile by its instance path reads both levels whole at SS and FF and is the measure of record across the boundary.
 
-Every view is read back once. The abstracts and both models of every corner are read into OpenROAD with the netlists, which must link with no missing pin (``handoff_views``). The model arcs of named ports are compared at each corner with the extracted timing of the block they model, the late arcs and setup against maximum paths and the early arcs and hold against minimum paths, within 4 ps (``handoff_arcs``). The ports are channel inputs and outputs, APB and ring ports, and ``scan_in`` and ``scan_out`` of one chain per level and clock.
+Every view is read back once. The abstracts and both models of every corner are read into OpenROAD with the netlists, which must link with no missing pin (``handoff_views``). The model arcs of named ports are compared at each corner with the extracted timing of the block they model, the late arcs and setup against maximum paths and the early arcs and hold against minimum paths (``handoff_arcs``). Each output is compared with the budget's 10 fF at its pin and again with 30 fF, slew as well as delay, within 1.0 ps of delay and 2.0 ps of slew. The ports are channel inputs and outputs, APB and ring ports, and ``scan_in`` and ``scan_out`` of one chain per level and clock.
 
-The models still leave out the following. They carry no power and list the supplies as plain inputs. SS, TT and FF share one extraction, because the kit has one rule set. ``off`` has no models of its own: its paths are those of ``func`` with the clamps held, so the ``func`` arcs cover them. An output's arc leaves out the resistance of the wire between its driving cell and the pin. ``write_timing_model`` times each output with no load at the pin and follows the driving cell's own table for the load that a reader adds, so the model is exact with no load and early with one, by the wire's resistance times the added load. The scan outputs are driven over 640 to 1,080 ohm from their chain's last buffer and read 2.5 to 3.75 ps early at the budget's 10 fF and about 10 ps early at 30 fF. The functional outputs, each driven from a buffer beside its pin, read up to 1.4 ps early at 10 fF. The model's slew at the pin is low in the same way, 44.8 ps against 74.1 ps extracted on the tile's ``scan_out[0]`` at FF with 10 fF. These figures were read on the views of run ``release-1.6``, whose tile is that of the current release. A chip-level user should add that wire's delay to the late arcs of the scan outputs, or time them flat. The clock pin's common path is not credited back across the boundary, so hold read through a model is up to a few ps pessimistic against flat timing.
+The models still leave out the following. They carry no power and list the supplies as plain inputs. SS, TT and FF share one extraction, because the kit has one rule set. ``off`` has no models of its own: its paths are those of ``func`` with the clamps held, so the ``func`` arcs cover them. Between the load points a reader interpolates, which put the worst delay 0.58 ps and the worst slew 1.50 ps from extracted timing at 30 fF, on the tile's ``s_out_data[5]``, whose table points lie at 23 and 46 fF. The models of release 1.6.1 took each output's tables from the driving cell with no load at the pin, so they left out the wire to the pin and read up to 3.75 ps early at 10 fF and 11.02 ps at 30 fF, on the tile's scan outputs (``runs/release_1_7_dev.rst``, on copies of release-1.6.1's databases). The clock pin's common path is not credited back across the boundary, so hold read through a model is up to a few ps pessimistic against flat timing.
 
 Spare cells
 -----------
@@ -508,7 +508,7 @@ Every standard cell of a level lies within 30 um of a complete group, measured f
 
 The tables below give each group's box in um from the south-west corner of the die and the net that clocks its two flip-flops, traced back to its port. After the clock tree it is a leaf net of the ``clk`` tree. The tile's tree takes the spare flip-flops as sinks, and the cluster's puts each on the leaf net of its nearest register. Where a group's two flip-flops are on different leaf nets, both are named. ``make spare-tables`` writes the tables from each level's final database with ``doc/spare_groups.tcl``.
 
-The tile's table is from the final database of run ``release-1.7-dev``. There the 216 spare cells, 23.5 um2, are 0.73% of the tile's 29,663 cells and 0.60% of its 3,940.4 um2 of cell area (taps, filler and decap aside), and the project's spare check finds every cell within 26.5 um of a complete group.
+The tile's table is from the final database of run ``release-1.7-dev4``. There the 216 spare cells, 23.5 um2, are 0.73% of the tile's 29,663 cells and 0.60% of its 3,940.4 um2 of cell area (taps, filler and decap aside), and the project's spare check finds every cell within 26.5 um of a complete group.
 
 .. include:: spare_groups_tile.rst
 
@@ -570,10 +570,12 @@ A fix is judged by sign-off's ``frozen`` check against the released database wit
 Decap and filler
 ~~~~~~~~~~~~~~~~
 
-Decap cells of the level's first threshold flavour, ``DECAPx10`` down to ``DECAPx1``, go into the free row space before detailed routing, after the repairs at global route. They go first beside the cells that drive clock nets, then in the tile among the cells of the PE quadrant (``u_pe_cmac``), then evenly elsewhere, up to half of the free area. Filler takes the rest after routing. Decap is on the level's rails, VDD_ARR and VSS in the tile and VDD and VSS in the top, and the flow logs its area per rail. Decap cells stay placed rather than fixed, so that a legalization may shift them for new buffers. A metal-only fix therefore runs no legalization and moves neither decap nor filler.
+Decap cells of the level's first threshold flavour, ``DECAPx10`` down to ``DECAPx1``, go into the free row space before detailed routing, after the repairs at global route. They go first beside the cells that drive clock nets, then in the tile among the cells of the PE quadrant (``u_pe_cmac``), then evenly elsewhere, up to half of the free area. Filler takes the rest after routing. Decap is on the level's rails, VDD_ARR and VSS in the tile and VDD and VSS in the top, and the flow logs its area per rail. In run ``release-1.7-dev4`` the tile took 13,466 decap cells of 1,577.9 um2 on VDD_ARR and VSS, and the top 49,591 cells of 10,366.5 um2 on VDD and VSS. The kit's Liberty has no decap cell, so the power figures count no decap leakage, and the hand-off netlists leave decap out with taps and filler. Decap cells stay placed rather than fixed, so that a legalization may shift them for new buffers. A metal-only fix therefore runs no legalization and moves neither decap nor filler.
 
 Open items
 ----------
+
+Release 1.7, with spare cells, decap, output arcs timed at the pin and scan-input hold repaired on the scan branch, has not been built from a clean clone. Its figures in these notes come from the development runs of ``runs/release_1_7_dev.rst`` and are not signed off: in run ``release-1.7-dev4`` the tile gave setup +24.7 ps at SS and hold +10.3 ps at FF at sign-off, with one routing fault that the stage after the route now mends, and the cluster had not been finished. The signed-off release remains 1.6.1, whose layout has no spare cells and no decap.
 
 Both levels are signed off from run ``release-1.6.1``, one ``make signoff`` on a clean clone of commit 1488423 in which both levels gave ``SIGNOFF PASS`` and every project check passed (``runs/release_1_6_1.rst``). ``make handoff`` collected the views from that build, both read-back checks pass, and both levels pass ``signoff run --release`` there (release 1.6.1). The cluster's setup at SS is +40.4 ps, in ``func`` and ``off`` alike, on the loader's ``done`` register into the sequencer's reset of tile r1c3. Flat hold at FF is +8.6 ps inside tile r0c1, and +16.8 ps on the worst path through a tile output. Release 1.6 (run ``release-1.6``) came from the same flow but for the cluster's ECO, and had +11.1 ps of setup at the cluster. Release 1.5 and its views, with one timing model a corner, come from run ``closing-5``, release 1.4 from run ``closing-4``, whose cluster differs only in its ECO, release 1.3 from run ``closing-3``, whose cluster's last stages were made again after its first sign-off, and release 1.2 from run ``closing-2``, built from the RTL before the commit clearing below. The views of release 1.0 come from run ``release-1.0``, whose cluster missed setup inside the top. Those paths touch no port of the cluster, so its models do not show them.
 
