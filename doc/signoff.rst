@@ -1,7 +1,7 @@
 Sign-off checks
 ===============
 
-Both levels are signed off by the ``signoff`` command, one run per level, and by the project's own checks for what that command does not judge: the four-state isolation and reset simulations, flat timing across the hierarchy, the SLVT share, utilization, the clock trees seen across both levels, and scan shift through every chain. Only a run that ends in ``SIGNOFF PASS`` at both levels, with every check below passing, signs the design off.
+Both levels are signed off by the ``signoff`` command, one run per level, and by the project's own checks for what that command does not judge: the four-state isolation and reset simulations, flat timing across the hierarchy, the SLVT share, utilization, the clock trees seen across both levels, scan shift through every chain, the spare cells and the scan inputs' hold buffers. Only a run that ends in ``SIGNOFF PASS`` at both levels, with every check below passing, signs the design off.
 
 Running
 -------
@@ -57,7 +57,7 @@ Checks
      - ``vt_all_slvt.tcl``, every tile cell swapped to SLVT
    * - utilization
      - ``tests/utilization.tcl``
-     - the tile's cell area over its core, taps included, and the top's cell area over the always-on area beside the tiles and the keep-out
+     - the tile's cell area over its core, taps included, and the top's cell area over the always-on area beside the tiles and the keep-out, each with and without the spare cells
      - tile 54% within 6 points, top at most its placement density of 60%
      - ``tile_overfilled.tcl``, 4,000 cells added to the tile
    * - scan shift, tile
@@ -75,6 +75,16 @@ Checks
      - the CI floorplan checks, on the final databases
      - as in CI
      - as in CI
+   * - spare cells, both levels
+     - ``tests/spares.tcl``
+     - each level's spare groups in the final database against the placed one: groups and members, reach of every standard cell to a complete group, place and orientation, masters, connections beyond the group's ties, clock and chain, and dont_touch; in CI the placed database against the global placement
+     - the plan's groups (tile 9, top 46) each complete, every cell within 30 um, nothing moved, resized or connected beyond its ties
+     - ``spares_group_removed.tcl``, ``spares_resized.tcl``, ``spares_disturbed.tcl`` (``make check-spares-bad``, in CI on the placed tile)
+   * - scan-input hold, both levels
+     - ``tests/scan_hold_branch.tcl``
+     - every buffer that hold repair added (``hold*``, ``scan_hold_*``) whose fan-out, through further buffers, reaches both a scan input and a functional input
+     - none
+     - ``scan_hold_shared.tcl``; the check also failed on the ECO database of trial ``cluster-eco-final-swap`` (``hold4955``, ``hold6890``) and on release-1.6.1's tile (36 buffers)
 
 Each bad case is a Tcl file in ``tests/cases``, named by ``CASE``. It edits the netlists or databases in memory after they are read, so nothing built is changed, and the check writes into a folder of its own, for example:
 
@@ -113,3 +123,7 @@ Known limits
 The cluster's ECO stage routes the whole top again after its repairs. It clears the wires of every net but the supplies, clock nets included, and the detailed router starts afresh from the global routes, which the incremental global route has brought up to date for the cells that the repairs placed or resized. The router has failed whenever it was left to work around kept wires. In run ``cluster-signoff`` an incremental detailed route took the old wires as obstacles and began with 345,000 violations. Trial ``cluster-eco-clock-wires`` kept the wires of the 981 clock nets and cleared the other 33,404. Its first pass ended with 39,116 violations, against 9,141 in run ``cluster-eco-margin``, which cleared every wire, and the route stopped on ``[ERROR DRT-0206] checkConnectivity error`` with pins of clock delay buffers and leaf registers left unconnected beside the kept wires. Trial ``cluster-eco-kept-wires`` cleared only the two nets of one new hold buffer and ended its first pass with 1,063,965 violations, where trial ``cluster-eco-hold-extracted`` cleared every wire and ended with none.
 
 The full route costs run time. The ECO stage took 37 minutes in run ``closing-2`` and 40 in run ``closing-3``, and the hold check after the route routes the whole top again for even one new buffer, which took 44 minutes at 7 threads in trial ``cluster-eco-hold-extracted``. It also costs margin, because the route moves every path, the clock's among them. In trial ``cluster-eco-control-drive`` the repairs left every path at +30 ps or more, and the flow's extraction after the route read +23.8 ps. In run ``closing-3`` the limiting path, met at 30 ps before the route, reads +17.5 ps at sign-off. The worst hold path at FF of run ``cluster-scan-hold``, a scan input of the image's read select, ended at +7.6 ps whatever margin its repair had. The first round therefore repairs setup to 36 ps, and run ``closing-5`` was signed off with it at +29.7 ps. Against run ``closing-4``, that round resized 174 cells in place of 122, 160 of them to a faster Vt, which raised the top's SLVT share from 2.0% to 2.2%. Both costs are a known limit of this flow. No incremental detailed route has worked on the cluster's routed database, so every change after the route pays for a full one. Repairs made before a route do not survive it reliably: in trial ``cluster-eco-second-setup`` a repair to 36 ps on the extraction after the first route read +29.0 ps after the second, and in trial ``cluster-eco-second-margin`` a repair to 44 ps read +27.1 ps. The stage therefore ends with a repair by threshold swaps alone on the extraction after its last route. A swap keeps the cell's outline and pins, because the kit's threshold flavours differ only in their implant layers, so the routed wires stand and no route follows. In trial ``cluster-eco-final-swap`` seven swaps took setup from +29.0 ps to +40.2 ps with hold unchanged, and the written database differs from the routed one only in those cells' masters.
+
+The tile's detailed route counted no violation where sign-off's routing check found one corner-spacing fault on M3 in run ``release-1.7-dev4``, between a scan-enable net and the stub of a tree net, which carries the clock spacing rule. The stage after the route (``flow/lib/route_fix.tcl``) routes the nets that it lists again with every other wire kept, and with that net listed the check passed in run ``tile-route-fix``. The list names nets of one route. The route repeats exactly at a fixed thread count, so the stage stops when a listed net is missing, and any change upstream of the tile's route means that the routing check must be read again and the list made anew.
+
+The tile's last setup repair is by threshold swaps on the extraction after the route, as in the cluster's ECO. From the same global-route estimate the tile's detailed route gave +20.4 ps in run ``release-1.6.1`` and +11.2 ps in run ``release-1.7-dev``. The swaps took release-1.7-dev4's tile from +5.8 ps after the threshold recovery to +20.4 ps in the same session, and to +25.1 ps once the finishing stage had extracted it again. Where the cells of the limiting path are already SLVT, a swap gains nothing, so the stage's target of 30 ps is not always met.
