@@ -30,6 +30,10 @@ The chains take vertical strips of equal flop count, chain 0 in the west. Each c
 
 Every mode holds ``scan_en`` constant, so the flow's repair leaves its net alone. Stitching therefore buffers it, in groups of 24 pins taken in a location order and level by level up to the pin. The test enables of the 99 clock gates join the 3,442 scan enables in this tree, which has 150 buffers in two levels (run ``closing-5``).
 
+From release 1.7 the spare cells' two scan flip-flops a group are placed before stitching, with scan input, scan enable and clock open, and the stitcher takes them into the chains like any other register: 18 in the tile and 92 in the top (run ``release-1.7-dev4``). The tile's chains then hold 865 flops each, an odd length, so chains 0 and 2 now invert where they did not.
+
+Hold at the scan inputs is repaired on the scan branch alone. The resizer's hold repair buffers every load of the first driver whose hold is short, so a scan input short of hold would put a buffer ahead of its driver's functional loads too. ``repair_scan_hold`` (``flow/lib/scan_hold.tcl``) runs before and after every ``repair_timing -hold`` of both levels. It takes scan branches off hold buffers that also feed other inputs, and puts delay buffers named ``scan_hold_N`` ahead of each scan input short of its margin, each on the free site nearest to that input, while the input's setup in the flow's view keeps its own margin. The tile's scan inputs are repaired to 16 ps, 4 ps above the flow's hold margin, because the extraction read up to 6 ps less hold than the global route's estimate on paths from one flop's QN straight into the next one's scan input (run ``release-1.7-dev``). A scan input has the whole shift period for setup, so these buffers cost no functional path. The project's check ``tests/scan_hold_branch.tcl`` lists any hold buffer whose fan-out reaches both a scan input and a functional input.
+
 Chains
 ------
 
