@@ -109,3 +109,29 @@ proc report_cells {name} {
   close $channel
   puts "$name: $cells cells ($spares spare), [format %.1f $area] um2, SLVT share [format %.3f [expr {double($by_vt(SL)) / $cells}]]"
 }
+
+# A clock pin's source port, traced back through buffers, inverters and clock gates
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set iterm [$inst findITerm $input]
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}

@@ -313,30 +313,6 @@ if {[llength $blocks] == 0} {
 }
 
 # registers and the clock port that each is clocked from
-proc clock_root {iterm} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-    set iterm [$inst findITerm $input]
-    if {$iterm eq "NULL"} {
-      return ""
-    }
-  }
-  return ""
-}
 set registers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
