@@ -321,6 +321,15 @@ met and lets the swaps win the rest back.
 Run release-1.7-dev2 had the setup swaps but the 12 ps scan margin, and
 read the scan inputs from an earlier version of the scan-branch repair.
 
+.. image:: tile_route_spares.png
+   :width: 400
+   :alt: routed tile of release-1.7-dev4 with its nine spare groups outlined in red
+
+The picture is the routed tile of run release-1.7-dev4, written by
+``flow/lib/route_image.py`` with the spare groups of
+``doc/spare_groups_tile.rst`` outlined 2 um outside their boxes (``make
+spare-images`` writes it and the cluster's from the final databases).
+
 Sign-off of release-1.7-dev4's tile
 -----------------------------------
 
