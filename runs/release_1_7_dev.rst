@@ -28,7 +28,7 @@ Runs
    * - release-1.7-dev to release-1.7-dev4
      - the tile with every change of its time, to its final database, 8 threads; dev4 also through ``signoff run`` and the cluster from its views
    * - tile-route-fix
-     - the new stage after the route on release-1.7-dev4's routed tile, then finishing and sign-off's routing, DRC and LVS checks
+     - the new stage after the route on release-1.7-dev4's routed tile, then finishing and sign-off's routing, DRC and LVS checks, at 4 threads
 
 Spare cells
 -----------
@@ -344,8 +344,10 @@ one track beside the end of a tree net's M3 stub. Tree nets carry the
 clock spacing rule, and the router seems not to hold them to the layer's
 corner rule. ``flow/lib/route_fix.tcl`` now routes listed nets again on
 the routed database with every other wire kept. With scan_enable_1_65
-listed, run tile-route-fix passed the routing check and timing stayed at
-+25.1 and +10.3 ps. The route is repeatable at a fixed thread count, so
+listed, run tile-route-fix (the stage of commit 3c4cc96 on
+release-1.7-dev4's routed tile, at 4 threads) ended with 0 router
+violations, passed sign-off's routing, DRC and LVS checks, and timing
+stayed at +25.1 and +10.3 ps. The route is repeatable at a fixed thread count, so
 the stage stops if a listed net is missing. ``record`` fails because the
 README still gives release 1.6.1's cell area. Every other check passed:
 setup +24.7 ps at SS, hold +10.3 ps at FF (a ring register's shadow into
