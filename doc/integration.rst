@@ -512,7 +512,7 @@ The tile's table is from the final database of run ``release-1.7-dev4``. There t
 
 .. include:: spare_groups_tile.rst
 
-The cluster's table follows.
+The cluster's table is from the final database of the same run, whose cluster was built from that tile's views. Its 1,104 spare cells, 120.1 um2, are 2.44% of the top's 4,911 um2 of cell area, and the spare check finds every cell within 27.8 um of a complete group. The plan expected about twenty-five groups and 1% of the top's cells, but the 30 um reach sets the pitch in the 10 um edge strips and the 28 um spine.
 
 .. include:: spare_groups_cluster.rst
 
