@@ -357,18 +357,56 @@ decap in.
 Cluster of release-1.7-dev4
 ---------------------------
 
-The cluster was built from release-1.7-dev4's tile views. At global route
-it read -12.8 ps of setup (TNS -245 ps) and +11.8 ps of hold, against
-+2.0 and +7.5 ps in release 1.6.1. The worst path is an east boundary
-input into its edge stage with three hold buffers on it; the ECO repairs
-setup on the extracted wires after this stage. The register skew rose from
-57.9 to 115.3 ps at SS, with the spare flops of three groups far from any
-register clocked about 55 ps late.
+The cluster was built from release-1.7-dev4's tile views, whose outputs
+are timed at the pin. At global route it read -12.8 ps of setup (TNS -245
+ps) and +11.8 ps of hold, against +2.0 and +7.5 ps in release 1.6.1. The
+worst path is an east boundary input into its edge stage with three hold
+buffers on it. The register skew rose from 57.9 to 115.3 ps at SS, with
+the spare flip-flops of four groups far from any register clocked up to
+34 ps late at SS and 62 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster ECO
+     - release-1.6.1
+     - release-1.7-dev4
+   * - routed, before the ECO
+     - -10.2 ps setup, -7.8 ps hold
+     - -33.2 ps setup, -18.2 ps hold
+   * - control branches from the mean, routed
+     - -48.1 to -55.8 ps
+     - -67.9 to -72.6 ps
+   * - after the first ECO route
+     - +13.2, +10.0 ps
+     - +4.4, +14.2 ps
+   * - after the last route
+     - +29.0, +13.6 ps
+     - +0.5, +13.7 ps
+   * - after the final threshold swaps
+     - +40.2 ps (7 swaps)
+     - +21.2 ps (16 swaps)
+   * - final cells, spare cells
+     - 33,999, none
+     - 35,776, 1,104
+
+The column-0 control branch, tuned with three delay buffers to 38.3 ps
+ahead of the mean, left -7.8 ps on its own registers' paths, and the
+limiting path at the end is the channel enable of column 0 into tile r0c0
+(``u_power_seq.channel_open[4]``), which the final swaps took to +21.2 ps.
+Why the control branches came out about 17 ps earlier than in release
+1.6.1 was not found: the spare flops on the top's leaf nets and the tile
+views timed at the pin both changed since. On the final databases the spare
+check passed at both levels (top: 46 groups, 1,104 spares, 2.44% of the
+top's cell area, worst reach 27.8 um) and the scan-input hold check found
+no shared buffer at either level.
+
+.. image:: cluster_route_spares.png
+   :width: 550
+   :alt: routed cluster of release-1.7-dev4 with its 46 spare groups outlined in red
 
 Not done
 --------
 
-No clean run of release 1.7 was made, and no figure here is signed off.
-The cluster of release-1.7-dev4 had not finished its ECO when this record
-was written. The tile's routing fix was run on the development database
+No clean run of release 1.7 was made, and no figure here is signed off. The tile's routing fix was run on the development database
 only. The decap trial did not include the cluster's ECO.
