@@ -395,8 +395,12 @@ ahead of the mean, left -7.8 ps on its own registers' paths, and the
 limiting path at the end is the channel enable of column 0 into tile r0c0
 (``u_power_seq.channel_open[4]``), which the final swaps took to +21.2 ps.
 Why the control branches came out about 17 ps earlier than in release
-1.6.1 was not found: the spare flops on the top's leaf nets and the tile
-views timed at the pin both changed since. On the final databases the spare
+1.6.1 was not found. Decap is not the cause: extracted after their routes,
+the tops of trials cluster-decap-none and cluster-decap-half, which have
+no spares, put ``u_power_seq.channel_open[4]`` 48.0 and 47.9 ps ahead of
+the mean at SS. The spare flops on the top's leaf nets, the scan-branch
+hold repair and the tile views timed at the pin all changed since, and
+each remains to be tried alone. On the final databases the spare
 check passed at both levels (top: 46 groups, 1,104 spares, 2.44% of the
 top's cell area, worst reach 27.8 um) and the scan-input hold check found
 no shared buffer at either level.
