@@ -405,6 +405,27 @@ check passed at both levels (top: 46 groups, 1,104 spares, 2.44% of the
 top's cell area, worst reach 27.8 um) and the scan-input hold check found
 no shared buffer at either level.
 
+Sign-off of that cluster, with the tile views of release-1.7-dev4 and that
+tile's report (which failed on its routing fault), passed 28 checks.
+
+.. code-block:: text
+
+   SIGNOFF FAIL cluster (not signed off): 28 passed; failed: clocks, levels, record
+   fail slew/func/TT: 201.61 ps (at most 60), spare_20_flop_1/CLK; 14 of 5244 pins over
+   fail tile: build/signoff/tile-dev/report.json says FAIL
+   fail cell_area_um2: 4911.3, recorded as 4730.4 (within 94.6)
+
+The clock slew is the spare flip-flops of the groups far from any register.
+The tree puts each on the leaf net of its nearest register, which for
+groups 15 to 17 and 20 lies about 100 um away, so that leaf drives a long
+wire and the spare clock pins see up to 202 ps of slew against 60 ps. Those
+groups need a clock buffer of their own at the leaf, or a branch of the
+tree, which was not tried. ``levels`` fails because the tile's report did,
+and ``record`` because the README still gives release 1.6.1's cell area and
+wire length. Everything else passed: setup +21.2 ps at SS, hold +13.7 ps at
+FF, port skew 39.4 ps, IR 1.09%, 103.5 mW, DRC and LVS with 49,591 decap
+cells in the top.
+
 .. image:: cluster_route_spares.png
    :width: 550
    :alt: routed cluster of release-1.7-dev4 with its 46 spare groups outlined in red
