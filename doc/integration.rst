@@ -575,7 +575,7 @@ Decap cells of the level's first threshold flavour, ``DECAPx10`` down to ``DECAP
 Open items
 ----------
 
-Release 1.7, with spare cells, decap, output arcs timed at the pin and scan-input hold repaired on the scan branch, has not been built from a clean clone. Its figures in these notes come from the development runs of ``runs/release_1_7_dev.rst`` and are not signed off: in run ``release-1.7-dev4`` the tile gave setup +24.7 ps at SS and hold +10.3 ps at FF at sign-off, with one routing fault that the stage after the route now mends, and the cluster gave +21.2 ps and +13.7 ps but failed its clock slew limit at the spare flip-flops of four groups far from any register. The signed-off release remains 1.6.1, whose layout has no spare cells and no decap.
+Release 1.7, with spare cells, decap, output arcs timed at the pin and scan-input hold repaired on the scan branch, has not been built from a clean clone. Its figures in these notes come from the development runs of ``runs/release_1_7_dev.rst`` and are not signed off: in run ``release-1.7-dev4`` the tile gave setup +24.7 ps at SS and hold +10.3 ps at FF at sign-off, with one routing fault that the stage after the route now mends, and the cluster gave +21.2 ps and +13.7 ps but failed its clock slew limit at 14 clock pins, the worst at a spare flip-flop far from any register. The signed-off release remains 1.6.1, whose layout has no spare cells and no decap.
 
 Both levels are signed off from run ``release-1.6.1``, one ``make signoff`` on a clean clone of commit 1488423 in which both levels gave ``SIGNOFF PASS`` and every project check passed (``runs/release_1_6_1.rst``). ``make handoff`` collected the views from that build, both read-back checks pass, and both levels pass ``signoff run --release`` there (release 1.6.1). The cluster's setup at SS is +40.4 ps, in ``func`` and ``off`` alike, on the loader's ``done`` register into the sequencer's reset of tile r1c3. Flat hold at FF is +8.6 ps inside tile r0c1, and +16.8 ps on the worst path through a tile output. Release 1.6 (run ``release-1.6``) came from the same flow but for the cluster's ECO, and had +11.1 ps of setup at the cluster. Release 1.5 and its views, with one timing model a corner, come from run ``closing-5``, release 1.4 from run ``closing-4``, whose cluster differs only in its ECO, release 1.3 from run ``closing-3``, whose cluster's last stages were made again after its first sign-off, and release 1.2 from run ``closing-2``, built from the RTL before the commit clearing below. The views of release 1.0 come from run ``release-1.0``, whose cluster missed setup inside the top. Those paths touch no port of the cluster, so its models do not show them.
 

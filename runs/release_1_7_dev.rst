@@ -415,12 +415,13 @@ tile's report (which failed on its routing fault), passed 28 checks.
    fail tile: build/signoff/tile-dev/report.json says FAIL
    fail cell_area_um2: 4911.3, recorded as 4730.4 (within 94.6)
 
-The clock slew is the spare flip-flops of the groups far from any register.
-The tree puts each on the leaf net of its nearest register, which for
-groups 15 to 17 and 20 lies about 100 um away, so that leaf drives a long
-wire and the spare clock pins see up to 202 ps of slew against 60 ps. Those
-groups need a clock buffer of their own at the leaf, or a branch of the
-tree, which was not tried. ``levels`` fails because the tile's report did,
+The worst clock slew is at a spare flip-flop far from any register. The
+tree puts each spare flip-flop on the leaf net of its nearest register,
+which for the groups along the spine and in the east strip can lie 100 um
+away, so that leaf drives a long wire. The 14 pins over the limit were not
+listed one by one here; the latest clocked sinks of the top are the spare
+flip-flops of groups 15 to 20 and 45. Such groups need a clock buffer of
+their own at the leaf, or a branch of the tree, which was not tried. ``levels`` fails because the tile's report did,
 and ``record`` because the README still gives release 1.6.1's cell area and
 wire length. Everything else passed: setup +21.2 ps at SS, hold +13.7 ps at
 FF, port skew 39.4 ps, IR 1.09%, 103.5 mW, DRC and LVS with 49,591 decap
