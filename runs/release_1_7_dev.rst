@@ -421,7 +421,13 @@ which for the groups along the spine and in the east strip can lie 100 um
 away, so that leaf drives a long wire. The 14 pins over the limit were not
 listed one by one here; the latest clocked sinks of the top are the spare
 flip-flops of groups 15 to 20 and 45. Such groups need a clock buffer of
-their own at the leaf, or a branch of the tree, which was not tried. ``levels`` fails because the tile's report did,
+their own or a branch of the tree. A clock buffer beside each group whose
+clock pins read over 40 ps on the placement estimate was tried in a scratch
+session on release-1.7-dev4's tree database. On the north leaf net
+``clknet_6_35__leaf_clock_north`` the spare clock pin of group 18 went from
+202.6 to 20.9 ps, but the new buffers on the spine's leaf nets read no
+arrival at their inputs, and their groups kept their old slew (group 17 at
+84.4 ps). That was not explained, and the change did not land. ``levels`` fails because the tile's report did,
 and ``record`` because the README still gives release 1.6.1's cell area and
 wire length. Everything else passed: setup +21.2 ps at SS, hold +13.7 ps at
 FF, port skew 39.4 ps, IR 1.09%, 103.5 mW, DRC and LVS with 49,591 decap
