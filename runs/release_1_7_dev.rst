@@ -427,7 +427,7 @@ session on release-1.7-dev4's tree database. On the north leaf net
 ``clknet_6_35__leaf_clock_north`` the spare clock pin of group 18 went from
 202.6 to 20.9 ps, but the new buffers on the spine's leaf nets read no
 arrival at their inputs, and their groups kept their old slew (group 17 at
-84.4 ps). That was not explained, and the change did not land. ``levels`` fails because the tile's report did,
+84.4 ps). That was not explained, and the change did not land. The miss stands in ``signoff/pending`` under ``cluster:clocks:slew/*/TT``; a clocks-only sign-off of that cluster read it as open. ``levels`` fails because the tile's report did,
 and ``record`` because the README still gives release 1.6.1's cell area and
 wire length. Everything else passed: setup +21.2 ps at SS, hold +13.7 ps at
 FF, port skew 39.4 ps, IR 1.09%, 103.5 mW, DRC and LVS with 49,591 decap
