@@ -506,7 +506,7 @@ Placement
 
 Every standard cell of a level lies within 30 um of a complete group, measured from the cell's centre to the nearest point of the group's box, Manhattan. The tile has nine groups on a 3 x 3 grid over its core, numbered by rows from the south-west, so group 3r + c is in grid row r, counted from the south, and column c, counted from the west. The cluster's flow places 46 groups. They are numbered along the south strip first, then along the spine, along the north strip, in the west region and in the east strip, and last one per tile row in each channel between tile columns, level with the link pins. Tile row 0 is the top row (``u_tile_r0c0`` to ``u_tile_r0c3``). A grid point that falls in the keep-out gives way to a group at each side of it, and no group lies in the keep-out or under a tile.
 
-The tables below give each group's box in um from the south-west corner of the die and the net that clocks its two flip-flops, traced back to its port. After the clock tree it is a leaf net of the ``clk`` tree. The tile's tree takes the spare flip-flops as sinks, and the cluster's puts each on the leaf net of its nearest register. Where a group's two flip-flops are on different leaf nets, both are named. ``make spare-tables`` writes the tables from each level's final database with ``doc/spare_groups.tcl``.
+The tables below give each group's box in um from the south-west corner of the die and the net that clocks its two flip-flops, traced back to its port. After the clock tree it is a leaf net of the ``clk`` tree. The tile's tree takes the spare flip-flops as sinks. In the cluster about half the groups lie 24 to 132 um from any leaf buffer of the tree, so the spare flip-flops have a branch of their own, a trunk of buffers that halves the groups across the wider side of their spread until each group has a buffer beside it driving its two flip-flops. The branch is brought to the mean arrival like the others. Where a group's two flip-flops are on different leaf nets, both are named. ``make spare-tables`` writes the tables from each level's final database with ``doc/spare_groups.tcl``.
 
 The tile's table is from the final database of run ``release-1.7-dev4``. There the 216 spare cells, 23.5 um2, are 0.73% of the tile's 29,663 cells and 0.60% of its 3,940.4 um2 of cell area (taps, filler and decap aside), and the project's spare check finds every cell within 26.5 um of a complete group.
 

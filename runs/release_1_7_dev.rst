@@ -427,7 +427,7 @@ session on release-1.7-dev4's tree database. On the north leaf net
 ``clknet_6_35__leaf_clock_north`` the spare clock pin of group 18 went from
 202.6 to 20.9 ps, but the new buffers on the spine's leaf nets read no
 arrival at their inputs, and their groups kept their old slew (group 17 at
-84.4 ps). That was not explained, and the change did not land. The miss stands in ``signoff/pending`` under ``cluster:clocks:slew/*/TT``; a clocks-only sign-off of that cluster read it as open. ``levels`` fails because the tile's report did,
+84.4 ps). The change did not land. The miss stood in ``signoff/pending`` under ``cluster:clocks:slew/*/TT``, and a clocks-only sign-off of that cluster read it as open. ``levels`` fails because the tile's report did,
 and ``record`` because the README still gives release 1.6.1's cell area and
 wire length. Everything else passed: setup +21.2 ps at SS, hold +13.7 ps at
 FF, port skew 39.4 ps, IR 1.09%, 103.5 mW, DRC and LVS with 49,591 decap
@@ -436,6 +436,72 @@ cells in the top.
 .. image:: cluster_route_spares.png
    :width: 550
    :alt: routed cluster of release-1.7-dev4 with its 46 spare groups outlined in red
+
+Spare clock trunk
+-----------------
+
+Loaded afresh, the scratch session's database showed the buffer of group 14
+working (39.6 ps at its input, 14.0 ps at its flip-flops). Groups 15 to 19
+and 45 had been given no buffer, since their pins read under 40 ps in that
+session, and they read 66 to 194 ps once the database was loaded again. Why
+the session's reading differed was not found. The distances show the cause
+plainly: on release-1.7-dev4's tree database, 25 of the 46 groups lie 24 to
+132 um from the nearest leaf buffer of any branch, most of them along the
+spine east of x = 200 um, in the channels and at the strips' ends.
+
+Two ways of clocking the spares were tried on the placed top of
+release-1.7-dev4 (run ``cluster-spare-branch`` and run
+``cluster-spare-trunk``, 6 threads each), each read on its tree database
+with a placement estimate:
+
+* The spares as the sinks of a branch of their own, built by the tree
+  builder. The branch came out at 394.1 ps and was balanced to the mean,
+  but the builder served the sparse groups by leaf nets that reach two or
+  three groups each.
+* The spares on a trunk built like the tiles' trunk, halving the groups
+  across the wider side of their spread, each half branching at its group
+  nearest the half's centre, so that every group ends at a BUFx12 of its
+  own. This is what ``flow/cluster/cts.tcl`` now does.
+
+.. code-block:: text
+
+   cts: 91 trunk buffers for 46 spare groups, 0 moved off a tile or the keep-out
+   cts_built: branch arrivals at slow (ps): tiles 701.5, ..., spares 514.8, ...
+   4_cts: branch arrivals at slow (ps): tiles 723.4, ..., spares 731.0, ...
+   4_cts: WNS -2.0 ps, TNS -8.8 ps, hold 12.0 ps (func, worst of both corners)
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare clocks
+     - worst spare clock pin slew
+     - pins over 60 ps
+     - tree stage WNS, hold
+   * - leaf net of the nearest register (release-1.7-dev4)
+     - 201.6 ps at TT in sign-off
+     - 14
+     - -0.1 ps, 11.9 ps
+   * - branch of the tree builder (cluster-spare-branch)
+     - 186.5 ps
+     - 72
+     - 0.0 ps, 11.7 ps
+   * - trunk (cluster-spare-trunk)
+     - 20.0 ps
+     - 0
+     - -2.0 ps, 12.0 ps
+
+The two trial figures are the worst of the slow corner's rise and fall on
+the placement estimate, not sign-off's TT on extracted wires. On the trunk
+the worst input slew of a trunk buffer is 137.3 ps at SS (the tiles' trunk
+gives 91.3 ps), within the 320 ps limit, and sign-off's clock slew counts
+register clock pins only. The trunk is not balanced on wire length, so its
+spare flip-flops arrive from 701.4 to 835.7 ps at SS against a branch mean
+of 731.0 ps, and the top's register skew at SS is 126.8 ps (122.7 ps with
+the tree builder's branch).
+The late spares make the scan hold repair at the tree stage start from
+-27.5 ps at ``spare_11_flop_0/SI``, which it repaired. The spare flip-flops
+are not on port paths in ``func`` or ``off``, and sign-off's port
+registers stayed within 18.0 ps of the mean.
 
 Not done
 --------

@@ -104,3 +104,5 @@ release-1.7-dev4,2026-12-26,cluster,5_1_grt,-12.8,-245.3,11.8,0,,,33949
 cluster-spares-place,2026-12-26,cluster,3_place,17.7,,,,,,
 cluster-spares-place,2026-12-26,cluster,4_cts,-2.2,,11.8,,,,
 release-1.7-dev4,2026-12-26,cluster,6_final,21.2,0.0,13.7,0,0,,35776
+cluster-spare-branch,2026-12-27,cluster,4_cts,0.0,0.0,11.7,,,,32406
+cluster-spare-trunk,2026-12-27,cluster,4_cts,-2.0,-8.8,12.0,,,,32524

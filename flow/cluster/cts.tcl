@@ -111,38 +111,16 @@ proc tile_control {inst} {
 # scan inputs, and a dont_touch flop refuses both (ODB-0369, ODB-0370,
 # RSZ-3009), so the flops are free from here until the finishing stage.
 # Being fixed, and of SDF* masters, which are dont_use, they are neither
-# moved nor resized meanwhile. Built as sinks of the branch trees, the spare
-# flops along the spine and in the channels, sparse and far apart, drew leaf
-# nets that clocked them up to 111 ps after the mean, so they are left out
-# of the branches and the tree and join the leaf net of the nearest register
-# on their port once the tree is built.
-set spare_neighbours [dict create]
+# moved nor resized meanwhile. They get a branch of their own below.
 foreach inst [$block getInsts] {
-  if {![string match spare_*_flop_* [$inst getName]]} continue
-  $inst setDoNotTouch 0
-  set clock [$inst findITerm CLK]
-  set port_net [$clock getNet]
-  lassign [$inst getLocation] x y
-  set nearest {}
-  foreach iterm [$port_net getITerms] {
-    set register [$iterm getInst]
-    if {[string match spare_* [$register getName]] || ![regexp {^(DFF|SDF)} [[$register getMaster] getName]] || [tile_control $register] >= 0} continue
-    lassign [$register getLocation] register_x register_y
-    set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
-    if {$nearest eq {} || $distance < [lindex $nearest 0]} {
-      set nearest [list $distance $register]
-    }
+  if {[string match spare_*_flop_* [$inst getName]]} {
+    $inst setDoNotTouch 0
   }
-  if {$nearest eq {}} {
-    error "cts: no register shares [$port_net getName] with [$inst getName]"
-  }
-  dict set spare_neighbours $inst [lindex $nearest 1]
-  $clock disconnect
 }
 
 set port_box [[$block findBTerm $clock_port] getBBox]
 set root_master [$db findMaster $clock_root_buffer]
-set branches {tiles west north south east spine controls}
+set branches {tiles west north south east spine controls spares}
 foreach branch $branches {
   set root($branch) [odb::dbInst_create $block $root_master clock_${branch}_root]
   place_near $root($branch) [$port_box xMax] [$port_box yMin]
@@ -157,6 +135,8 @@ foreach iterm [$clock_net getITerms] {
   if {$inst in $roots} continue
   if {$inst in $tile_gates} {
     set branch tiles
+  } elseif {[string match spare_*_flop_* [$inst getName]]} {
+    set branch spares
   } elseif {[tile_control $inst] >= 0} {
     set branch controls
   } else {
@@ -185,14 +165,39 @@ set branches [lmap branch $branches {expr {$sinks($branch) ? $branch : [continue
 # tile's control registers are moved to its clock gate.
 set dbu [$block getDbUnitsPerMicron]
 set trunk_master [$db findMaster $clock_root_buffer]
+set trunk_prefix clock_tiles_trunk
 set trunk_count 0
 
+# A trunk buffer that would stand on a tile or in the keep-out goes just
+# outside the nearest edge.
+set obstacles [lmap blockage [$block getBlockages] {$blockage getBBox}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend obstacles [$inst getBBox]
+  }
+}
+set obstacle_moves 0
+
+proc outside_obstacles {x y} {
+  global obstacles obstacle_moves dbu
+  foreach box $obstacles {
+    if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+    set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $dbu}] $y] \
+                    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $dbu}] $y] \
+                    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $dbu}]] \
+                    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $dbu}]]]
+    lassign [lindex [lsort -real -index 0 $edges] 0] distance x y
+    incr obstacle_moves
+  }
+  list $x $y
+}
+
 proc trunk_buffer {x y input} {
-  global block trunk_master trunk_count
-  set buffer [odb::dbInst_create $block $trunk_master clock_tiles_trunk_$trunk_count]
-  place_near $buffer [expr {round($x)}] [expr {round($y)}]
+  global block trunk_master trunk_count trunk_prefix
+  set buffer [odb::dbInst_create $block $trunk_master ${trunk_prefix}_$trunk_count]
+  place_near $buffer {*}[outside_obstacles [expr {round($x)}] [expr {round($y)}]]
   [$buffer findITerm A] connect $input
-  set net [odb::dbNet_create $block clock_tiles_trunk_net_$trunk_count]
+  set net [odb::dbNet_create $block ${trunk_prefix}_net_$trunk_count]
   [$buffer findITerm Y] connect $net
   incr trunk_count
   return $net
@@ -273,21 +278,60 @@ for {set column 0} {$column < 4} {incr column} {
 }
 lassign [$root(tiles) getLocation] x0 y0
 trunk_tree $branch_net(tiles) $x0 $y0 $taps
-puts "cts: $trunk_count trunk buffers for the tile clock gates"
+puts "cts: $trunk_count trunk buffers for the tile clock gates, $obstacle_moves moved off a tile or the keep-out"
+
+# The spare flops' branch is a trunk too. Half the groups lie 24 to 132 um
+# from any leaf buffer of the region branches, and both those branches and
+# a tree of their own served them by long leaf nets, with clock slews up to
+# 200 ps.
+# The groups are halved across the wider side of their spread until one is
+# left, each half branching at its group nearest the half's centre, so
+# every group ends at a buffer of its own beside it.
+proc spare_tree {input x0 y0 taps} {
+  set xs [lmap tap $taps {lindex $tap 0}]
+  set ys [lmap tap $taps {lindex $tap 1}]
+  set x_centre [expr {[tcl::mathop::+ {*}$xs] / double([llength $taps])}]
+  set y_centre [expr {[tcl::mathop::+ {*}$ys] / double([llength $taps])}]
+  set distances [lmap tap $taps {list [expr {abs([lindex $tap 0] - $x_centre) + abs([lindex $tap 1] - $y_centre)}] $tap}]
+  lassign [lindex [lsort -real -index 0 $distances] 0 1] x y
+  set net [trunk_wire $input $x0 $y0 $x $y]
+  if {[llength $taps] == 1} {
+    foreach iterm [lindex $taps 0 2] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    return
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set taps [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $taps]
+  set half [expr {[llength $taps] / 2}]
+  spare_tree $net $x $y [lrange $taps 0 [expr {$half - 1}]]
+  spare_tree $net $x $y [lrange $taps $half end]
+}
+
+set spare_sinks [dict create]
+foreach iterm [$branch_net(spares) getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  dict lappend spare_sinks [lindex [split [[$iterm getInst] getName] _] 1] $iterm
+}
+set spare_taps [lmap {group flops} $spare_sinks {concat [[[lindex $flops 0] getInst] getLocation] [list $flops]}]
+set trunk_prefix clock_spares_trunk
+set trunk_count 0
+lassign [$root(spares) getLocation] x0 y0
+set obstacle_moves 0
+spare_tree $branch_net(spares) $x0 $y0 $spare_taps
+puts "cts: $trunk_count trunk buffers for [llength $spare_taps] spare groups, $obstacle_moves moved off a tile or the keep-out"
 
 # The other branches are built without sink clustering, as in the tile. The
 # nets behind the tile clock gates each drive one tile pin and need no tree.
 set_wire_rc -clock -layer $clock_wire_layer
 repair_clock_inverters
 set pclk_net [[[$block findBTerm pclk] getNet] getName]
-set tree_branches [lmap branch $branches {expr {$branch eq "tiles" || [string match controls_* $branch] ? [continue] : "clock_$branch"}}]
+set tree_branches [lmap branch $branches {expr {$branch in {tiles spares} || [string match controls_* $branch] ? [continue] : "clock_$branch"}}]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -clk_nets [concat $tree_branches $pclk_net] \
   -repair_clock_nets -apply_ndr none
-dict for {spare register} $spare_neighbours {
-  [$spare findITerm CLK] connect [[$register findITerm CLK] getNet]
-}
-puts "cts: [dict size $spare_neighbours] spare flops on the leaf nets of their nearest registers"
 release_regions
 detailed_placement
 
@@ -336,8 +380,8 @@ proc report_branches {stage} {
 # until the tile is routed.
 set balanced [expr {$insertion(slow) > 0 ? $branches : [lrange $branches 1 end]}]
 # The control registers hang behind the tiles' trunk, so any delay added to
-# the tiles moves them too. They are balanced once the other branches have
-# settled, and never set the target.
+# the tiles moves them too. They and the spare flops are balanced once the
+# other branches have settled, and never set the target.
 proc balance_coarse {branches leading} {
   global root clock_delay_step clock_delay_limit
   for {set round 0} {$round < 4} {incr round} {
@@ -355,8 +399,8 @@ proc balance_coarse {branches leading} {
     estimate_parasitics -placement
   }
 }
-set leading [lmap branch $balanced {expr {[string match controls_* $branch] ? [continue] : $branch}}]
-set following [lmap branch $balanced {expr {[string match controls_* $branch] ? $branch : [continue]}}]
+set leading [lmap branch $balanced {expr {[string match controls_* $branch] || $branch eq "spares" ? [continue] : $branch}}]
+set following [lmap branch $balanced {expr {[string match controls_* $branch] || $branch eq "spares" ? $branch : [continue]}}]
 report_branches cts_built
 balance_coarse $leading $leading
 balance_coarse $following $leading
