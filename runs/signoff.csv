@@ -15,15 +15,15 @@ cluster,timed_endpoints,35799
 cluster,wire_length_um,240421
 tile,bench_cycles,3149
 tile,bench_words_per_cycle,5
-tile,cell_area_um2,3852.74
+tile,cell_area_um2,3940.41
 tile,core_area_um2,7141.94
 tile,die_area_um2,7343.8
 tile,excepted_endpoints,0
 tile,exceptions,8
-tile,hold_slack_ns,0.008642
+tile,hold_slack_ns,0.010263
 tile,period_ns,1
-tile,power_mw,10.8242
-tile,setup_slack_ns,0.021321
+tile,power_mw,10.9043
+tile,setup_slack_ns,0.024727
 tile,synth_cells,26345
-tile,timed_endpoints,21459
-tile,wire_length_um,160028
+tile,timed_endpoints,21513
+tile,wire_length_um,161660
