@@ -1,18 +1,18 @@
 name,figure,value
 cluster,bench_boundary_words_per_cycle,12
-cluster,cell_area_um2,4730.42
+cluster,cell_area_um2,4933.07
 cluster,core_area_um2,88050.2
 cluster,die_area_um2,89304.6
 cluster,excepted_endpoints,682
 cluster,exceptions,16
-cluster,hold_slack_ns,0.008257
+cluster,hold_slack_ns,0.014769
 cluster,max_delays_ns,1
 cluster,period_ns,1
-cluster,power_mw,102.576
-cluster,setup_slack_ns,0.027076
+cluster,power_mw,104.277
+cluster,setup_slack_ns,0.026026
 cluster,synth_cells,31045
-cluster,timed_endpoints,35799
-cluster,wire_length_um,240421
+cluster,timed_endpoints,36075
+cluster,wire_length_um,247640
 tile,bench_cycles,3149
 tile,bench_words_per_cycle,5
 tile,cell_area_um2,3940.41
