@@ -164,17 +164,17 @@ The plan's section on ECO readiness and decoupling was reviewed against the requ
      - A spare flip-flop with its clock pin tied is an unclocked register, so the constraint check fails in every mode at both levels.
      - high
      - Spare flip-flops are clocked from the level's ``clk`` tree, and only their data input is tied.
-     - sign-off's ``constrained`` check on a placed tile with spares (run ``tile-spares-place``, early run) and on the routed levels (sign-off of both levels)
+     - sign-off's ``constrained`` check on a placed tile with spares (run ``tile-spares-place``, early run) and on the routed levels (sign-off of both levels in run ``release-1.7``)
    * - E2
      - A flip-flop that is never clocked stays unknown in the four-state simulation, which breaks its rules for always-on registers and for tile registers before the channel enable opens.
      - high
      - With the clock of E1 and a tied data input, each spare loads a known value in reset. The isolation simulation covers the spares with no exclusion.
-     - four-state isolation simulation of the final netlists (``make checks``)
+     - four-state isolation simulation of the final netlists (``make checks``; run ``release-1.7``: no unknown over 7,434 isolated cycles, 5,244 top and 3,460 tile registers)
    * - E3
      - Spares added after stitching are on no chain, so the floorplan and shift checks count more scan flip-flops than the chains hold. Added before stitching with a tied scan input, they stop the stitcher.
      - high
      - Spares are added after global placement and before stitching, with scan input, scan enable and clock left to the stitcher and the tree.
-     - shift simulation through every chain of both levels and the floorplan checks' chain counts (``make checks``, and CI on the placed levels)
+     - shift simulation through every chain of both levels and the floorplan checks' chain counts (``make checks``, and CI on the placed levels; run ``release-1.7``: 40 chains of 32,918 flip-flops)
    * - E4
      - The east-west clamps sit in the channels between tile columns. The middle of a channel is about 43 um from both the spine and the north strip, so without a group there a fix to such a clamp has no spare within 30 um.
      - medium

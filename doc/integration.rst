@@ -306,21 +306,21 @@ Scan
      - run
    * - 4t + i (0 to 31)
      - ``clk``
-     - 860 for i = 0 and 2, 861 for i = 1 and 3
+     - 865
      - chain i of tile t (t = 4R + C for ``u_tile_rRcC``)
-     - ``release-1.6.1``
+     - ``release-1.7``
    * - 32 to 38
      - ``clk``
-     - 722 (32 and 35) or 723 (33, 34, 36, 37 and 38)
+     - 735 (32) or 736 (33 to 38)
      - the top's ``clk`` registers
-     - ``release-1.6.1``
+     - ``release-1.7``
    * - 39
      - ``pclk``
      - 87
      - the top's ``pclk`` registers
-     - ``release-1.6.1``
+     - ``release-1.7``
 
-The 40 chains hold 32,682 scan flip-flops. The project's shift check passed through all 40 at the cluster's pins on the netlist of run ``release-1.6.1``. The tile chains reach the tiles from the cluster's pins and return through the ring clamps.
+The 40 chains hold 32,918 scan flip-flops, the 236 spare flip-flops of the tiles and the top among them (release 1.6.1 had 32,682). The project's shift check passed through all 40 at the cluster's pins on the netlist of run ``release-1.7``. The tile chains reach the tiles from the cluster's pins and return through the ring clamps.
 
 Keep-out
 --------
@@ -508,11 +508,11 @@ Every standard cell of a level lies within 30 um of a complete group, measured f
 
 The tables below give each group's box in um from the south-west corner of the die and the net that clocks its two flip-flops, traced back to its port. After the clock tree it is a leaf net of the ``clk`` tree. The tile's tree takes the spare flip-flops as sinks. In the cluster about half the groups lie 24 to 132 um from any leaf buffer of the tree, so the spare flip-flops have a branch of their own, a trunk of buffers that halves the groups across the wider side of their spread until each group has a buffer beside it driving its two flip-flops. The branch is brought to the mean arrival like the others. Where a group's two flip-flops are on different leaf nets, both are named. ``make spare-tables`` writes the tables from each level's final database with ``doc/spare_groups.tcl``.
 
-The tile's table is from the final database of run ``release-1.7-dev4``. There the 216 spare cells, 23.5 um2, are 0.73% of the tile's 29,663 cells and 0.60% of its 3,940.4 um2 of cell area (taps, filler and decap aside), and the project's spare check finds every cell within 26.5 um of a complete group.
+The tile's table is from the final database of run ``release-1.7``. There the 216 spare cells, 23.5 um2, are 0.73% of the tile's 29,663 cells and 0.60% of its 3,940.4 um2 of cell area (taps, filler and decap aside), and the project's spare check finds every cell within 26.5 um of a complete group.
 
 .. include:: spare_groups_tile.rst
 
-The cluster's table is from the final database of the same run, whose cluster was built from that tile's views. Its 1,104 spare cells, 120.1 um2, are 2.44% of the top's 4,911 um2 of cell area, and the spare check finds every cell within 27.8 um of a complete group. The plan expected about twenty-five groups and 1% of the top's cells, but the 30 um reach sets the pitch in the 10 um edge strips and the 28 um spine.
+The cluster's table is from the final database of the same run. Its 1,104 spare cells, 120.1 um2, are 2.43% of the top's 4,933 um2 of cell area, and the spare check finds every cell within 27.6 um of a complete group. The plan expected about twenty-five groups and 1% of the top's cells, but the 30 um reach sets the pitch in the 10 um edge strips and the 28 um spine.
 
 .. include:: spare_groups_cluster.rst
 
@@ -575,8 +575,6 @@ Decap cells of the level's first threshold flavour, ``DECAPx10`` down to ``DECAP
 Open items
 ----------
 
-Release 1.7, with spare cells, decap, output arcs timed at the pin and scan-input hold repaired on the scan branch, has not been built from a clean clone. Its figures in these notes come from the development runs of ``runs/release_1_7_dev.rst`` and are not signed off: in run ``release-1.7-dev4`` the tile gave setup +24.7 ps at SS and hold +10.3 ps at FF at sign-off, with one routing fault that the stage after the route now mends, and the cluster gave +21.2 ps and +13.7 ps but failed its clock slew limit at 14 clock pins, the worst at a spare flip-flop far from any register. The signed-off release remains 1.6.1, whose layout has no spare cells and no decap.
-
-Both levels are signed off from run ``release-1.6.1``, one ``make signoff`` on a clean clone of commit 1488423 in which both levels gave ``SIGNOFF PASS`` and every project check passed (``runs/release_1_6_1.rst``). ``make handoff`` collected the views from that build, both read-back checks pass, and both levels pass ``signoff run --release`` there (release 1.6.1). The cluster's setup at SS is +40.4 ps, in ``func`` and ``off`` alike, on the loader's ``done`` register into the sequencer's reset of tile r1c3. Flat hold at FF is +8.6 ps inside tile r0c1, and +16.8 ps on the worst path through a tile output. Release 1.6 (run ``release-1.6``) came from the same flow but for the cluster's ECO, and had +11.1 ps of setup at the cluster. Release 1.5 and its views, with one timing model a corner, come from run ``closing-5``, release 1.4 from run ``closing-4``, whose cluster differs only in its ECO, release 1.3 from run ``closing-3``, whose cluster's last stages were made again after its first sign-off, and release 1.2 from run ``closing-2``, built from the RTL before the commit clearing below. The views of release 1.0 come from run ``release-1.0``, whose cluster missed setup inside the top. Those paths touch no port of the cluster, so its models do not show them.
+Both levels are signed off from run ``release-1.7``, one ``make signoff`` on a clean clone whose flow is that of commit aed0ad8 (``runs/release_1_7.rst``). Both levels gave ``SIGNOFF PASS`` once ``--record`` runs on that build had renewed the recorded figures, which the spare cells had moved, every project check passed, both levels pass ``signoff run --release`` there, and ``make handoff`` collected the views from that build. The cluster's setup at SS is +26.0 ps in ``func``, on the channel enable of column 0 into tile r0c0, and +40.7 ps in ``off``. Flat setup at SS is +33.7 ps and flat hold at FF +10.3 ps, inside a tile. Figures not read again in release 1.7 keep their runs' names: the outline, pins, grids and bump map did not change. Release 1.6.1 (run ``release-1.6.1``) has no spare cells and no decap, and its models leave out the wire from an output's driving cell to its pin; its cluster had +40.4 ps of setup. Release 1.6 (run ``release-1.6``) came from the same flow but for the cluster's ECO, and had +11.1 ps of setup at the cluster. Release 1.5 and its views, with one timing model a corner, come from run ``closing-5``, release 1.4 from run ``closing-4``, whose cluster differs only in its ECO, release 1.3 from run ``closing-3``, whose cluster's last stages were made again after its first sign-off, and release 1.2 from run ``closing-2``, built from the RTL before the commit clearing below. The views of release 1.0 come from run ``release-1.0``, whose cluster missed setup inside the top. Those paths touch no port of the cluster, so its models do not show them.
 
 A commit clears the tile's retiming bank and output registers and drops its input readies for one cycle (Interface specification, section Configuration). The cluster commits only just out of reset, where those registers are already clear, so the clearing changes nothing that the cluster does.

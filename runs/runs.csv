@@ -106,3 +106,8 @@ cluster-spares-place,2026-12-26,cluster,4_cts,-2.2,,11.8,,,,
 release-1.7-dev4,2026-12-26,cluster,6_final,21.2,0.0,13.7,0,0,,35776
 cluster-spare-branch,2026-12-27,cluster,4_cts,0.0,0.0,11.7,,,,32406
 cluster-spare-trunk,2026-12-27,cluster,4_cts,-2.0,-8.8,12.0,,,,32524
+release-1.7,2026-12-27,tile,6_final,25.1,0.0,10.3,0,0,3940.4,29663
+release-1.7,2026-12-27,cluster,3_place,4.1,0.0,-30.4,,,,27150
+release-1.7,2026-12-27,cluster,4_cts,-2.2,-6.8,12.0,,,,32698
+release-1.7,2026-12-27,cluster,5_1_grt,-6.2,-63.9,11.4,0,,,33996
+release-1.7,2026-12-27,cluster,6_final,26.0,0.0,14.8,0,0,4933.1,35854
