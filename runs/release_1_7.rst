@@ -189,6 +189,12 @@ Figures
      - 3.75 ps at 10 fF (11.02 ps at 30 fF)
      - 0.28 ps at 10 fF (0.56 ps at 30 fF)
 
+Static IR rose at the tile and on the cluster's VDD, with both levels'
+power (10.90 against 10.82 mW, 104.3 against 102.6 mW); the worst points
+are the tile's ``delaybuf_1_clk`` and the top's
+``clkbuf_6_7__f_clock_south``. The shares of the spares, the spare trunk
+and the decap in that rise were not measured.
+
 The top's cell counts include the eight tiles, and its cell area leaves
 out taps, filler and decap, as sign-off counts them. The flat figures are
 ``flat_timing``'s; the flat hold through a tile output, read in a session
