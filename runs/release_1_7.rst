@@ -85,9 +85,9 @@ The cluster's tree now clocks the 92 spare flip-flops from a trunk of
 their own (trial ``cluster-spare-trunk`` in ``runs/release_1_7_dev.rst``).
 Sign-off's clock slew fell from 43.1 ps in release 1.6.1 and 201.6 ps in
 release-1.7-dev4 to 32.8 ps, with no clock pin over 60 ps. On the routed
-top the trunk's spare flip-flops arrive from well before to well after
-the mean, and the worst hold after the route was a scan path out of a
-spare, which the ECO's scan-input repair took up:
+top a spare flip-flop can be clocked well before the register that its
+scan output feeds, and the worst hold after the route was such a scan
+path, which the ECO's scan-input repair took up:
 
 .. code-block:: text
 
@@ -135,7 +135,7 @@ so the 39 swaps of the last step gained nothing on it:
    5_eco: threshold swaps after the last route, WNS 26.0 -> 26.0 ps, hold 14.8 ps
 
 Setup in ``off`` is +40.7 ps and flat setup at SS is +33.7 ps, both above
-release 1.6.1's. The fall in ``func`` stays above the issue's +20 ps floor.
+release 1.6.1's. The margin in ``func`` stays above 20 ps.
 
 Figures
 -------
