@@ -3,6 +3,7 @@ module chan_fifo #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_next,
   input  logic        test_enable,
   input  logic        commit,
   input  logic [1:0]  width,
@@ -72,9 +73,11 @@ module chan_fifo #(
   end
 
   // A commit drops every ready for one cycle, since ready_q was formed from
-  // the routes that the commit replaces.
+  // the routes that the commit replaces. The ready also falls one edge ahead
+  // of the reset, so that no word is taken at the edge at which the reset
+  // clears the entries.
   always_ff @(posedge clk) begin
-    if (rst | commit) begin
+    if (rst | rst_next | commit) begin
       ready_q <= '0;
     end else begin
       ready_q <= ready_next;

@@ -47,10 +47,12 @@ module edge_stage (
   logic [3:0]       in_pop;
   logic [3:0]       tail_valid_next;
 
-  // run gates both sides, so nothing moves while stopped
+  // Run gates both sides, so nothing moves while stopped. The outside ready
+  // is also 0 while clear is high, since the registered in_ready is still 1
+  // then and a word taken at the clearing edge would be lost.
   assign tile_in_valid = head_valid & {4{run}};
   assign tile_in_data = head_data;
-  assign ch_in_ready = in_ready & {4{run}};
+  assign ch_in_ready = in_ready & {4{run & ~clear}};
 
   assign in_push = group_all(ch_in_valid, width) & group_low(ch_in_ready, width);
   assign in_pop = group_all(tile_in_valid, width) & group_low(tile_in_ready, width);

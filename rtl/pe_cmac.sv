@@ -184,6 +184,7 @@ module pe_cmac (
   chan_fifo #(.DEPTH(2)) u_buffer (
     .clk(clk),
     .rst(rst),
+    .rst_next(1'b0),
     .test_enable(test_enable),
     .commit(1'b0),
     .width(split ? puffin_pkg::WIDTH_16 : puffin_pkg::WIDTH_32),

@@ -47,6 +47,7 @@ module tile
 
   logic [1:0] reset_pipe;
   logic rst;
+  logic rst_next;
   logic flush;
 
   logic [8*CFG_BYTES-1:0] shadow;
@@ -88,6 +89,7 @@ module tile
   end
 
   assign rst = ~reset_pipe[1];
+  assign rst_next = ~reset_pipe[0];
 
   // A commit clears the retiming stages and output registers, so that lanes
   // the new configuration leaves unused carry data 0 at once.
@@ -158,6 +160,7 @@ module tile
     ) u_fifo (
       .clk(clk),
       .rst(rst),
+      .rst_next(rst_next),
       .test_enable(scan_en),
       .commit(cfg_commit),
       .width(width_code),
