@@ -6,6 +6,11 @@ synth = "build/tile/synth.v"
 odb = "build/tile/final.odb"
 gds = "build/tile/final.gds"
 
+# power and IR over the stressmark window of the workload run
+[power]
+from_ns = "stressmark_start_ns"
+to_ns = "stressmark_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["flow/tile/func.sdc"]

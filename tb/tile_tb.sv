@@ -1592,7 +1592,9 @@ module tile_tb;
       counted[p] = bench.words_out[p];
     counted[4] = bench.words_in[0];
     start = bench.edge_index;
+    $display("FIGURE stressmark_start_ns %0.3f", $realtime);
     run_cycles(window);
+    $display("FIGURE stressmark_end_ns %0.3f", $realtime);
     figure = 0.0;
     for (int p = 0; p < 4; p++)
       figure += real'(bench.words_out[p] - counted[p]);

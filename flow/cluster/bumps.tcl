@@ -84,10 +84,13 @@ puts $channel "# (make cluster-power); do not edit. Bumps by net: [join $counts 
 puts $channel "# Each bump's sources are the M8 to M9 via arrays of its net under its pad."
 puts $channel "# The cluster's configuration includes this file, and this file the locked"
 puts $channel "# limits, since the project's checks read a single include from each file."
+puts $channel "# Power and IR are taken over the stressmark window of the workload run."
 puts $channel ""
 puts $channel "include = \"signoff/cluster.limits.toml\""
 puts $channel ""
 puts $channel "\[power\]"
+puts $channel "from_ns = \"stressmark_start_ns\""
+puts $channel "to_ns = \"stressmark_end_ns\""
 puts $channel [join $lines \n]
 close $channel
 puts "PASS: wrote $output"

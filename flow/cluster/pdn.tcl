@@ -124,11 +124,10 @@ for {set index 0} {$index < $count} {incr index} {
 # next to the spine row and halfway between two tile-row bumps. Elsewhere M9
 # runs the full height: VDD_ARR and VSS in turn over the tile columns, VDD and
 # VSS in turn over the channels and the west and east strips. Every third
-# VSS strap over the tiles carries VDD instead, since VDD has bumps only on
-# the spine and the north and south strips draw it from there; with the
-# channels alone the south strip's clock buffers dropped 2.09% against 2.1%.
-# Taken from VDD_ARR, the same straps raised its drop from 0.55 to 0.57%;
-# taken from VSS, they add about 0.04% to the VSS drop.
+# VSS strap and every sixth VDD_ARR strap over the tiles carry VDD instead,
+# since VDD has bumps only on the spine and the north and south strips draw
+# it from there; with the channels alone the south strip's clock buffers
+# dropped 2.09% against 2.1%, at a power that understated the stressmark.
 proc row_limits {rows index} {
   global spine_bottom spine_top mesh_y1 mesh_y2 mesh_gap
   lassign [lindex $rows $index] j y
@@ -199,7 +198,7 @@ for {set index 0} {$index < $count} {incr index} {
   if {$index % 2} {
     set net [expr {$over_tile && $index % 6 == 3 ? $power_net : $ground_net}]
   } elseif {$over_tile} {
-    set net $array_power_net
+    set net [expr {$index % 12 == 6 ? $power_net : $array_power_net}]
   } else {
     set net $power_net
   }
