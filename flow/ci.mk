@@ -13,14 +13,14 @@ CI_FLOW_THREADS := 2
 CI_FLOW := DESIGN=tile TILE_STAGE=3_place THREADS=$(CI_FLOW_THREADS) CLUSTER_THREADS=$(CI_FLOW_THREADS)
 CI_CHECK := $(MAKE) --no-print-directory THREADS=1 CLUSTER_THREADS=1
 
-.PHONY: ci ci-lanes ci-function ci-function-tile ci-function-cluster ci-tile-views ci-cluster-floorplan ci-cluster-place ci-cluster-checks ci-cluster-early ci-tile-checks ci-cluster-power model
+.PHONY: ci ci-lanes ci-function ci-function-tile ci-function-cluster ci-tile-views ci-cluster-floorplan ci-cluster-place ci-cluster-checks ci-cluster-early ci-tile-checks ci-cluster-power ci-power-window model
 
 # A failed part stops its lane; the other lanes run to their end and make
 # then fails. Each part's output is printed whole when it ends.
 ci:
 	$(MAKE) -j 3 --keep-going --output-sync=target --no-print-directory $(CI_FLOW) CI_LANES=1 ci-lanes
 
-ci-lanes: ci-function ci-cluster-checks ci-cluster-early ci-tile-checks ci-cluster-power
+ci-lanes: ci-function ci-cluster-checks ci-cluster-early ci-tile-checks ci-cluster-power ci-power-window
 
 ci-function: ci-function-tile ci-function-cluster
 
@@ -69,3 +69,7 @@ endif
 # protocol model checks, outside CI
 model:
 	murphi/run.sh
+
+ci-power-window:
+	$(CI_CHECK) check-power-window
+	! $(CI_CHECK) check-power-window-bad

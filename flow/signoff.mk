@@ -57,7 +57,7 @@ endef
 TILE_SIGNOFF_THREADS := 6
 CLUSTER_SIGNOFF_THREADS := 12
 
-.PHONY: signoff signoff-tile-branch signoff-cluster-branch checks checks-run
+.PHONY: signoff signoff-tile-branch signoff-cluster-branch checks checks-run check-power-window check-power-window-bad
 
 signoff:
 	rm -rf build/tile build/cluster $(SIGNOFF_OUT) $(CHECKS_OUT)
@@ -85,6 +85,7 @@ checks:
 
 checks-run:
 	@rm -f $(CHECKS_SUMMARY)
+	$(call step,power_window,python3 tests/power_window.py $(POWER_CONFIGURATIONS),$(CHECKS_SUMMARY))
 	$(call step,isolation_sim,env $(CHECK_ENV) $(CHECK_STA) tests/isolation_sim.tcl,$(CHECKS_SUMMARY))
 	$(call step,reset_outputs_tile,env $(CHECK_ENV) LEVEL=tile $(CHECK_STA) tests/reset_outputs.tcl,$(CHECKS_SUMMARY))
 	$(call step,reset_outputs_cluster,env $(CHECK_ENV) LEVEL=cluster $(CHECK_STA) tests/reset_outputs.tcl,$(CHECKS_SUMMARY))
@@ -100,3 +101,13 @@ checks-run:
 	$(call step,spares_cluster,env $(CHECK_ENV) LEVEL=cluster STAGE=final FINAL_DB=build/cluster/final.odb PLACED_DB=build/cluster/3_place.odb $(CHECK_OPENROAD) tests/spares.tcl,$(CHECKS_SUMMARY))
 	$(call step,scan_hold_branch_tile,env $(CHECK_ENV) LEVEL=tile $(CHECK_OPENROAD) tests/scan_hold_branch.tcl,$(CHECKS_SUMMARY))
 	$(call step,scan_hold_branch_cluster,env $(CHECK_ENV) LEVEL=cluster $(CHECK_OPENROAD) tests/scan_hold_branch.tcl,$(CHECKS_SUMMARY))
+
+# power and IR of both levels come from the stressmark window of the workload
+# run; the bad case is release 1.7's tile configuration, which had none
+POWER_CONFIGURATIONS := signoff/tile.toml signoff/cluster.toml
+
+check-power-window:
+	python3 tests/power_window.py $(POWER_CONFIGURATIONS)
+
+check-power-window-bad:
+	python3 tests/power_window.py tests/cases/tile_power_no_window.toml
