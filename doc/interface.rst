@@ -120,7 +120,7 @@ Ports
      - 4
      - scan chain outputs
 
-Every tile output is driven by a flip-flop. The scan ports are tied off in the RTL and are connected when scan is inserted.
+Every tile output is driven by a flip-flop. Until scan is inserted ``scan_out`` is tied to 0 and ``scan_in`` is unread.
 
 Lane numbers
 ~~~~~~~~~~~~
@@ -241,12 +241,12 @@ In 16-bit mode (``split`` = 0) a sample is a 32-bit word whose bits 15:0 are the
 
 In split mode (``split`` = 1) each half ``h`` works alone on lanes ``2h`` (real) and ``2h + 1`` (imaginary) with 8-bit signed parts. Half 0 uses the coefficient bytes 3 (real) and 5 (imaginary), half 1 bytes 4 and 6. Each accumulator component is 24 bits and wraps, the output limit is -128 to 127, and each half counts its own blocks. Length, running and shift are shared.
 
-The block count restarts at reset and at a commit. The PE is pipelined. A half takes one sample per cycle while its output buffer has room, and its results leave in sample order. Its output buffer holds two words per half and works like an input FIFO of two entries: lanes of a result that no output lane uses are discarded, and a half whose result lanes are all unused holds its ready at 0. The PE's input ready of each half comes straight from that half's buffer state, so a stall at a PE-fed output does not pass through the PE in the same cycle. In split mode the two halves stall apart, so a half with no input never blocks the other.
+The block count restarts at reset and at a commit. A half that is not stalled takes the word in the PE port's output register at the next edge, and its result enters the output buffer three edges later. A half takes one sample per cycle while its output buffer has room, and its results leave in sample order. Its output buffer holds two words per half and works like an input FIFO of two entries: lanes of a result that no output lane uses are discarded, and a half whose result lanes are all unused holds its ready at 0. The PE's input ready of each half comes straight from that half's buffer state, so a stall at a PE-fed output does not pass through the PE in the same cycle. In split mode the two halves stall apart, so a half with no input never blocks the other.
 
 Configurations not meant to be written
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Some configurations are legal to write but stall for good, with the outcome given here. A sender that offers words on a sub-channel that the receiver routes nowhere waits, since that sub-channel's ready stays 0. A PE half whose result lanes are all unused holds its ready at 0, so the sub-channel feeding it stops after the PE port's pipeline has filled. A PE output that feeds the PE's own input never forms a first sample. The compiler must not write these, as it must not write two output lanes selecting one input lane.
+Some configurations are legal to write but stall for good, with the outcome given here. A sender that offers words on a sub-channel that the receiver routes nowhere waits, since that sub-channel's ready stays 0. At the cluster boundary the inbound stage first takes two words, which are dropped at the next power-down or reload. A PE half whose result lanes are all unused holds its ready at 0, so the sub-channel feeding it stops after the PE port's pipeline has filled. A PE half whose input takes its own result lanes never forms a first sample. The compiler must not write these, as it must not write two output lanes selecting one input lane.
 
 Reset
 ~~~~~
@@ -381,7 +381,7 @@ Edge stages
 
 Each boundary channel has an inbound stage of two registered entries per lane and an outbound skid of one entry that passes data straight through when empty. Both follow the channel's active width, a copy of the facing tile channel's width code taken from the image at the tiles' commit. Image writes after that take effect only at the next reload.
 
-The inbound stage raises its outside ready only while the array is on and the stage is not stopped. The outbound stage presents the tile's word at the boundary in the same cycle, and holds it in its skid when the outside ready is low; its ready to the tile is registered. Both stages are cleared while the tile reset is held, so a word that the outside has not taken is dropped at power-off and its valid falls. A new stream after power-on starts with its own first word.
+A stage runs while the sequencer is in ``ON``. The inbound stage's outside ready is high in a cycle exactly when the stage runs, is not cleared at the next edge, and every lane of the sub-channel had a free entry after the previous edge, counting that edge's push and pop. The outbound stage presents the tile's word at the boundary in the same cycle, and holds it in its skid when the outside ready is low. Its ready to the tile is registered, and is high exactly when the stage runs and its skid is empty. Both stages are cleared at the edge after the tile reset is asserted (cycle 5 of a power-down, cycle 3 after a loss of ``pwr_good``), so a word still in an outbound skid may be taken until then. A word that the outside has not taken by then is dropped and its valid falls. A new stream after power-on starts with its own first word.
 
 A word that the outside hands to an inbound stage at edge ``t`` enters the tile's FIFO at edge ``t + 1`` and, with no retiming, its output register at edge ``t + 2``. An outbound stage shows the tile's output register at the boundary in the same cycle, so a hop from one cluster to the next takes three cycles, one more than between tiles.
 
@@ -443,7 +443,7 @@ The power manager and the sequencer use a four-phase handshake. The manager may 
      - tile reset held 8 cycles, edge stages cleared, then tile clocks stopped
      - ``OFF``, or ``RESET`` for a reload with ``pwr_req`` = 1
 
-A fall of the synchronized ``pwr_good`` in any state but ``OFF`` and ``WAIT_GOOD`` asserts both enables and the tile reset in the next cycle and goes to ``DOWN``; ``pwr_ack`` falls. With ``pwr_req`` still 1 the sequencer then powers up again from ``WAIT_GOOD``, so ``pwr_ack`` = 0 with ``pwr_req`` = 1 tells the manager that the array was lost. A fall of ``pwr_req`` during a power-up, which breaks the four-phase rule, is acted on at once: the sequencer goes to ``CLOSE``. A fall of ``pwr_req`` during a reload is handled the same way and ends in ``OFF``. A rise of ``pwr_req`` during a power-down is acted on from ``OFF``. ``pwr_ack`` rises on entering ``ON``. After a requested power-down it falls only on entering ``OFF``, once the tiles are isolated, reset and their clocks stopped, so that the manager never cuts the rail early. After a ``pwr_good`` fault it falls in the next cycle.
+A fall of the synchronized ``pwr_good`` in any state but ``OFF``, ``WAIT_GOOD`` and ``DOWN`` asserts both enables and the tile reset in the next cycle and goes to ``DOWN``; ``pwr_ack`` falls. With ``pwr_req`` still 1 the sequencer then powers up again from ``WAIT_GOOD``, so ``pwr_ack`` = 0 with ``pwr_req`` = 1 tells the manager that the array was lost. A fall of ``pwr_req`` during a power-up, which breaks the four-phase rule, is acted on at once: the sequencer goes to ``CLOSE``. A fall of ``pwr_req`` during a reload is handled the same way and ends in ``OFF``. A rise of ``pwr_req`` during a power-down is acted on from ``OFF``. ``pwr_ack`` rises on entering ``ON``. After a requested power-down it falls only on entering ``OFF``, once the tiles are isolated, reset and their clocks stopped, so that the manager never cuts the rail early. After a ``pwr_good`` fault it falls in the next cycle.
 
 A reload asked by software in ``ON`` runs ``CLOSE`` and ``DOWN`` with the tile clocks kept running, then ``RESET`` to ``ON`` again, with ``pwr_ack`` held at 1 throughout.
 
@@ -475,11 +475,11 @@ The slave has no wait states of its own beyond the crossing to ``clk``: every ac
    * - 0x008
      - ``STATUS``
      - RO
-     - bits 3:0 sequencer state code, bit 4 ``pwr_ack``, bit 5 load busy, bit 6 last verify failed, bit 7 ``pwr_good`` and bit 8 ``pwr_req`` as synchronized
+     - bits 3:0 sequencer state code, bit 4 ``pwr_ack``, bit 5 load busy, set at cycle 17 of a power-up and cleared at cycle 792, bit 6 last verify failed, bit 7 ``pwr_good`` and bit 8 ``pwr_req`` as synchronized
    * - 0x00C
      - ``VERIFY``
      - RO
-     - bits 8:0 mismatches of the last reload
+     - bits 8:0 mismatches of the last complete ring load; a load cut short leaves ``VERIFY`` and ``STATUS`` bit 6 unchanged
    * - 0x400 + 0x40 t + 4 w
      - ``IMAGE`` of tile t, word w (0 to 11)
      - RW
@@ -512,6 +512,6 @@ Resets
 
 At power-on every register of both domains is unknown, and ``rst_n`` must stay low until ``presetn`` has been low for its minimum length. The ``clk`` side of the bridge takes a request that it sees high when its reset ends, and the request of an APB side that has not been reset is unknown, so it could otherwise start an access with unknown fields.
 
-A reset of one domain alone leaves the other running. An APB access that meets a ``clk`` domain reset waits, with ``PREADY`` low, until that reset ends, and is then carried out on the reset state. An access cut by ``presetn`` is abandoned; if its request had already reached the ``clk`` domain, a write may have taken effect. The bridge starts a new request only after the answer to the previous one has returned to 0, so an access in the first cycle after either reset completes normally. While ``rst_n`` is low the boundary inbound ready and ``pwr_ack`` are 0 and no boundary output is valid.
+A reset of one domain alone leaves the other running. An APB access that the ``clk`` side has answered before a ``clk`` domain reset acts completes with that answer, even while ``rst_n`` is low, and is ordered before the reset. Any other access that meets the reset waits, with ``PREADY`` low, until it ends, and is then carried out on the reset state. An access cut by ``presetn`` is abandoned; if its request had already reached the ``clk`` domain, a write may have taken effect. The bridge starts a new request only after the answer to the previous one has returned to 0, so an access in the first cycle after either reset completes normally. While ``rst_n`` is low the boundary inbound ready and ``pwr_ack`` are 0 and no boundary output is valid.
 
 A ``clk`` domain reset while the array is on leaves ``pwr_req`` at 1 and ``pwr_ack`` at 0, so the sequencer powers up again from ``WAIT_GOOD`` with the image cleared, which configures every tile as idle.

@@ -63,7 +63,7 @@ The manager lowers ``pwr_req`` and keeps VDD_ARR on. Cycle 0 is the edge that ta
      - both clamp enables asserted, every tile output held at 0
    * - 4
      - ``DOWN``
-     - tile reset asserted, seen by the tiles at edges 5 to 12; edge stages cleared, so a word that the outside has not taken is dropped
+     - tile reset asserted, seen by the tiles at edges 5 to 12; edge stages cleared at edge 5, so a word that the outside has not taken by then is dropped
    * - 12
      - ``OFF``
      - tile clocks stopped after edge 12, ``pwr_ack`` = 0; VDD_ARR may be cut
@@ -76,7 +76,7 @@ Software asks for a reload by writing 1 to bit 0 of ``CTRL`` while the sequencer
 Loss of ``pwr_good``
 --------------------
 
-Cycle 0 is the edge that takes ``pwr_good`` = 0 in any state but ``OFF``, ``WAIT_GOOD`` and ``DOWN``. At cycle 2 the sequencer enters ``DOWN``: both clamp enables and the tile reset are asserted, the edge stages stop and are cleared, and ``pwr_ack`` falls. At 10 it enters ``OFF`` and stops the tile clocks. With ``pwr_req`` still 1 it enters ``WAIT_GOOD`` at 11 and powers up again as above once ``pwr_good`` returns, loading the tiles from the image as it stands. A fall in ``DOWN`` lowers ``pwr_ack`` at cycle 2 and cancels a reload, which then ends in ``OFF``. A fall in ``OFF`` or ``WAIT_GOOD`` changes nothing. The clamp enable registers take the synchronized ``pwr_good`` themselves, so they hold every clamp closed while it is low.
+Cycle 0 is the edge that takes ``pwr_good`` = 0 in any state but ``OFF``, ``WAIT_GOOD`` and ``DOWN``. At cycle 2 the sequencer enters ``DOWN``: both clamp enables and the tile reset are asserted, the edge stages stop and ``pwr_ack`` falls. The edge stages are cleared at cycle 3. At 10 it enters ``OFF`` and stops the tile clocks. With ``pwr_req`` still 1 it enters ``WAIT_GOOD`` at 11 and powers up again as above once ``pwr_good`` returns, loading the tiles from the image as it stands. A fall in ``DOWN`` lowers ``pwr_ack`` at cycle 2 and cancels a reload, which then ends in ``OFF``. ``DOWN`` keeps its count. A fall in ``OFF`` or ``WAIT_GOOD`` changes nothing. The clamp enable registers take the synchronized ``pwr_good`` themselves, so they hold every clamp closed while it is low.
 
 The clamps close at cycle 2, so tile outputs reach the top for up to three cycles after the pin falls, four if the first edge misses it. ``pwr_good`` must therefore fall at least four cycles before VDD_ARR leaves its range.
 
