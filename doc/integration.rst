@@ -249,7 +249,7 @@ Both resets are asynchronous and low active. Each passes a two-stage synchronize
      - 4 ``pclk`` cycles
      - APB slave and the ``pclk`` side of the bridge cleared; the array and the image keep running
 
-A reset acts at the third edge of its clock after the pin falls. From then on, for ``rst_n``, the inbound ready, every boundary valid and ``pwr_ack`` are 0. The order at chip power-on is fixed:
+``presetn`` acts at the third ``pclk`` edge after the pin falls. For ``rst_n``, the edge at which it acts and the edges at which the boundary readies, the boundary valids and ``pwr_ack`` fall are given in the Interface specification (section Cluster, Resets). The order at chip power-on is fixed:
 
 #. Both clocks run, and ``rst_n`` and ``presetn`` are low. VDD_ARR is off and ``pwr_good`` is 0.
 #. ``presetn`` stays low for at least 4 ``pclk`` cycles. ``rst_n`` stays low until then, since the ``clk`` side of the bridge takes a request that it sees high when its reset ends, and the request of an APB side that has not been reset is unknown.

@@ -251,7 +251,7 @@ Some configurations are legal to write but stall for good, with the outcome give
 Reset
 ~~~~~
 
-The tile registers ``rst_n`` in two stages and acts on it two cycles after the pin. Every register of the tile has a synchronous reset. Reset empties the FIFOs, the retiming bank, the output registers and the PE, clears the configuration and drives every ready and valid output to 0. The minimum length of ``rst_n`` low is 4 cycles of ``clk``, with the clock running. In the first cycle after the tile leaves reset an input sub-channel can raise ready only if its configuration routes it; with the configuration cleared by reset, this needs a ring load and commit first.
+The tile registers ``rst_n`` in two stages and acts on it two cycles after the pin. Every input ready is 0 from the cycle before the edge at which the reset acts. Every register of the tile has a synchronous reset. Reset empties the FIFOs, the retiming bank, the output registers and the PE, clears the configuration and drives every ready and valid output to 0. The minimum length of ``rst_n`` low is 4 cycles of ``clk``, with the clock running. In the first cycle after the tile leaves reset an input sub-channel can raise ready only if its configuration routes it; with the configuration cleared by reset, this needs a ring load and commit first.
 
 Throughput
 ~~~~~~~~~~
@@ -512,6 +512,6 @@ Resets
 
 At power-on every register of both domains is unknown, and ``rst_n`` must stay low until ``presetn`` has been low for its minimum length. The ``clk`` side of the bridge takes a request that it sees high when its reset ends, and the request of an APB side that has not been reset is unknown, so it could otherwise start an access with unknown fields.
 
-A reset of one domain alone leaves the other running. An APB access that the ``clk`` side has answered before a ``clk`` domain reset acts completes with that answer, even while ``rst_n`` is low, and is ordered before the reset. Any other access that meets the reset waits, with ``PREADY`` low, until it ends, and is then carried out on the reset state. An access cut by ``presetn`` is abandoned; if its request had already reached the ``clk`` domain, a write may have taken effect. The bridge starts a new request only after the answer to the previous one has returned to 0, so an access in the first cycle after either reset completes normally. While ``rst_n`` is low the boundary inbound ready and ``pwr_ack`` are 0 and no boundary output is valid.
+A reset of one domain alone leaves the other running. An APB access that the ``clk`` side has answered before a ``clk`` domain reset acts completes with that answer, even while ``rst_n`` is low, and is ordered before the reset. Any other access that meets the reset waits, with ``PREADY`` low, until it ends, and is then carried out on the reset state. An access cut by ``presetn`` is abandoned; if its request had already reached the ``clk`` domain, a write may have taken effect. The bridge starts a new request only after the answer to the previous one has returned to 0, so an access in the first cycle after either reset completes normally. After ``rst_n`` falls the reset acts at the third ``clk`` edge. The boundary inbound readies are 0 from the cycle before that edge, and words that the edge stages take at the first two edges are dropped. At the third edge the edge stages are cleared, the clamps close and ``pwr_ack`` falls, so no boundary output is valid from that edge until the array is on again.
 
 A ``clk`` domain reset while the array is on leaves ``pwr_req`` at 1 and ``pwr_ack`` at 0, so the sequencer powers up again from ``WAIT_GOOD`` with the image cleared, which configures every tile as idle.

@@ -83,7 +83,7 @@ The clamps close at cycle 2, so tile outputs reach the top for up to three cycle
 Other events
 ------------
 
-A fall of ``pwr_req`` during a power-up breaks the four-phase rule. The sequencer acts on it at once and enters ``CLOSE`` two cycles later, then ``DOWN`` and ``OFF``. A fall of ``pwr_req`` during a reload is allowed, since ``pwr_ack`` is 1, and the reload ends in ``OFF`` with ``pwr_ack`` falling there. A ``clk`` domain reset acts at the third edge after ``rst_n`` falls: the sequencer is in ``OFF``, the clamps are closed, the tile clocks are stopped, the edge stages are cleared and ``pwr_ack`` is 0. The tiles keep their state until the ``RESET`` step of the next power-up.
+A fall of ``pwr_req`` during a power-up breaks the four-phase rule. The sequencer acts on it at once and enters ``CLOSE`` two cycles later, then ``DOWN`` and ``OFF``. A fall of ``pwr_req`` during a reload is allowed, since ``pwr_ack`` is 1, and the reload ends in ``OFF`` with ``pwr_ack`` falling there. At the edge at which a ``clk`` domain reset acts (Interface specification, section Cluster, Resets) the sequencer enters ``OFF``, the clamps close, the edge stages are cleared and ``pwr_ack`` falls, and the tile clocks stop after that edge. The tiles keep their state until the ``RESET`` step of the next power-up.
 
 Rules for the manager
 ---------------------
