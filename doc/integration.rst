@@ -254,7 +254,7 @@ Both resets are asynchronous and low active. Each passes a two-stage synchronize
 #. Both clocks run, and ``rst_n`` and ``presetn`` are low. VDD_ARR is off and ``pwr_good`` is 0.
 #. ``presetn`` stays low for at least 4 ``pclk`` cycles. ``rst_n`` stays low until then, since the ``clk`` side of the bridge takes a request that it sees high when its reset ends, and the request of an APB side that has not been reset is unknown.
 #. ``rst_n`` stays low for at least 4 ``clk`` cycles and then rises.
-#. Only then may VDD_ARR be turned on and the power-up of the Power sequence note begin. Until the cluster reset has ended, the sequencer's registers are unknown and the clamps that they drive cannot be relied on.
+#. Only then may VDD_ARR be turned on and the power-up of the Power sequence note begin. Until the cluster reset has acted, the sequencer's registers are unknown and the clamps that they drive cannot be relied on.
 
 A reset of one domain alone leaves the other running. A ``clk`` domain reset while the array is on takes the array out of service: ``pwr_ack`` falls with ``pwr_req`` at 1, and the sequencer powers up again with the image cleared, which leaves every tile idle. Software then writes the image again and asks for a reload.
 

@@ -251,7 +251,7 @@ Some configurations are legal to write but stall for good, with the outcome give
 Reset
 ~~~~~
 
-The tile registers ``rst_n`` in two stages and acts on it two cycles after the pin. Every input ready is 0 from the cycle before the edge at which the reset acts. Every register of the tile has a synchronous reset. Reset empties the FIFOs, the retiming bank, the output registers and the PE, clears the configuration and drives every ready and valid output to 0. The minimum length of ``rst_n`` low is 4 cycles of ``clk``, with the clock running. In the first cycle after the tile leaves reset an input sub-channel can raise ready only if its configuration routes it; with the configuration cleared by reset, this needs a ring load and commit first.
+The tile registers ``rst_n`` in two stages and acts on it two cycles after the pin. Every input ready is 0 from the cycle before the edge at which the reset acts. Every register of the tile but the reset pipeline has a synchronous reset. Reset empties the FIFOs, the retiming bank, the output registers and the PE, clears the configuration and drives every ready and valid output to 0. The minimum length of ``rst_n`` low is 4 cycles of ``clk``, with the clock running. In the first cycle after the tile leaves reset an input sub-channel can raise ready only if its configuration routes it; with the configuration cleared by reset, this needs a ring load and commit first.
 
 Throughput
 ~~~~~~~~~~
@@ -455,7 +455,7 @@ The ring runs from the loader through tiles 0, 1, 2, 3, 7, 6, 5 and 4 and back t
 APB registers
 ~~~~~~~~~~~~~
 
-The slave has no wait states of its own beyond the crossing to ``clk``: every access takes a few ``pclk`` cycles while its request crosses to the ``clk`` domain and its answer returns. Accesses are 32 bits wide and word aligned; the low two address bits are ignored.
+The slave has no wait states of its own beyond the crossing to ``clk``. At the rated clocks an access phase takes 4 to 6 ``pclk`` cycles while its request crosses to the ``clk`` domain and its answer returns, unless a ``clk`` domain reset meets it. Accesses are 32 bits wide and word aligned; the low two address bits are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -492,7 +492,7 @@ A write to the image while a ring load is running (``STATUS`` bit 5) completes w
 Resets
 ~~~~~~
 
-``rst_n`` and ``presetn`` each pass a two-stage synchronizer. Every register has a synchronous reset, applied after that synchronizer.
+``rst_n`` and ``presetn`` each pass a two-stage synchronizer. Every register but those of the synchronizers and the bridge's answer, which falls with the request, has a synchronous reset, applied after that synchronizer.
 
 .. list-table::
    :header-rows: 1

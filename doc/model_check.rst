@@ -164,7 +164,7 @@ Sizes
      - 
      - 2
    * - PE pipeline stages
-     - not specified
+     - 4
      - 
      - 2
    * - data per lane
@@ -250,7 +250,7 @@ Modelling decisions
 * Readies are 0 in the start state and are computed from the configuration at the first edge, as after reset and commit. The configuration does not change during a run, since a commit is made only while the channels are isolated.
 * An unused lane of an active output sub-channel is valid together with the sub-channel and carries 0. It is modelled as a value distinct from every tag.
 * The PE is modelled in running mode, so each sample gives one result. In fused mode half 0's pipeline carries the whole sample and the output buffer is one 32-bit sub-channel whose ready is the AND of its routed lanes' free space, as for an input FIFO.
-* The PE pipeline has two stages, since the specification gives no latency. Further stages share the same enable and add registers of the same kind.
+* The PE pipeline has two stages against the tile's four, to keep the state space small. Further stages share the same enable and add registers of the same kind.
 * The model runs the PE loop from half 0 into half 1, in split mode.
 * The conflict rule compares tile output lane numbers, so an ``e`` output lane (4 to 7) wins over a PE input lane (16 to 19).
 * In the link model every assignment of lanes to the two output sub-channels is run. In the pipeline model the nine configurations above were chosen so that each rule of the crossbar, the retiming bank and the PE buffer is met at least once.

@@ -71,7 +71,7 @@ The manager lowers ``pwr_req`` and keeps VDD_ARR on. Cycle 0 is the edge that ta
 Reload
 ------
 
-Software asks for a reload by writing 1 to bit 0 of ``CTRL`` while the sequencer is in ``ON``. It enters ``CLOSE`` at cycle 0, closes the clamps at 1 and enters ``DOWN`` at 2, with the tile clocks running. ``RESET`` follows at 10 and the steps of a power-up from its ``RESET`` row, so ``ON`` returns at cycle 803. ``pwr_ack`` stays at 1 and the manager does nothing. The boundary channels stop for those 803 cycles, and words held in the edge stages at cycle 2 are dropped. An image write while the ring load runs is refused with ``PSLVERR``.
+Software asks for a reload by writing 1 to bit 0 of ``CTRL`` while the sequencer is in ``ON``. It enters ``CLOSE`` at cycle 0, closes the clamps at 1 and enters ``DOWN`` at 2, with the tile clocks running. ``RESET`` follows at 10 and the steps of a power-up from its ``RESET`` row, so ``ON`` returns at cycle 803. ``pwr_ack`` stays at 1 and the manager does nothing. The boundary channels stop for those 803 cycles, and words held in the edge stages at cycle 3 are dropped. An image write while the ring load runs is refused with ``PSLVERR``.
 
 Loss of ``pwr_good``
 --------------------
