@@ -110,6 +110,29 @@ cluster-check-floorplan-bad: $(CLUSTER_BUILD)/3_place.odb
 	CASE=tests/cases/cluster_floorplan_broken.tcl $(CLUSTER_ENV) $(CLUSTER_OPENROAD) tests/check_cluster_floorplan.tcl > $(CLUSTER_BUILD)/check_floorplan_bad.log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL)' $(CLUSTER_BUILD)/check_floorplan_bad.log; exit $$status
 
+# The UPF read against the synthesized top with the tiles from their abstract,
+# as handoff_upf reads the delivered pair, and broken cases that must fail it.
+UPF_CHECK_ENV := NETLIST=$(CLUSTER_BUILD)/1_synth.v TILE_LEF=build/tile/views/tile.lef UPF=upf/cluster.upf WORK=$(CLUSTER_BUILD)/upf_check
+UPF_BAD_CASES := handoff_upf_release_1_7
+
+.PHONY: cluster-upf-check cluster-upf-check-bad
+
+cluster-upf-check: $(CLUSTER_BUILD)/1_synth.v
+	@test -f build/tile/views/tile.lef || { echo "build/tile/views/tile.lef missing: make tile-views builds it"; exit 1; }
+	@$(UPF_CHECK_ENV) tclsh tests/handoff_upf.tcl > $(CLUSTER_BUILD)/upf_check.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|  )' $(CLUSTER_BUILD)/upf_check.log; exit $$status
+
+# a case passes this target only by failing the check on a problem, not by stopping it
+cluster-upf-check-bad: $(CLUSTER_BUILD)/1_synth.v
+	@test -f build/tile/views/tile.lef || { echo "build/tile/views/tile.lef missing: make tile-views builds it"; exit 1; }
+	@missed=0; for case in $(UPF_BAD_CASES); do \
+	  log=$(CLUSTER_BUILD)/upf_check_$$case.log; \
+	  $(UPF_CHECK_ENV) CASE=tests/cases/$$case.tcl tclsh tests/handoff_upf.tcl > $$log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|  |case:)' $$log; \
+	  if [ $$status -ne 0 ] && grep '^FAIL handoff_upf ' $$log | grep -vq ' - stopped: '; then echo "$$case: failed handoff_upf, as it must"; \
+	  else echo "$$case: did not fail handoff_upf on a problem (exit $$status)"; missed=1; fi; \
+	done; exit $$missed
+
 ci-cluster: $(CLUSTER_BUILD)/1_synth.v
 	signoff run signoff/cluster.toml --early $(CLUSTER_BUILD)/synth.v --out build/ci/cluster-early -j $(CLUSTER_THREADS)
 

@@ -100,7 +100,7 @@ $(HANDOFF)/SHA256SUMS: $(HANDOFF_BUILD)/collect.stamp
 	cd $(HANDOFF) && sha256sum $(foreach pair,$(HANDOFF_FILES),$(firstword $(subst :, ,$(pair)))) > SHA256SUMS.partial && mv SHA256SUMS.partial SHA256SUMS
 
 # read-back of the collected files, each run again only when a file or the check changed
-HANDOFF_CHECKS := handoff_views handoff_arcs
+HANDOFF_CHECKS := handoff_views handoff_arcs handoff_upf
 HANDOFF_CHECK_ENV := HANDOFF=$(HANDOFF)
 
 $(foreach check,$(HANDOFF_CHECKS),$(HANDOFF_BUILD)/$(check).stamp): $(HANDOFF_BUILD)/%.stamp: $(HANDOFF)/SHA256SUMS FORCE
@@ -129,7 +129,8 @@ handoff-collect: $(HANDOFF)/manifest.rst
 	@! grep -h '^FAIL' $(HANDOFF_RESULTS)
 
 # Each broken case must fail its check; the target fails if any passes.
-HANDOFF_BAD_CASES := handoff_views:handoff_pin_missing handoff_arcs:handoff_wrong_corner handoff_arcs:handoff_early_arc_late handoff_arcs:handoff_right_at_budget
+HANDOFF_BAD_CASES := handoff_views:handoff_pin_missing handoff_arcs:handoff_wrong_corner handoff_arcs:handoff_early_arc_late handoff_arcs:handoff_right_at_budget \
+  handoff_upf:handoff_upf_release_1_7
 
 handoff-check-bad: $(HANDOFF)/manifest.rst
 	@passed=0; for pair in $(HANDOFF_BAD_CASES); do check=$${pair%%:*}; case=$${pair#*:}; \

@@ -29,7 +29,7 @@ if {$view eq "manifest"} {
     cluster/cluster_func.sdc {constraints of the cluster in func} {extracted cluster, tiles by their models}
     cluster/cluster_off.sdc {constraints of the cluster in off} {extracted cluster, tiles by their models}
     cluster/cluster_shift.sdc {constraints of the cluster in shift} {extracted cluster, tiles by their models}
-    cluster/cluster.upf {supply domains, their states and the isolation strategies} {written by hand, read by no tool of the flow}
+    cluster/cluster.upf {supply domains, their states and the isolation strategies} {written by hand in the names of cluster/cluster.v, read against it (handoff_upf)}
     cluster/cluster.lef {abstract of the cluster} {routed cluster}
     cluster/cluster_ss_late.lib {late timing model of the cluster} {extracted cluster, tiles by their models}
     cluster/cluster_ss_early.lib {early timing model of the cluster} {extracted cluster, tiles by their models}
@@ -137,14 +137,16 @@ if {$view eq "manifest"} {
   puts "---------"
   puts ""
   puts "Each view is read back by the tool that uses it: the abstracts, models and netlists linked in OpenROAD"
-  puts "(handoff_views), and each model's arcs against the extracted timing of its level in OpenSTA (handoff_arcs)."
+  puts "(handoff_views), each model's arcs against the extracted timing of its level in OpenSTA (handoff_arcs),"
+  puts "and the UPF by OpenROAD's read_upf with the cluster's netlist linked, every object that it names looked up"
+  puts "there and every clamp of a tile output held to its strategy's signals, senses and clamp value (handoff_upf)."
   set verdicts {}
   puts "The arcs are compared on named ports, one scan chain of each level among them, and the largest"
   puts "difference of each kind is given in ps: setup and hold at inputs, the late and the early"
   puts "clock-to-output and the slew at outputs, each output under the budget's 10 fF and under 30 fF."
   set worst {}
   set loads {}
-  foreach check {handoff_views handoff_arcs} {
+  foreach check {handoff_views handoff_arcs handoff_upf} {
     set channel [open $views/$check.result]
     foreach line [split [string trimright [read $channel]] \n] {
       if {[regexp {^(PASS|FAIL) } $line]} {
