@@ -397,7 +397,27 @@ Hand-off views
      - the constraints of each mode
    * - cluster
      - ``cluster.gds``, ``cluster.upf``
-     - the layout with the tile merged, and the two domains with their supplies and isolation
+     - the layout with the tile merged, and the two domains with their supplies and isolation (see Power intent)
+
+Power intent
+~~~~~~~~~~~~
+
+``cluster.upf`` is written by hand in the names of the delivered ``cluster.v``, whose top is flat around the eight tile instances. It declares the supplies VDD, VDD_ARR and VSS with their states and power state table, the always-on domain TOP over the top and the switched domain ARRAY over ``u_tile_r0c0`` to ``u_tile_r1c3``, and no level shifter, since both rails have the same voltage. Every tile output is an element of one of two isolation strategies of its tile, which describe the clamps already in the top, so no tool inserts isolation cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - strategy
+     - elements, on tile i
+     - isolation signals, both active low
+   * - ``channel_u_tile_rXcY``
+     - ``n_``, ``e_``, ``s_`` and ``w_`` ``out_data``, ``out_valid`` and ``in_ready``
+     - ``channel_open[i]``, ``test_mode``
+   * - ``ring_u_tile_rXcY``
+     - ``cfg_out_data``, ``scan_out``
+     - ``ring_open[i]``, ``test_mode``
+
+Tile i counts from 0 in the order r0c0, r0c1, r0c2, r0c3, r1c0 to r1c3. ``channel_open[i]`` and ``ring_open[i]`` are nets of the top, each driven through an inverter by the tile's enable register in the sequencer (``u_power_seq.channel_open[i]$_DFF_P_`` and ``u_power_seq.ring_open[i]$_DFF_P_``, whose flip-flops have only an inverted output), and ``test_mode`` is the cluster's port. Each clamp is one gate of the top, after any buffers, with the tile output and the two signals as its inputs. It holds the output at 0 only while both signals are 0 and passes it while either is 1, so the two signals of a strategy isolate together. In ``cluster.v`` the enable nets, like every flat name with brackets, are escaped identifiers (``\channel_open[4]``), which the UPF names without the escape.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -431,7 +451,7 @@ Both files hold the same cell, pins and arcs, so that OpenSTA pairs them, and ei
 
 The cluster's flow reads the tile's late model for maximum and its early model for minimum paths at SS and FF, in every stage from the floorplan to the ECO, so its hold repair sees each tile output as early as it is. ``signoff run`` takes one Liberty file a corner for a hardened block, so the cluster's sign-off reads the tile's late model at SS and TT, where setup is signed off, and its early model at FF, where hold is least. Its hold at SS through a tile output is therefore read with the late arc. Flat timing of the netlists with the parasitics of every tile by its instance path reads both levels whole at SS and FF and is the measure of record across the boundary.
 
-Every view is read back once. The abstracts and both models of every corner are read into OpenROAD with the netlists, which must link with no missing pin (``handoff_views``). The model arcs of named ports are compared at each corner with the extracted timing of the block they model, the late arcs and setup against maximum paths and the early arcs and hold against minimum paths (``handoff_arcs``). Each output is compared with the budget's 10 fF at its pin and again with 30 fF, slew as well as delay, within 1.0 ps of delay and 2.0 ps of slew. The ports are channel inputs and outputs, APB and ring ports, and ``scan_in`` and ``scan_out`` of one chain per level and clock.
+Every view is read back once. The abstracts and both models of every corner are read into OpenROAD with the netlists, which must link with no missing pin (``handoff_views``). The UPF is read by OpenROAD's ``read_upf`` with ``cluster.v`` linked and the tiles from ``tile.lef`` (``handoff_upf``). OpenROAD takes the domains and strategies into its database but looks up none of their names and has no commands for supplies and power states, so the check defines those commands and looks up every instance, pin, net and port that the file names. It also requires every tile output in exactly one strategy and follows each one through buffers and inverters to its clamp, which must take no input but the strategy's signals and must give the clamp value exactly while all of them are at their sense. The model arcs of named ports are compared at each corner with the extracted timing of the block they model, the late arcs and setup against maximum paths and the early arcs and hold against minimum paths (``handoff_arcs``). Each output is compared with the budget's 10 fF at its pin and again with 30 fF, slew as well as delay, within 1.0 ps of delay and 2.0 ps of slew. The ports are channel inputs and outputs, APB and ring ports, and ``scan_in`` and ``scan_out`` of one chain per level and clock.
 
 The models still leave out the following. They carry no power and list the supplies as plain inputs. SS, TT and FF share one extraction, because the kit has one rule set. ``off`` has no models of its own: its paths are those of ``func`` with the clamps held, so the ``func`` arcs cover them. Between the load points a reader interpolates, which put the worst delay 0.58 ps and the worst slew 1.50 ps from extracted timing at 30 fF, on the tile's ``s_out_data[5]``, whose table points lie at 23 and 46 fF. The models of release 1.6.1 took each output's tables from the driving cell with no load at the pin, so they left out the wire to the pin and read up to 3.75 ps early at 10 fF and 11.02 ps at 30 fF, on the tile's scan outputs (``runs/release_1_7_dev.rst``, on copies of release-1.6.1's databases). The clock pin's common path is not credited back across the boundary, so hold read through a model is up to a few ps pessimistic against flat timing.
 

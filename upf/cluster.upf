@@ -38,9 +38,12 @@ add_pst_state array_off -pst cluster_states -state {ON OFF GND}
 set_level_shifter no_shift -domain ARRAY -applies_to both -no_shift
 
 # isolation
-# The clamps are AND gates of the always-on domain written in the RTL (iso_clamp), so these
-# strategies describe the design and no tool inserts isolation cells. Each tile has two enables,
-# one register per tile in the sequencer, active low. test_mode also opens every clamp.
+# The clamps are gates of the always-on domain written in the RTL (iso_clamp), so these
+# strategies describe the design and no tool inserts isolation cells. Objects are named as in
+# the flat netlist delivered with this file. Each tile has two enables, the nets channel_open[i]
+# and ring_open[i] from one register per tile in the sequencer, and test_mode opens every clamp.
+# The two signals of a strategy isolate together: a clamp holds its tile output at 0 only while
+# its enable and test_mode are both low.
 set channel_ports {n_out_data n_out_valid n_in_ready e_out_data e_out_valid e_in_ready
                    s_out_data s_out_valid s_in_ready w_out_data w_out_valid w_in_ready}
 set ring_ports {cfg_out_data scan_out}
@@ -57,8 +60,8 @@ for {set index 0} {$index < 8} {incr index} {
     -applies_to outputs \
     -clamp_value 0 \
     -isolation_supply_set always_on \
-    -isolation_signal u_power_seq/channel_open\[$index\] \
-    -isolation_sense low \
+    -isolation_signal [list channel_open\[$index\] test_mode] \
+    -isolation_sense {low low} \
     -location parent
 
   set ring_outputs {}
@@ -70,7 +73,7 @@ for {set index 0} {$index < 8} {incr index} {
     -applies_to outputs \
     -clamp_value 0 \
     -isolation_supply_set always_on \
-    -isolation_signal u_power_seq/ring_open\[$index\] \
-    -isolation_sense low \
+    -isolation_signal [list ring_open\[$index\] test_mode] \
+    -isolation_sense {low low} \
     -location parent
 }

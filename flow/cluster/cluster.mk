@@ -111,9 +111,10 @@ cluster-check-floorplan-bad: $(CLUSTER_BUILD)/3_place.odb
 	status=$$?; grep -E '^(PASS|FAIL)' $(CLUSTER_BUILD)/check_floorplan_bad.log; exit $$status
 
 # The UPF read against the synthesized top with the tiles from their abstract,
-# as handoff_upf reads the delivered pair, and broken cases that must fail it.
+# as handoff_upf reads the delivered pair, and broken cases that must fail it:
+# release 1.7's UPF, test_mode left out and the senses turned.
 UPF_CHECK_ENV := NETLIST=$(CLUSTER_BUILD)/1_synth.v TILE_LEF=build/tile/views/tile.lef UPF=upf/cluster.upf WORK=$(CLUSTER_BUILD)/upf_check
-UPF_BAD_CASES := handoff_upf_release_1_7
+UPF_BAD_CASES := handoff_upf_release_1_7 handoff_upf_test_mode_left_out handoff_upf_sense_high
 
 .PHONY: cluster-upf-check cluster-upf-check-bad
 

@@ -130,7 +130,7 @@ handoff-collect: $(HANDOFF)/manifest.rst
 
 # Each broken case must fail its check; the target fails if any passes.
 HANDOFF_BAD_CASES := handoff_views:handoff_pin_missing handoff_arcs:handoff_wrong_corner handoff_arcs:handoff_early_arc_late handoff_arcs:handoff_right_at_budget \
-  handoff_upf:handoff_upf_release_1_7
+  handoff_upf:handoff_upf_release_1_7 handoff_upf:handoff_upf_test_mode_left_out handoff_upf:handoff_upf_sense_high
 
 handoff-check-bad: $(HANDOFF)/manifest.rst
 	@passed=0; for pair in $(HANDOFF_BAD_CASES); do check=$${pair%%:*}; case=$${pair#*:}; \
