@@ -451,7 +451,7 @@ Both files hold the same cell, pins and arcs, so that OpenSTA pairs them, and ei
 
 The cluster's flow reads the tile's late model for maximum and its early model for minimum paths at SS and FF, in every stage from the floorplan to the ECO, so its hold repair sees each tile output as early as it is. ``signoff run`` takes one Liberty file a corner for a hardened block, so the cluster's sign-off reads the tile's late model at SS and TT, where setup is signed off, and its early model at FF, where hold is least. Its hold at SS through a tile output is therefore read with the late arc. Flat timing of the netlists with the parasitics of every tile by its instance path reads both levels whole at SS and FF and is the measure of record across the boundary.
 
-Every view is read back once. The abstracts and both models of every corner are read into OpenROAD with the netlists, which must link with no missing pin (``handoff_views``). The UPF is read by OpenROAD's ``read_upf`` with ``cluster.v`` linked and the tiles from ``tile.lef`` (``handoff_upf``). OpenROAD takes the domains and strategies into its database but looks up none of their names and has no commands for supplies and power states, so the check defines those commands and looks up every instance, pin, net and port that the file names. It also requires every tile output in exactly one strategy and follows each one through buffers and inverters to its clamp, which must take no input but the strategy's signals and must give the clamp value exactly while all of them are at their sense. The model arcs of named ports are compared at each corner with the extracted timing of the block they model, the late arcs and setup against maximum paths and the early arcs and hold against minimum paths (``handoff_arcs``). Each output is compared with the budget's 10 fF at its pin and again with 30 fF, slew as well as delay, within 1.0 ps of delay and 2.0 ps of slew. The ports are channel inputs and outputs, APB and ring ports, and ``scan_in`` and ``scan_out`` of one chain per level and clock.
+Every view is read back once. The abstracts and both models of every corner are read into OpenROAD with the netlists, which must link with no missing pin (``handoff_views``). The UPF is read by OpenROAD's ``read_upf`` with ``cluster.v`` linked and the tiles from ``tile.lef`` (``handoff_upf``). OpenROAD takes the domains and strategies into its database but looks up none of their names and has no commands for supplies and power states, so the check defines those commands and looks up every instance, pin, net and port that the file names. It also requires every tile output in exactly one strategy and follows each one through buffers and inverters to its clamp, which must take no input but the strategy's signals and must give the clamp value exactly while all of them are at their sense. CI reads the UPF in the same way against the synthesized top, with the tiles from the placed tile's abstract. The model arcs of named ports are compared at each corner with the extracted timing of the block they model, the late arcs and setup against maximum paths and the early arcs and hold against minimum paths (``handoff_arcs``). Each output is compared with the budget's 10 fF at its pin and again with 30 fF, slew as well as delay, within 1.0 ps of delay and 2.0 ps of slew. The ports are channel inputs and outputs, APB and ring ports, and ``scan_in`` and ``scan_out`` of one chain per level and clock.
 
 The models still leave out the following. They carry no power and list the supplies as plain inputs. SS, TT and FF share one extraction, because the kit has one rule set. ``off`` has no models of its own: its paths are those of ``func`` with the clamps held, so the ``func`` arcs cover them. Between the load points a reader interpolates, which put the worst delay 0.58 ps and the worst slew 1.50 ps from extracted timing at 30 fF, on the tile's ``s_out_data[5]``, whose table points lie at 23 and 46 fF. The models of release 1.6.1 took each output's tables from the driving cell with no load at the pin, so they left out the wire to the pin and read up to 3.75 ps early at 10 fF and 11.02 ps at 30 fF, on the tile's scan outputs (``runs/release_1_7_dev.rst``, on copies of release-1.6.1's databases). The clock pin's common path is not credited back across the boundary, so hold read through a model is up to a few ps pessimistic against flat timing.
 

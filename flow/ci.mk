@@ -13,14 +13,14 @@ CI_FLOW_THREADS := 2
 CI_FLOW := DESIGN=tile TILE_STAGE=3_place THREADS=$(CI_FLOW_THREADS) CLUSTER_THREADS=$(CI_FLOW_THREADS)
 CI_CHECK := $(MAKE) --no-print-directory THREADS=1 CLUSTER_THREADS=1
 
-.PHONY: ci ci-lanes ci-function ci-function-tile ci-function-cluster ci-tile-views ci-cluster-floorplan ci-cluster-place ci-cluster-checks ci-cluster-early ci-tile-checks ci-cluster-power ci-power-window model
+.PHONY: ci ci-lanes ci-function ci-function-tile ci-function-cluster ci-tile-views ci-cluster-floorplan ci-cluster-place ci-cluster-checks ci-cluster-early ci-tile-checks ci-cluster-power ci-cluster-upf ci-power-window model
 
 # A failed part stops its lane; the other lanes run to their end and make
 # then fails. Each part's output is printed whole when it ends.
 ci:
 	$(MAKE) -j 3 --keep-going --output-sync=target --no-print-directory $(CI_FLOW) CI_LANES=1 ci-lanes
 
-ci-lanes: ci-function ci-cluster-checks ci-cluster-early ci-tile-checks ci-cluster-power ci-power-window
+ci-lanes: ci-function ci-cluster-checks ci-cluster-early ci-tile-checks ci-cluster-power ci-cluster-upf ci-power-window
 
 ci-function: ci-function-tile ci-function-cluster
 
@@ -58,18 +58,25 @@ ci-cluster-power: ci-cluster-floorplan
 	$(CI_CHECK) cluster-power-check
 	! $(CI_CHECK) cluster-power-check-bad
 
+# the UPF read against the synthesized top, and its broken cases
+ci-cluster-upf: ci-tile-views $(CLUSTER_BUILD)/1_synth.v
+	$(CI_CHECK) cluster-upf-check
+	$(CI_CHECK) cluster-upf-check-bad
+
+# power and IR over the stressmark window, and its broken case
+ci-power-window:
+	$(CI_CHECK) check-power-window
+	! $(CI_CHECK) check-power-window-bad
+
 # the check lane's parts one after another, in CI only
 ifeq ($(CI_LANES),1)
 ci-tile-checks: | ci-cluster-early
 ci-cluster-power: | ci-tile-checks
-ci-function-tile: | ci-cluster-power
+ci-cluster-upf: | ci-cluster-power
+ci-function-tile: | ci-cluster-upf
 ci-function-tile: private FUNCTION_CORES := 1
 endif
 
 # protocol model checks, outside CI
 model:
 	murphi/run.sh
-
-ci-power-window:
-	$(CI_CHECK) check-power-window
-	! $(CI_CHECK) check-power-window-bad
