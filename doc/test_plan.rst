@@ -13,6 +13,7 @@ In every cycle after the reset has acted the bench checks the following.
 * Every word that leaves equals the model's next word for that output sub-channel, and no word leaves that the model does not expect.
 * Valid is alike on the lanes of an output sub-channel and ready on the lanes of an input sub-channel.
 * An inactive output sub-channel is never valid, an input sub-channel with no routed lane never ready, and an unused output lane carries data 0.
+* No input lane is ready in the cycle before an edge at which the reset acts, so no word is taken at the edge that clears the FIFOs. The first such edge is the second after the first edge that samples the pin low.
 * A presented word holds its valid and data until it is taken.
 * No output changes within a cycle after the inputs change.
 * ``cfg_out_data`` equals the ring model's shadow byte 47.
@@ -81,10 +82,13 @@ The cases follow the Interface specification, sections Resets and Tile, Reset. T
      - what is checked
    * - tile reset alone in mid-traffic
      - ``reset``, second part, three rounds
-     - The pin is low for four cycles during random traffic while the neighbours run on. They keep their width codes and hold the words they offer through the reset and the reload. From the edge at which the reset acts, every ready and valid is 0, every output lane carries 0 and ``cfg_out_data`` is 0. No word is taken before the reload's commit, no word from before the reset leaves the tile, and the held words are taken after the commit and leave as the model gives. Each round needs one held word and 100 words taken in the 200 cycles after the reload.
+     - The pin is low for four cycles during random traffic while the neighbours run on. They keep their width codes and hold the words they offer through the reset and the reload. Every input ready is 0 from the cycle before the edge at which the reset acts, and from that edge every valid is 0, every output lane carries 0 and ``cfg_out_data`` is 0. No word is taken before the reload's commit, no word from before the reset leaves the tile, and the held words are taken after the commit and leave as the model gives. Each round needs one held word and 100 words taken in the 200 cycles after the reload.
    * - tile reset in mid-traffic, neighbours reset with it
      - ``reset``, first part
      - As above for a reset of six cycles, with the neighbours dropping their words at the release.
+   * - tile reset alone with every input offering
+     - ``reset``, fourth part, six rounds (also ``+test=reset_offering`` alone)
+     - Every input lane is routed one to one at 32, 16 and 8 bits in turn, every input offers a word in every cycle and every output is ready. The pin falls 8 to 49 cycles after the offers start, later in each round, and stays low for four to six cycles. All 16 input readies are 1 in the cycle after the first edge that samples the pin low and 0 from the next cycle, the one before the edge at which the reset acts, to the end of the reset, so the words taken at the first two edges are dropped by the reset and none is taken at the third. The neighbours hold their words, and the tile, reloaded with the same image, takes 120 words in the 40 cycles after the commit and drains whole. Each later round commits its image after the drain without a reset.
    * - an access in the first cycle after the reset ends
      - ``reset``, first part and every round of the third
      - The ring load starts in the first cycle out of reset, and in the first part every input lane also offers a word in that cycle. The offer is not taken, since reset cleared the configuration and every ready is 0. The shift is taken. Its byte, the reserved byte 47, is not 0 and leaves through ``cfg_out_data`` 47 shifts later, and the configuration it completes carries the traffic that follows.
@@ -97,7 +101,7 @@ The cases follow the Interface specification, sections Resets and Tile, Reset. T
 
 The project's reset simulation of the tile netlist (Sign-off checks, section Checks) adds the four-state view: no unknown control output after a reset of minimum length from an unknown start.
 
-Two checks were changed to serve these cases and were seen to fail on bad copies of the RTL. Before, the first ring byte after a reset was 0, so a tile that drops the shift of its first cycle out of reset passed every run; the ``reset`` run now fails on it. Before, the opening reset was seven cycles long and judged from its fifth edge; a tile whose reset pipeline has three stages now fails every run from an all-ones start, at the third edge. A presented word may drop its valid at the edge at which the reset acts, which the per-cycle check now allows, since that edge must clear every valid.
+Two checks were changed and one was added to serve these cases, and each was seen to fail on a bad copy of the RTL. Before, the first ring byte after a reset was 0, so a tile that drops the shift of its first cycle out of reset passed every run; the ``reset`` run now fails on it. Before, the opening reset was seven cycles long and judged from its fifth edge; a tile whose reset pipeline has three stages now fails every run from an all-ones start, at the third edge. A presented word may drop its valid at the edge at which the reset acts, which the per-cycle check now allows, since that edge must clear every valid. The input ready check fails on the RTL of 9cac1bf, whose input readies fall with the reset itself: ``reset`` fails first at edge 244, lane 2 of ``e`` ready in the cycle before the reset acts, and every round of the fourth part fails on all 16 lanes. Since every reset in ``configure`` then meets the ready of the previous image, all runs fail on that RTL but ``smoke``, ``fanout`` and ``workload``, which configure once. No other check fails on it.
 
 Design review hazards
 ~~~~~~~~~~~~~~~~~~~~~

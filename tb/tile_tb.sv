@@ -178,9 +178,11 @@ module tile_tb;
     bit relax_prev = 1'b1;
     bit rst_drive = 1'b0;
     bit checks_on = 1'b0;
+    bit seen_judged = 1'b0;
 
     // samples of the outputs after an edge
     logic [3:0] seen_in_ready [4];
+    logic [3:0] ready_after_pin_low [4];
     logic [31:0] seen_out_data [4];
     logic [3:0] seen_out_valid [4];
     logic [7:0] seen_cfg_out;
@@ -249,6 +251,7 @@ module tile_tb;
         ready_low_held[p] = 0;
         prev_out_valid[p] = '0;
         prev_out_data[p] = '0;
+        ready_after_pin_low[p] = '0;
         drive_in_data[p] = '0;
         drive_in_valid[p] = '0;
         drive_out_ready[p] = '0;
@@ -396,6 +399,7 @@ module tile_tb;
         seen_out_valid[p] = pin_out_valid[p];
       end
       seen_cfg_out = pin_cfg_out;
+      seen_judged = checks_on;
       if (!checks_on)
         return;
 
@@ -525,6 +529,20 @@ module tile_tb;
           pushes[p][b] = 1'b0;
           prev_out_taken[p][b] = 1'b0;
         end
+
+      // A word taken at the edge at which the reset acts would be lost, so no input lane
+      // may be ready in the cycle before it, nor while the reset holds.
+      if (acting && seen_judged)
+        for (int p = 0; p < 4; p++)
+          for (int b = 0; b < 4; b++)
+            if (seen_in_ready[p][b] !== 1'b0)
+              fail($sformatf("port %0d input lane %0d ready %b %s", p, b, seen_in_ready[p][b],
+                             reset_acted ? "while the reset holds" : "in the cycle before the edge at which the reset acts"));
+
+      // readies of the cycle after the first edge that samples the pin low
+      if (!reset_pin_1 && reset_pin_2)
+        for (int p = 0; p < 4; p++)
+          ready_after_pin_low[p] = seen_in_ready[p];
 
       for (int p = 0; p < 4; p++) begin
         logic [1:0] code;
@@ -1510,7 +1528,52 @@ module tile_tb;
       run_cycles(200);
       drain($sformatf("after a minimum reset, round %0d", round));
     end
+
+    test_reset_offering();
     bench.require_words("reset", 1500, start_words);
+  endtask
+
+  // The tile's reset alone with every input offering a word in every cycle and every output
+  // ready, every input lane routed one to one, so that every input ready is high when the
+  // pin falls. The pin falls at a different cycle of the stream in each round, and the
+  // neighbours hold their words across the reset and the reload of the same image.
+  task automatic test_reset_offering();
+    int taken;
+    for (int round = 0; round < 6; round++) begin
+      logic [1:0] code;
+      code = 2'(2 - round % 3);
+      bench.retime_image(image, $urandom_range(0, RETIME_DEPTH), code);
+
+      // each later round starts from a drained tile, so its image is committed without a reset
+      if (round == 0) begin
+        configure(image);
+      end else begin
+        bench.queue_ring_load(image, 1'b0);
+        bench.ring_ops.push(32'h0000_0200);
+        wait_ring();
+        run_cycles(4);
+      end
+      bench.set_traffic(100, 100);
+      run_cycles(8 + 7 * round + $urandom_range(0, 6));
+      bench.neighbours_kept = 1'b1;
+      bench.rst_drive = 1'b0;
+      run_cycles(4 + round % 3);
+      bench.rst_drive = 1'b1;
+      run_cycles(2);
+      for (int p = 0; p < 4; p++)
+        if (bench.ready_after_pin_low[p] !== 4'b1111)
+          bench.fail($sformatf("reset while offering, round %0d: port %0d input ready %b in the cycle after the pin fell, expected 1111",
+                               round, p, bench.ready_after_pin_low[p]));
+      bench.queue_ring_load(image, 1'b0);
+      bench.ring_ops.push(32'h0000_0200);
+      wait_ring();
+      taken = bench.words_in[0] + bench.words_in[1] + bench.words_in[2] + bench.words_in[3];
+      run_cycles(40);
+      if (bench.words_in[0] + bench.words_in[1] + bench.words_in[2] + bench.words_in[3] - taken < 4 * 30)
+        bench.fail($sformatf("reset while offering, round %0d: the tile took few words after its reload", round));
+      drain($sformatf("after a reset while every input offers, round %0d", round));
+      bench.neighbours_kept = 1'b0;
+    end
   endtask
 
   // A commit with no reset before it, after every word has left: whole words one to one,
@@ -1659,6 +1722,7 @@ module tile_tb;
       "random": test_random();
       "workload": test_workload();
       "recommit": test_recommit();
+      "reset_offering": test_reset_offering();
       default: bench.fail($sformatf("unknown test %s", bench.test_name));
     endcase
     finish_run();
