@@ -204,7 +204,8 @@ In every cycle the bench checks the following.
 * Every word that leaves a boundary output sub-channel equals the model's next word for it, and no word leaves that the model does not expect.
 * Valid is alike on the lanes of an output sub-channel and ready on the lanes of an input sub-channel, and a sub-channel whose lanes are all unused never presents valid.
 * A presented word holds its valid and data until it is taken, except across a power-off, a reload or a reset, where it may be dropped.
-* While ``rst_n`` is held, from the fourth edge after its fall, ``pwr_ack`` and every inbound ready are 0, no boundary output is valid and every boundary output carries data 0.
+* Every inbound ready is 0 from the cycle before the third ``clk`` edge after a fall of ``rst_n``, the edge at which the synchronized reset clears the edge stages, until the second edge after ``rst_n`` rises, so no word is taken at the edge that clears the stages.
+* While ``rst_n`` is held, from the fourth edge after its fall, ``pwr_ack`` is 0, no boundary output is valid and every boundary output carries data 0.
 * While the array is not on, every inbound ready is 0 from the second cycle after ``pwr_ack`` falls, and from the sixteenth no boundary output is valid and every one carries data 0, the clamped tile word that an empty outbound stage passes through.
 * ``pwr_ack`` rises only with ``pwr_req`` and ``pwr_good`` high and no sooner than a whole power-up with its ring load. It falls only after ``pwr_req`` or ``pwr_good`` fell or a reset, within five cycles of a fall of ``pwr_good``, and after a requested power-down not before the tiles can have been isolated and reset, with every boundary channel closed.
 
@@ -275,8 +276,8 @@ The cases follow the Interface specification, sections Resets and Power sequence
      - run
      - what is checked
    * - ``rst_n`` alone in mid-traffic
-     - ``resets``, first part
-     - ``rst_n`` at its minimum with traffic in flight. While it is held, ``pwr_ack`` and every inbound ready are 0, no output is valid and every output carries data 0. The image reads 0 afterwards, and with ``pwr_req`` still 1 the sequencer powers up again from ``WAIT_GOOD`` with the cleared image and ``VERIFY`` at 0.
+     - ``resets``, first part, two resets
+     - ``rst_n`` at its minimum, first at random rates, then with every input offering a word in every cycle and every output taking, its fall and rise late in a ``clk`` cycle. Every inbound ready is 0 from the cycle before the third edge after the fall to the second edge after the rise, and in the second reset all twelve are 1111 in the cycle before the second edge, so the words taken at the first two edges are dropped with the stages and none is taken at the third. While ``rst_n`` is held ``pwr_ack`` is 0, no output is valid and every output carries data 0. The image reads 0 afterwards, and with ``pwr_req`` still 1 the sequencer powers up again from ``WAIT_GOOD`` with the cleared image and ``VERIFY`` at 0. After the image is rewritten and reloaded the traffic drains whole.
    * - ``presetn`` alone in mid-traffic
      - ``resets``, second part
      - ``presetn`` at its minimum while an image write is in flight and all twelve paths run at full rate. Every boundary input takes a word in every ``clk`` cycle from the fall of ``presetn`` to the first cycle after it rises, ``pwr_ack`` stays 1, the image word holds its old or its new value, and the traffic drains whole.
@@ -291,7 +292,7 @@ The cases follow the Interface specification, sections Resets and Power sequence
      - Words wait at every inbound stage from before the power-up, through the tile reset and its end, with inbound ready 0 until ``ON``. They are then taken and arrive whole and in order.
    * - an access that meets ``rst_n``
      - ``resets``, third part
-     - ``rst_n`` held for 120 cycles while an image read waits. ``PREADY`` stays low while ``rst_n`` is low, and the read returns the reset state, 0.
+     - ``rst_n`` held for 120 cycles while an image read waits and every input offers a word in every cycle. ``PREADY`` stays low while ``rst_n`` is low, and the read returns the reset state, 0. Every inbound ready is 1111 in the cycle before the second edge after the fall and 0 from the cycle before the third to the end of the reset.
    * - both resets together in mid-traffic and mid-access
      - ``resets``, fourth and fifth parts
      - Both at their minimum at a random cycle of traffic with an image write in flight, and again at a random cycle of a power-up. The next access completes, the image word reads 0 or the new value, and the array powers up and carries traffic.
@@ -310,7 +311,7 @@ The cases follow the Interface specification, sections Resets and Power sequence
 
 The project's four-state reset simulation of the cluster netlist (Sign-off checks, section Checks) adds the view of an unknown start.
 
-Two checks were added to serve these cases and were seen to fail on bad copies of the RTL. The boundary data check fails the ``resets`` run when one tile output's clamp is removed, since after ``rst_n`` the tiles keep their words with their clocks stopped. The write on the idle bus fails it when the slave loads its request fields outside an access (mutant 99).
+Three checks were added to serve these cases and were seen to fail on bad copies of the RTL. The boundary data check fails the ``resets`` run when one tile output's clamp is removed, since after ``rst_n`` the tiles keep their words with their clocks stopped. The write on the idle bus fails it when the slave loads its request fields outside an access (mutant 99). The inbound ready check fails it on the RTL of 9cac1bf, whose inbound stages gate their outside ready with ``run`` alone, at every ``rst_n`` with traffic: in the first part at the third edge after the fall (11 channels ready 1111 at 4,070.5 ns, the twelfth stalled by the random rates), and then on all twelve channels in the second reset, the long ``rst_n``, both resets together and every later ``rst_n`` with traffic. No other run fails on that RTL, and no other check of ``resets`` fails.
 
 Design review hazards
 ~~~~~~~~~~~~~~~~~~~~~

@@ -90,7 +90,13 @@ class cluster_bench;
   localparam int GOOD_LOSS_CLEAR = 14;
   localparam int REQ_FALL_MIN_ACK = 10;
 
+  // rst_n passes two synchronizer stages, and the third clk edge after its fall is the one
+  // at which the synchronized reset clears the edge stages
+  localparam int RESET_SYNC_STAGES = 2;
+  localparam int RESET_ACTS = RESET_SYNC_STAGES + 1;
+
   virtual cluster_bench_if vif;
+  real clk_period = 1.0;
   string test_name = "smoke";
   int unsigned seed = 1;
   longint unsigned prng = 64'h2545_F491_4F6C_DD1D;
@@ -851,6 +857,8 @@ class cluster_bench;
     return (m > d) ? m : d;
   endfunction
 
+  logic [3:0] ready_before_reset [CHANNELS];
+
   function bit any_in_ready();
     for (int c = 0; c < CHANNELS; c++) if (in_ready_of(c) != 4'b0000) return 1'b1;
     return 1'b0;
@@ -873,7 +881,6 @@ class cluster_bench;
     rst_held = !vif.rst_n && (edge_count >= rst_fall_edge + SYNC_EFFECT);
     if (rst_held) begin
       if (vif.pwr_ack) fail("pwr_ack is 1 while rst_n is low");
-      if (any_in_ready()) fail("a boundary inbound ready is 1 while rst_n is low");
       if (any_out_valid()) fail("a boundary output is valid while rst_n is low");
       check_out_data_clamped("rst_n is low");
     end
@@ -908,12 +915,31 @@ class cluster_bench;
     ack_prev = vif.pwr_ack;
   endfunction
 
+  // A word taken at the edge at which rst_n clears the inbound stages would be lost, so every
+  // inbound ready is 0 from the cycle before that edge until the synchronized reset ends. The
+  // readies of the cycle before, the last one that the synchronized reset does not reach, are
+  // kept for the tests.
+  function void check_reset_ready();
+    if (edge_count == rst_fall_edge + RESET_ACTS - 1) begin
+      for (int c = 0; c < CHANNELS; c++) ready_before_reset[c] = in_ready_of(c);
+    end
+    if (edge_count < rst_fall_edge + RESET_ACTS) return;
+    if (vif.rst_n && edge_count > rst_rise_edge + RESET_SYNC_STAGES) return;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (in_ready_of(c) !== 4'b0000) begin
+        fail($sformatf("%s in_ready %b %s", chan_name(c), in_ready_of(c),
+                       (edge_count == rst_fall_edge + RESET_ACTS) ? "in the cycle before the edge at which rst_n acts" : "while rst_n holds"));
+      end
+    end
+  endfunction
+
   task sample();
     edge_count = edge_count + 1;
     if (checking) begin
       check_outputs();
       check_inputs();
       check_power();
+      check_reset_ready();
     end
     if (model_dirty) begin
       model_dirty = 1'b0;
@@ -1349,7 +1375,7 @@ class cluster_bench;
     release_rst_n();
   endtask
 
-  // rst_n low at once; the caller stands at a falling edge of clk
+  // rst_n low at once; the next rising edge of clk is the first to see it
   function void hold_rst_n();
     vif.rst_n = 1'b0;
     rst_fall_edge = edge_count;
@@ -2513,6 +2539,16 @@ class cluster_bench;
     note($sformatf("%s: the array recovered", what));
   endtask
 
+  // with every input offering and every output taking, every inbound ready is still 1 in the
+  // last cycle before the synchronized rst_n, so the check from the next cycle on has a fall to see
+  task check_ready_before_reset(string what);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (ready_before_reset[c] !== 4'b1111) begin
+        fail($sformatf("%s: %s in_ready %b in the last cycle before the synchronized rst_n, expected 1111", what, chan_name(c), ready_before_reset[c]));
+      end
+    end
+  endtask
+
   task restore_array();
     status_t status;
     // pwr_req stayed 1, so the sequencer comes up on its own with the cleared image
@@ -2558,6 +2594,20 @@ class cluster_bench;
     restore_array();
     feed_all(-1);
     set_rates(100, 100, 0, 0);
+    wait_clk(200);
+
+    // rst_n alone at its minimum with every input offering in every cycle and every output
+    // taking, falling and rising late in a clk cycle. The words taken at the two edges before
+    // the synchronized reset are dropped with the stages, and none is taken after them.
+    wait_clk(rnd_range(0, 40));
+    #(0.45 * clk_period);
+    hold_rst_n();
+    repeat (4) @(negedge vif.clk);
+    #(0.45 * clk_period);
+    release_rst_n();
+    check_ready_before_reset("rst_n alone with every input offering");
+    restore_array();
+    feed_all(-1);
     wait_clk(200);
 
     // presetn alone in mid-access, minimum length: the array keeps running
@@ -2614,6 +2664,7 @@ class cluster_bench;
       end
     join
     if (saw_ready) fail("an APB access completed while rst_n was low");
+    check_ready_before_reset("a long rst_n");
     if (data != 32'h0) fail($sformatf("image read across rst_n gave %h, not the reset state", data));
     restore_array();
 
@@ -2841,6 +2892,7 @@ class cluster_bench;
     vif = bench_if;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", clk_period));
     prng = prng ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
     if (prng == 0) prng = 64'h1;
     for (int t = 0; t < TILES; t++) begin
