@@ -212,7 +212,7 @@ Each input lane of channels ``n``, ``e``, ``s`` and ``w`` has a FIFO of four byt
 
 * the FIFO pushes the routed lanes of the sub-channel together, at a transfer;
 * the bytes of its unrouted lanes are discarded;
-* its ready is high in a cycle exactly when every routed lane of it had a free entry at the end of the previous cycle, counting the pops and the push of that cycle.
+* its ready is high in a cycle exactly when every routed lane of it had a free entry at the end of the previous cycle, counting the pops and the push of that cycle, except after a commit and at a reset (sections Configuration and Reset).
 
 An input sub-channel with no routed lane holds ready at 0. Each lane is popped on its own by the output sub-channel that uses it, so lanes pushed together may leave in different cycles.
 

@@ -373,7 +373,7 @@ The remaining survivors were checked against the RTL line by line.
 
 Mutant 9 (``rtl/pe_accumulate.sv`` line 53, tile r0c2) inverts bit 15 of the reset value of ``combined_im_low``. The register is clocked only with its half's pipeline, and on every such edge out of reset it takes the new sum, as ``valid_stage`` does in the same gate. The accumulators read it only on an edge at which ``valid_stage[1]`` is 1, which the pipeline edge that loaded the sample's product also set, and a reset clears ``valid_stage`` again. So the reset value never reaches an accumulator, and nothing else reads the register.
 
-Mutant 19 (``rtl/tile.sv`` line 127, tile r1c1) holds ``restart`` at 0, so a commit no longer clears the PE's block counts. In the cluster a tile's ``cfg_commit`` comes only from the loader at the end of ``LOAD``, and every ``LOAD`` follows ``RESET``, where the tile reset clears the counts. From the tile reset to the commit the tile takes no word: its channel clamps are closed until ``OPEN``, the edge stages do not run, and the cleared configuration routes nothing to the PE. The counts are therefore 0 at the commit, and no sample reaches the PE in the cycle of ``restart``. The tile bench, where commits follow traffic, covers the register.
+Mutant 19 (``rtl/tile.sv`` line 129, tile r1c1) holds ``restart`` at 0, so a commit no longer clears the PE's block counts. In the cluster a tile's ``cfg_commit`` comes only from the loader at the end of ``LOAD``, and every ``LOAD`` follows ``RESET``, where the tile reset clears the counts. From the tile reset to the commit the tile takes no word: its channel clamps are closed until ``OPEN``, the edge stages do not run, and the cleared configuration routes nothing to the PE. The counts are therefore 0 at the commit, and no sample reaches the PE in the cycle of ``restart``. The tile bench, where commits follow traffic, covers the register.
 
 Mutant 20 (``rtl/apb_slave.sv`` line 78) clears the request fields in the first cycle of ``presetn`` instead of one cycle later, in the same edge as the request falls. It differs only when the ``clk`` side leaves its reset in the two cycles in which its synchronized request is still high after the fall. The RTL then carries out the abandoned write, and the mutant reads ``ID`` in its place, with no effect. The case of both resets on one transfer shows this at two of its 15 ``rst_n`` ends: the RTL's word reads the written value, the mutant's reads 0. The Interface specification allows either for an access cut by ``presetn`` ("a write may have taken effect"), so no test drawn from it can tell them apart. The hold of the fields is a crossing rule, that they stay put while the other side may sample them, and sign-off's crossings check holds the netlist to the qualified scheme listed for these fields.
 
