@@ -131,8 +131,13 @@ Each hazard of the Design review that the tile bench covers is planted by sign-o
      - ``routing``
      - ready 0 where the cycle model has 1, as the unrouted lanes fill
      - ``widths``, ``stalls``, ``reset``, ``random``
+   * - reset edge
+     - the input FIFO's ready cleared by the reset alone, ``tile_reset_edge_ready.patch``
+     - ``reset``
+     - edge 244, lane 2 of ``e`` ready in the cycle before the edge at which the reset acts
+     - every run that configures more than once, all but ``smoke``, ``fanout`` and ``workload``
 
-``signoff run signoff/tile.toml --only bench,faults`` passes the faults check, 3 of 3.
+``signoff run signoff/tile.toml --only faults`` passes, 4 of 4.
 
 Mutants
 ~~~~~~~
@@ -341,8 +346,13 @@ Each hazard that the cluster bench covers is planted by sign-off's faults check 
      - ``resets``
      - ``ch_n`` 0 carries data while ``rst_n`` is low
      - none
+   * - reset edge
+     - the inbound stage's outside ready not gated by its clear, ``cluster_reset_edge_ready.patch``
+     - ``resets``
+     - at 4,070.5 ns ``ch_n0`` shows ready 1111 in the cycle before the edge at which ``rst_n`` acts
+     - none
 
-``signoff run signoff/cluster.toml --only faults`` passes, 3 of 3. In RTL simulation a tile output is never unknown, so a removed clamp shows at the ports only where a tile output holds a word while its clamp is closed. That is the case after ``rst_n`` in mid-traffic, since the tile clocks stop before the tile reset can act, and the data of a boundary-facing output then reaches the port through the empty outbound stage. A removed clamp on a valid or ready, or on a link between two tiles, leaves no trace at the ports in RTL simulation, because the edge stages move no word while the array is not on and both tiles of a link are isolated and reset together. The four-state isolation simulation of the final netlists (Sign-off checks, section Four-state simulations), which forces each tile output unknown while its clamp is closed, is the check for a clamp on a path to a cluster port or an always-on register. A clamp between two tiles is checked by neither.
+``signoff run signoff/cluster.toml --only faults`` passes, 4 of 4. In RTL simulation a tile output is never unknown, so a removed clamp shows at the ports only where a tile output holds a word while its clamp is closed. That is the case after ``rst_n`` in mid-traffic, since the tile clocks stop before the tile reset can act, and the data of a boundary-facing output then reaches the port through the empty outbound stage. A removed clamp on a valid or ready, or on a link between two tiles, leaves no trace at the ports in RTL simulation, because the edge stages move no word while the array is not on and both tiles of a link are isolated and reset together. The four-state isolation simulation of the final netlists (Sign-off checks, section Four-state simulations), which forces each tile output unknown while its clamp is closed, is the check for a clamp on a path to a cluster port or an always-on register. A clamp between two tiles is checked by neither.
 
 Mutants
 ~~~~~~~

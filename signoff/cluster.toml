@@ -108,3 +108,9 @@ fails = "bench:run/test=drop,seed=6"
 name = "clamp_removed"
 patch = "tests/cases/faults/cluster_clamp_removed.patch"
 fails = "bench:run/test=resets,seed=11"
+
+# a boundary word taken at the edge at which rst_n clears the edge stages
+[[fault]]
+name = "reset_edge_ready"
+patch = "tests/cases/faults/cluster_reset_edge_ready.patch"
+fails = "bench:run/test=resets,seed=11"

@@ -70,3 +70,9 @@ fails = "bench:run/test=split,seed=8"
 name = "s3_unrouted_ready"
 patch = "tests/cases/faults/tile_s3_unrouted_ready.patch"
 fails = "bench:run/test=routing,seed=9"
+
+# a word taken at the edge at which the tile reset acts
+[[fault]]
+name = "reset_edge_ready"
+patch = "tests/cases/faults/tile_reset_edge_ready.patch"
+fails = "bench:run/test=reset,seed=10"
