@@ -1,7 +1,7 @@
 Sign-off checks
 ===============
 
-Both levels are signed off by the ``signoff`` command, one run per level, and by the project's own checks for what that command does not judge: the four-state isolation and reset simulations, flat timing across the hierarchy, the SLVT share, utilization, the clock trees seen across both levels, scan shift through every chain, the spare cells and the scan inputs' hold buffers. Only a run that ends in ``SIGNOFF PASS`` at both levels, with every check below passing, signs the design off.
+Both levels are signed off by the ``signoff`` command, one run per level, and by the project's own checks for what that command does not judge: the four-state isolation and reset simulations, flat timing across the hierarchy, the SLVT share, utilization, the clock trees seen across both levels, scan shift through every chain, the spare cells, the scan inputs' hold buffers and the power window. Only a run that ends in ``SIGNOFF PASS`` at both levels, with every check below passing, signs the design off.
 
 Running
 -------
@@ -85,6 +85,11 @@ Checks
      - every buffer that hold repair added (``hold*``, ``scan_hold_*``) whose fan-out, through further buffers, reaches both a scan input and a functional input
      - none
      - ``scan_hold_shared.tcl``; the check also failed on the ECO database of trial ``cluster-eco-final-swap`` (``hold4955``, ``hold6890``) and on release-1.6.1's tile (36 buffers)
+   * - power window, both levels
+     - ``tests/power_window.py``
+     - each level's sign-off configuration with its included files: the ``[power]`` table's ``from_ns`` and ``to_ns``, and the bench's print of every figure that they name
+     - both set, so that power and IR come from the workload's stressmark window
+     - ``tile_power_no_window.toml``, the tile's configuration of release 1.7, which had no window (``make check-power-window-bad``, in CI)
 
 Each bad case is a Tcl file in ``tests/cases``, named by ``CASE``. It edits the netlists or databases in memory after they are read, so nothing built is changed, and the check writes into a folder of its own, for example:
 
