@@ -14,16 +14,18 @@ cluster,synth_cells,31045
 cluster,timed_endpoints,36075
 cluster,wire_length_um,247640
 tile,bench_cycles,3149
+tile,bench_stressmark_end_ns,3149.3
+tile,bench_stressmark_start_ns,149.3
 tile,bench_words_per_cycle,5
-tile,cell_area_um2,3940.41
+tile,cell_area_um2,3932.56
 tile,core_area_um2,7141.94
 tile,die_area_um2,7343.8
 tile,excepted_endpoints,0
 tile,exceptions,8
-tile,hold_slack_ns,0.010263
+tile,hold_slack_ns,0.008009
 tile,period_ns,1
-tile,power_mw,10.9043
-tile,setup_slack_ns,0.024727
-tile,synth_cells,26345
+tile,power_mw,11.2101
+tile,setup_slack_ns,0.026841
+tile,synth_cells,26311
 tile,timed_endpoints,21513
-tile,wire_length_um,161660
+tile,wire_length_um,161460
