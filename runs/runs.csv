@@ -111,3 +111,10 @@ release-1.7,2026-12-27,cluster,3_place,4.1,0.0,-30.4,,,,27150
 release-1.7,2026-12-27,cluster,4_cts,-2.2,-6.8,12.0,,,,32698
 release-1.7,2026-12-27,cluster,5_1_grt,-6.2,-63.9,11.4,0,,,33996
 release-1.7,2026-12-27,cluster,6_final,26.0,0.0,14.8,0,0,4933.1,35854
+release-1.8,2026-12-27,tile,3_place,11.2,0.0,3.4,,,3539.5,25821
+release-1.8,2026-12-27,tile,4_cts,-3.8,-3.8,12.0,,,3921.6,29447
+release-1.8,2026-12-27,tile,5_1_grt,9.8,0.0,12.1,0,,,
+release-1.8,2026-12-27,tile,6_final,24.5,0.0,8.0,0,0,3932.6,29595
+release-1.8,2026-12-27,cluster,3_place,0.8,0.0,-26.2,,,,27188
+release-1.8,2026-12-27,cluster,4_cts,-1.5,-2.4,12.0,,,,32980
+release-1.8,2026-12-27,cluster,5_1_grt,-6.0,-36.7,12.0,0,,,34744
