@@ -595,6 +595,6 @@ Decap cells of the level's first threshold flavour, ``DECAPx10`` down to ``DECAP
 Open items
 ----------
 
-Both levels are signed off from run ``release-1.7``, one ``make signoff`` on a clean clone whose flow is that of commit aed0ad8 (``runs/release_1_7.rst``). Both levels gave ``SIGNOFF PASS`` once ``--record`` runs on that build had renewed the recorded figures, which the spare cells had moved, every project check passed, both levels pass ``signoff run --release`` there, and ``make handoff`` collected the views from that build. The cluster's setup at SS is +26.0 ps in ``func``, on the channel enable of column 0 into tile r0c0, and +40.7 ps in ``off``. Flat setup at SS is +33.7 ps, on the same enable into a register of tile r0c0, and flat hold at FF +10.3 ps, inside tile r0c0. Figures not read again in release 1.7 keep their runs' names: the outline, pins, grids and bump map did not change. Release 1.6.1 (run ``release-1.6.1``) has no spare cells and no decap, and its models leave out the wire from an output's driving cell to its pin; its cluster had +40.4 ps of setup. Release 1.6 (run ``release-1.6``) came from the same flow but for the cluster's ECO, and had +11.1 ps of setup at the cluster. Release 1.5 and its views, with one timing model a corner, come from run ``closing-5``, release 1.4 from run ``closing-4``, whose cluster differs only in its ECO, release 1.3 from run ``closing-3``, whose cluster's last stages were made again after its first sign-off, and release 1.2 from run ``closing-2``, built from the RTL before the commit clearing below. The views of release 1.0 come from run ``release-1.0``, whose cluster missed setup inside the top. Those paths touch no port of the cluster, so its models do not show them.
+Release 1.8, which changes the RTL of the channel readies at a reset, the power window and the VDD mesh, is not signed off at the cluster (``runs/release_1_8.rst``), so these notes give release 1.7's figures. Both levels of release 1.7 are signed off from run ``release-1.7``, one ``make signoff`` on a clean clone whose flow is that of commit aed0ad8 (``runs/release_1_7.rst``). Both levels gave ``SIGNOFF PASS`` once ``--record`` runs on that build had renewed the recorded figures, which the spare cells had moved, every project check passed, both levels pass ``signoff run --release`` there, and ``make handoff`` collected the views from that build. The cluster's setup at SS is +26.0 ps in ``func``, on the channel enable of column 0 into tile r0c0, and +40.7 ps in ``off``. Flat setup at SS is +33.7 ps, on the same enable into a register of tile r0c0, and flat hold at FF +10.3 ps, inside tile r0c0. Figures not read again in release 1.7 keep their runs' names: the outline, pins, grids and bump map did not change. Release 1.6.1 (run ``release-1.6.1``) has no spare cells and no decap, and its models leave out the wire from an output's driving cell to its pin; its cluster had +40.4 ps of setup. Release 1.6 (run ``release-1.6``) came from the same flow but for the cluster's ECO, and had +11.1 ps of setup at the cluster. Release 1.5 and its views, with one timing model a corner, come from run ``closing-5``, release 1.4 from run ``closing-4``, whose cluster differs only in its ECO, release 1.3 from run ``closing-3``, whose cluster's last stages were made again after its first sign-off, and release 1.2 from run ``closing-2``, built from the RTL before the commit clearing below. The views of release 1.0 come from run ``release-1.0``, whose cluster missed setup inside the top. Those paths touch no port of the cluster, so its models do not show them.
 
 A commit clears the tile's retiming bank and output registers and drops its input readies for one cycle (Interface specification, section Configuration). The cluster commits only just out of reset, where those registers are already clear, so the clearing changes nothing that the cluster does.
