@@ -164,10 +164,27 @@ mended ``edge_stage``. That netlist equals the RTL: on the routed top,
 run. A probe of the simulation shows inbound stage 0 (``ch_n0``) holding
 two words with its ``run`` at 1, its clear at 0, tile r0c0's
 ``n_in_ready`` at 1111 and its clamp open, yet never popping, while stage
-4 passes its words. The simulation therefore disagrees with a netlist that
-is proved equal to the RTL; the tiles are simulated as RTL behind the
-top's clock gates with no delays, and a race between the two at the clock
-edge is the likeliest cause. It was not located.
+4 passes its words. A closer probe of that stage, lane by lane, shows
+where it goes wrong: with all four inbound valids and readies at 1 for half
+a cycle before the edge, lanes 0 and 3 push and lanes 1 and 2 do not, so
+the fused sub-channel's lanes part and never pop again.
+
+.. code-block:: text
+
+   N 12791000 hv=0000 tv=0000 tiv=0000 tir=1111 chv=1111 chr=1111
+   N 12792000 hv=1001 tv=0000 tiv=1001 tir=1111 chv=1111 chr=1111
+   N 12793000 hv=1001 tv=1001 tiv=1001 tir=1111 chv=0000 chr=0000
+
+The push of a lane is a function of registers and inputs that were stable
+for half a cycle, and the netlist is proved equal to the RTL, in which
+every lane of a fused sub-channel pushes together. The simulation
+therefore disagrees with the netlist's own logic. The top synthesized
+from the mended RTL uses five cell types that release 1.7's does not
+(``AO221x2``, ``AOI22x1``, ``INVx6``, ``OR2x2`` of another flavour,
+``OR3x2``), and a wrong simulation model of one of them on the push of
+lanes 1 and 2 would fit what is seen. That was not proved: the next step
+is to trace the push of lane 1 to its cells and to simulate that cone
+alone against the cells' Liberty functions.
 
 Commands and verdicts
 ---------------------
