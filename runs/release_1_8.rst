@@ -1,5 +1,5 @@
 Release 1.8: no transfer at the reset's edge, IR over the stressmark window, a UPF that the netlist resolves
-==========================================================================================================
+============================================================================================================
 
 Run release-1.8 built both levels with ``make signoff`` from a clean clone
 with an empty ``build/`` and an empty home folder, in a checkout where the
