@@ -182,9 +182,14 @@ therefore disagrees with the netlist's own logic. The top synthesized
 from the mended RTL uses five cell types that release 1.7's does not
 (``AO221x2``, ``AOI22x1``, ``INVx6``, ``OR2x2`` of another flavour,
 ``OR3x2``), and a wrong simulation model of one of them on the push of
-lanes 1 and 2 would fit what is seen. That was not proved: the next step
-is to trace the push of lane 1 to its cells and to simulate that cone
-alone against the cells' Liberty functions.
+lanes 1 and 2 would fit what is seen. The flattened model that the simulation
+compiles was then read for lane 1: its expression for the next
+``head_valid[1]`` is 1 for the values probed at that edge, at every width
+code, yet the register takes 0, while lane 0's expression and register
+agree. So the simulation, not the netlist, goes wrong on that lane. Why it
+does (a model, or the simulator's evaluation of a structural loop, whose
+warning the simulation leaves off) was not found; the next step is to
+simulate that cone alone.
 
 Commands and verdicts
 ---------------------
