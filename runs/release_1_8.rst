@@ -10,8 +10,8 @@ tile was in its route fix stage, the clone was brought forward to commit
 both configurations, and changes documents, CI, the hand-off's makefiles,
 the UPF and its check. No stage that had run or was running reads a
 changed file, so the tile's and the cluster's files are those that a clean
-run of 1f4ef5f makes. The sign-offs inside ``make signoff`` ran the new
-benches. The project check ``power_window`` joined ``make signoff``'s
+run of 1f4ef5f makes. The tile's sign-off inside ``make signoff`` ran the
+new benches. The project check ``power_window`` joined ``make signoff``'s
 checks in 76c8844, after the make had read its makefiles, so it was run by
 its own target on the same checkout.
 
@@ -80,8 +80,8 @@ print:
    FAIL power_window tests/cases/tile_power_no_window.toml -            (its bad case, in CI)
    PASS power_window signoff/tile.toml stressmark_start_ns to stressmark_end_ns, signoff/cluster.toml stressmark_start_ns to stressmark_end_ns
 
-The windows are 149.3 to 3,149.3 ns at the tile and 4,400 to 7,400 ns at
-the cluster. No other figure averages over set-up or idle time: the
+The windows are 149.3 to 3,149.3 ns at the tile (its sign-off) and 4,400
+to 7,400 ns at the cluster (the RTL bench in CI). No other figure averages over set-up or idle time: the
 throughput figures were already taken over the same windows, and the top
 counts each tile with its own run's power, now that of its window.
 
@@ -132,8 +132,8 @@ top in CI:
 
 The hand-off was not built in this run, so the read against the delivered
 ``cluster.v`` was not made. CI reads the UPF against the synthesized top,
-and reads on netlists written as the hand-off writes them, from
-the cluster's floorplan and placed databases, also passed; the final
+and development reads on netlists written as the hand-off writes them,
+from the cluster's floorplan and placed databases, also passed; the final
 netlist adds the ECO's buffers, and the enable nets could be renamed there.
 
 The other hand-off files name no RTL hierarchy: the constraints are written
@@ -219,13 +219,13 @@ Commands and verdicts
      - 15:52 on, at 8 threads
      - placement +0.8 ps, tree -1.5 ps, global route -6.0 ps (no overflow), route 0 violations, ECO's first route started
    * - scratch ``--only power,ir`` and ``--only gatesim`` on the routed top
-     - 18:40 to 19:00
+     - 18:40 to 18:55
      - the workload does not finish; gatesim fails on the synthesized top, see above
    * - scratch ``--only rtl,equiv`` on the routed top
-     - 19:15 to 19:30
+     - 19:15, about 2 minutes
      - both pass, 6 of 6
    * - ``--only faults`` at both levels, on the RTL
-     - 15:05 to 15:23
+     - 15:06 to 15:21
      - 4 of 4 at each level
 
 Figures
@@ -273,4 +273,6 @@ this route and was routed again, and the routing check passed, but whether
 the fault would recur without the fix was not tried. ``make signoff`` took
 far longer here than for release 1.7 (the tile's flow 109 against 61
 minutes, each full route of the cluster about 70 minutes), so a whole run
-does not fit in one working session at 8 threads.
+does not fit in one working session at 8 threads. No layout picture of
+release 1.8 was written, since its cluster was not finished; the pictures
+in ``runs/`` are release 1.7's.
