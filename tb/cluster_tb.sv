@@ -17,7 +17,7 @@ interface cluster_bench_if;
   logic pwr_good = 1'b0;
   logic pwr_ack;
 
-  // the boundary ports of the cluster, connected to it pin for pin
+  // the boundary ports of the cluster as the bench writes and reads them
   logic [127:0] ch_n_in_data = '0;
   logic [15:0] ch_n_in_valid = '0;
   logic [15:0] ch_n_in_ready;
@@ -42,6 +42,40 @@ interface cluster_bench_if;
   logic [63:0] ch_w_out_data;
   logic [7:0] ch_w_out_valid;
   logic [7:0] ch_w_out_ready = '0;
+
+  // Combinational logic that reads a signal written through a virtual
+  // interface is not evaluated again by Verilator 5.046. In the gate-level
+  // netlist, gates fed only by boundary inputs kept their old value for whole
+  // cycles, so the cluster takes its channel inputs from these copies, written
+  // here 0.1 ns after the bench writes them at the falling edge of clk.
+  logic [127:0] ch_n_in_data_pin = '0;
+  logic [15:0] ch_n_in_valid_pin = '0;
+  logic [15:0] ch_n_out_ready_pin = '0;
+  logic [127:0] ch_s_in_data_pin = '0;
+  logic [15:0] ch_s_in_valid_pin = '0;
+  logic [15:0] ch_s_out_ready_pin = '0;
+  logic [63:0] ch_e_in_data_pin = '0;
+  logic [7:0] ch_e_in_valid_pin = '0;
+  logic [7:0] ch_e_out_ready_pin = '0;
+  logic [63:0] ch_w_in_data_pin = '0;
+  logic [7:0] ch_w_in_valid_pin = '0;
+  logic [7:0] ch_w_out_ready_pin = '0;
+
+  always @(negedge clk) begin
+    #0.1;
+    ch_n_in_data_pin = ch_n_in_data;
+    ch_n_in_valid_pin = ch_n_in_valid;
+    ch_n_out_ready_pin = ch_n_out_ready;
+    ch_s_in_data_pin = ch_s_in_data;
+    ch_s_in_valid_pin = ch_s_in_valid;
+    ch_s_out_ready_pin = ch_s_out_ready;
+    ch_e_in_data_pin = ch_e_in_data;
+    ch_e_in_valid_pin = ch_e_in_valid;
+    ch_e_out_ready_pin = ch_e_out_ready;
+    ch_w_in_data_pin = ch_w_in_data;
+    ch_w_in_valid_pin = ch_w_in_valid;
+    ch_w_out_ready_pin = ch_w_out_ready;
+  end
 endinterface
 
 class cluster_bench;
@@ -2975,30 +3009,30 @@ module cluster_tb;
     .pwr_req(bench_if.pwr_req),
     .pwr_good(bench_if.pwr_good),
     .pwr_ack(bench_if.pwr_ack),
-    .ch_n_in_data(bench_if.ch_n_in_data),
-    .ch_n_in_valid(bench_if.ch_n_in_valid),
+    .ch_n_in_data(bench_if.ch_n_in_data_pin),
+    .ch_n_in_valid(bench_if.ch_n_in_valid_pin),
     .ch_n_in_ready(bench_if.ch_n_in_ready),
     .ch_n_out_data(bench_if.ch_n_out_data),
     .ch_n_out_valid(bench_if.ch_n_out_valid),
-    .ch_n_out_ready(bench_if.ch_n_out_ready),
-    .ch_s_in_data(bench_if.ch_s_in_data),
-    .ch_s_in_valid(bench_if.ch_s_in_valid),
+    .ch_n_out_ready(bench_if.ch_n_out_ready_pin),
+    .ch_s_in_data(bench_if.ch_s_in_data_pin),
+    .ch_s_in_valid(bench_if.ch_s_in_valid_pin),
     .ch_s_in_ready(bench_if.ch_s_in_ready),
     .ch_s_out_data(bench_if.ch_s_out_data),
     .ch_s_out_valid(bench_if.ch_s_out_valid),
-    .ch_s_out_ready(bench_if.ch_s_out_ready),
-    .ch_e_in_data(bench_if.ch_e_in_data),
-    .ch_e_in_valid(bench_if.ch_e_in_valid),
+    .ch_s_out_ready(bench_if.ch_s_out_ready_pin),
+    .ch_e_in_data(bench_if.ch_e_in_data_pin),
+    .ch_e_in_valid(bench_if.ch_e_in_valid_pin),
     .ch_e_in_ready(bench_if.ch_e_in_ready),
     .ch_e_out_data(bench_if.ch_e_out_data),
     .ch_e_out_valid(bench_if.ch_e_out_valid),
-    .ch_e_out_ready(bench_if.ch_e_out_ready),
-    .ch_w_in_data(bench_if.ch_w_in_data),
-    .ch_w_in_valid(bench_if.ch_w_in_valid),
+    .ch_e_out_ready(bench_if.ch_e_out_ready_pin),
+    .ch_w_in_data(bench_if.ch_w_in_data_pin),
+    .ch_w_in_valid(bench_if.ch_w_in_valid_pin),
     .ch_w_in_ready(bench_if.ch_w_in_ready),
     .ch_w_out_data(bench_if.ch_w_out_data),
     .ch_w_out_valid(bench_if.ch_w_out_valid),
-    .ch_w_out_ready(bench_if.ch_w_out_ready),
+    .ch_w_out_ready(bench_if.ch_w_out_ready_pin),
     .scan_en(1'b0),
     .test_mode(1'b0),
     .scan_in(40'h0),
