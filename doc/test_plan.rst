@@ -204,6 +204,8 @@ Cluster bench
 
 The cluster bench, ``tb/cluster_tb.sv``, drives the cluster through its ports alone. It is the APB master on ``pclk``, the power manager on ``pwr_req`` and ``pwr_good``, the source of both resets and the far end of the twelve boundary channels, each with a source and a sink per sub-channel. The model is eight tile models of the reference package joined as the array is, east to west in each row and south to south in each column. The bench carries each word that a tile model gives over its link to the next tile model or into a queue per boundary output sub-channel, and compares the boundary outputs in order with those queues. The streams do not depend on timing, so the model runs untimed. An APB model holds the image as written, with its strobes, and the register map.
 
+The bench writes the channel inputs (data, valid and the outputs' ready) at the falling edge of ``clk``, and they reach the cluster through copies that the bench's interface writes 0.1 ns later. Verilator does not evaluate again the combinational logic that reads a signal written through a virtual interface: without the copies, gates of the synthesized top that only boundary inputs feed kept their old value for whole cycles in gatesim, and fused inbound stages lost lanes. The APB, power and reset inputs are still written through the virtual interface. Every gatesim run passes with them, but the same hazard applies to any gate that only they feed.
+
 In every cycle the bench checks the following.
 
 * Every word that leaves a boundary output sub-channel equals the model's next word for it, and no word leaves that the model does not expect.

@@ -145,9 +145,9 @@ Gate-level simulation of the top
 
 The workload's failure on the routed top led to a scratch gate-level
 simulation (``--only gatesim``, same scratch configuration). On the
-synthesized top every bench run fails, from every start state, in the same
-way: after the power-up some inbound stages take two words and their
-readies then stay at 0, and words are lost on others.
+synthesized top every bench run failed, from every start state, in the
+same way: after the power-up some inbound stages took two words and their
+readies then stayed at 0, and words were lost on others.
 
 .. code-block:: text
 
@@ -155,41 +155,58 @@ readies then stay at 0, and words are lost on others.
    ERROR 19670.000 ns: first image: ch_n0 sub-channel 0 still has 46 words to send after 6880 cycles (ready 0000)
    ERROR 19670.000 ns: first image: ch_s0 sub-channel 0 lost 2 words (next 00009c70)
 
-The same check on the top synthesized on this machine from release 1.7's
-RTL (9cac1bf) passes every run. It still passes with the mended tile RTL
-and with the new cluster bench (whose reset check then fails, as it must),
-so the difference lies in the top's netlist as synthesized from the
-mended ``edge_stage``. That netlist equals the RTL: on the routed top,
-``rtl`` and ``equiv`` pass (6 of 6 each), and the RTL bench passes every
-run. A probe of the simulation shows inbound stage 0 (``ch_n0``) holding
-two words with its ``run`` at 1, its clear at 0, tile r0c0's
-``n_in_ready`` at 1111 and its clamp open, yet never popping, while stage
-4 passes its words. A closer probe of that stage, lane by lane, shows
-where it goes wrong: with all four inbound valids and readies at 1 for half
-a cycle before the edge, lanes 0 and 3 push and lanes 1 and 2 do not, so
-the fused sub-channel's lanes part and never pop again.
+The top synthesized from release 1.7's RTL (9cac1bf) passed every run, with
+the mended tile RTL and the new cluster bench too, while the top
+synthesized from the mended ``edge_stage`` equals the RTL: on the routed
+top ``rtl`` and ``equiv`` pass (6 of 6 each), and the RTL bench passes every
+run. A probe of the simulation showed lanes of a fused inbound stage that
+did not push while all four valids and readies had been 1 for half a cycle.
+
+The cause is the simulator's, and the bench now avoids it. A second probe,
+on edge stage 8 (``ch_e0``) of the flattened model that gatesim compiles,
+displayed every input of the next ``head_valid[1]`` 0.1 ns after the falling
+edge at which the bench had raised the four valids, and again at the
+rising edge. The AND5 of ``in_ready[0]``, the width bit and three of the
+valids (``g_stage[8].u_edge_stage.g_165``) read 0 at both times, and with
+it the next state, though each of its inputs read 1:
 
 .. code-block:: text
 
-   N 12791000 hv=0000 tv=0000 tiv=0000 tir=1111 chv=1111 chr=1111
-   N 12792000 hv=1001 tv=0000 tiv=1001 tir=1111 chv=1111 chr=1111
-   N 12793000 hv=1001 tv=1001 tiv=1001 tir=1111 chv=0000 chr=0000
+   N 2549100 v=1111 g165=0 g168=1 g169=0 g167=0 g386=0 clr=0 D=0
+   P 2549500 v=1111 g165=0 g168=1 g169=0 g167=0 g386=0 clr=0 D=0
+   N 2550100 v=1111 g165=0 g168=1 g169=0 g167=0 g386=0 clr=0 D=0
 
-The push of a lane is a function of registers and inputs that were stable
-for half a cycle, and the netlist is proved equal to the RTL, in which
-every lane of a fused sub-channel pushes together. The simulation
-therefore disagrees with the netlist's own logic. The top synthesized
-from the mended RTL uses five cell types that release 1.7's does not
-(``AO221x2``, ``AOI22x1``, ``INVx6``, ``OR2x2`` of another flavour,
-``OR3x2``), and a wrong simulation model of one of them on the push of
-lanes 1 and 2 would fit what is seen. The flattened model that the simulation
-compiles was then read for lane 1: its expression for the next
-``head_valid[1]`` is 1 for the values probed at that edge, at every width
-code, yet the register takes 0, while lane 0's expression and register
-agree. So the simulation, not the netlist, goes wrong on that lane. Why it
-does (a model, or the simulator's evaluation of a structural loop, whose
-warning the simulation leaves off) was not found; the next step is to
-simulate that cone alone.
+The bench writes the boundary inputs from a class through a virtual
+interface, and Verilator 5.046 does not evaluate again the combinational
+logic that reads a signal written so. In the RTL every boundary input is
+read by a register at the clock edge, which reads the variable itself,
+so nothing is stale there; in the netlist, gates that only boundary inputs
+and quiet registers feed keep their old value until something else wakes
+them. Of the five cell types new in this netlist, named before as
+suspects, the expressions of four in edge stage 0 were read and match
+their Liberty functions, and the inverter is folded into its readers. A
+model of the same synthesized netlist built apart from sign-off's, from
+the kit's Liberty functions by Yosys and compiled with the same bench,
+passed the ``width`` and ``traffic`` runs, which had failed; compiled
+together with sign-off's model in one simulation, driving the bench, it
+failed as well, which fits logic whose evaluation depends on how the
+simulator groups it.
+
+The cluster bench now connects the channel inputs (data, valid, and the
+outputs' ready) through copies that its interface writes 0.1 ns after the
+bench's writes at the falling edge (commit 2c02f83), so the cluster sees an
+ordinary write. Every sampling edge and every check are as before, and the
+RTL bench passes. On the same build:
+
+.. code-block:: text
+
+   FAIL  gatesim      2 of 24 items passed, 344 s      (before, 18:50)
+   PASS  gatesim      24 of 24 items passed, 236 s     (commit 2c02f83, on the synthesized and routed tops)
+
+The APB, power and reset inputs are still written through the virtual
+interface; every run passes with them, but a gate that only they feed
+would show the same fault. The tile bench drives its ports from module
+variables and is not exposed.
 
 Commands and verdicts
 ---------------------
