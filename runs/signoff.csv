@@ -1,5 +1,7 @@
 name,figure,value
 cluster,bench_boundary_words_per_cycle,12
+cluster,bench_stressmark_end_ns,7400
+cluster,bench_stressmark_start_ns,4400
 cluster,cell_area_um2,4933.07
 cluster,core_area_um2,88050.2
 cluster,die_area_um2,89304.6
@@ -8,7 +10,7 @@ cluster,exceptions,16
 cluster,hold_slack_ns,0.014769
 cluster,max_delays_ns,1
 cluster,period_ns,1
-cluster,power_mw,104.277
+cluster,power_mw,109.215
 cluster,setup_slack_ns,0.026026
 cluster,synth_cells,31045
 cluster,timed_endpoints,36075
