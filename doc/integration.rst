@@ -139,7 +139,7 @@ Every site of a 50 um grid whose 16 um pad lies inside the die carries a bump, w
      - VSS
      - VDD_ARR
 
-Both rails are 0.70 V. Power is that of the stressmark workload (every PE multiplying random data, every channel fused and toggling) in ``func`` at TT. The top's cells take the activity of the cluster's own run. Each tile counts with the 10.82 mW of the tile's own run. Static drop is given against 0.70 V.
+Both rails are 0.70 V. Power is that of the stressmark (every PE multiplying random data, every channel fused and toggling) in ``func`` at TT, over the measured window of each level's workload run alone. The top's cells take the activity of the cluster's own run. Each tile counts with the 11.21 mW of the tile's own run. Static drop is given against 0.70 V. The figures are from run ``release-1.8``.
 
 .. list-table::
    :header-rows: 1
@@ -154,26 +154,26 @@ Both rails are 0.70 V. Power is that of the stressmark workload (every PE multip
    * - VDD
      - always-on top
      - 4
-     - 16.0
-     - 22.9
-     - 1.11% (7.8 mV)
+     - 19.5
+     - 27.9
+     - 1.32% (9.23 mV)
      -
    * - VDD_ARR
      - tiles, switched by a package rail
      - 14
-     - 86.6, eight tiles of 10.82
-     - 123.7
-     - 0.54% (3.80 mV)
-     - 0.15%
+     - 89.7, eight tiles of 11.21
+     - 128.1
+     - 0.57% (3.97 mV)
+     - 0.19%
    * - VSS
      - common ground, joined in metal
      - 17
-     - 102.6 returned
-     - 146.6
-     - 0.81% (5.70 mV)
-     - 0.16%
+     - 109.2 returned
+     - 156.0
+     - 0.86% (6.01 mV)
+     - 0.18%
 
-The limit is 3% on each rail at 1.25 times the stressmark power, which is 2.4% at the stressmark, shared as 2.1% at the cluster and 0.3% inside the tile (Specification, section Power grid and IR budget). VDD has the most drop, 0.99% below its share, at a clock buffer of the west strip.
+The limit is 3% on each rail at 1.25 times the stressmark power, which is 2.4% at the stressmark, shared as 2.1% at the cluster and 0.3% inside the tile (Specification, section Power grid and IR budget). VDD has the most drop, 0.78% below its share, at a clock buffer of the west strip.
 
 Clocks
 ------
@@ -351,7 +351,7 @@ Setup and hold are timed in ``func``, ``off`` and ``shift`` at three corners of 
 The cluster times the tiles through the tile's late and early timing models at each corner, written as described under Hand-off views. These views rest on a typical-only or estimated model:
 
 * Parasitics. The kit has one set of RC rules, so one extraction serves SS, TT and FF, and wire capacitance is the same at every corner (39.1 pF in the cluster and 28.9 pF in the tile). Every timing view, the tile's models included, has the same wires at its slow and fast corner, so no corner covers a change of the wires.
-* Power and IR. Power is at TT only, and its activity comes from a simulation without cell delays, so glitch power is left out. The cluster counts each tile with the fixed 10.82 mW of the tile's own workload run, not with the tile's activity in the cluster's run, so the VDD_ARR figures at the cluster are estimates.
+* Power and IR. Power is at TT only, and its activity comes from a simulation without cell delays, so glitch power is left out. The cluster counts each tile with the fixed 11.21 mW of the tile's own workload run, not with the tile's activity in the cluster's run, so the VDD_ARR figures at the cluster are estimates.
 * Clock slew is judged at TT only.
 * Flat timing across both levels reads every tile's parasitics by its instance path, and its check fails on any loaded driver without them. It counts the 1,841 drivers that have no load separately and does not fail on them.
 
@@ -595,6 +595,6 @@ Decap cells of the level's first threshold flavour, ``DECAPx10`` down to ``DECAP
 Open items
 ----------
 
-Release 1.8, which changes the RTL of the channel readies at a reset, the power window and the VDD mesh, is not signed off at the cluster (``runs/release_1_8.rst``), so these notes give release 1.7's figures. Both levels of release 1.7 are signed off from run ``release-1.7``, one ``make signoff`` on a clean clone whose flow is that of commit aed0ad8 (``runs/release_1_7.rst``). Both levels gave ``SIGNOFF PASS`` once ``--record`` runs on that build had renewed the recorded figures, which the spare cells had moved, every project check passed, both levels pass ``signoff run --release`` there, and ``make handoff`` collected the views from that build. The cluster's setup at SS is +26.0 ps in ``func``, on the channel enable of column 0 into tile r0c0, and +40.7 ps in ``off``. Flat setup at SS is +33.7 ps, on the same enable into a register of tile r0c0, and flat hold at FF +10.3 ps, inside tile r0c0. Figures not read again in release 1.7 keep their runs' names: the outline, pins, grids and bump map did not change. Release 1.6.1 (run ``release-1.6.1``) has no spare cells and no decap, and its models leave out the wire from an output's driving cell to its pin; its cluster had +40.4 ps of setup. Release 1.6 (run ``release-1.6``) came from the same flow but for the cluster's ECO, and had +11.1 ps of setup at the cluster. Release 1.5 and its views, with one timing model a corner, come from run ``closing-5``, release 1.4 from run ``closing-4``, whose cluster differs only in its ECO, release 1.3 from run ``closing-3``, whose cluster's last stages were made again after its first sign-off, and release 1.2 from run ``closing-2``, built from the RTL before the commit clearing below. The views of release 1.0 come from run ``release-1.0``, whose cluster missed setup inside the top. Those paths touch no port of the cluster, so its models do not show them.
+Both levels of release 1.8 are signed off from run ``release-1.8``, one ``make signoff`` on a clean clone, stopped in the cluster's ECO and resumed on its build (``runs/release_1_8.rst``). Both levels gave ``SIGNOFF PASS`` once ``--record`` runs on that build had renewed the figures that the stressmark window moved and the pending list was emptied, every project check passed, both levels pass ``signoff run --release`` there, and ``make handoff`` collected the views from that build. The cluster's setup at SS is +39.9 ps in ``func`` and in ``off``, on a boundary input into edge stage 9, and its hold at FF +11.1 ps. Flat setup at SS is +12.5 ps, on the commit from the loader into the output data registers of tile r1c3, which the cluster's sign-off reads through the tile's SS model at +46.6 ps: the tile's models are about 34 ps optimistic in setup at ``cfg_commit``, so a user who times the tiles through them should keep that margin on that input. Flat hold at FF is +7.7 ps, inside tile r1c3. Release 1.7 (run ``release-1.7``, ``runs/release_1_7.rst``) had +26.0 ps of setup at the cluster in ``func``, on the channel enable of column 0 into tile r0c0, +40.7 ps in ``off``, and flat setup of +33.7 ps on the same enable. Figures not read again in releases 1.7 and 1.8 keep their runs' names: the outline, pins, grids and bump map did not change. Release 1.6.1 (run ``release-1.6.1``) has no spare cells and no decap, and its models leave out the wire from an output's driving cell to its pin; its cluster had +40.4 ps of setup. Release 1.6 (run ``release-1.6``) came from the same flow but for the cluster's ECO, and had +11.1 ps of setup at the cluster. Release 1.5 and its views, with one timing model a corner, come from run ``closing-5``, release 1.4 from run ``closing-4``, whose cluster differs only in its ECO, release 1.3 from run ``closing-3``, whose cluster's last stages were made again after its first sign-off, and release 1.2 from run ``closing-2``, built from the RTL before the commit clearing below. The views of release 1.0 come from run ``release-1.0``, whose cluster missed setup inside the top. Those paths touch no port of the cluster, so its models do not show them.
 
 A commit clears the tile's retiming bank and output registers and drops its input readies for one cycle (Interface specification, section Configuration). The cluster commits only just out of reset, where those registers are already clear, so the clearing changes nothing that the cluster does.

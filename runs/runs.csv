@@ -118,3 +118,6 @@ release-1.8,2026-12-27,tile,6_final,24.5,0.0,8.0,0,0,3932.6,29595
 release-1.8,2026-12-27,cluster,3_place,0.8,0.0,-26.2,,,,27188
 release-1.8,2026-12-27,cluster,4_cts,-1.5,-2.4,12.0,,,,32980
 release-1.8,2026-12-27,cluster,5_1_grt,-6.0,-36.7,12.0,0,,,34744
+release-1.8,2026-12-27,cluster,5_route,-11.9,,-46.9,0,0,,
+release-1.8,2026-12-27,cluster,5_eco,40.1,,11.1,0,0,,
+release-1.8,2026-12-27,cluster,6_final,39.9,0.0,11.1,0,0,4998.7,36809
